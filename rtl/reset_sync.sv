@@ -1,0 +1,29 @@
+// ============================================================================
+// reset_sync.sv
+// Reset synchronizer, asynchronous assert
+// ============================================================================
+
+module reset_sync (
+    input  logic clk,
+    input  logic rst_n_in,
+    input  logic scan_mode,
+    output logic rst_n_out
+);
+
+    logic meta;
+    logic synced;
+
+    always_ff @(posedge clk or negedge rst_n_in) begin
+        if (!rst_n_in) begin
+            meta   <= 1'b0;
+            synced <= 1'b0;
+        end else begin
+            meta   <= 1'b1;
+            synced <= meta;
+        end
+    end
+
+    // Scan bypass so the reset pin controls every flop during shift and capture
+    assign rst_n_out = scan_mode ? rst_n_in : synced;
+
+endmodule
