@@ -1,0 +1,233 @@
+=================================
+Ojai-DFE Interface Specification
+=================================
+
+1 Interfaces
+============
+
+Ojai-DFE has three functional interfaces. The front end delivers ten
+equalized samples and ten transmit symbols on the west edge every rx_clk
+cycle. The PCS receives ten decisions and a squared error on the east edge
+every rx_clk cycle. The host reaches the registers through a four-phase
+request and acknowledge port on reg_clk at the south edge. Scan access shares
+the south edge. Cycle numbering, the arithmetic and the schedule are defined
+in the Ojai-DFE Block Specification, sections 2 to 5.
+
+2 Ports
+=======
+
+The ports are listed in the table below. Buses carry lane 0, the oldest
+symbol of a block, in the least significant bits.
+
+===========  ====  =====  =========  =====  ===============================================================
+Port         Dir   Width  Clock      Edge   Description
+===========  ====  =====  =========  =====  ===============================================================
+rx_clk       in    1                 west   Symbol clock over ten, 75 MHz, met5 pin at trunk width
+rx_rst_n     in    1      async      west   rx domain reset, active low
+eq_valid     in    1      rx_clk     west   The block on eq_sample is valid
+eq_sample    in    100    rx_clk     west   Lane i at [10i+9:10i], 10-bit two's complement
+tx_symbol    in    20     rx_clk     west   Local transmit symbol of lane i at [2i+1:2i], PAM3
+dec_valid    out   1      rx_clk     east   The block on dec_symbol and sqi_mse is valid
+dec_symbol   out   20     rx_clk     east   Decision of lane i at [2i+1:2i], PAM3
+sqi_mse      out   16     rx_clk     east   Squared slicer error of the block, unsigned
+reg_clk      in    1                 south  Register port clock, 25 MHz, met4 pin at trunk width
+reg_rst_n    in    1      async      south  reg domain reset, active low
+csr_req      in    1      reg_clk    south  Request, held until csr_ack rises
+csr_write    in    1      reg_clk    south  1 for a write, 0 for a read
+csr_addr     in    8      reg_clk    south  Register address
+csr_wdata    in    16     reg_clk    south  Write data
+csr_ack      out   1      reg_clk    south  Acknowledge
+csr_rdata    out   16     reg_clk    south  Read data, valid while csr_ack is high after a read
+scan_en      in    1      static     south  0 in func, 1 in shift, also the clock gates' test enable
+scan_mode    in    1      static     south  0 in func, 1 in shift, bypasses the reset synchronizers
+scan_in      in    16     shift      south  Scan chain inputs, chain 15 on reg_clk
+scan_out     out   16     shift      south  Scan chain outputs
+===========  ====  =====  =========  =====  ===============================================================
+
+PAM3 codes are 2'b00 for 0, 2'b01 for +1 and 2'b11 for -1. On tx_symbol the
+code 2'b10 is read as 0. dec_symbol only carries the three legal codes.
+
+3 Front End and PCS
+===================
+
+3.1 Front End
+-------------
+
+The block samples eq_valid, eq_sample and tx_symbol at the end of every
+rx_clk cycle and never stalls the front end. tx_symbol must carry the
+transmitted symbols in every cycle, including cycles with eq_valid low,
+because the echo history takes them regardless of eq_valid. A block with
+eq_valid low has its samples replaced by 0. Block 0, the first cycle after
+an rx reset, is always taken as invalid. The ports are ignored while the rx
+domain is in reset.
+
+3.2 PCS
+-------
+
+Block b, sampled in cycle b, appears on dec_valid, dec_symbol and sqi_mse
+during cycle b+58. The latency is 58 cycles for every block and never
+changes with gaps, resets of the reg domain or register accesses. dec_valid
+during cycle b+58 equals eq_valid of block b, except for block 0, which is
+never valid. sqi_mse belongs to the same ten symbols as dec_symbol.
+
+For an invalid block dec_valid, dec_symbol and sqi_mse are all 0. During an
+rx reset and through cycle 58 after it, the outputs are also 0. The decisions
+of an invalid block are still computed from its zero samples and feed the
+DFE tail of later blocks, so a gap can change the decisions of the blocks
+after it in the same way as in the reference model.
+
+4 Register Port
+===============
+
+4.1 Handshake
+-------------
+
+The port is a four-phase handshake. The host raises csr_req with csr_write,
+csr_addr and csr_wdata stable and keeps all four stable until csr_ack rises.
+It then drops csr_req, and the block drops csr_ack. The host raises the next
+request only after csr_ack has fallen. Every input and output of the port
+has a reg_clk register at the boundary.
+
+The steps of one access are listed in the table below, in order.
+
+====  =======  ==================================================================================
+Step  Clock    Event
+====  =======  ==================================================================================
+1     reg_clk  The boundary registers sample csr_req high with the address and data
+2     reg_clk  The held request (port_req) rises with the address, data and direction
+3     rx_clk   The request passes a two-flop synchronizer
+4     rx_clk   The access is performed in exactly one cycle t
+5     rx_clk   The acknowledge (rx_ack) rises, with the read data held
+6     reg_clk  The acknowledge passes a two-flop synchronizer
+7     reg_clk  csr_rdata is loaded for a read, and csr_ack rises one edge later
+8     reg_clk  The boundary registers sample csr_req low, and the held request falls
+9     rx_clk   The synchronized request falls, and rx_ack falls
+10    reg_clk  The synchronized acknowledge falls, and csr_ack falls
+====  =======  ==================================================================================
+
+While neither domain is in reset, csr_ack rises within 10 reg_clk cycles of
+the edge that first samples csr_req high, and falls within 10 reg_clk cycles
+of the edge that first samples csr_req low. The cycle t in which an access
+lands is not fixed relative to the request, because the two clocks are
+asynchronous. It always lies after csr_req is sampled high and before
+csr_ack rises.
+
+A write that lands in cycle t is held from cycle t+1. A read that lands in
+cycle t returns the value held during cycle t, with the exception stated in
+section 6. csr_rdata keeps the last read data until the next read is
+acknowledged or a reg reset clears it to 0. A write leaves csr_rdata
+unchanged.
+
+4.2 Register Map
+----------------
+
+All registers are 16 bits wide. Unmapped addresses read 0 and ignore writes,
+and read-only registers ignore writes. Both are acknowledged like any other
+access. The map is given in the table below.
+
+==========  ==========  ======  =========  ========  ===================================================
+Address     Name        Access  Reset      Reset by  Fields
+==========  ==========  ======  =========  ========  ===================================================
+0x00        ID          RO      constant   none      [15:8] 0xDF, [7:0] ECHO_WINDOWS
+0x01        FREEZE      RW      0x0007     reg       [0] echo, [1] dfe, [2] target, 1 = frozen
+0x02        STEP        RW      0x0444     reg       [3:0] mu_e, [7:4] mu_d, [11:8] mu_t
+0x03        STATUS      RO      0x0000     rx        [0] a valid block has been released since rx reset
+0x04        SQI_LAST    RO      0x0000     rx        sqi_mse of the last valid block on the ports
+0x08+w      OFFSET[w]   RW      64*w       reg       [8:0] offset of echo window w (w < W)
+0x10        H0          RW      0x2000     rx        Q10.6 accumulator
+0x11        H1          RW      0x0000     rx        Q10.6 accumulator
+0x12        H2          RW      0x0000     rx        Q10.6 accumulator
+0x18+j      T[12+j]     RW      0x0000     rx        Q10.6 accumulator, j = 0 to 7
+0x40+8w+k   E[w][k]     RW      0x0000     rx        Q10.6 accumulator, w < W, k = 0 to 5
+==========  ==========  ======  =========  ========  ===================================================
+
+Bits not listed read 0. ID reads 0xDF04 at the default of four windows.
+OFFSET[w] for w >= W and the addresses 0x40+8w+6 and 0x40+8w+7 are
+unmapped.
+
+A write to OFFSET[w] stores min(wdata[8:0], 64W - 6), and a read returns the
+stored value. The same write sets E[w][0] to E[w][5] to 0 from the cycle
+after it lands.
+
+STATUS[0] and SQI_LAST follow the output ports. If dec_valid is high during
+cycle c, STATUS[0] is 1 and SQI_LAST equals that cycle's sqi_mse from cycle
+c+1 on. A read that lands in cycle c therefore reflects the valid blocks on
+the ports before cycle c.
+
+The coefficient registers hold the full accumulators. The LMS and the
+datapath use them as defined in the Ojai-DFE Block Specification, section 5.
+
+5 Resets
+========
+
+5.1 rx Reset Alone
+------------------
+
+rx_rst_n clears the datapath, the transmit history, every coefficient (H0 to
+0x2000, the others to 0), STATUS, SQI_LAST and both sides of the handshake.
+The outputs are 0 from the assertion through cycle 58 after the release,
+and blocks in flight are lost. FREEZE, STEP and OFFSET keep their values.
+While the rx domain is in reset no access is performed and csr_ack stays
+low.
+
+5.2 reg Reset Alone
+-------------------
+
+reg_rst_n clears the port registers, csr_rdata and both sides of the
+handshake. It sets FREEZE to 0x0007, STEP to 0x0444 and OFFSET[w] to 64w.
+This reset does not clear E[w], and the coefficients keep their values. The
+configuration changes when the reset is asserted, which is asynchronous to
+rx_clk, so blocks whose offset is sampled around that cycle can use either
+offset. Adaptation stops because all groups are frozen. The datapath and the
+output ports carry on with the same latency. While the reg domain is in
+reset no access is performed and csr_ack stays low.
+
+5.3 Requests and Resets
+-----------------------
+
+A request that is held through a reset of either domain is performed once
+after both domains are out of reset and is acknowledged once. If the access
+had already been performed before the reset, it is performed again after the
+reset, and only this second access is acknowledged. If a reset clears
+csr_ack after the host has seen it high, the host drops csr_req as usual and
+the request is complete. The host thus sees one csr_ack per request.
+
+After an rx reset ends, a request lands no earlier than cycle 2, because the
+request synchronizer restarts from 0. An access that lands in any cycle
+after a reset behaves as in normal operation and sees the reset values. A
+coefficient written in cycle t is held from t+1, whether or not the
+datapath has started.
+
+6 Concurrent Requests
+=====================
+
+The outcome of every case in which two requests meet on one register or
+resource is given in the table below.
+
+===============================================  ==========================================================
+Case                                             Outcome
+===============================================  ==========================================================
+Host write to a coefficient in the cycle t of    The host value is held from t+1, and the LMS update
+an LMS update of that coefficient                of cycle t is lost
+Host read of a coefficient in the cycle t of an  Returns the value held during t or the value after the
+LMS update of that coefficient                   update. The order is free, and both are correct
+Host write to OFFSET[w] in cycle t during        OFFSET[w] and the cleared E[w] are held from t+1.
+traffic                                          Blocks whose offset is sampled (cycle b+2) at t+1 or
+                                                 later use the new offset and the cleared coefficients.
+                                                 Blocks in flight may mix old and new values. There is
+                                                 no other effect
+Host write to OFFSET[w] in the cycle t of an     The clear wins, and E[w] is 0 from t+1
+LMS update of E[w]
+Host write to FREEZE or STEP in cycle t          Applies to the updates computed in cycle t+1 or later,
+                                                 which are those of blocks b with b+8 > t
+Host write to H0 or H1 near the target           Segment k uses H0 and H1 as held during cycle 14k+8,
+snapshot of segment k                            so a write that lands in 14k+8 reaches segment k+1
+eq_valid low for a block                         No LMS update, zero outputs for that block 58 cycles
+                                                 later. Later blocks keep their latency
+Request during a reset of either domain          Not performed and not acknowledged until both resets
+                                                 have ended (section 5.3)
+Access in the first cycle after a reset ends     Performed normally once the request has crossed
+===============================================  ==========================================================
+
+Host writes reach the coefficients only through the register port, so two
+host writes can never meet in one cycle.
