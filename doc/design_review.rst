@@ -1,0 +1,169 @@
+===========================
+Ojai-DFE Design Review
+===========================
+
+1 Review
+========
+
+The plan was reviewed once by reading, against the customer requirements
+only. The review worked concrete cases through the plan for ordinary
+operation, limits, errors and mode changes, and recomputed its budgets. Each
+finding was raised with a failing case, and the plan was then changed. The
+bench runs named below are those of the testbench, and the layout runs are
+those of the flow and sign-off.
+
+2 Findings
+==========
+
+The findings are listed in the table below with their severity, the change
+that was made and the run that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Lane 9 of block b takes all eight tail terms from block b-1. With the
+       terms, four carry-save levels, a 12-bit sign and a four-level prefix
+       ahead of the carry select, the loop needs 14.6 ns with derate against
+       12.93 ns. The planned 10.5 ns had not been taken from the Liberty.
+     - High
+     - Block b-2 terms, echo and thresholds are added one cycle ahead, and
+       only block b-1 terms stay in the loop. Selection is a serial one-hot
+       chain from lane 0 upward with no prefix network. Retiming the terms
+       of the early lanes of block b-1 is the named fallback.
+     - Placed timing at ss (trial netlist run record), sign-off timing.
+       Decisions equal to the model in every bench run.
+   * - R2
+     - Lane 0 of block b needs symbols 10b-19 to 10b-12, which are lanes 1
+       to 8 of block b-2. A tail built from the previous block alone gives
+       lanes 0 and 1 no tail and drops taps on lanes 2 to 8.
+     - Medium
+     - The specification states the 17-decision window (block b-2 lanes 1
+       to 9, block b-1 lanes 0 to 7) and which terms are inside the loop.
+     - tail_taps (single tap at delay 12, then at 19, every lane checked)
+   * - R3
+     - Segments of 160 symbols that start 140 symbols apart share 20
+       symbols, not 10. A design built on 10 writes 15 blocks, and its last
+       decoded block holds samples of an older segment.
+     - Low
+     - Segment k is blocks 14k to 14k+15. Neighbours share two blocks,
+       written to both detectors, 10 symbols at each end are discarded and
+       blocks 14k+1 to 14k+14 are released.
+     - workload (every block released once and in order over more than six
+       segments)
+   * - R4
+     - A detector ends a segment about 44 cycles after it starts and begins
+       to overwrite its survivors three cycles later, while releasing 140
+       decisions takes 14 cycles.
+     - Medium
+     - A 280-bit hold buffer per detector in decision_release. Survivor
+       registers and read clocks are not gated.
+     - workload (more than 20 segments, decisions equal to the model)
+   * - R5
+     - A read completes on rx_clk, rx_rst_n pulses, and the reg_clk
+       acknowledge synchronizer still raises csr_ack with cleared data. The
+       held request is then performed again, and its acknowledge can answer
+       the next request.
+     - High
+     - rx_rst_n is synchronized into reg_clk and clears the handshake there.
+       csr_rdata is a reg_clk register. No csr_ack while either domain is in
+       reset, and a request held through a reset is performed and
+       acknowledged once after it.
+     - rx_reset (pulse between request and acknowledge on a read and on a
+       write, access in the first cycle after the reset), reg_reset,
+       csr_collide
+   * - R6
+     - csr_wdata went straight to an rx_clk register, so its 20 ns input
+       delay exceeded the 13.3 ns crossing bound by 6.7 ns. csr_rdata came
+       from an rx_clk flop with a 20 ns output delay.
+     - High
+     - Every port of the register interface has a reg_clk register at the
+       south edge, and the crossing bound applies flop to flop.
+     - Sign-off timing (register port budgets in func and the crossings)
+   * - R7
+     - With freeze resetting to 0 and the configuration cleared by rx_rst_n,
+       the LMS adapts for about 200 cycles on default offsets before the
+       host can program them, and every rx reset loses the host settings.
+     - Medium
+     - The configuration is reset by reg_rst_n only, FREEZE resets to all
+       groups frozen, and an offset write clears its window's six
+       coefficients.
+     - rx_reset (configuration kept, coefficients cleared), reg_reset,
+       offset_change
+   * - R8
+     - A one-cycle eq_valid drop in cycle 14k+5 either shifts later symbols
+       by one cycle or feeds invalid samples into decisions, depending on
+       whether segments count symbols or cycles.
+     - Medium
+     - Segments, detector rotation and release count cycles. Every block
+       keeps the same latency, dec_valid repeats eq_valid, and an invalid
+       block has zero samples and no LMS update.
+     - gaps (a one-cycle drop at each of the 14 segment phases)
+   * - R9
+     - sdlclkp_4 reaches the 0.5 ns clock transition at about 105 fF, or 28
+       flops. Gate groups of 100 to 960 flops need buffer trees below the
+       gate, whose nets are above the leaves and break the trunk rule.
+     - Medium
+     - A gate drives at most 24 flops and is cloned for larger groups. Every
+       clock net above the leaves follows the trunk rule on both clocks.
+     - Trunk-rule count
+   * - R10
+     - The macro Liberty sets a 0.04 ns transition limit on addr0, addr1 and
+       wmask0 (120 pins), and a buf_16 at ss gives about 46 ps into the bare
+       pin.
+     - Medium
+     - A strong buffer next to each pin, a constraint at the transition that
+       it reaches, and the pins listed as macro pin exceptions with that
+       reason.
+     - Sign-off electrical check
+   * - R11
+     - addr1[7:4] sit on the write edge and addr1[3:1] on the side edge, 314
+       to 397 um from the middle band, behind macro blockages on met1 to
+       met4.
+     - Medium
+     - The read address drivers are placed in the outer and side channels
+       next to their pins, and the specification states which pins face
+       where.
+     - Floorplan check (pin sides, macro orientation), placed timing at ss
+       (trial netlist run record)
+   * - R12
+     - The rx_clk and reg_clk port nets run to the first clock buffers and
+       are above the leaves, but were planned on met3 and met2 at default
+       width.
+     - Medium
+     - rx_clk enters on a met5 pin and reg_clk on a met4 pin, both at trunk
+       width, and the reg_clk tree follows the same rule.
+     - Trunk-rule count, floorplan check
+   * - R13
+     - At four windows and offset 250, the last tap of lane 0 lies 264
+       symbols back in a history of 256 symbols.
+     - Low
+     - The history is the reach rounded up to whole blocks plus one block
+       (270 symbols at four windows), and offsets run from 0 to 64W - 6.
+     - echo_ends (each window at both ends of its offset range)
+   * - R14
+     - The unit table summed to 40,600 cells while the floorplan used
+       38,000.
+     - Low
+     - One figure, 40,500 cells at four windows, is used in both places
+       until the first synthesis replaces it.
+     - Cell count of the trial netlist run record
+
+3 Changes After the Review
+==========================
+
+The DFE loop budget in the Ojai-DFE Block Specification, section 6, was
+later taken stage by stage from the ss_100C_1v60 Liberty. It showed that the
+R1 structure with every block b-1 term inside the loop still misses by
+0.82 ns with two-lane selection steps and by 3.36 ns with one-lane steps.
+The specification therefore sums the terms of block b-1 lanes 0 and 1 ahead
+of the loop as the baseline, not as a fallback, and resolves two lanes per
+selection step. This change has not yet been reviewed. It is covered by
+placed timing at ss (trial netlist run record) and sign-off timing, and by
+decisions equal to the model in every bench run.
