@@ -298,7 +298,7 @@ cycles later. Release reads the hold buffers in order, ten symbols per cycle.
 
 The decision carry is the one loop of the design that must close in a single
 cycle for all ten lanes. Its structure is fixed here because the cell delays
-at the slow corner leave no room for anything else.
+at the slow corner leave little room.
 
 In the pre-loop cycle (b+5) each lane forms its sample minus the block b-2
 tail terms and subtracts the shifted thresholds ``H1*p1 + H2*p2 + TH`` and
@@ -323,8 +323,8 @@ values are clamped to +/-3073 in the pre-loop cycle, which leaves every sign
 unchanged, so the in-loop comparisons are 14 bits wide.
 
 dfe_loop is placed as one compact region with its decision registers at its
-centre. Each block b-1 decision is registered in copies of at most 20 loads
-each to avoid a buffer tree in the loop.
+centre. Each decision register is duplicated so that no copy drives more than 20
+loads, which keeps buffer trees out of the loop.
 
 6.2 Timing Budget
 -----------------
@@ -364,10 +364,11 @@ Left for wire delay and placement                 0.893
 ================================================  ===========
 
 The carry alone (a register and five steps) takes 8.30 ns, or 10.18 ns with
-derate and setup. The pre-loop path from the block b-1 lanes 0 and 1 into the
-registers of block b takes 8.09 ns and leaves 3.0 ns. The two alternatives
-in the next table were computed with the same cells and loads, and neither
-closes.
+derate and setup. The pre-loop path from block b-1 lanes 0 and 1 into the
+registers of block b takes 8.09 ns and leaves 3.0 ns after derate, setup and
+uncertainty. The next table compares this structure with the two that keep
+every block b-1 term in the loop, computed with the same cells and loads.
+Neither of those closes.
 
 ===============================================================  ==========  ==========
 Loop structure                                                   Cells (ns)  Slack (ns)
