@@ -1,0 +1,239 @@
+// ============================================================================
+// csr_regs.sv
+// Register file and handshake, rx_clk side
+// ============================================================================
+
+module csr_regs #(
+    parameter int ECHO_WINDOWS = 4
+) (
+    input  logic                      clk,
+    input  logic                      rst_n,
+    input  logic                      cfg_rst_n,
+    input  logic                      scan_en,
+    input  logic                      port_req,
+    input  logic                      port_write,
+    input  logic [7:0]                port_addr,
+    input  logic [15:0]               port_wdata,
+    output logic                      rx_ack,
+    output logic [15:0]               rx_rdata,
+    output logic [2:0]                freeze,
+    output logic [11:0]               step,
+    output logic [9*ECHO_WINDOWS-1:0] offset,
+    output logic                      coef_write,
+    output logic [7:0]                coef_addr,
+    output logic [15:0]               coef_wdata,
+    input  logic [15:0]               coef_rdata,
+    output logic [ECHO_WINDOWS-1:0]   window_clear,
+    input  logic                      dec_valid,
+    input  logic [15:0]               sqi_mse
+);
+
+    localparam logic [8:0] OFFSET_MAX = 9'(64 * ECHO_WINDOWS - 6);
+
+    // ------------------------------------------------------------------------
+    // Address map
+    // ------------------------------------------------------------------------
+    localparam logic [7:0] ADDR_ID       = 8'h00;
+    localparam logic [7:0] ADDR_FREEZE   = 8'h01;
+    localparam logic [7:0] ADDR_STEP     = 8'h02;
+    localparam logic [7:0] ADDR_STATUS   = 8'h03;
+    localparam logic [7:0] ADDR_SQI_LAST = 8'h04;
+    localparam logic [7:0] ADDR_OFFSET   = 8'h08;
+
+    // ------------------------------------------------------------------------
+    // Request synchronizer and capture
+    // ------------------------------------------------------------------------
+    // Either reset clears the handshake. The AND of two resets that are
+    // both synchronized to this clock still releases on a clock edge.
+    logic handshake_reset_n;
+
+    assign handshake_reset_n = rst_n & cfg_rst_n;
+
+    logic req_synced;
+
+    sync_2ff #(
+        .RESET_VALUE (1'b0)
+    ) u_req_sync (
+        .clk   (clk),
+        .rst_n (handshake_reset_n),
+        .d     (port_req),
+        .q     (req_synced)
+    );
+
+    logic        capture;
+    logic        access;
+    logic        access_write;
+    logic [7:0]  access_addr;
+    logic [15:0] access_wdata;
+
+    assign capture = req_synced & ~access & ~rx_ack;
+
+    // Only these flops sample port_write, port_addr and port_wdata. Those are
+    // loaded with port_req and held until the acknowledge returns.
+    always_ff @(posedge clk or negedge handshake_reset_n) begin
+        if (!handshake_reset_n) begin
+            access_write <= 1'b0;
+            access_addr  <= 8'd0;
+            access_wdata <= 16'd0;
+        end else if (capture) begin
+            access_write <= port_write;
+            access_addr  <= port_addr;
+            access_wdata <= port_wdata;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Access cycle and acknowledge
+    // ------------------------------------------------------------------------
+    logic [15:0] read_value;
+
+    always_ff @(posedge clk or negedge handshake_reset_n) begin
+        if (!handshake_reset_n) begin
+            access   <= 1'b0;
+            rx_ack   <= 1'b0;
+            rx_rdata <= 16'd0;
+        end else begin
+            access <= capture;
+
+            if (access) begin
+                rx_ack   <= 1'b1;
+                rx_rdata <= read_value;
+            end else if (!req_synced) begin
+                rx_ack <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Address decode
+    // ------------------------------------------------------------------------
+    logic                    is_coef;
+    logic                    write_strobe;
+    logic                    freeze_write;
+    logic                    step_write;
+    logic [ECHO_WINDOWS-1:0] offset_write;
+
+    assign is_coef = (access_addr[7:4] == 4'h1) | (access_addr[7:6] == 2'b01);
+
+    assign write_strobe = access & access_write;
+    assign freeze_write = write_strobe & (access_addr == ADDR_FREEZE);
+    assign step_write   = write_strobe & (access_addr == ADDR_STEP);
+
+    for (genvar w = 0; w < ECHO_WINDOWS; w++) begin : g_offset_write
+        assign offset_write[w] = write_strobe & (access_addr == ADDR_OFFSET + 8'(w));
+    end
+
+    // ------------------------------------------------------------------------
+    // Coefficient access
+    // ------------------------------------------------------------------------
+    assign coef_write   = write_strobe & is_coef;
+    assign coef_addr    = access_addr;
+    assign coef_wdata   = access_wdata;
+    assign window_clear = offset_write;
+
+    // ------------------------------------------------------------------------
+    // Configuration registers
+    // ------------------------------------------------------------------------
+    logic freeze_clk;
+    logic step_clk;
+
+    clock_gate u_freeze_gate (
+        .clk         (clk),
+        .enable      (freeze_write),
+        .test_enable (scan_en),
+        .gated_clk   (freeze_clk)
+    );
+
+    always_ff @(posedge freeze_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            freeze <= 3'b111;
+        end else begin
+            freeze <= access_wdata[2:0];
+        end
+    end
+
+    clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (step_write),
+        .test_enable (scan_en),
+        .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge step_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            step <= 12'h444;
+        end else begin
+            step <= access_wdata[11:0];
+        end
+    end
+
+    logic [8:0] offset_clamped;
+
+    assign offset_clamped = (access_wdata[8:0] > OFFSET_MAX) ? OFFSET_MAX : access_wdata[8:0];
+
+    for (genvar w = 0; w < ECHO_WINDOWS; w++) begin : g_offset
+        logic       offset_clk;
+        logic [8:0] offset_value;
+
+        clock_gate u_offset_gate (
+            .clk         (clk),
+            .enable      (offset_write[w]),
+            .test_enable (scan_en),
+            .gated_clk   (offset_clk)
+        );
+
+        always_ff @(posedge offset_clk or negedge cfg_rst_n) begin
+            if (!cfg_rst_n) begin
+                offset_value <= 9'(64 * w);
+            end else begin
+                offset_value <= offset_clamped;
+            end
+        end
+
+        assign offset[9*w +: 9] = offset_value;
+    end
+
+    // ------------------------------------------------------------------------
+    // Status
+    // ------------------------------------------------------------------------
+    logic        status;
+    logic [15:0] sqi_last;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status   <= 1'b0;
+            sqi_last <= 16'd0;
+        end else if (dec_valid) begin
+            status   <= 1'b1;
+            sqi_last <= sqi_mse;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Read multiplexer
+    // ------------------------------------------------------------------------
+    always_comb begin
+        read_value = 16'd0;
+
+        if (is_coef) begin
+            read_value = coef_rdata;
+        end else if (access_addr == ADDR_ID) begin
+            read_value = {8'hDF, 8'(ECHO_WINDOWS)};
+        end else if (access_addr == ADDR_FREEZE) begin
+            read_value = {13'd0, freeze};
+        end else if (access_addr == ADDR_STEP) begin
+            read_value = {4'd0, step};
+        end else if (access_addr == ADDR_STATUS) begin
+            read_value = {15'd0, status};
+        end else if (access_addr == ADDR_SQI_LAST) begin
+            read_value = sqi_last;
+        end
+
+        for (int w = 0; w < ECHO_WINDOWS; w++) begin
+            if (access_addr == ADDR_OFFSET + 8'(w)) begin
+                read_value = {7'd0, offset[9*w +: 9]};
+            end
+        end
+    end
+
+endmodule
