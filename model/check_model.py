@@ -51,7 +51,7 @@ def check_viterbi():
         if len(winners) == 1:
             assert tuple(decisions) in winners, "unique best path not found"
 
-    # all metrics equal: every tie goes to the lowest index
+    # equal metrics, ties to the lowest index
     decisions, _ = viterbi(np.zeros(160, dtype=int), 0, 0)
     assert (decisions == STATE_SYMBOLS[0]).all(), "tie rule"
 
@@ -88,7 +88,7 @@ def check_speculative_dfe():
         delay = offsets[w] + k
         v[delay:] -= value * local[:len(local) - delay]
 
-    # per block: block b-2 terms ahead of the loop, block b-1 terms inside it
+    # block b-2 terms ahead of the loop, block b-1 terms inside it
     a = np.zeros(LANES * cycles, dtype=np.int64)
     threshold = h0 >> 1
     for block in range(cycles - 5):

@@ -38,7 +38,7 @@ ADDR_H2 = 0x12
 ADDR_TAIL = 0x18
 ADDR_ECHO = 0x40
 
-# Test case convention, not a register: pulse reg_rst_n at this cycle.
+# Not a register. In case events it stands for a reg_rst_n pulse.
 ADDR_REG_RESET = 0xFF
 
 FREEZE_RESET = 0x0007
@@ -471,7 +471,7 @@ class OjaiModel:
 
 
 def simulate(windows, stim, writes=(), landings=(), config=None):
-    """Run a whole case: preamble writes in place from cycle 0, then landings."""
+    """Run a whole case with the preamble writes in place from cycle 0."""
     model = OjaiModel(windows, stim, config)
     for addr, data in writes:
         model.write(addr, data)
