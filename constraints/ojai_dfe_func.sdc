@@ -1,0 +1,122 @@
+# ============================================================================
+# ojai_dfe_func.sdc
+# Functional mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Corner
+# ----------------------------------------------------------------------------
+
+# The slow corner carries 10% more late cell delay for aging and a 150 C
+# junction, 1.155 in all with the on-chip variation. The flow runs at the slow
+# corner, so that is the default when no corner role is given.
+set corner_role slow
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set corner_role $::env(SIGNOFF_ROLE)
+}
+set cell_late 1.05
+if {$corner_role eq "slow"} {
+    set cell_late 1.155
+}
+
+# ----------------------------------------------------------------------------
+# rx_clk
+# ----------------------------------------------------------------------------
+
+create_clock -name rx_clk -period 13.333 [get_ports rx_clk]
+set_clock_uncertainty -setup 0.4  [get_clocks rx_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks rx_clk]
+
+# ----------------------------------------------------------------------------
+# reg_clk
+# ----------------------------------------------------------------------------
+
+create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
+set_clock_uncertainty -setup 0.4  [get_clocks reg_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks reg_clk]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Scan is idle in functional mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# ----------------------------------------------------------------------------
+# Boundary electrical
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+set_timing_derate -late  -cell_delay $cell_late
+
+# The SRAM has a typical view only, so its own arcs take 10% more each way
+set sram [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -early -cell_delay 0.855 $sram
+set_timing_derate -late  -cell_delay [expr {$cell_late * 1.10}] $sram
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set rx_outside  [at_mean_arrival rx_clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# Front end, west edge
+set_input_delay {*}$rx_outside -max 5.3 [get_ports {eq_valid eq_sample[*]}]
+set_input_delay {*}$rx_outside -min 0.0 [get_ports {eq_valid eq_sample[*]}]
+set_input_delay {*}$rx_outside -max 6.7 [get_ports {tx_symbol[*]}]
+set_input_delay {*}$rx_outside -min 0.0 [get_ports {tx_symbol[*]}]
+
+# PCS, east edge
+set_output_delay {*}$rx_outside -max 5.3 [get_ports {dec_valid dec_symbol[*] sqi_mse[*]}]
+set_output_delay {*}$rx_outside -min 0.0 [get_ports {dec_valid dec_symbol[*] sqi_mse[*]}]
+
+# Register port, south edge
+set_input_delay  {*}$reg_outside -max 20.0 [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
+set_input_delay  {*}$reg_outside -min 0.0  [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
+set_output_delay {*}$reg_outside -max 20.0 [get_ports {csr_ack csr_rdata[*]}]
+set_output_delay {*}$reg_outside -min 0.0  [get_ports {csr_ack csr_rdata[*]}]
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# rx_clk and reg_clk are asynchronous. Every crossing ends in a two-flop
+# synchronizer or in data held stable by the handshake, so it is bounded to one
+# rx_clk period from flop to flop and has no hold check.
+set_max_delay 13.3 -ignore_clock_latency -from [get_clocks rx_clk]  -to [get_clocks reg_clk]
+set_max_delay 13.3 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks rx_clk]  -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks rx_clk]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# Both reset pins assert asynchronously and are released through reset
+# synchronizers in each domain. The pin-to-flop path keeps a one-period bound
+# and has no hold check.
+set_max_delay 13.3 -ignore_clock_latency -from [get_ports {rx_rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rx_rst_n reg_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# scan_out carries shift data only. In functional mode it follows the last flop
+# of each chain and nothing outside the block reads it.
+set_false_path -to [get_ports {scan_out[*]}]

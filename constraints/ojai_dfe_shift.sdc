@@ -1,0 +1,115 @@
+# ============================================================================
+# ojai_dfe_shift.sdc
+# Scan shift mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Corner
+# ----------------------------------------------------------------------------
+
+# The slow corner carries 10% more late cell delay for aging and a 150 C
+# junction, 1.155 in all with the on-chip variation
+set corner_role slow
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set corner_role $::env(SIGNOFF_ROLE)
+}
+set cell_late 1.05
+if {$corner_role eq "slow"} {
+    set cell_late 1.155
+}
+
+# ----------------------------------------------------------------------------
+# rx_clk
+# ----------------------------------------------------------------------------
+
+create_clock -name rx_clk -period 40.0 [get_ports rx_clk]
+set_clock_uncertainty -setup 0.4  [get_clocks rx_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks rx_clk]
+
+# ----------------------------------------------------------------------------
+# reg_clk
+# ----------------------------------------------------------------------------
+
+create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
+set_clock_uncertainty -setup 0.4  [get_clocks reg_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks reg_clk]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Shift holds the scan muxes on their scan input and bypasses the reset synchronizers
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# ----------------------------------------------------------------------------
+# Boundary electrical
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+set_timing_derate -late  -cell_delay $cell_late
+
+# The SRAM has a typical view only, so its own arcs take 10% more each way
+set sram [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -early -cell_delay 0.855 $sram
+set_timing_derate -late  -cell_delay [expr {$cell_late * 1.10}] $sram
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set rx_outside  [at_mean_arrival rx_clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# Chain 0 holds the reg_clk flops, chains 1 to 15 the rx_clk flops
+set rx_inputs   [get_ports {eq_valid eq_sample[*] tx_symbol[*] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+                            scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+                            scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set rx_outputs  [get_ports {dec_valid dec_symbol[*] sqi_mse[*] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+                            scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+                            scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set reg_inputs  [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*] scan_in[0]}]
+set reg_outputs [get_ports {csr_ack csr_rdata[*] scan_out[0]}]
+
+set_input_delay  {*}$rx_outside  -max 20.0 $rx_inputs
+set_input_delay  {*}$rx_outside  -min 0.0  $rx_inputs
+set_output_delay {*}$rx_outside  -max 20.0 $rx_outputs
+set_output_delay {*}$rx_outside  -min 0.0  $rx_outputs
+set_input_delay  {*}$reg_outside -max 20.0 $reg_inputs
+set_input_delay  {*}$reg_outside -min 0.0  $reg_inputs
+set_output_delay {*}$reg_outside -max 20.0 $reg_outputs
+set_output_delay {*}$reg_outside -min 0.0  $reg_outputs
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# No chain crosses between the clocks, and the functional crossings end in
+# synchronizers or held data, so they keep the functional one-period bound
+# from flop to flop and have no hold check
+set_max_delay 13.3 -ignore_clock_latency -from [get_clocks rx_clk]  -to [get_clocks reg_clk]
+set_max_delay 13.3 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks rx_clk]  -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks rx_clk]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# In shift the reset pins reach every flop directly through the synchronizer
+# bypass. They change only while both clocks are stopped, so the pin-to-flop
+# path keeps a one-period bound and has no hold check.
+set_max_delay 13.3 -ignore_clock_latency -from [get_ports {rx_rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rx_rst_n reg_rst_n}]
