@@ -128,7 +128,7 @@ def viterbi(soft, g0, g1):
     steps = positions // 4
 
     # branch metrics [segment, position, previous, current]
-    branch = np.abs(soft[:, :, None, None]
+    branch = np.square(soft[:, :, None, None]
                     - g0[:, None, None, None] * STATE_SYMBOLS[None, None, None, :]
                     - g1[:, None, None, None] * STATE_SYMBOLS[None, None, :, None])
     branch = branch.reshape(segments, steps, 4, 3, 3)
