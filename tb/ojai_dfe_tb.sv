@@ -1,0 +1,993 @@
+// ============================================================================
+// ojai_dfe_tb.sv
+// Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module ojai_dfe_tb;
+
+    // ------------------------------------------------------------------------
+    // Register map
+    // ------------------------------------------------------------------------
+    localparam logic [7:0] ADDR_ID       = 8'h00;
+    localparam logic [7:0] ADDR_FREEZE   = 8'h01;
+    localparam logic [7:0] ADDR_STEP     = 8'h02;
+    localparam logic [7:0] ADDR_STATUS   = 8'h03;
+    localparam logic [7:0] ADDR_SQI_LAST = 8'h04;
+    localparam logic [7:0] ADDR_OFFSET   = 8'h08;
+    localparam logic [7:0] ADDR_H0       = 8'h10;
+    localparam logic [7:0] ADDR_H1       = 8'h11;
+    localparam logic [7:0] ADDR_H2       = 8'h12;
+    localparam logic [7:0] ADDR_TAIL     = 8'h18;
+    localparam logic [7:0] ADDR_ECHO     = 8'h40;
+    localparam logic [7:0] ADDR_RESET    = 8'hFF;
+
+    localparam logic [15:0] FREEZE_RESET = 16'h0007;
+    localparam logic [15:0] STEP_RESET   = 16'h0444;
+    localparam logic [15:0] H0_RESET     = 16'h2000;
+
+    localparam int LATENCY_LIMIT = 96;
+    localparam int DRAIN_CYCLES  = 80;
+    localparam int RX_RESET_REG_CYCLES = 5;
+
+    // ------------------------------------------------------------------------
+    // Design under test
+    // ------------------------------------------------------------------------
+    logic         rx_clk;
+    logic         rx_rst_n;
+    logic         eq_valid;
+    logic [99:0]  eq_sample;
+    logic [19:0]  tx_symbol;
+    logic         dec_valid;
+    logic [19:0]  dec_symbol;
+    logic [15:0]  sqi_mse;
+    logic         reg_clk;
+    logic         reg_rst_n;
+    logic         csr_req;
+    logic         csr_write;
+    logic [7:0]   csr_addr;
+    logic [15:0]  csr_wdata;
+    logic         csr_ack;
+    logic [15:0]  csr_rdata;
+    logic         scan_en;
+    logic         scan_mode;
+    logic [15:0]  scan_in;
+    logic [15:0]  scan_out;
+
+    ojai_dfe dut (
+        .rx_clk     (rx_clk),
+        .rx_rst_n   (rx_rst_n),
+        .eq_valid   (eq_valid),
+        .eq_sample  (eq_sample),
+        .tx_symbol  (tx_symbol),
+        .dec_valid  (dec_valid),
+        .dec_symbol (dec_symbol),
+        .sqi_mse    (sqi_mse),
+        .reg_clk    (reg_clk),
+        .reg_rst_n  (reg_rst_n),
+        .csr_req    (csr_req),
+        .csr_write  (csr_write),
+        .csr_addr   (csr_addr),
+        .csr_wdata  (csr_wdata),
+        .csr_ack    (csr_ack),
+        .csr_rdata  (csr_rdata),
+        .scan_en    (scan_en),
+        .scan_mode  (scan_mode),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out)
+    );
+
+    case_player u_player (
+        .rx_clk     (rx_clk),
+        .dec_valid  (dec_valid),
+        .dec_symbol (dec_symbol),
+        .sqi_mse    (sqi_mse),
+        .eq_valid   (eq_valid),
+        .eq_sample  (eq_sample),
+        .tx_symbol  (tx_symbol)
+    );
+
+    csr_host u_host (
+        .reg_clk    (reg_clk),
+        .rx_rst_n   (rx_rst_n),
+        .reg_rst_n  (reg_rst_n),
+        .csr_ack    (csr_ack),
+        .csr_rdata  (csr_rdata),
+        .csr_req    (csr_req),
+        .csr_write  (csr_write),
+        .csr_addr   (csr_addr),
+        .csr_wdata  (csr_wdata)
+    );
+
+    port_monitor u_monitor (
+        .rx_clk     (rx_clk),
+        .reg_clk    (reg_clk),
+        .rx_rst_n   (rx_rst_n),
+        .dec_valid  (dec_valid),
+        .dec_symbol (dec_symbol),
+        .sqi_mse    (sqi_mse)
+    );
+
+    // ------------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------------
+    real period_ns;
+    real reg_start_ns;
+    real watchdog_us;
+
+    // Three rx_clk periods differ from one reg_clk period by a few picoseconds,
+    // so the reg_clk edges drift slowly against rx_clk. They start 2 ns from an
+    // rx_clk edge on the side away from the drift, which keeps them 1 ns clear
+    // for about 3,600 reg_clk cycles.
+    function automatic real reg_phase(input real period);
+        real half;
+        real drift;
+        half  = period / 2.0;
+        drift = 40.0 - half * $floor(40.0 / half + 0.5);
+        return (drift >= 0.0) ? half + 2.0 : 2.0 * half - 2.0;
+    endfunction
+
+    initial begin
+        period_ns = 13.333;
+        void'($value$plusargs("period_ns=%f", period_ns));
+        reg_start_ns = reg_phase(period_ns);
+        u_player.period_ns  = period_ns;
+        u_monitor.period_ns = period_ns;
+    end
+
+    // Edges are placed from absolute times so that rounding does not accumulate
+    initial begin
+        rx_clk = 0;
+        #0.001ns;
+        for (longint toggle = 1; ; toggle++) begin
+            #((real'(toggle) * period_ns / 2.0 - $realtime) * 1ns);
+            rx_clk = ~rx_clk;
+        end
+    end
+
+    initial begin
+        reg_clk = 0;
+        #0.001ns;
+        for (longint toggle = 0; ; toggle++) begin
+            #((reg_start_ns + real'(toggle) * 20.0 - $realtime) * 1ns);
+            reg_clk = (toggle % 2 == 0);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Bench state
+    // ------------------------------------------------------------------------
+    string test;
+    int    errors;
+    int    windows;
+    int    cases_run;
+    int    compared;
+
+    logic [15:0] config_freeze;
+    logic [15:0] config_step;
+    logic [15:0] config_offset [0:7];
+    bit          known [0:255];
+    logic [15:0] known_value [0:255];
+
+    initial begin
+        errors        = 0;
+        windows       = 4;
+        cases_run     = 0;
+        compared      = 0;
+        rx_rst_n      = 1;
+        reg_rst_n     = 1;
+        scan_en       = 0;
+        scan_mode     = 0;
+        scan_in       = '0;
+    end
+
+    function automatic void fail(input string text);
+        errors++;
+        if (errors <= 20) begin
+            $display("ERROR %0t ns %s: %s", $realtime, test, text);
+        end
+    endfunction
+
+    function automatic int total_errors();
+        return errors + u_player.errors + u_host.errors + u_monitor.errors;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Register map helpers
+    // ------------------------------------------------------------------------
+    function automatic bit is_coefficient(input logic [7:0] addr);
+        if (addr >= ADDR_H0 && addr <= ADDR_H2) return 1;
+        if (addr >= ADDR_TAIL && addr <= ADDR_TAIL + 7) return 1;
+        if (addr >= ADDR_ECHO && addr < ADDR_ECHO + 8 * windows && addr[2:0] < 6) return 1;
+        return 0;
+    endfunction
+
+    function automatic bit is_offset(input logic [7:0] addr);
+        return addr >= ADDR_OFFSET && addr < ADDR_OFFSET + windows;
+    endfunction
+
+    function automatic bit is_writable(input logic [7:0] addr);
+        return addr == ADDR_FREEZE || addr == ADDR_STEP || is_offset(addr) || is_coefficient(addr);
+    endfunction
+
+    function automatic bit is_mapped(input logic [7:0] addr);
+        return addr <= ADDR_SQI_LAST || is_writable(addr);
+    endfunction
+
+    function automatic logic [15:0] id_value();
+        return {8'hDF, 8'(windows)};
+    endfunction
+
+    function automatic logic [15:0] reset_value(input logic [7:0] addr);
+        if (addr == ADDR_ID)     return id_value();
+        if (addr == ADDR_FREEZE) return FREEZE_RESET;
+        if (addr == ADDR_STEP)   return STEP_RESET;
+        if (is_offset(addr))     return 16'(64 * (addr - ADDR_OFFSET));
+        if (addr == ADDR_H0)     return H0_RESET;
+        return 16'h0000;
+    endfunction
+
+    // Value read back after a write of data to a writable register
+    function automatic logic [15:0] stored_value(input logic [7:0] addr, input logic [15:0] data);
+        int largest;
+        largest = 64 * windows - 6;
+        if (addr == ADDR_FREEZE) return data & 16'h0007;
+        if (addr == ADDR_STEP)   return data & 16'h0FFF;
+        if (is_offset(addr))     return (int'(data[8:0]) > largest) ? 16'(largest) : {7'd0, data[8:0]};
+        return data;
+    endfunction
+
+    function automatic logic [7:0] echo_addr(input int window, input int tap);
+        return 8'(ADDR_ECHO + 8 * window + tap);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Register shadow
+    // ------------------------------------------------------------------------
+    // Configuration as last written, and every coefficient whose value is
+    // known because its group has been frozen since it was last set.
+    function automatic int group_of(input logic [7:0] addr);
+        if (addr >= ADDR_ECHO) return 0;
+        if (addr == ADDR_H0)   return 2;
+        return 1;
+    endfunction
+
+    function automatic bit frozen(input int group);
+        return config_freeze[group];
+    endfunction
+
+    function automatic void shadow_reg_reset();
+        config_freeze = FREEZE_RESET;
+        config_step   = STEP_RESET;
+        for (int window = 0; window < 8; window++) begin
+            config_offset[window] = 16'(64 * window);
+        end
+    endfunction
+
+    function automatic void shadow_rx_reset();
+        for (int addr = 0; addr < 256; addr++) begin
+            known[addr]       = is_coefficient(8'(addr)) && frozen(group_of(8'(addr)));
+            known_value[addr] = reset_value(8'(addr));
+        end
+    endfunction
+
+    function automatic void shadow_write(input logic [7:0] addr, input logic [15:0] data);
+        if (addr == ADDR_FREEZE) begin
+            config_freeze = stored_value(addr, data);
+            for (int other = 0; other < 256; other++) begin
+                if (is_coefficient(8'(other)) && !frozen(group_of(8'(other)))) begin
+                    known[other] = 0;
+                end
+            end
+        end
+        if (addr == ADDR_STEP) begin
+            config_step = stored_value(addr, data);
+        end
+        if (is_offset(addr)) begin
+            config_offset[addr - ADDR_OFFSET] = stored_value(addr, data);
+            for (int tap = 0; tap < 6; tap++) begin
+                known[echo_addr(addr - ADDR_OFFSET, tap)]       = frozen(0);
+                known_value[echo_addr(addr - ADDR_OFFSET, tap)] = 16'h0000;
+            end
+        end
+        if (is_coefficient(addr)) begin
+            known[addr]       = frozen(group_of(addr));
+            known_value[addr] = data;
+        end
+    endfunction
+
+    // Step of one LMS update of a coefficient, in accumulator units
+    function automatic int lms_step(input logic [7:0] addr);
+        return 1 << config_step[4 * group_of(addr) +: 4];
+    endfunction
+
+    task automatic check_config(input string label);
+        u_host.check(ADDR_FREEZE, config_freeze, label);
+        u_host.check(ADDR_STEP, config_step, label);
+        for (int window = 0; window < windows; window++) begin
+            u_host.check(8'(ADDR_OFFSET + window), config_offset[window], label);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+    task automatic rx_drive_point();
+        @(posedge rx_clk);
+        #1ns;
+    endtask
+
+    // Both domains from reset, the rx side released last. Returns between the
+    // rx release and the next rx_clk edge, where a case may start.
+    task automatic full_reset();
+        u_player.filler_mode = u_player.FILL_ZERO;
+        rx_drive_point();
+        rx_rst_n = 0;
+        reg_rst_n = 0;
+        u_host.wait_cycles(4);
+        reg_rst_n = 1;
+        shadow_reg_reset();
+        shadow_rx_reset();
+        u_host.wait_cycles(3);
+        rx_drive_point();
+        rx_rst_n = 1;
+    endtask
+
+    task automatic rx_reset_pulse(input int reg_cycles);
+        rx_drive_point();
+        rx_rst_n = 0;
+        shadow_rx_reset();
+        u_host.wait_cycles(reg_cycles);
+        rx_drive_point();
+        rx_rst_n = 1;
+    endtask
+
+    // Reads ID once the design is out of reset; every later check takes the
+    // window count from it. The first pulse only brings the reset
+    // synchronizers to a known state: a synchronizer that starts at 0 gives no
+    // falling edge, and flops behind a closed clock gate then miss the reset.
+    task automatic learn_windows();
+        logic [15:0] id;
+        full_reset();
+        u_host.monitor_on = 1;
+        u_monitor.enabled = 1;
+        full_reset();
+        u_host.read(ADDR_ID, id);
+        if (id[15:8] != 8'hDF || id[7:0] < 3 || id[7:0] > 6) begin
+            fail($sformatf("ID reads 0x%04h", id));
+            windows = 4;
+        end else begin
+            windows = int'(id[7:0]);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Case playback
+    // ------------------------------------------------------------------------
+    // cycle of the case in which an event at time stamp falls
+    function automatic int case_cycle_now();
+        return u_player.playing ? u_player.cycle : (u_player.finished ? u_player.cycles : -1);
+    endfunction
+
+    task automatic preamble();
+        int acknowledged;
+        for (int index = 0; index < u_player.write_count; index++) begin
+            logic [7:0]  addr;
+            logic [15:0] value;
+            addr  = u_player.write_addr(index);
+            value = u_player.write_data(index);
+            u_host.write(addr, value);
+            shadow_write(addr, value);
+            acknowledged = u_player.cycle_at(u_host.ack_time);
+            if (acknowledged >= u_player.write_done) begin
+                fail($sformatf("write %0d acknowledged in cycle %0d, not before %0d",
+                               index, acknowledged, u_player.write_done));
+            end
+        end
+    endtask
+
+    // The first read starts in the first reg_clk cycle after the reset. The
+    // rest go in order of interest for as long as the next event allows.
+    task automatic check_after_reg_reset(input int next_event_cycle);
+        logic [7:0] order [$];
+        logic [15:0] before_offset [0:7];
+        int spare;
+
+        before_offset = config_offset;
+        shadow_reg_reset();
+        u_host.check(ADDR_FREEZE, FREEZE_RESET, "FREEZE after reg reset");
+
+        for (int window = 0; window < windows; window++) begin
+            if (before_offset[window] != config_offset[window]) order.push_back(8'(ADDR_OFFSET + window));
+        end
+        for (int addr = 0; addr < 256; addr++) begin
+            if (known[addr] && known_value[addr] != reset_value(8'(addr))) begin
+                order.push_back(8'(addr));
+                break;
+            end
+        end
+        order.push_back(ADDR_STEP);
+
+        spare = 3 * (2 * u_host.max_latency + 4);
+        foreach (order[index]) begin
+            if (next_event_cycle - case_cycle_now() <= spare) begin
+                $display("note: %0d reads after the reg reset left out before the next event", order.size() - index);
+                break;
+            end
+            if (is_coefficient(order[index])) begin
+                u_host.check(order[index], known_value[order[index]], "coefficient kept over reg reset");
+            end else begin
+                u_host.check(order[index], reset_value(order[index]), "configuration after reg reset");
+            end
+        end
+    endtask
+
+    task automatic run_events();
+        for (int index = 0; index < u_player.event_count; index++) begin
+            int          start;
+            int          next_start;
+            logic [7:0]  addr;
+            logic [15:0] value;
+            start = u_player.event_cycle(index);
+            addr  = u_player.event_addr(index);
+            value = u_player.event_data(index);
+            next_start = (index + 1 < u_player.event_count) ? u_player.event_cycle(index + 1) : u_player.cycles;
+
+            u_host.align();
+            while (case_cycle_now() < start && !u_player.finished) begin
+                u_host.step();
+            end
+            if (case_cycle_now() > start + 3) begin
+                $display("note: event %0d started in cycle %0d, listed for %0d", index, case_cycle_now(), start);
+            end
+
+            if (addr == ADDR_RESET) begin
+                reg_rst_n = 0;
+                u_host.wait_cycles(3);
+                reg_rst_n = 1;
+                check_after_reg_reset(next_start);
+            end else begin
+                u_host.write(addr, value);
+                shadow_write(addr, value);
+            end
+        end
+    endtask
+
+    task automatic settle_and_check_status();
+        u_player.filler_mode = u_player.FILL_ZERO;
+        repeat (DRAIN_CYCLES) @(posedge rx_clk);
+        u_host.check(ADDR_STATUS, {15'd0, u_monitor.released}, "STATUS");
+        u_host.check(ADDR_SQI_LAST, 16'(u_monitor.last_sqi), "SQI_LAST");
+    endtask
+
+    // Latency and release order of the last case
+    task automatic check_latency(input bit figures);
+        int spread;
+        u_player.check_release_order();
+        compared += u_player.compared;
+        cases_run++;
+        if (u_player.valid_out == 0) begin
+            return;
+        end
+        spread = u_player.latency_max - u_player.latency_min;
+        $display("case %s: %0d cycles compared, %0d blocks released, latency %0d, spread %0d",
+                 u_player.name, u_player.compared, u_player.valid_out, u_player.latency_max, spread);
+        if (spread != 0) begin
+            fail($sformatf("latency spread %0d (%0d to %0d)", spread, u_player.latency_min, u_player.latency_max));
+        end
+        if (u_player.latency_max > LATENCY_LIMIT) begin
+            fail($sformatf("latency %0d above %0d", u_player.latency_max, LATENCY_LIMIT));
+        end
+        if (figures) begin
+            real window;
+            real symbols;
+            window  = real'(u_player.last_out - u_player.first_out + 1);
+            symbols = 10.0 * real'(u_player.valid_out) / window;
+            $display("FIGURE symbols_per_cycle %0.3f", symbols);
+            $display("FIGURE latency_cycles %0d", u_player.latency_max);
+            $display("FIGURE latency_spread_cycles %0d", spread);
+            if (symbols < 10.0) begin
+                fail($sformatf("%0.3f symbols per cycle over the valid window", symbols));
+            end
+        end
+    endtask
+
+    // One case from a reset of both domains
+    task automatic run_case(input string name, input bit figures);
+        bit ok;
+        u_player.load(name, ok);
+        if (!ok) begin
+            return;
+        end
+        full_reset();
+        fork
+            u_player.play();
+            begin
+                preamble();
+                run_events();
+            end
+        join
+        settle_and_check_status();
+        check_latency(figures);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Runs
+    // ------------------------------------------------------------------------
+    task automatic run_workload();
+        run_case("workload", 1);
+    endtask
+
+    task automatic run_gaps();
+        run_case("gaps", 0);
+    endtask
+
+    task automatic run_tail_taps();
+        run_case("tail12", 0);
+        run_case("tail19", 0);
+    endtask
+
+    task automatic run_echo_ends();
+        run_case("echo_low", 0);
+        run_case("echo_high", 0);
+    endtask
+
+    task automatic run_offset_change();
+        run_case("offset_change", 0);
+    endtask
+
+    // Coefficients that adapt in case rx_reset_a and that case rx_reset_b
+    // does not write, read near the end of the first case and right after the
+    // preamble of the second.
+    task automatic read_probes(input logic [7:0] probes [4], output logic [15:0] values [4]);
+        foreach (probes[index]) begin
+            u_host.read(probes[index], values[index]);
+        end
+    endtask
+
+    // Case rx_reset_a ends in traffic. The rx reset follows at once, with
+    // random valid blocks on the inputs through it, and case rx_reset_b
+    // starts from its release.
+    task automatic run_rx_reset();
+        bit          ok;
+        logic [7:0]  probes [4];
+        logic [15:0] previous [4];
+        logic [15:0] freeze_kept;
+        logic [15:0] step_kept;
+        logic [15:0] offset_kept [0:7];
+        int          moved;
+
+        probes = '{ADDR_H0, ADDR_TAIL, echo_addr(0, 0), echo_addr(windows - 1, 5)};
+        u_player.load("rx_reset_a", ok);
+        if (!ok) return;
+        full_reset();
+        fork
+            u_player.play();
+            begin
+                preamble();
+                while (case_cycle_now() < u_player.cycles - 250) u_host.step();
+                read_probes(probes, previous);
+            end
+        join
+        check_latency(0);
+        freeze_kept = config_freeze;
+        step_kept   = config_step;
+        offset_kept = config_offset;
+
+        u_player.load("rx_reset_b", ok);
+        if (!ok) return;
+        u_player.filler_mode = u_player.FILL_RANDOM;
+        rx_drive_point();
+        rx_rst_n = 0;
+        shadow_rx_reset();
+        u_host.wait_cycles(RX_RESET_REG_CYCLES);
+        rx_drive_point();
+        rx_rst_n = 1;
+
+        fork
+            u_player.play();
+            begin
+                int adapt_from;
+                preamble();
+                u_host.check(ADDR_STATUS, 16'h0000, "STATUS after rx reset");
+                u_host.check(ADDR_SQI_LAST, 16'h0000, "SQI_LAST after rx reset");
+
+                // LMS updates begin 8 cycles after the first valid block
+                adapt_from = u_player.write_done + 40;
+                moved = 0;
+                foreach (probes[index]) begin
+                    logic [15:0] value;
+                    int          allowed;
+                    u_host.read(probes[index], value);
+                    allowed = lms_step(probes[index]) * (u_player.cycle_at(u_host.ack_time) - adapt_from);
+                    allowed = (allowed < 0) ? 0 : allowed;
+                    if (previous[index] != reset_value(probes[index])) moved++;
+                    if ($signed(value - reset_value(probes[index])) > allowed
+                        || $signed(reset_value(probes[index]) - value) > allowed) begin
+                        fail($sformatf("coefficient 0x%02h not cleared: 0x%04h before the rx reset, 0x%04h after",
+                                       probes[index], previous[index], value));
+                    end
+                end
+                if (moved == 0) begin
+                    fail("no probed coefficient had moved before the rx reset");
+                end
+
+                config_freeze = freeze_kept;
+                config_step   = step_kept;
+                config_offset = offset_kept;
+                check_config("configuration kept over rx reset");
+                run_events();
+            end
+        join
+        settle_and_check_status();
+        check_latency(0);
+    endtask
+
+    task automatic run_reg_reset();
+        run_case("reg_reset", 0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Adaptation
+    // ------------------------------------------------------------------------
+    // The channel of the case is estimated from its own data: the correlation
+    // of each sample with the decided symbol d back (DFE taps and main cursor,
+    // decisions from the expected outputs) or with the transmit symbol at an
+    // echo tap's distance.
+    localparam int CASE_SYMBOLS = 10 * 8192;
+
+    byte decided  [0:CASE_SYMBOLS-1];
+    byte sent     [0:CASE_SYMBOLS-1];
+    int  received [0:CASE_SYMBOLS-1];
+    bit  usable   [0:CASE_SYMBOLS-1];
+
+    function automatic byte pam3(input logic [1:0] code);
+        return code[0] ? (code[1] ? -8'sd1 : 8'sd1) : 8'sd0;
+    endfunction
+
+    function automatic void gather_symbols(input int latency);
+        for (int cycle = 0; cycle < u_player.cycles; cycle++) begin
+            logic [123:0] block;
+            logic [39:0]  outcome;
+            bit           released;
+            block = u_player.stimulus[cycle];
+            released = 0;
+            if (cycle + latency < u_player.cycles) begin
+                outcome  = u_player.expected[cycle + latency];
+                released = outcome[37] && outcome[36];
+            end
+            for (int lane = 0; lane < 10; lane++) begin
+                int symbol;
+                symbol = 10 * cycle + lane;
+                received[symbol] = int'($signed(block[20 + 10 * lane +: 10]));
+                sent[symbol]     = pam3(block[2 * lane +: 2]);
+                decided[symbol]  = released ? pam3(outcome[16 + 2 * lane +: 2]) : 8'sd0;
+                usable[symbol]   = released;
+            end
+        end
+    endfunction
+
+    function automatic real estimate(input bit echo, input int distance);
+        longint numerator;
+        longint denominator;
+        numerator   = 0;
+        denominator = 0;
+        for (int symbol = distance; symbol < 10 * u_player.cycles; symbol++) begin
+            int reference;
+            if (!usable[symbol]) continue;
+            if (echo) begin
+                reference = sent[symbol - distance];
+            end else begin
+                if (!usable[symbol - distance]) continue;
+                reference = decided[symbol - distance];
+            end
+            numerator   += longint'(received[symbol] * reference);
+            denominator += longint'(reference * reference);
+        end
+        return (denominator == 0) ? 0.0 : real'(numerator) / real'(denominator);
+    endfunction
+
+    // Every coefficient of a group that adapts must end near the estimate, and
+    // one that started far from it must have covered at least half the way.
+    task automatic check_adaptation(input logic [15:0] start [0:255]);
+        int moved;
+        moved = 0;
+        gather_symbols(u_player.latency_max);
+        for (int addr = 0; addr < 256; addr++) begin
+            logic [15:0] value;
+            real         target;
+            real         first;
+            real         last;
+            if (!is_coefficient(8'(addr)) || frozen(group_of(8'(addr)))) continue;
+            if (addr >= ADDR_ECHO) begin
+                target = estimate(1, int'(config_offset[(addr - ADDR_ECHO) / 8]) + addr % 8);
+            end else if (addr == ADDR_H0) begin
+                target = estimate(0, 0);
+            end else if (addr <= ADDR_H2) begin
+                target = estimate(0, addr - ADDR_H0);
+            end else begin
+                target = estimate(0, addr - ADDR_TAIL + 12);
+            end
+            u_host.read(8'(addr), value);
+            first = real'($signed(start[addr])) / 64.0;
+            last  = real'($signed(value)) / 64.0;
+            if (magnitude(first - target) >= 6.0) begin
+                moved++;
+                $display("coefficient 0x%02h: %0.2f to %0.2f, channel estimate %0.2f", addr, first, last, target);
+                if (magnitude(last - target) > magnitude(first - target) / 2.0) begin
+                    fail($sformatf("coefficient 0x%02h went from %0.2f to %0.2f, channel estimate %0.2f",
+                                   addr, first, last, target));
+                end
+            end else if (magnitude(last - target) > 6.0) begin
+                fail($sformatf("coefficient 0x%02h at %0.2f, channel estimate %0.2f", addr, last, target));
+            end
+        end
+        if (moved == 0) begin
+            fail("no coefficient started away from the channel");
+        end
+    endtask
+
+    function automatic real magnitude(input real value);
+        return (value < 0.0) ? -value : value;
+    endfunction
+
+    task automatic run_adapt();
+        logic [15:0] start [0:255];
+        bit ok;
+        u_player.load("adapt", ok);
+        if (!ok) return;
+        full_reset();
+        fork
+            u_player.play();
+            begin
+                preamble();
+                foreach (start[addr]) start[addr] = known_value[addr];
+            end
+        join
+        settle_and_check_status();
+        check_latency(0);
+        check_adaptation(start);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Register port collisions
+    // ------------------------------------------------------------------------
+    // Pulses a reset pin from delay reg_clk cycles after the access starts
+    task automatic access_under_reset(input bit write, input logic [7:0] addr, input logic [15:0] data,
+                                      input bit rx_pin, input bit reg_pin, input int delay, input int length,
+                                      output logic [15:0] rdata);
+        fork
+            u_host.access(write, addr, data, rdata);
+            begin
+                u_host.align();
+                repeat (delay) u_host.step();
+                if (rx_pin)  rx_rst_n  = 0;
+                if (reg_pin) reg_rst_n = 0;
+                repeat (length) u_host.step();
+                if (rx_pin)  rx_rst_n  = 1;
+                if (reg_pin) reg_rst_n = 1;
+            end
+        join
+        if (reg_pin) begin
+            shadow_reg_reset();
+        end
+    endtask
+
+    task automatic run_csr_collide();
+        logic [15:0] data;
+        logic [15:0] first;
+        logic [15:0] second;
+        int          latency;
+        int          last_delay;
+
+        // Plain access for the acknowledge latency
+        u_host.write(ADDR_H1, 16'h0123);
+        u_host.check(ADDR_H1, 16'h0123, "H1 plain write");
+        latency = u_host.last_latency;
+        last_delay = latency - 2;
+        $display("acknowledge seen %0d reg_clk cycles after the request", latency);
+        if (last_delay < 1) begin
+            fail($sformatf("acknowledge after %0d cycles leaves no room for a reset", latency));
+            last_delay = 1;
+        end
+
+        // rx reset between request and acknowledge
+        u_host.write(ADDR_STEP, 16'h0123);
+        shadow_write(ADDR_STEP, 16'h0123);
+        for (int delay = 0; delay <= last_delay; delay++) begin
+            access_under_reset(1, ADDR_H1, 16'h1000 + 16'(delay), 1, 0, delay, 1 + delay % 3, data);
+            u_host.check(ADDR_H1, 16'h1000 + 16'(delay), $sformatf("write under rx reset, delay %0d", delay));
+
+            u_host.write(ADDR_H0, 16'h1111);
+            access_under_reset(0, ADDR_H0, 16'h0000, 1, 0, delay, 1 + delay % 3, data);
+            if (data !== H0_RESET) begin
+                fail($sformatf("read of H0 under rx reset, delay %0d: 0x%04h, expected 0x%04h", delay, data, H0_RESET));
+            end
+
+            access_under_reset(0, ADDR_STEP, 16'h0000, 1, 0, delay, 2, data);
+            if (data !== 16'h0123) begin
+                fail($sformatf("read of STEP under rx reset, delay %0d: 0x%04h", delay, data));
+            end
+        end
+
+        // reg reset between request and acknowledge
+        u_host.write(ADDR_H2, 16'h0456);
+        for (int delay = 0; delay <= last_delay; delay++) begin
+            access_under_reset(1, 8'(ADDR_OFFSET + 1), 16'h0040 + 16'(delay), 0, 1, delay, 3, data);
+            shadow_write(8'(ADDR_OFFSET + 1), 16'h0040 + 16'(delay));
+            check_config($sformatf("write under reg reset, delay %0d", delay));
+
+            u_host.write(ADDR_FREEZE, 16'h0002);
+            access_under_reset(0, ADDR_FREEZE, 16'h0000, 0, 1, delay, 1 + delay % 3, data);
+            if (data !== FREEZE_RESET) begin
+                fail($sformatf("read of FREEZE under reg reset, delay %0d: 0x%04h", delay, data));
+            end
+        end
+        u_host.check(ADDR_H2, 16'h0456, "H2 kept over reg resets");
+
+        // Both resets, overlapping
+        for (int delay = 0; delay < last_delay; delay++) begin
+            fork
+                access_under_reset(1, ADDR_H2, 16'h0700 + 16'(delay), 1, 0, delay, 3, data);
+                begin
+                    u_host.align();
+                    repeat (delay + 1) u_host.step();
+                    reg_rst_n = 0;
+                    u_host.step();
+                    reg_rst_n = 1;
+                end
+            join
+            shadow_reg_reset();
+            u_host.check(ADDR_H2, 16'h0700 + 16'(delay), $sformatf("write under both resets, delay %0d", delay));
+            check_config("configuration after both resets");
+        end
+
+        // Host write against an LMS update of H0. Samples of +200 on every
+        // lane make every block update H0 upward, so the written 0x7FFF must
+        // stay, saturated, however the blocks in flight update it.
+        rx_reset_pulse(2);
+        u_player.filler = '0;
+        u_player.filler[120] = 1'b1;
+        for (int lane = 0; lane < 10; lane++) begin
+            u_player.filler[20 + 10 * lane +: 10] = 10'sd200;
+        end
+        u_player.filler_mode = u_player.FILL_FIXED;
+        u_host.wait_cycles(8);
+        u_host.check(ADDR_H0, H0_RESET, "H0 while frozen");
+        u_host.write(ADDR_FREEZE, 16'h0003);
+        u_host.read(ADDR_H0, first);
+        u_host.read(ADDR_H0, second);
+        if (!(second > first && first > H0_RESET)) begin
+            fail($sformatf("H0 not adapting: 0x%04h then 0x%04h", first, second));
+        end
+        if (first[3:0] != 4'h0 || second[3:0] != 4'h0) begin
+            fail($sformatf("H0 steps not multiples of 16: 0x%04h, 0x%04h", first, second));
+        end
+        u_host.check(ADDR_H1, 16'h0000, "H1 while the DFE group is frozen");
+        u_host.write(ADDR_H0, 16'h7FFF);
+        u_host.check(ADDR_H0, 16'h7FFF, "H0 written during updates");
+        u_player.filler_mode = u_player.FILL_ZERO;
+        u_host.write(ADDR_FREEZE, 16'h0007);
+
+        // OFFSET write clears its own window only
+        for (int window = 0; window < windows; window++) begin
+            for (int tap = 0; tap < 6; tap++) begin
+                u_host.write(echo_addr(window, tap), 16'(256 * (window + 1) + tap + 1));
+            end
+        end
+        u_host.write(8'(ADDR_OFFSET + 1), 16'd100);
+        u_host.check(8'(ADDR_OFFSET + 1), 16'd100, "OFFSET[1]");
+        for (int window = 0; window < windows; window++) begin
+            for (int tap = 0; tap < 6; tap++) begin
+                u_host.check(echo_addr(window, tap), (window == 1) ? 16'h0000 : 16'(256 * (window + 1) + tap + 1),
+                             "echo coefficient after OFFSET[1] write");
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Register map
+    // ------------------------------------------------------------------------
+    task automatic run_registers();
+        logic [7:0] probes [$];
+        int largest;
+        largest = 64 * windows - 6;
+
+        // Mapped addresses, and unmapped ones beside each field and at the
+        // far ends of the map. A full sweep of 256 addresses would outlast
+        // the drift window of reg_clk.
+        for (int addr = 0; addr < 256; addr++) begin
+            if (is_mapped(8'(addr)) || (addr >= 5 && addr < 8) || (addr >= ADDR_OFFSET && addr < ADDR_OFFSET + 8)
+                || (addr > ADDR_H2 && addr < ADDR_TAIL)
+                || (addr >= ADDR_ECHO && addr < ADDR_ECHO + 8 * windows && addr[2:0] >= 6 && addr < ADDR_ECHO + 8)
+                || addr == ADDR_ECHO + 8 * windows || addr == 8'h20 || addr == 8'h3F || addr == 8'h7F
+                || addr == 8'h80 || addr == 8'h90 || addr == 8'hC0 || addr == 8'hFF) begin
+                probes.push_back(8'(addr));
+            end
+        end
+
+        // Reset values
+        foreach (probes[index]) begin
+            logic [7:0] addr;
+            addr = probes[index];
+            u_host.check(addr, is_mapped(addr) ? reset_value(addr) : 16'h0000, "reset value");
+        end
+
+        // A pattern unique to each address, upper byte all ones
+        foreach (probes[index]) begin
+            u_host.write(probes[index], {8'hFF, ~probes[index]});
+        end
+        foreach (probes[index]) begin
+            logic [7:0] addr;
+            addr = probes[index];
+            u_host.check(addr, is_writable(addr) ? stored_value(addr, {8'hFF, ~addr}) : (is_mapped(addr) ? reset_value(addr) : 16'h0000),
+                         "address pattern");
+        end
+
+        // Field widths and OFFSET clamping
+        u_host.write(ADDR_FREEZE, 16'hFFF8);
+        u_host.check(ADDR_FREEZE, 16'h0000, "FREEZE upper bits");
+        u_host.write(ADDR_FREEZE, 16'h0005);
+        u_host.check(ADDR_FREEZE, 16'h0005, "FREEZE");
+        u_host.write(ADDR_STEP, 16'hF000);
+        u_host.check(ADDR_STEP, 16'h0000, "STEP upper bits");
+        u_host.write(ADDR_STEP, 16'h5A5A);
+        u_host.check(ADDR_STEP, 16'h0A5A, "STEP");
+        for (int window = 0; window < windows; window++) begin
+            u_host.write(8'(ADDR_OFFSET + window), 16'(largest + 1 - window));
+        end
+        for (int window = 0; window < windows; window++) begin
+            u_host.check(8'(ADDR_OFFSET + window), 16'(window == 0 ? largest : largest + 1 - window), "OFFSET near its limit");
+        end
+        u_host.write(ADDR_OFFSET, 16'hFE00);
+        u_host.check(ADDR_OFFSET, 16'h0000, "OFFSET upper bits");
+        u_host.write(ADDR_OFFSET, 16'h0200 + 16'(largest - 1));
+        u_host.check(ADDR_OFFSET, 16'(largest - 1), "OFFSET bit 9");
+        u_host.write(ADDR_OFFSET, 16'h0155);
+        u_host.check(ADDR_OFFSET, 16'h0155 > largest ? 16'(largest) : 16'h0155, "OFFSET");
+        u_host.check(ADDR_ID, id_value(), "ID");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Main
+    // ------------------------------------------------------------------------
+    initial begin
+        test = "workload";
+        void'($value$plusargs("test=%s", test));
+        watchdog_us = 400.0;
+
+        learn_windows();
+
+        case (test)
+            "workload":      run_workload();
+            "rx_reset":      run_rx_reset();
+            "reg_reset":     run_reg_reset();
+            "csr_collide":   run_csr_collide();
+            "gaps":          run_gaps();
+            "tail_taps":     run_tail_taps();
+            "echo_ends":     run_echo_ends();
+            "offset_change": run_offset_change();
+            "adapt":         run_adapt();
+            "registers":     run_registers();
+            default:         fail({"unknown test ", test});
+        endcase
+
+        $display("%s: %0d cases, %0d cycles compared, %0d register accesses, %0d errors, %0.1f us, edge spacing %0.3f ns",
+                 test, cases_run, compared, u_host.accesses, total_errors(), $realtime / 1000.0, u_monitor.closest);
+        if (total_errors() == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %s: %0d errors", test, total_errors());
+        end
+        $finish;
+    end
+
+    initial begin
+        #1ns;
+        #(watchdog_us * 1us);
+        $display("BENCH FAIL %s: watchdog at %0.0f us", test, watchdog_us);
+        $finish;
+    end
+
+endmodule
