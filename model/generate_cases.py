@@ -209,13 +209,14 @@ def decision_errors(case, remote, ports, first=0):
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
-def link_channel():
+def link_channel(noise_rms=6.0):
     return Channel(h1=24, h2=8, tail={13: 6, 17: -4},
-                   reflections=[(37, [18, -9, 4]), (150, [10, 5])], noise_rms=6.0)
+                   reflections=[(37, [18, -9, 4]), (150, [10, 5])], noise_rms=noise_rms)
 
 
 def workload(windows):
-    case = Case("workload", windows, 101, link_channel())
+    # Noisy enough that the detectors overrule some DFE decisions
+    case = Case("workload", windows, 101, link_channel(noise_rms=20.0))
     case.write(ADDR_OFFSET + 0, 35)
     case.write(ADDR_OFFSET + 1, 148)
     case.write(echo_addr(0, 2), coef(16))
@@ -230,7 +231,6 @@ def workload(windows):
     case.write(ADDR_STEP, 0x0222)
     case.write(ADDR_FREEZE, 0x0000)
     case.cycles = 4000
-    case.correct_from = 0
     return case
 
 
