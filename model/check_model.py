@@ -24,7 +24,7 @@ from ojai_model import (ACC_MAX, ADDR_ECHO, ADDR_FREEZE, ADDR_H0, ADDR_H1,
 # ----------------------------------------------------------------------------
 def path_metric(soft, g0, g1, previous, symbols):
     before = np.concatenate(([previous], symbols[:-1]))
-    return int(np.square(soft - g0 * symbols - g1 * before).sum())
+    return int((np.minimum(1023, np.square(soft - g0 * symbols - g1 * before)) >> 2).sum())
 
 
 def check_viterbi():
@@ -39,7 +39,7 @@ def check_viterbi():
         previous = sequences[:, 0]
         symbols = sequences[:, 1:]
         before = np.concatenate((previous[:, None], symbols[:, :-1]), axis=1)
-        metrics = np.square(soft - g0 * symbols - g1 * before).sum(axis=1)
+        metrics = (np.minimum(1023, np.square(soft - g0 * symbols - g1 * before)) >> 2).sum(axis=1)
         best = metrics.min()
 
         decisions, metric = viterbi(soft, g0, g1)

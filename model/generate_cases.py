@@ -23,7 +23,7 @@ CASES_DIR = REPOSITORY / "tests" / "cases"
 # ----------------------------------------------------------------------------
 # Bench timing assumptions
 # ----------------------------------------------------------------------------
-WRITE_CYCLES = 40
+WRITE_CYCLES = 48
 WRITE_MARGIN = 40
 VALID_MARGIN = 32
 

@@ -128,9 +128,9 @@ def viterbi(soft, g0, g1):
     steps = positions // 4
 
     # branch metrics [segment, position, previous, current]
-    branch = np.square(soft[:, :, None, None]
+    branch = np.minimum(1023, np.square(soft[:, :, None, None]
                     - g0[:, None, None, None] * STATE_SYMBOLS[None, None, None, :]
-                    - g1[:, None, None, None] * STATE_SYMBOLS[None, None, :, None])
+                    - g1[:, None, None, None] * STATE_SYMBOLS[None, None, :, None])) >> 2
     branch = branch.reshape(segments, steps, 4, 3, 3)
 
     # lookahead [segment, step, start, ...]

@@ -33,7 +33,7 @@ module viterbi_detector #(
     // ------------------------------------------------------------------------
     // Functions
     // ------------------------------------------------------------------------
-    // |q - G0*c - G1*u| with state u and symbol c as indices (0: -1, 1: 0, 2: +1)
+    // min((q - G0*c - G1*u)^2, 1023) / 4 with state u and symbol c as indices (0: -1, 1: 0, 2: +1)
     function automatic logic [7:0] branch_metric(
         input logic signed [5:0] sample,
         input int                u,
@@ -44,6 +44,8 @@ module viterbi_detector #(
         input logic signed [8:0] g_diff
     );
         logic signed [9:0] error;
+        logic [7:0]        magnitude;
+        logic [9:0]        square;
         unique case (3 * u + c)
             0:       error = 10'(sample) + 10'(g_sum);
             1:       error = 10'(sample) + 10'(g1);
@@ -55,7 +57,9 @@ module viterbi_detector #(
             7:       error = 10'(sample) - 10'(g1);
             default: error = 10'(sample) - 10'(g_sum);
         endcase
-        return error[9] ? 8'(-error) : 8'(error);
+        magnitude = error[9] ? 8'(-error) : 8'(error);
+        square = magnitude[4:0] * magnitude[4:0];
+        return (magnitude[7:5] != 3'd0) ? 8'd255 : square[9:2];
     endfunction
 
     // Index of the smallest of three, ties to the lowest index
@@ -75,20 +79,20 @@ module viterbi_detector #(
 
     // The same on modulo path metrics, ordered by the sign of the difference
     function automatic logic [1:0] modulo_minimum_index(
-        input logic [11:0] a,
-        input logic [11:0] b,
-        input logic [11:0] c
+        input logic [12:0] a,
+        input logic [12:0] b,
+        input logic [12:0] c
     );
-        logic [11:0] c_minus_a;
-        logic [11:0] c_minus_b;
-        logic [11:0] b_minus_a;
+        logic [12:0] c_minus_a;
+        logic [12:0] c_minus_b;
+        logic [12:0] b_minus_a;
         c_minus_a = c - a;
         c_minus_b = c - b;
         b_minus_a = b - a;
-        if (c_minus_a[11] && c_minus_b[11]) begin
+        if (c_minus_a[12] && c_minus_b[12]) begin
             return 2'd2;
         end
-        if (b_minus_a[11]) begin
+        if (b_minus_a[12]) begin
             return 2'd1;
         end
         return 2'd0;
@@ -401,9 +405,9 @@ module viterbi_detector #(
     // ------------------------------------------------------------------------
     // Lookahead over three positions
     // ------------------------------------------------------------------------
-    logic [8:0] sum3 [3][3][3];
+    logic [9:0] sum3 [3][3][3];
     logic [1:0] choice3 [3][3];
-    logic [8:0] metric3 [3][3];
+    logic [9:0] metric3 [3][3];
     logic [3:0] route3 [3][3];
     logic [7:0] branch_fourth [3][3];
 
@@ -411,9 +415,9 @@ module viterbi_detector #(
         for (int s = 0; s < 3; s++) begin
             for (int c = 0; c < 3; c++) begin
                 for (int p = 0; p < 3; p++) begin
-                    sum3[s][c][p] = metric2[s][p] + 9'(branch_third[p][c]);
+                    sum3[s][c][p] = 10'(metric2[s][p]) + 10'(branch_third[p][c]);
                 end
-                choice3[s][c] = minimum_index(10'(sum3[s][c][0]), 10'(sum3[s][c][1]), 10'(sum3[s][c][2]));
+                choice3[s][c] = minimum_index(sum3[s][c][0], sum3[s][c][1], sum3[s][c][2]);
             end
         end
     end
@@ -440,7 +444,7 @@ module viterbi_detector #(
         for (int s = 0; s < 3; s++) begin
             for (int e = 0; e < 3; e++) begin
                 for (int p = 0; p < 3; p++) begin
-                    sum4[s][e][p] = 10'(metric3[s][p]) + 10'(branch_fourth[p][e]);
+                    sum4[s][e][p] = metric3[s][p] + 10'(branch_fourth[p][e]);
                 end
                 choice4[s][e] = minimum_index(sum4[s][e][0], sum4[s][e][1], sum4[s][e][2]);
             end
@@ -459,11 +463,11 @@ module viterbi_detector #(
     // ------------------------------------------------------------------------
     // Add-compare-select, one step per cycle
     // ------------------------------------------------------------------------
-    // Path metrics are compared modulo 2^12. They spread by at most 640, so
+    // Path metrics are compared modulo 2^13. They spread by at most 1020, so
     // the candidates of a step stay within half the range.
-    logic [11:0] candidate [3][3];
+    logic [12:0] candidate [3][3];
     logic [1:0]  choice [3];
-    logic [11:0] path_metric [3];
+    logic [12:0] path_metric [3];
     logic [1:0]  survivor_source [3];
     logic [7:0]  survivor_symbols [3];
     logic [1:0]  best_state;
@@ -471,7 +475,7 @@ module viterbi_detector #(
     always_comb begin
         for (int e = 0; e < 3; e++) begin
             for (int s = 0; s < 3; s++) begin
-                candidate[e][s] = path_metric[s] + 12'(metric4[s][e]);
+                candidate[e][s] = path_metric[s] + 13'(metric4[s][e]);
             end
             choice[e] = modulo_minimum_index(candidate[e][0], candidate[e][1], candidate[e][2]);
         end
