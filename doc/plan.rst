@@ -260,13 +260,14 @@ The state is the previous symbol, with index 0 for -1, 1 for 0 and 2 for +1.
 Every tie goes to the lowest index. The branch metric of position p from
 state value u (symbol p-1) to symbol c is::
 
-    BM_p(u, c) = (q_p - G0*c - G1*u)^2
+    d          = q_p - G0*c - G1*u
+    BM_p(u, c) = min(d^2, 1023) >> 2
 
 The squared metric is used because the absolute difference gave more errors
-than the DFE alone on the link of the model's demonstration. Every path of a
-step holds exactly one branch of each position, so an implementation may drop
-the term q_p^2 that all branches of a position share and compute
-G^2 - 2*q_p*G with G = G0*c + G1*u. The decisions are then identical.
+than the DFE alone on the link of the model's demonstration. Saturating the
+square at 1023 and dropping two bits keeps every branch metric in 8 bits and
+gave the same error count as the full square, because a branch with
+|d| of 32 or more is never on a surviving path at a usable SNR.
 
 Four positions are taken per step, and step i (i = 0 to 39) covers positions
 4i to 4i+3. For each start state s (symbol 4i-1) and end state e (symbol
@@ -285,9 +286,9 @@ follow::
     PM_i+1[e]  = min over s of (PM_i[s] + M_i[s][e])
 
 The best end state is the argmin of PM_40. Tracing back through the 40 steps
-gives decisions for all 160 positions. The RTL keeps modulo path metrics wide
-enough for the largest spread (four squared branches of up to 160^2) and a register exchange, and its results equal those of the
-exact integer model.
+gives decisions for all 160 positions. The RTL keeps 13-bit modulo path metrics, which is enough for a spread of
+4 x 255 = 1020, and a register exchange. Its results equal those of the exact
+integer model.
 
 A detector has 42 cycles per segment for 40 steps. The 27 paths between each
 pair of start and end states are reduced outside the ACS, so the ACS loop
