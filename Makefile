@@ -1,0 +1,158 @@
+# ============================================================================
+# Makefile
+# Build flow of ojai_dfe
+# ============================================================================
+
+TOP          := ojai_dfe
+THREADS      ?= 4
+
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+SIGNOFF_HOME ?= /opt/signoff
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+
+# CI starts without the link to the shared build cache
+BUILD        := build
+$(shell test -d $(BUILD) || { rm -f $(BUILD); mkdir -p $(BUILD); })
+
+SYNTH        := $(BUILD)/synth
+LAYOUT       := $(BUILD)/$(TOP)
+KIT          := $(BUILD)/kit
+LOGS         := $(LAYOUT)/logs
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+SRAM         := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SRAM_LEF     := $(SRAM_DIR)/lef/$(SRAM).lef
+SLOW_LIB     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIB     := $(KIT)/$(SRAM)_TT_1p8V_25C.lib
+
+# No cell reaches the 40 ps limit on the SRAM address and mask pins, so the
+# run-time view asks for what a strong buffer next to the pin gives
+SRAM_PIN_SLEW := 0.08
+
+$(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed 's/max_transition *: *0\.04 *;/max_transition : $(SRAM_PIN_SLEW);/' $< > $@
+
+# ----------------------------------------------------------------------------
+# Design inputs
+# ----------------------------------------------------------------------------
+
+RTL          := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC     := constraints/$(TOP)_func.sdc
+SHIFT_SDC    := constraints/$(TOP)_shift.sdc
+
+export TOP THREADS PLATFORM_DIR SIGNOFF_HOME
+export LIB_FILES  = $(abspath $(SLOW_LIB) $(SRAM_LIB))
+export LEF_FILES  = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+export SDC_FILE   = $(abspath $(FUNC_SDC))
+
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only when
+# they differ, so a stage runs again on a change of content, never of date
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(SYNTH)/$(TOP).v
+
+$(SYNTH)/inputs.sum: $(RTL) $(FUNC_SDC) tools/synth.tcl flow/settings.tcl $(SLOW_LIB) $(SRAM_LIB) FORCE
+	$(stamp)
+
+$(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sum
+	rm -rf $(SYNTH)/stages
+	SYNTH_DIR=$(SYNTH) RTL_FILES="$(RTL)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEF) $(SRAM_LEF)" \
+	    $(SYNTH_CMD) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
+	@cat $(SYNTH)/reports/summary.txt
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+FLOW_COMMON  := flow/settings.tcl $(FUNC_SDC) $(SLOW_LIB) $(SRAM_LIB)
+OPEN_COMMON  := $(FLOW_COMMON) flow/open.tcl
+
+# stage script, previous database -> database
+define layout_stage
+$(LAYOUT)/$(1).sum: flow/$(2).tcl $(3) $(4) FORCE
+	$$(stamp)
+
+$(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).sum
+	@mkdir -p $(LOGS)
+	IN_DB=$(abspath $(3)) OUT_DB=$(abspath $(LAYOUT)/$(1)) \
+	    $(PNR_CMD) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+endef
+
+$(LAYOUT)/1_floorplan.sum: flow/floorplan.tcl $(SYNTH)/$(TOP).v $(FLOW_COMMON) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) FORCE
+	$(stamp)
+
+$(LAYOUT)/1_floorplan.odb: $(LAYOUT)/1_floorplan.sum
+	@mkdir -p $(LOGS)
+	NETLIST=$(abspath $(SYNTH)/$(TOP).v) OUT_DB=$(abspath $(LAYOUT)/1_floorplan) \
+	    $(PNR_CMD) flow/floorplan.tcl > $(LOGS)/1_floorplan.log 2>&1 || { tail -20 $(LOGS)/1_floorplan.log; exit 1; }
+
+$(eval $(call layout_stage,2_scan_swap,scan_swap,$(LAYOUT)/1_floorplan.odb,$(OPEN_COMMON)))
+$(eval $(call layout_stage,3_pdn,pdn,$(LAYOUT)/2_scan_swap.odb,$(OPEN_COMMON)))
+$(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT)/3_pdn.odb,$(OPEN_COMMON)))
+$(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT)/4_global_place.odb,$(OPEN_COMMON)))
+$(eval $(call layout_stage,6_place,place,$(LAYOUT)/5_scan_stitch.odb,$(OPEN_COMMON)))
+
+.PHONY: floorplan place
+floorplan: $(LAYOUT)/3_pdn.odb
+place: $(LAYOUT)/reports/place.sum $(LAYOUT)/place.png
+
+# ----------------------------------------------------------------------------
+# Reports and picture
+# ----------------------------------------------------------------------------
+
+$(LAYOUT)/reports/place.sum: $(LAYOUT)/6_place.odb flow/report.tcl
+	@mkdir -p $(@D)
+	IN_DB=$(abspath $<) REPORT_DIR=$(abspath $(@D)) STAGE=place \
+	    $(PNR_CMD) flow/report.tcl > $(LOGS)/report_place.log 2>&1 || { tail -20 $(LOGS)/report_place.log; exit 1; }
+	@cat $@
+
+$(LAYOUT)/place.png: $(LAYOUT)/6_place.odb flow/image.tcl
+	IN_DEF=$(abspath $(LAYOUT)/6_place.def) OUT_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/image.tcl > $(LOGS)/image_place.log 2>&1 || { tail -20 $(LOGS)/image_place.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan
+check-floorplan: $(LAYOUT)/reports/place.sum
+	FLOORPLAN_DEF=$(abspath $(LAYOUT)/1_floorplan.def) PLACED_DEF=$(abspath $(LAYOUT)/6_place.def) \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Model cases
+# ----------------------------------------------------------------------------
+
+.PHONY: cases
+cases:
+	python3 model/generate_cases.py
+
+.PHONY: clean
+clean:
+	rm -rf $(SYNTH) $(LAYOUT) $(KIT)
