@@ -85,7 +85,7 @@ module case_player #(
     function automatic void fail(input string text);
         errors++;
         if (errors <= 20) begin
-            $display("ERROR %0t ns %s cycle %0d: %s", $realtime, name, cycle, text);
+            $display("ERROR %0.1f ns %s cycle %0d: %s", $realtime, name, cycle, text);
         end
     endfunction
 

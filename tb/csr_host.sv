@@ -52,7 +52,7 @@ module csr_host (
     function automatic void fail(input string text);
         errors++;
         if (errors <= 20) begin
-            $display("ERROR %0t ns csr: %s", $realtime, text);
+            $display("ERROR %0.1f ns csr: %s", $realtime, text);
         end
     endfunction
 

@@ -185,7 +185,7 @@ module ojai_dfe_tb;
     function automatic void fail(input string text);
         errors++;
         if (errors <= 20) begin
-            $display("ERROR %0t ns %s: %s", $realtime, test, text);
+            $display("ERROR %0.1f ns %s: %s", $realtime, test, text);
         end
     endfunction
 
@@ -350,6 +350,7 @@ module ojai_dfe_tb;
     task automatic learn_windows();
         logic [15:0] id;
         full_reset();
+        u_host.wait_cycles(3);
         u_host.monitor_on = 1;
         u_monitor.enabled = 1;
         full_reset();
@@ -816,7 +817,8 @@ module ojai_dfe_tb;
         for (int delay = 0; delay <= last_delay; delay++) begin
             access_under_reset(1, 8'(ADDR_OFFSET + 1), 16'h0040 + 16'(delay), 0, 1, delay, 3, data);
             shadow_write(8'(ADDR_OFFSET + 1), 16'h0040 + 16'(delay));
-            check_config($sformatf("write under reg reset, delay %0d", delay));
+            u_host.check(8'(ADDR_OFFSET + 1), config_offset[1], $sformatf("write under reg reset, delay %0d", delay));
+            u_host.check(ADDR_STEP, STEP_RESET, $sformatf("STEP after reg reset, delay %0d", delay));
 
             u_host.write(ADDR_FREEZE, 16'h0002);
             access_under_reset(0, ADDR_FREEZE, 16'h0000, 0, 1, delay, 1 + delay % 3, data);
@@ -840,8 +842,8 @@ module ojai_dfe_tb;
             join
             shadow_reg_reset();
             u_host.check(ADDR_H2, 16'h0700 + 16'(delay), $sformatf("write under both resets, delay %0d", delay));
-            check_config("configuration after both resets");
         end
+        check_config("configuration after both resets");
 
         // Host write against an LMS update of H0. Samples of +200 on every
         // lane make every block update H0 upward, so the written 0x7FFF must

@@ -39,7 +39,7 @@ module port_monitor (
     function automatic void fail(input string text);
         errors++;
         if (errors <= 20) begin
-            $display("ERROR %0t ns ports: %s", $realtime, text);
+            $display("ERROR %0.1f ns ports: %s", $realtime, text);
         end
     endfunction
 
