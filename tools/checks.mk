@@ -1,0 +1,97 @@
+# ============================================================================
+# checks.mk
+# Project checks that sign-off does not make
+# ============================================================================
+
+CHECKS         ?= $(BUILD)/checks
+CHECK_TIMEOUT  ?= 1800
+CHECK_LAYOUT   ?= $(BUILD)/final/$(TOP).def
+CHECK_SPEF_DIR ?=
+SCAN_CHAINS    ?= $(LAYOUT)/5_scan_stitch.chains.tsv
+SCAN_NETLIST   ?= $(CHECKS)/scan/$(TOP).v
+RESET_NETLIST  ?= $(SYNTH)/$(TOP).v
+FLOORPLAN_DEF  ?= $(LAYOUT)/1_floorplan.def
+SIGNOFF_OUT    ?= $(BUILD)/signoff/$(TOP)
+
+CELL_LIB_DIR    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+CELL_VERILOG    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIM_MODELS      = tb/models/sky130_fd_sc_hd__sdlclkp_4.sv tb/models/$(SRAM).sv
+
+# The kit models come first with -v, so that the clock gate model of tb/models
+# replaces the kit's. Flops keep their unit delay and everything else has
+# none, which keeps the gated and buffered clocks free of races.
+GATE_SIM = $(SIM_CMD) sim -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify --timescale 1ns/1ps \
+           --threads $(THREADS) --seed 1 \
+           -v $(CELL_VERILOG)/primitives.v -v $(CELL_VERILOG)/sky130_fd_sc_hd.v $(SIM_MODELS)
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+# Runs a command into a log. A crash, a time-out or a missing closing line
+# fails the check as surely as a failed item.
+define run_check
+	@mkdir -p $(dir $(2))
+	@status=0; timeout $(CHECK_TIMEOUT) env $(1) > $(2) 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL)  ' $(2); \
+	closing=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(2) | tail -1); \
+	echo "$${closing:-no closing line}"; \
+	if [ $$status -ne 0 ] || [ "$${closing##*, }" != "0 failed" ]; then \
+	    tail -5 $(2); echo "check failed with status $$status, see $(2)"; exit 1; \
+	fi
+endef
+
+.PHONY: checks check-utilization check-reset check-scan check-clocks check-met5 check-macro-power
+checks: check-utilization check-reset check-scan check-clocks check-met5 check-macro-power
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+check-utilization: $(SYNTH)/$(TOP).v $(FLOORPLAN_DEF)
+	$(call run_check,NETLIST=$(SYNTH)/$(TOP).v FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	    $(PNR_CMD) scripts/utilization.tcl,$(CHECKS)/utilization.log)
+
+# ----------------------------------------------------------------------------
+# Netlist simulations
+# ----------------------------------------------------------------------------
+
+check-reset: $(RESET_NETLIST)
+	$(call run_check,$(GATE_SIM) $(RESET_NETLIST) tb/reset_xcheck_tb.sv --top reset_xcheck_tb,$(CHECKS)/reset.log)
+
+$(CHECKS)/scan/$(TOP).v: $(CHECK_LAYOUT) scripts/write_netlist.tcl scripts/common.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DB=$(CHECK_LAYOUT) OUT_NETLIST=$@ $(PNR_CMD) scripts/write_netlist.tcl \
+	    > $(CHECKS)/scan/netlist.log 2>&1 || { tail -5 $(CHECKS)/scan/netlist.log; exit 1; }
+
+check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(call run_check,$(GATE_SIM) $(SCAN_NETLIST) tb/scan_shift_tb.sv --top scan_shift_tb \
+	    +chains=$(SCAN_CHAINS),$(CHECKS)/scan.log)
+
+# ----------------------------------------------------------------------------
+# Clocks and routing layers
+# ----------------------------------------------------------------------------
+
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+role_ss_100C_1v60 := slow
+role_tt_025C_1v80 := typical
+role_ff_n40C_1v95 := fast
+
+.PHONY: $(addprefix check-clocks-,$(CLOCK_CORNERS))
+check-clocks: $(addprefix check-clocks-,$(CLOCK_CORNERS))
+
+$(addprefix check-clocks-,$(CLOCK_CORNERS)): check-clocks-%: $(CHECK_LAYOUT) $(SRAM_LIB)
+	$(call run_check,CORNER=$* SIGNOFF_ROLE=$(role_$*) LAYOUT_DB=$(CHECK_LAYOUT) \
+	    LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(abspath $(SRAM_LIB))" \
+	    SPEF=$(if $(CHECK_SPEF_DIR),$(CHECK_SPEF_DIR)/$(TOP)_$*.spef) \
+	    $(PNR_CMD) scripts/clock_report.tcl,$(CHECKS)/clocks_$*.log)
+
+check-met5: $(CHECK_LAYOUT)
+	$(call run_check,LAYOUT_DB=$(CHECK_LAYOUT) $(PNR_CMD) scripts/count_met5_signals.tcl,$(CHECKS)/met5.log)
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+check-macro-power:
+	$(call run_check,python3 scripts/macro_power.py $(SIGNOFF_OUT),$(CHECKS)/macro_power.log)
