@@ -167,7 +167,7 @@ module ojai_dfe #(
     );
 
     logic         soft_valid;
-    logic [59:0]  soft;
+    logic [59:0]  soft_sample;
     logic [159:0] slicer_error;
     logic [59:0]  soft_dec_window;
 
@@ -181,7 +181,7 @@ module ojai_dfe #(
         .h1_block        (h1_block),
         .h2_block        (h2_block),
         .soft_valid      (soft_valid),
-        .soft            (soft),
+        .soft_sample            (soft_sample),
         .slicer_error    (slicer_error),
         .soft_dec_window (soft_dec_window)
     );
@@ -243,7 +243,7 @@ module ojai_dfe #(
             .rst_n         (rx_reset_n),
             .scan_en       (scan_en),
             .scan_mode     (scan_mode),
-            .soft          (soft),
+            .soft_sample          (soft_sample),
             .h0            (h0),
             .h1            (h1),
             .seg_done      (seg_done[d]),

@@ -3,9 +3,6 @@
 // Segment store and four-step lookahead Viterbi detector
 // ============================================================================
 
-// soft is a keyword from 1800-2012 on, so the file is read with the 2009 set
-`begin_keywords "1800-2009"
-
 module viterbi_detector #(
     parameter int INDEX = 0
 ) (
@@ -13,7 +10,7 @@ module viterbi_detector #(
     input  logic         rst_n,
     input  logic         scan_en,
     input  logic         scan_mode,
-    input  logic [59:0]  soft,
+    input  logic [59:0]  soft_sample,
     input  logic [9:0]   h0,
     input  logic [9:0]   h1,
     output logic         seg_done,
@@ -229,7 +226,7 @@ module viterbi_detector #(
         .write_clk     (write_clk_low),
         .write_enable  (write_enable),
         .write_address (write_address),
-        .write_data    ({2'b00, soft[29:0]}),
+        .write_data    ({2'b00, soft_sample[29:0]}),
         .read_clk      (clk),
         .read_enable   (read_enable_low),
         .read_address  (read_address_low),
@@ -241,7 +238,7 @@ module viterbi_detector #(
         .write_clk     (write_clk_high),
         .write_enable  (write_enable),
         .write_address (write_address),
-        .write_data    ({2'b00, soft[59:30]}),
+        .write_data    ({2'b00, soft_sample[59:30]}),
         .read_clk      (clk),
         .read_enable   (read_enable_high),
         .read_address  (read_address_high),
@@ -546,4 +543,3 @@ module viterbi_detector #(
 
 endmodule
 
-`end_keywords

@@ -3,9 +3,6 @@
 // Soft samples and slicer errors for detection
 // ============================================================================
 
-// Read as 1800-2009 because the port soft is a keyword from 1800-2012 on
-`begin_keywords "1800-2009"
-
 module viterbi_prepare (
     input  logic         clk,
     input  logic         rst_n,
@@ -16,7 +13,7 @@ module viterbi_prepare (
     input  logic [9:0]   h1_block,
     input  logic [9:0]   h2_block,
     output logic         soft_valid,
-    output logic [59:0]  soft,
+    output logic [59:0]  soft_sample,
     output logic [159:0] slicer_error,
     output logic [59:0]  soft_dec_window
 );
@@ -75,11 +72,10 @@ module viterbi_prepare (
     always_ff @(posedge clk) begin
         soft_dec_window <= dec_window;
         for (int lane = 0; lane < LANES; lane++) begin
-            soft[6*lane +: 6]           <= quantized[lane];
+            soft_sample[6*lane +: 6]           <= quantized[lane];
             slicer_error[16*lane +: 16] <= error[lane];
         end
     end
 
 endmodule
 
-`end_keywords
