@@ -4,7 +4,7 @@
 // ============================================================================
 
 module ojai_dfe #(
-    parameter int ECHO_WINDOWS = 4
+    parameter int ECHO_WINDOWS = 3
 ) (
     input  logic         rx_clk,
     input  logic         rx_rst_n,
