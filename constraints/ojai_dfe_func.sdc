@@ -91,6 +91,25 @@ set_input_delay  {*}$reg_outside -min 0.0  [get_ports {csr_req csr_write csr_add
 set_output_delay {*}$reg_outside -max 20.0 [get_ports {csr_ack csr_rdata[*]}]
 set_output_delay {*}$reg_outside -min 0.0  [get_ports {csr_ack csr_rdata[*]}]
 
+# Scan chains, south edge. Chain 0 holds the reg_clk flops and chains 1 to 15
+# the rx_clk flops. The ports carry nothing in functional mode, so they get
+# half a period outside.
+set rx_scan_in   [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                             scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
+                             scan_in[15]}]
+set rx_scan_out  [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                             scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
+                             scan_out[15]}]
+
+set_input_delay  {*}$rx_outside  -max 6.7  $rx_scan_in
+set_input_delay  {*}$rx_outside  -min 0.0  $rx_scan_in
+set_output_delay {*}$rx_outside  -max 6.7  $rx_scan_out
+set_output_delay {*}$rx_outside  -min 0.0  $rx_scan_out
+set_input_delay  {*}$reg_outside -max 20.0 [get_ports {scan_in[0]}]
+set_input_delay  {*}$reg_outside -min 0.0  [get_ports {scan_in[0]}]
+set_output_delay {*}$reg_outside -max 20.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$reg_outside -min 0.0  [get_ports {scan_out[0]}]
+
 # ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------
@@ -112,11 +131,3 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks rx_clk]
 # and has no hold check.
 set_max_delay 13.3 -ignore_clock_latency -from [get_ports {rx_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rx_rst_n reg_rst_n}]
-
-# ----------------------------------------------------------------------------
-# Scan ports
-# ----------------------------------------------------------------------------
-
-# scan_out carries shift data only. In functional mode it follows the last flop
-# of each chain and nothing outside the block reads it.
-set_false_path -to [get_ports {scan_out[*]}]
