@@ -67,6 +67,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+.DELETE_ON_ERROR:
+
 .PHONY: FORCE
 FORCE:
 
@@ -84,6 +86,7 @@ $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sum
 	rm -rf $(SYNTH)/stages
 	SYNTH_DIR=$(SYNTH) RTL_FILES="$(RTL)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEF) $(SRAM_LEF)" \
 	    $(SYNTH_CMD) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
+	@! grep -E '$(SYNTH_STOP)' $(SYNTH)/synth.log
 	@cat $(SYNTH)/reports/summary.txt
 
 # ----------------------------------------------------------------------------
@@ -102,6 +105,7 @@ $(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).sum
 	@mkdir -p $(LOGS)
 	IN_DB=$(abspath $(3)) OUT_DB=$(abspath $(LAYOUT)/$(1)) \
 	    $(PNR_CMD) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@! grep -E '$(PNR_STOP)' $(LOGS)/$(1).log
 endef
 
 $(LAYOUT)/1_floorplan.sum: flow/floorplan.tcl $(SYNTH)/$(TOP).v $(FLOW_COMMON) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) FORCE
@@ -111,6 +115,7 @@ $(LAYOUT)/1_floorplan.odb: $(LAYOUT)/1_floorplan.sum
 	@mkdir -p $(LOGS)
 	NETLIST=$(abspath $(SYNTH)/$(TOP).v) OUT_DB=$(abspath $(LAYOUT)/1_floorplan) \
 	    $(PNR_CMD) flow/floorplan.tcl > $(LOGS)/1_floorplan.log 2>&1 || { tail -20 $(LOGS)/1_floorplan.log; exit 1; }
+	@! grep -E '$(PNR_STOP)' $(LOGS)/1_floorplan.log
 
 $(eval $(call layout_stage,2_scan_swap,scan_swap,$(LAYOUT)/1_floorplan.odb,$(OPEN_COMMON)))
 $(eval $(call layout_stage,3_pdn,pdn,$(LAYOUT)/2_scan_swap.odb,$(OPEN_COMMON)))

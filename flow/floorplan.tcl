@@ -91,6 +91,21 @@ if {$placed != 6} {
     error "found $placed detector SRAMs, expected 6"
 }
 
+# Macros inside the core and clear of each other
+set core [$block getCoreArea]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach inst $macros {
+    set box [[$inst getBBox] getBox]
+    if {![$core contains $box]} {
+        error "[$inst getName] lies outside the core"
+    }
+    foreach other $macros {
+        if {$other ne $inst && [[[$other getBBox] getBox] overlaps $box]} {
+            error "[$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

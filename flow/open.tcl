@@ -15,3 +15,4 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -signal -layers {met2 met3}
 set_wire_rc -clock  -layers {met4 met5}
 set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers

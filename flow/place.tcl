@@ -17,5 +17,20 @@ check_placement -verbose
 
 global_connect
 
+# Every supply pin on its net, and every grid shape joined
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+        }
+    }
+}
+foreach net {vccd1 vssd1} {
+    if {![check_power_grid -net $net]} {
+        error "$net grid is not connected"
+    }
+}
+
 write_db  $::env(OUT_DB).odb
 write_def $::env(OUT_DB).def

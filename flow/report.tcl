@@ -56,3 +56,10 @@ puts $summary [format "%-22s %.0f" macro_area_um2     $macro_area]
 puts $summary [format "%-22s %.0f" core_area_um2      $core_area]
 puts $summary [format "%-22s %.1f" utilization_pct    [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 close $summary
+
+# Every endpoint constrained, checked after the reports are written
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+if {[string trim $unconstrained] ne ""} {
+    puts $unconstrained
+    error "unconstrained endpoints in [file tail $::env(SDC_FILE)]"
+}
