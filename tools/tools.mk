@@ -9,11 +9,17 @@
 
 SYNTH_CMD   = gatesyn tools/synth.tcl
 
+# A constraint that matches nothing or can't be read stops the flow
+SYNTH_STOP  = SDC-002
+
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
 
 PNR_CMD     = laypnr -threads $(THREADS) -no_init -exit
+
+# A constraint that matches nothing stops the flow
+PNR_STOP    = \[WARNING (STA-0366|STA-0473)\]
 
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
