@@ -142,6 +142,31 @@ $(LAYOUT)/place.png: $(LAYOUT)/6_place.odb flow/image.tcl
 	    openroad -no_init -exit flow/image.tcl > $(LOGS)/image_place.log 2>&1 || { tail -20 $(LOGS)/image_place.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+
+EQUIV        := $(BUILD)/equiv
+
+# The checker refuses a path through a link and inputs in its own folder, so
+# it runs in the real folder with its inputs one level down
+$(EQUIV)/report.json: $(LAYOUT)/6_place.odb $(SYNTH)/$(TOP).v $(EQUIV_JOB) flow/equiv_netlist.tcl
+	rm -rf $(EQUIV)
+	mkdir -p $(EQUIV)/in
+	IN_DB=$(abspath $<) OUT_NETLIST=$(abspath $(EQUIV)/in/net.v) \
+	    $(PNR_CMD) flow/equiv_netlist.tcl > $(EQUIV)/netlist.log 2>&1 || { tail -20 $(EQUIV)/netlist.log; exit 1; }
+	$(EQUIV_REF) --findings $(EQUIV)/in/findings.txt -o $(EQUIV)/in/ref.v $(RTL) > $(EQUIV)/ref.log 2>&1 \
+	    || { tail -20 $(EQUIV)/ref.log; exit 1; }
+	cp -r $(SYNTH)/stages $(EQUIV)/in/stages
+	cp $(SLOW_LIB) $(EQUIV)/in/cells.lib
+	cp $(SRAM_LIB) $(EQUIV)/in/sram.lib
+	cp $(EQUIV_JOB) $(EQUIV)/job.yaml
+	cd $(realpath $(EQUIV)) && $(EQUIV_CMD) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	@tail -1 $(EQUIV)/run.log
+
+.PHONY: equiv
+equiv: $(EQUIV)/report.json
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
