@@ -26,4 +26,8 @@ PNR_STOP    = \[WARNING (STA-0366|STA-0473)\]
 # ----------------------------------------------------------------------------
 
 SIM_CMD     = poppy
-EQUIV_CMD   = eqcheck
+
+# The reference leaves out scan_out, which the RTL ties low
+EQUIV_REF   = gatesyn ref --top $(TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out
+EQUIV_JOB   = tools/equiv.yaml
+EQUIV_CMD   = eqcheck --config
