@@ -19,6 +19,9 @@ module csr_host (
 
     localparam int ACK_TIMEOUT = 400;
 
+    // Reads carry this on csr_wdata, so that a read taken as a write shows
+    localparam logic [15:0] READ_FILLER = 16'hA5C3;
+
     int  errors;
     int  accesses;
     int  ack_rises;
@@ -187,12 +190,12 @@ module csr_host (
     endtask
 
     task automatic read(input logic [7:0] addr, output logic [15:0] data);
-        access(1'b0, addr, 16'h0000, data);
+        access(1'b0, addr, READ_FILLER, data);
     endtask
 
     task automatic check(input logic [7:0] addr, input logic [15:0] expected, input string label);
         logic [15:0] data;
-        access(1'b0, addr, 16'h0000, data);
+        access(1'b0, addr, READ_FILLER, data);
         if (data !== expected) begin
             fail($sformatf("%s: read 0x%02h gave 0x%04h, expected 0x%04h", label, addr, data, expected));
         end

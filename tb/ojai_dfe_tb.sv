@@ -343,10 +343,10 @@ module ojai_dfe_tb;
         rx_rst_n = 1;
     endtask
 
-    // Reads ID once the design is out of reset; every later check takes the
-    // window count from it. The first pulse only brings the reset
-    // synchronizers to a known state: a synchronizer that starts at 0 gives no
-    // falling edge, and flops behind a closed clock gate then miss the reset.
+    // The first pulse only brings the reset synchronizers to a known state. A
+    // synchronizer that starts at 0 gives no falling edge, and flops behind a
+    // closed clock gate then miss the reset. ID gives the window count for
+    // every later check.
     task automatic learn_windows();
         logic [15:0] id;
         full_reset();
@@ -366,7 +366,7 @@ module ojai_dfe_tb;
     // ------------------------------------------------------------------------
     // Case playback
     // ------------------------------------------------------------------------
-    // cycle of the case in which an event at time stamp falls
+    // Cycle of the running case, or its length once it has ended
     function automatic int case_cycle_now();
         return u_player.playing ? u_player.cycle : (u_player.finished ? u_player.cycles : -1);
     endfunction
@@ -501,6 +501,10 @@ module ojai_dfe_tb;
         if (!ok) begin
             return;
         end
+        run_loaded(figures);
+    endtask
+
+    task automatic run_loaded(input bit figures);
         full_reset();
         fork
             u_player.play();
@@ -532,6 +536,129 @@ module ojai_dfe_tb;
     task automatic run_echo_ends();
         run_case("echo_low", 0);
         run_case("echo_high", 0);
+        make_echo_stress(400);
+        run_loaded(0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Echo stress
+    // ------------------------------------------------------------------------
+    // Random full-scale samples, transmit symbols and echo accumulators, with
+    // the windows at both ends of the offset range. H1, H2 and the tail stay
+    // 0 and every group stays frozen, so each symbol is decided on its own
+    // and the bench can work out the expected ports itself. The echo sum then
+    // reaches about 12,800 and drives every clamp and saturation on the way.
+    localparam int LATENCY = 58;
+
+    function automatic int pam3_value(input logic [1:0] code);
+        return code[0] ? (code[1] ? -1 : 1) : 0;
+    endfunction
+
+    function automatic int floor_shift(input int value, input int bits);
+        return (value >= 0) ? (value >> bits) : -((-value + (1 << bits) - 1) >> bits);
+    endfunction
+
+    function automatic int viterbi_metric(input int distance);
+        int square;
+        square = distance * distance;
+        return ((square > 1023) ? 1023 : square) >> 2;
+    endfunction
+
+    task automatic make_echo_stress(input int valid_cycles);
+        int          write_count;
+        int          valid_from;
+        int          cycles;
+        int          offsets [0:7];
+        int          echo [0:7][0:5];
+        int          h0;
+        int          target;
+        logic [15:0] value;
+
+        // Preamble
+        write_count = 0;
+        for (int window = 0; window < windows; window++) begin
+            offsets[window] = (window == 0) ? 0 : (window == windows - 1) ? 64 * windows - 6
+                              : $urandom_range(0, 64 * windows - 6);
+            u_player.writes[write_count++] = {8'(ADDR_OFFSET + window), 16'(offsets[window])};
+        end
+        for (int window = 0; window < windows; window++) begin
+            for (int tap = 0; tap < 6; tap++) begin
+                value = 16'($urandom());
+                echo[window][tap] = floor_shift(int'($signed(value)), 6);
+                u_player.writes[write_count++] = {echo_addr(window, tap), value};
+            end
+        end
+        h0 = floor_shift(int'($signed(H0_RESET)), 6);
+        target = floor_shift(h0 + 4, 3);
+
+        u_player.name        = "echo_stress";
+        u_player.write_count = write_count;
+        u_player.event_count = 0;
+        u_player.write_done  = 48 * write_count + 40;
+        valid_from           = u_player.write_done + 32;
+        cycles               = valid_from + valid_cycles + LATENCY + 2;
+        u_player.cycles      = cycles;
+
+        // Stimulus, one block in eight left invalid
+        for (int cycle = 0; cycle < cycles; cycle++) begin
+            logic [123:0] block;
+            block = '0;
+            if (cycle > 0) begin
+                for (int lane = 0; lane < 10; lane++) begin
+                    block[20 + 10 * lane +: 10] = 10'($urandom());
+                    block[2 * lane +: 2]        = 2'($urandom());
+                end
+            end
+            block[120] = (cycle >= valid_from && cycle < valid_from + valid_cycles && $urandom_range(0, 7) != 0);
+            u_player.stimulus[cycle] = block;
+            u_player.expected[cycle] = {2'b00, 1'b1, 37'd0};
+        end
+
+        // Expected ports
+        for (int block_index = valid_from; block_index < valid_from + valid_cycles; block_index++) begin
+            logic [123:0] block;
+            logic [19:0]  symbols;
+            int           sqi;
+            block = u_player.stimulus[block_index];
+            if (!block[120]) continue;
+            symbols = '0;
+            sqi = 0;
+            for (int lane = 0; lane < 10; lane++) begin
+                int symbol;
+                int residual;
+                int decision;
+                int soft;
+                int error;
+                int best;
+                symbol = 10 * block_index + lane;
+                residual = int'($signed(block[20 + 10 * lane +: 10]));
+                for (int window = 0; window < windows; window++) begin
+                    for (int tap = 0; tap < 6; tap++) begin
+                        int back;
+                        logic [123:0] source;
+                        back = symbol - offsets[window] - tap;
+                        if (back < 0) continue;
+                        source = u_player.stimulus[back / 10];
+                        residual -= echo[window][tap] * pam3_value(source[2 * (back % 10) +: 2]);
+                    end
+                end
+                decision = (residual > (h0 >>> 1)) ? 1 : (residual < -(h0 >>> 1)) ? -1 : 0;
+                error = residual - h0 * decision;
+                error = (error > 127) ? 127 : (error < -127) ? -127 : error;
+                sqi += error * error;
+                soft = floor_shift(residual + 4, 3);
+                soft = (soft > 31) ? 31 : (soft < -32) ? -32 : soft;
+                best = -1;
+                for (int candidate = 0; candidate <= 1; candidate++) begin
+                    if (viterbi_metric(soft - target * candidate) < viterbi_metric(soft - target * best)) begin
+                        best = candidate;
+                    end
+                end
+                symbols[2 * lane +: 2] = (best == 1) ? 2'b01 : (best == -1) ? 2'b11 : 2'b00;
+            end
+            u_player.expected[block_index + LATENCY] = {2'b00, 1'b1, 1'b1, symbols, 16'(sqi >> 2)};
+        end
+        $display("case echo_stress: %0d cycles, offsets %0d and %0d at the ends", cycles, offsets[0], offsets[windows - 1]);
     endtask
 
     task automatic run_offset_change();
@@ -632,10 +759,10 @@ module ojai_dfe_tb;
     // ------------------------------------------------------------------------
     // Adaptation
     // ------------------------------------------------------------------------
-    // The channel of the case is estimated from its own data: the correlation
-    // of each sample with the decided symbol d back (DFE taps and main cursor,
-    // decisions from the expected outputs) or with the transmit symbol at an
-    // echo tap's distance.
+    // The channel of the case is estimated from its own data, as the
+    // correlation of each sample with the decided symbol d back (DFE taps and
+    // main cursor, decisions from the expected outputs) or with the transmit
+    // symbol at an echo tap's distance.
     localparam int CASE_SYMBOLS = 10 * 8192;
 
     byte decided  [0:CASE_SYMBOLS-1];
@@ -711,6 +838,7 @@ module ojai_dfe_tb;
                 target = estimate(0, addr - ADDR_TAIL + 12);
             end
             u_host.read(8'(addr), value);
+            u_host.check(8'(addr), value, "coefficient read twice");
             first = real'($signed(start[addr])) / 64.0;
             last  = real'($signed(value)) / 64.0;
             if (magnitude(first - target) >= 6.0) begin
@@ -801,12 +929,12 @@ module ojai_dfe_tb;
             u_host.check(ADDR_H1, 16'h1000 + 16'(delay), $sformatf("write under rx reset, delay %0d", delay));
 
             u_host.write(ADDR_H0, 16'h1111);
-            access_under_reset(0, ADDR_H0, 16'h0000, 1, 0, delay, 1 + delay % 3, data);
+            access_under_reset(0, ADDR_H0, u_host.READ_FILLER, 1, 0, delay, 1 + delay % 3, data);
             if (data !== H0_RESET) begin
                 fail($sformatf("read of H0 under rx reset, delay %0d: 0x%04h, expected 0x%04h", delay, data, H0_RESET));
             end
 
-            access_under_reset(0, ADDR_STEP, 16'h0000, 1, 0, delay, 2, data);
+            access_under_reset(0, ADDR_STEP, u_host.READ_FILLER, 1, 0, delay, 2, data);
             if (data !== 16'h0123) begin
                 fail($sformatf("read of STEP under rx reset, delay %0d: 0x%04h", delay, data));
             end
@@ -821,7 +949,7 @@ module ojai_dfe_tb;
             u_host.check(ADDR_STEP, STEP_RESET, $sformatf("STEP after reg reset, delay %0d", delay));
 
             u_host.write(ADDR_FREEZE, 16'h0002);
-            access_under_reset(0, ADDR_FREEZE, 16'h0000, 0, 1, delay, 1 + delay % 3, data);
+            access_under_reset(0, ADDR_FREEZE, u_host.READ_FILLER, 0, 1, delay, 1 + delay % 3, data);
             if (data !== FREEZE_RESET) begin
                 fail($sformatf("read of FREEZE under reg reset, delay %0d: 0x%04h", delay, data));
             end

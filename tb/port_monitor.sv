@@ -46,7 +46,7 @@ module port_monitor (
     // ------------------------------------------------------------------------
     // Decision port, every rx_clk cycle
     // ------------------------------------------------------------------------
-    // released and last_sqi follow STATUS and SQI_LAST: they restart with
+    // released and last_sqi follow STATUS and SQI_LAST, so they restart with
     // every rx reset.
     initial begin
         forever begin
