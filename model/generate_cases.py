@@ -11,7 +11,7 @@ from pathlib import Path
 import numpy as np
 
 from channel import Channel, random_symbols
-from ojai_model import (ADDR_ECHO, ADDR_FREEZE, ADDR_H1, ADDR_H2, ADDR_OFFSET,
+from ojai_model import (ADDR_ECHO, ADDR_FREEZE, ADDR_H0, ADDR_H1, ADDR_H2, ADDR_OFFSET,
                         ADDR_REG_RESET, ADDR_STEP, ADDR_TAIL, LANES, LATENCY,
                         LMS_STAGE, SEGMENT_BLOCKS, SEGMENT_STRIDE, TAIL_FIRST,
                         TAPS, OjaiModel, max_offset, pack_lanes, pam3_decode,
@@ -400,6 +400,25 @@ def reg_reset(windows):
     return case
 
 
+def stress(windows):
+    # Full-scale samples and extreme coefficients reach the clamps, the widest
+    # sums and accumulator saturation; the decisions themselves are not judged
+    case = Case("stress", windows, 112, Channel(h1=24, h2=8, noise_rms=400.0))
+    for window in range(windows):
+        case.write(ADDR_OFFSET + window, 64 * window + 29 * window)
+        for tap in range(6):
+            case.write(echo_addr(window, tap), 0x7FFF if (window + tap) % 2 else 0x8000)
+    for delay in range(12, 20):
+        case.write(tail_addr(delay), 0x8000 if delay % 2 else 0x7FFF)
+    case.write(ADDR_H1, 0x7FFF)
+    case.write(ADDR_H2, 0x8000)
+    case.write(ADDR_H0, 0x8000)
+    case.write(ADDR_STEP, 0x0FFF)
+    case.write(ADDR_FREEZE, 0x0000)
+    case.cycles = case.valid_from + 1400
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "gaps": gaps,
@@ -412,6 +431,7 @@ BUILDERS = {
     "rx_reset_a": rx_reset_a,
     "rx_reset_b": rx_reset_b,
     "reg_reset": reg_reset,
+    "stress": stress,
 }
 
 
