@@ -48,7 +48,6 @@ $(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 
 RTL          := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC     := constraints/$(TOP)_func.sdc
-SHIFT_SDC    := constraints/$(TOP)_shift.sdc
 
 export TOP THREADS PLATFORM_DIR SIGNOFF_HOME
 export LIB_FILES  = $(abspath $(SLOW_LIB) $(SRAM_LIB))
@@ -160,7 +159,7 @@ $(EQUIV)/report.json: $(LAYOUT)/6_place.odb $(SYNTH)/$(TOP).v $(EQUIV_JOB) flow/
 	cp $(SLOW_LIB) $(EQUIV)/in/cells.lib
 	cp $(SRAM_LIB) $(EQUIV)/in/sram.lib
 	cp $(EQUIV_JOB) $(EQUIV)/job.yaml
-	cd $(realpath $(EQUIV)) && $(EQUIV_CMD) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	cd $(EQUIV) && cd -P . && $(EQUIV_CMD) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	@tail -1 $(EQUIV)/run.log
 
 .PHONY: equiv
@@ -185,4 +184,4 @@ cases:
 
 .PHONY: clean
 clean:
-	rm -rf $(SYNTH) $(LAYOUT) $(KIT)
+	rm -rf $(SYNTH) $(LAYOUT) $(KIT) $(EQUIV)
