@@ -627,7 +627,7 @@ module ojai_dfe_tb;
                 int symbol;
                 int residual;
                 int decision;
-                int soft;
+                int quantized;
                 int error;
                 int best;
                 symbol = 10 * block_index + lane;
@@ -646,11 +646,11 @@ module ojai_dfe_tb;
                 error = residual - h0 * decision;
                 error = (error > 127) ? 127 : (error < -127) ? -127 : error;
                 sqi += error * error;
-                soft = floor_shift(residual + 4, 3);
-                soft = (soft > 31) ? 31 : (soft < -32) ? -32 : soft;
+                quantized = floor_shift(residual + 4, 3);
+                quantized = (quantized > 31) ? 31 : (quantized < -32) ? -32 : quantized;
                 best = -1;
                 for (int candidate = 0; candidate <= 1; candidate++) begin
-                    if (viterbi_metric(soft - target * candidate) < viterbi_metric(soft - target * best)) begin
+                    if (viterbi_metric(quantized - target * candidate) < viterbi_metric(quantized - target * best)) begin
                         best = candidate;
                     end
                 end
