@@ -30,6 +30,29 @@ name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 # ----------------------------------------------------------------------------
+# Timing cases
+# ----------------------------------------------------------------------------
+# Scan ports carry no functional data but keep half a period outside the
+# block in func, so that their first and last flops stay timed
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 6.7]
+output_ns = [0.0, 6.7]
+driver    = "sky130_fd_sc_hd__buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.macro_pin]]
+name   = ["*u_macro/addr0[*]", "*u_macro/addr1[*]", "*u_macro/wmask0[*]"]
+reason = "the SRAM Liberty limits these pins to 0.04 ns, which no sky130hd cell reaches at ss; the flow repairs them against a run-time view with 0.08 ns, which puts a strong buffer next to each pin"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
