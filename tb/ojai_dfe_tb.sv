@@ -877,6 +877,9 @@ module ojai_dfe_tb;
         settle_and_check_status();
         check_latency(0);
         check_adaptation(start);
+
+        // Saturating adaptation from extreme coefficients
+        run_case("stress", 0);
     endtask
 
     // ------------------------------------------------------------------------
