@@ -1,0 +1,48 @@
+..
+   ==========================================================================
+   runs.rst
+   Table of implementation runs
+   ==========================================================================
+
+==============
+Run table
+==============
+
+Every run that decided something is listed below with the stage it reached.
+Slack is at ss_100C_1v60 with the sign-off derates, and hold is the worst of
+the corners that the run timed. Area is the standard-cell area without taps
+and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Trial synthesis, four windows
+     - 6900941
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 783,105
+     - trial_netlist.rst
+   * - Trial placement, three windows
+     - 0e32ff5
+     - detailed placement
+     - -0.092
+     - -0.206
+     - +0.376 (ideal clocks)
+     - n/a
+     - n/a
+     - 819,644
+     - trial_netlist.rst
