@@ -1,0 +1,357 @@
+# ============================================================================
+# cts.tcl
+# Clock trunk, clock trees and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_left   [expr {[$core xMin] / double($dbu)}]
+set core_right  [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top    [expr {[$core yMax] / double($dbu)}]
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# A gate drives its flops or SRAM clock pin without a buffer, so each gate is
+# moved to the middle of its loads, and flops that placement left further
+# than gate_reach from it are pulled in. Placement leaves the SRAM
+# write-clock gates in the band, 400 um from their clk0 pins on the outer edge.
+set gate_reach 40.0
+
+proc gate_loads {inst} {
+    set output [$inst findITerm GCLK]
+    lsearch -all -inline -not [[$output getNet] getITerms] $output
+}
+
+proc median {values} {
+    lindex [lsort -real $values] [expr {[llength $values] / 2}]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    set loads [gate_loads $inst]
+    foreach iterm $loads {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [median $xs]
+    set y [median $ys]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    lappend gates $inst
+
+    set reach [expr {$gate_reach * $dbu}]
+    foreach iterm $loads load_x $xs load_y $ys {
+        set flop [$iterm getInst]
+        set distance [expr {hypot($load_x - $x, $load_y - $y)}]
+        if {[[$flop getMaster] isBlock] || $distance <= $reach} {
+            continue
+        }
+        set scale [expr {$reach / $distance}]
+        $flop setLocation [expr {round($x + ($load_x - $x) * $scale)}] [expr {round($y + ($load_y - $y) * $scale)}]
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# rx_clk trunk
+# ----------------------------------------------------------------------------
+
+# The trunk runs along the middle band, where the met5 straps leave a gap. It
+# is a binary tree over equal slices of the core, so that every tap sees
+# nearly the same arrival. A driver whose two branches together would run
+# longer than max_span is doubled, one copy for each branch, because one
+# 16x driver on 1.4 mm of trunk misses the 0.5 ns clock transition at ss.
+# Inverters are used, since a buf_16 stage costs about twice an inverter
+# stage at the slow corner.
+set trunk_cell  sky130_fd_sc_hd__clkinv_16
+set root_buffer sky130_fd_sc_hd__clkbuf_16
+set taps        8
+set max_span    800.0
+set trunk_y     [expr {($core_bottom + $core_top) / 2.0}]
+set slice_width [expr {($core_right - $core_left) / $taps}]
+
+proc slice_of {inst} {
+    global core_left slice_width taps dbu
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    expr {min($taps - 1, max(0, int(($x - $core_left) / $slice_width)))}
+}
+
+# Sinks by slice. Each slice has a tap for its flops and SRAM read clocks,
+# and a gate tap beside it that feeds the slice's clock gates directly.
+# Hung on the flops' tree, a gate would push every flop of the slice later
+# by the gate's own delay of about 0.5 ns.
+set sinks      {}
+set gate_sinks {}
+set gate_flops {}
+foreach pin [get_pins -of_objects [get_nets rx_clk] -filter "direction == input"] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set slice [slice_of $inst]
+    if {$inst in $gates} {
+        dict lappend gate_sinks $slice [get_full_name $pin]
+        foreach iterm [gate_loads $inst] {
+            dict lappend gate_flops $slice [get_full_name [sta::db_to_sta_pin $iterm]]
+        }
+    } else {
+        dict lappend sinks $slice [get_full_name $pin]
+    }
+}
+
+# The cell takes over the loads and is fed from their old net. It is built in
+# the database, because insert_buffer takes no inverters.
+proc trunk_cell {master loads x name} {
+    global block dbu trunk_y trunk_cells
+    set loads  [lmap load $loads { sta::sta_to_db_pin [get_pins $load] }]
+    set input  [[lindex $loads 0] getNet]
+    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block $name]
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    [$inst findITerm A] connect $input
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $output
+        }
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($trunk_y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend trunk_cells $name
+    return $name
+}
+
+# Taps
+set trunk_cells {}
+set tap_nets    {}
+set balance     {}
+set level       {}
+for {set slice 0} {$slice < $taps} {incr slice} {
+    set x [expr {$core_left + ($slice + 0.5) * $slice_width}]
+    set tap [trunk_cell $trunk_cell [dict get $sinks $slice] $x rx_clk_tap_$slice]
+    lappend tap_nets $tap
+    lappend balance $tap [dict get $sinks $slice]
+    set pins [list $tap/A]
+    if {[dict exists $gate_sinks $slice]} {
+        set gate_tap [trunk_cell $trunk_cell [dict get $gate_sinks $slice] $x rx_clk_gate_tap_$slice]
+        lappend balance $gate_tap [dict get $gate_flops $slice]
+        lappend pins $gate_tap/A
+    }
+    lappend level [list $x $pins]
+}
+set stages 1
+
+# Branch levels up to the centre
+while {[llength $level] > 1} {
+    set upper {}
+    set index 0
+    foreach {west east} $level {
+        lassign $west west_x west_pins
+        lassign $east east_x east_pins
+        set x    [expr {($west_x + $east_x) / 2.0}]
+        set name rx_clk_branch_${stages}_$index
+        if {$east_x - $west_x > $max_span} {
+            set pins [list [trunk_cell $trunk_cell $west_pins $x ${name}_west]/A \
+                           [trunk_cell $trunk_cell $east_pins $x ${name}_east]/A]
+        } else {
+            set pins [list [trunk_cell $trunk_cell [concat $west_pins $east_pins] $x $name]/A]
+        }
+        lappend upper [list $x $pins]
+        incr index
+    }
+    set level $upper
+    incr stages
+}
+
+# Repeaters from the west pin to the centre. The root next to the pin is a
+# buffer where the inverters alone would leave the taps inverted.
+lassign [lindex $level 0] x pins
+set repeaters [expr {int(ceil(($x - $core_left) / $max_span))}]
+set step [expr {($x - $core_left) / $repeaters}]
+for {set count 1} {$count <= $repeaters} {incr count} {
+    set cell $trunk_cell
+    if {$count == $repeaters} {
+        set x [expr {$core_left + 4.0}]
+        if {($stages + $repeaters) % 2} {
+            set cell $root_buffer
+        }
+    } else {
+        set x [expr {$x - $step}]
+    }
+    set pins [list [trunk_cell $cell $pins $x rx_clk_trunk_$count]/A]
+}
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+puts "rx_clk trunk: $taps taps, [llength $trunk_cells] cells"
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Each tap grows its own tree, and reg_clk gets a small one at the south edge.
+# The builder prices wires at the default rule, so its spans are cut short to
+# leave room for the heavier trunk rule that routing gives the nets above the
+# leaves.
+set trunk_nets [concat rx_clk [lsearch -all -inline -not -glob $trunk_cells rx_clk_tap_*]]
+set_dont_touch [get_cells $trunk_cells]
+set_dont_touch [get_nets $trunk_nets]
+
+set max_branch 400
+set tree_options {}
+if {[info exists ::env(CTS_OPTIONS)]} {
+    set tree_options $::env(CTS_OPTIONS)
+}
+clock_tree_synthesis -clk_nets [concat $tap_nets reg_clk] -distance_between_buffers $max_branch \
+    -apply_ndr none {*}$tree_options
+report_cts -out_file $::env(REPORT_DIR)/cts_trees.txt
+
+# ----------------------------------------------------------------------------
+# Tap balance
+# ----------------------------------------------------------------------------
+
+# The trees of the taps are built apart and differ in depth. A delay cell
+# ahead of an early tap and the size of the tap inverter bring the mean
+# latency of its registers to that of the latest tap.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+proc mean_latency {pins} {
+    set total 0.0
+    foreach name $pins {
+        set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+# Sizes of the tap inverter and delay cells ahead of it, both in order of
+# growing delay. Either alone moves a tap by 0.2 ns or more at ss.
+set tap_sizes {
+    sky130_fd_sc_hd__clkinv_16
+    sky130_fd_sc_hd__inv_16
+    sky130_fd_sc_hd__inv_12
+    sky130_fd_sc_hd__clkinv_8
+    sky130_fd_sc_hd__inv_8
+    sky130_fd_sc_hd__inv_6
+    sky130_fd_sc_hd__clkinv_4
+}
+set delay_cells {
+    sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_1
+}
+set tolerance 0.02
+set tap_slew  0.25
+
+proc load_slew {driver} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
+# Best tap size with the delay cell in place, as {miss size}
+proc best_size {tap pins} {
+    global latest tolerance tap_sizes tap_slew
+    set best {1e9 ""}
+    foreach size $tap_sizes {
+        replace_cell [get_cells $tap] $size
+        estimate_parasitics -placement
+        set miss [expr {$latest - [mean_latency $pins]}]
+        if {$miss < -$tolerance} {
+            break
+        }
+        if {$size ne [lindex $tap_sizes 0] && [load_slew $tap/Y] > $tap_slew} {
+            break
+        }
+        if {abs($miss) < abs([lindex $best 0])} {
+            set best [list $miss $size]
+        }
+    }
+    return $best
+}
+
+unset_dont_touch [get_cells $trunk_cells]
+unset_dont_touch [get_nets $trunk_nets]
+
+set latest 0.0
+foreach {tap pins} $balance {
+    set latest [expr {max($latest, [mean_latency $pins])}]
+}
+
+foreach {tap pins} $balance {
+    lassign [best_size $tap $pins] miss size
+    set choice [list $miss $size ""]
+
+    if {abs($miss) > $tolerance} {
+        set box [[sta::sta_to_db_inst [get_cells $tap]] getBBox]
+        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 2.0}]]
+        set delay [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $tap/A] \
+            -location $location -buffer_name ${tap}_delay -net_name ${tap}_delay]
+        set delay [get_full_name $delay]
+        foreach cell $delay_cells {
+            replace_cell [get_cells $delay] $cell
+            lassign [best_size $tap $pins] miss size
+            if {$size ne "" && abs($miss) < abs([lindex $choice 0]) && [load_slew $delay/X] <= $tap_slew} {
+                set choice [list $miss $size $cell]
+            }
+        }
+        if {[lindex $choice 2] eq ""} {
+            remove_buffers [get_cells $delay]
+        } else {
+            replace_cell [get_cells $delay] [lindex $choice 2]
+            lappend trunk_cells $delay
+            lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins $delay/X]]]
+        }
+    }
+
+    replace_cell [get_cells $tap] [lindex $choice 1]
+    estimate_parasitics -placement
+    puts [format "%-20s %.3f ns against %.3f ns" $tap [mean_latency $pins] $latest]
+}
+
+set_dont_touch [get_cells $trunk_cells]
+set_dont_touch [get_nets $trunk_nets]
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of the built tree
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin 0.1
+repair_design
+repair_timing -hold -hold_margin 0.1
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+stage_report cts
+
+write_db  $::env(OUT_DB).odb
+write_def $::env(OUT_DB).def
