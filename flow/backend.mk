@@ -1,0 +1,103 @@
+# ============================================================================
+# backend.mk
+# Clock tree, routing, GDS and hand-off views
+# ============================================================================
+
+include tools/backend.mk
+
+FINAL        := $(BUILD)/final
+VIEWS        := $(FINAL)/views
+REPORTS      := $(LAYOUT)/reports
+
+LIB_DIR      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+FAST_LIB     := $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYP_LIB      := $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+RCX_DIR      := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_MAX      := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+RCX_NOM      := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+RCX_MIN      := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+
+# Gate area given to each SRAM input pin, which its LEF leaves out
+SRAM_GATE_AREA := 0.06
+SRAM_ANTENNA_LEF := $(KIT)/$(SRAM).lef
+
+PYTHON       ?= python3
+
+export FAST_LIB_FILES = $(abspath $(FAST_LIB) $(SRAM_LIB))
+export REPORT_DIR     = $(abspath $(REPORTS))
+export RCX_MAX RCX_MIN SRAM_GATE_AREA
+
+BACKEND_COMMON := $(OPEN_COMMON) flow/corners.tcl flow/stage_report.tcl $(FAST_LIB)
+
+$(SRAM_ANTENNA_LEF): $(SRAM_LEF)
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA $(SRAM_GATE_AREA) ;" }' $< > $@
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+$(eval $(call layout_stage,7_cts,cts,$(LAYOUT)/6_place.odb,$(BACKEND_COMMON)))
+$(eval $(call layout_stage,8_route,route,$(LAYOUT)/7_cts.odb,$(BACKEND_COMMON) flow/clock_nets.tcl $(ROUTE_HOOK) $(RCX_MAX) $(RCX_MIN)))
+$(eval $(call layout_stage,9_eco,eco,$(LAYOUT)/8_route.odb,$(BACKEND_COMMON) $(RCX_MAX) $(RCX_MIN)))
+$(eval $(call layout_stage,10_finish,finish,$(LAYOUT)/9_eco.odb,$(OPEN_COMMON) flow/corners.tcl $(FAST_LIB)))
+
+$(LAYOUT)/9_eco.odb: export IN_SPEF_SLOW = $(abspath $(LAYOUT)/8_route_slow.spef)
+$(LAYOUT)/9_eco.odb: export IN_SPEF_FAST = $(abspath $(LAYOUT)/8_route_fast.spef)
+
+.PHONY: cts route eco finish
+cts:    $(LAYOUT)/7_cts.odb
+route:  $(LAYOUT)/8_route.odb
+eco:    $(LAYOUT)/9_eco.odb
+finish: $(FINAL)/$(TOP).def
+
+$(FINAL)/$(TOP).def: $(LAYOUT)/10_finish.odb
+	@mkdir -p $(@D)
+	cp $(LAYOUT)/10_finish.odb $(FINAL)/$(TOP).odb
+	cp $(LAYOUT)/10_finish.def $@
+
+# ----------------------------------------------------------------------------
+# GDS and picture
+# ----------------------------------------------------------------------------
+
+CELL_GDS     := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS     := $(SRAM_DIR)/gds/$(SRAM).gds
+
+.PHONY: gds
+gds: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).png
+
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def scripts/stream_gds.py $(CELL_GDS) $(SRAM_GDS)
+	$(PYTHON) scripts/stream_gds.py --tech $(PLATFORM_DIR)/sky130hd.lyt --def $< --top $(TOP) \
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	    --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@ > $(LOGS)/stream_gds.log 2>&1 \
+	    || { tail -20 $(LOGS)/stream_gds.log; exit 1; }
+	@tail -1 $(LOGS)/stream_gds.log
+
+$(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/image.tcl
+	IN_DEF=$(abspath $<) OUT_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/image.tcl > $(LOGS)/image_final.log 2>&1 || { tail -20 $(LOGS)/image_final.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# One session for each corner, because with several loaded the fast model
+# takes the slow clock-to-output
+define view_corner
+$(VIEWS)/$(TOP)_$(1).lib: $(FINAL)/$(TOP).def flow/views.tcl $(FUNC_SDC) $(2) $(SRAM_LIB) $(3)
+	@mkdir -p $(VIEWS) $(LOGS)
+	IN_DB=$(abspath $(FINAL)/$(TOP).odb) VIEW_DIR=$(abspath $(VIEWS)) VIEW_CORNER=$(1) \
+	    VIEW_LIB_FILES="$(abspath $(2) $(SRAM_LIB))" VIEW_RCX=$(3) SIGNOFF_ROLE=$(4) $(5) \
+	    $(PNR_CMD) flow/views.tcl > $(LOGS)/views_$(1).log 2>&1 || { tail -20 $(LOGS)/views_$(1).log; exit 1; }
+endef
+
+$(eval $(call view_corner,ss_100C_1v60,$(SLOW_LIB),$(RCX_MAX),slow,))
+$(eval $(call view_corner,tt_025C_1v80,$(TYP_LIB),$(RCX_NOM),typical,VIEW_ABSTRACT=1))
+$(eval $(call view_corner,ff_n40C_1v95,$(FAST_LIB),$(RCX_MIN),fast,))
+
+.PHONY: views
+views: $(addprefix $(VIEWS)/$(TOP)_,ss_100C_1v60.lib tt_025C_1v80.lib ff_n40C_1v95.lib) $(SRAM_ANTENNA_LEF)
+
+.PHONY: backend
+backend: gds views

@@ -1,0 +1,119 @@
+# ============================================================================
+# route.tcl
+# Trunk rule, global route, antenna repair and detailed route
+# ============================================================================
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] clock_nets.tcl]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# SRAM antenna views
+# ----------------------------------------------------------------------------
+
+# The SRAM LEF gives its input pins no gate area, so nets that end on them
+# would pass the antenna check here and break the rule in the GDS. The same
+# value goes into the run-time LEF that sign-off reads.
+set sram_gate_area $::env(SRAM_GATE_AREA)
+foreach mterm [[$db findMaster $sram_master] getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && ![$mterm hasDefaultAntennaModel]} {
+        [$mterm createDefaultAntennaModel] addGateAreaEntry $sram_gate_area
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock trunk nets
+# ----------------------------------------------------------------------------
+
+set trunk_layers met4-met5
+set upper_nets [upper_clock_nets]
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+if {[info exists ::env(ROUTE_HOOK)]} {
+    source $::env(ROUTE_HOOK)
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Capacity kept back on the lower layers for pin access and the detailed
+# router's detours
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+global_route -guide_file $::env(OUT_DB).guide \
+    -congestion_report_file $::env(REPORT_DIR)/route_congestion.rpt
+estimate_parasitics -global_routing
+puts [format "global route: setup WNS %.3f ns, hold WNS %.3f ns slow, %.3f ns fast" \
+    [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+
+# Repair on global routes, which read about 0.7 ns worse than placement
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.2
+repair_timing -hold -hold_margin 0.1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+puts [format "after repair: setup WNS %.3f ns, hold WNS %.3f ns slow, %.3f ns fast" \
+    [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+
+# ----------------------------------------------------------------------------
+# Trunk rule
+# ----------------------------------------------------------------------------
+
+# The rule is given after global routing. With it in place, the global
+# router found no room for a 3.2 um met5 wire at double spacing in its 6.9 um
+# gcells and left most of the trunk on met3.
+set upper_nets [upper_clock_nets]
+create_ndr -name clock_trunk -width {met4:met5 *2} -spacing {met4:met5 *2}
+foreach net $upper_nets {
+    assign_ndr -ndr clock_trunk -net $net
+}
+puts "trunk rule on [llength $upper_nets] clock nets, [llength $mixed_nets] of them also drive leaves"
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# Signals keep to met1-met4 by their guides. met5 is open for the clock trunk.
+detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+    -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
+
+set antennas [check_antennas -report_file $::env(REPORT_DIR)/route_antenna.rpt]
+puts "antenna violations after routing: $antennas"
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches
+write_db  $::env(OUT_DB).odb
+write_def $::env(OUT_DB).def
+
+# ----------------------------------------------------------------------------
+# Report on extracted parasitics
+# ----------------------------------------------------------------------------
+
+foreach {corner rules} [list slow $::env(RCX_MAX) fast $::env(RCX_MIN)] {
+    define_process_corner -ext_model_index 0 $rules
+    extract_parasitics -ext_model_file $rules
+    write_spef $::env(OUT_DB)_$corner.spef
+}
+read_spef -corner slow $::env(OUT_DB)_slow.spef
+read_spef -corner fast $::env(OUT_DB)_fast.spef
+stage_report route
