@@ -53,6 +53,30 @@ name   = ["*u_macro/addr0[*]", "*u_macro/addr1[*]", "*u_macro/wmask0[*]"]
 reason = "the SRAM Liberty limits these pins to 0.04 ns, which no sky130hd cell reaches at ss; the flow repairs them against a run-time view with 0.08 ns, which puts a strong buffer next to each pin"
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each released through a two-flop reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr_port.port_req", "u_csr_regs.rx_ack"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_port.port_write", "u_csr_port.port_addr", "u_csr_port.port_wdata"]
+reason = "held while the request is high and captured in rx_clk only when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_regs.rx_rdata"]
+reason = "held while the acknowledge is high and loaded into csr_rdata only when the synchronized acknowledge rises"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
