@@ -36,7 +36,7 @@ bench-build: $(BENCH_BINARY)
 bench: $(BENCH_BINARY)
 	$(BENCH_BINARY) +verilator+rand+reset+2 +test=$(TEST) +period_ns=$(PERIOD_NS) \
 	    | tee $(BENCH_DIR)/$(TEST).log
-	tail -1 $(BENCH_DIR)/$(TEST).log | grep -qx "BENCH PASS"
+	grep -E "^BENCH (PASS|FAIL)" $(BENCH_DIR)/$(TEST).log | tail -1 | grep -qx "BENCH PASS"
 
 bench-all: $(BENCH_BINARY)
 	@status=0; \
