@@ -35,8 +35,8 @@ LANDING_EARLY = -1
 LANDING_LATE = 40
 EVENT_SPACING = 240
 
-CASE_NAMES = ("workload", "gaps", "tail12", "tail19", "echo_low", "echo_high",
-              "offset_change", "adapt", "rx_reset_a", "rx_reset_b", "reg_reset")
+CASE_NAMES = ("workload", "gaps", "survivor_paths", "tail12", "tail19", "echo_low", "echo_high",
+              "offset_change", "adapt", "rx_reset_a", "rx_reset_b", "reg_reset", "stress")
 
 
 def coef(value):
@@ -67,6 +67,7 @@ class Case:
         self.gaps = []
         self.config = None
         self.spare_zero_code = False
+        self.entry_sample = 0
         self.correct_from = None
 
     def write(self, addr, data):
@@ -100,7 +101,10 @@ def make_stimulus(case):
     remote = random_symbols(rng, LANES * cycles)
     remote[:LANES * case.valid_from] = 0
     local = random_symbols(rng, LANES * cycles)
+    entries = alternating_runs(case, remote) if case.entry_sample else []
     samples = case.channel.receive(remote, local, rng)
+    for symbol, sign in entries:
+        samples[symbol] = sign * case.entry_sample
 
     codes = [pam3_encode(int(symbol)) for symbol in local]
     if case.spare_zero_code:
@@ -114,6 +118,42 @@ def make_stimulus(case):
     code_blocks = [codes[LANES * cycle:LANES * cycle + LANES] for cycle in range(cycles)]
     tx_blocks = [[pam3_decode(code) for code in block] for block in code_blocks]
     return remote, valid, sample_blocks, code_blocks, tx_blocks
+
+
+LAST_RUN_START = 136
+
+
+def alternating_runs(case, remote):
+    """Alternating runs over the symbols of every released segment.
+
+    Each run follows a zero and ends before a few random symbols, and the
+    last run of a segment ends with it. Returns the first symbol of each run
+    with its sign, for the entry sample.
+    """
+    rng = case.rng
+    entries = []
+    for segment in range(case.cycles // SEGMENT_STRIDE):
+        base = LANES * SEGMENT_STRIDE * segment
+        end = base + LANES * SEGMENT_BLOCKS
+        if base < LANES * case.valid_from or end > len(remote):
+            continue
+        # positions 0 to 19 hold the last run of the segment before
+        runs = []
+        position = 2 * LANES
+        while True:
+            position += int(rng.integers(3, 9))
+            length = int(rng.integers(8, 21))
+            if position + length >= LAST_RUN_START - 4:
+                break
+            runs.append((position, length))
+            position += length
+        runs.append((LAST_RUN_START, LANES * SEGMENT_BLOCKS - LAST_RUN_START))
+        for first, length in runs:
+            sign = int(rng.choice([-1, 1]))
+            remote[base + first - 1] = 0
+            remote[base + first:base + first + length] = sign * (-1) ** np.arange(length)
+            entries.append((base + first, sign))
+    return entries
 
 
 def start_model(case, stim, landings):
@@ -244,6 +284,19 @@ def gaps(windows):
     case.gaps = [first + 99 * phase for phase in range(SEGMENT_STRIDE)]
     case.cycles = case.gaps[-1] + LATENCY + 6 * SEGMENT_STRIDE
     case.correct_from = None
+    return case
+
+
+def survivor_paths(windows):
+    # At a 1+D target an alternating run gives the same samples as all zeros
+    # or the opposite run, and only its first sample tells them apart. That
+    # sample is set nearer the run than the zeros, so the survivors of the
+    # three states stay apart over every run, the last one included.
+    case = Case("survivor_paths", windows, 113, Channel(h1=128, noise_rms=6.0))
+    case.write(ADDR_H1, coef(128))
+    case.entry_sample = 72
+    case.cycles = 1000
+    case.correct_from = 0
     return case
 
 
@@ -422,6 +475,7 @@ def stress(windows):
 BUILDERS = {
     "workload": workload,
     "gaps": gaps,
+    "survivor_paths": survivor_paths,
     "tail12": lambda windows: tail_tap(windows, 12, 110),
     "tail19": lambda windows: tail_tap(windows, 19, 111),
     "echo_low": echo_low,
