@@ -88,29 +88,38 @@ It then drops csr_req, and the block drops csr_ack. The host raises the next
 request only after csr_ack has fallen. Every input and output of the port
 has a reg_clk register at the boundary.
 
-The steps of one access are listed in the table below, in order.
+The steps of one access are listed in the table below, in order. The Edge
+column gives the rising edges of reg_clk on which the reg_clk steps happen,
+counted from the edge that first samples csr_req high (steps 1 to 7) or low
+(steps 8 to 10).
 
-====  =======  ==================================================================================
-Step  Clock    Event
-====  =======  ==================================================================================
-1     reg_clk  The boundary registers sample csr_req high with the address and data
-2     reg_clk  The held request (port_req) rises with the address, data and direction
-3     rx_clk   The request passes a two-flop synchronizer
-4     rx_clk   The access is performed in exactly one cycle t
-5     rx_clk   The acknowledge (rx_ack) rises, with the read data held
-6     reg_clk  The acknowledge passes a two-flop synchronizer
-7     reg_clk  csr_rdata is loaded for a read, and csr_ack rises one edge later
-8     reg_clk  The boundary registers sample csr_req low, and the held request falls
-9     rx_clk   The synchronized request falls, and rx_ack falls
-10    reg_clk  The synchronized acknowledge falls, and csr_ack falls
-====  =======  ==================================================================================
+====  =======  ====  ==================================================================================
+Step  Clock    Edge  Event
+====  =======  ====  ==================================================================================
+1     reg_clk  0     The boundary registers sample csr_req high with the address and data
+2     reg_clk  1     The held request (port_req) rises with the address, data and direction
+3     rx_clk         The request passes a two-flop synchronizer
+4     rx_clk         The access is performed in exactly one cycle t
+5     rx_clk         The acknowledge (rx_ack) rises, with the read data held
+6     reg_clk  4     The acknowledge passes a two-flop synchronizer
+7     reg_clk  5, 6  csr_rdata is loaded for a read, and csr_ack rises one edge later
+8     reg_clk  0, 1  The boundary registers sample csr_req low, and the held request falls
+9     rx_clk         The synchronized request falls, and rx_ack falls
+10    reg_clk  3, 4  The synchronized acknowledge falls, and csr_ack falls
+====  =======  ====  ==================================================================================
 
-While neither domain is in reset, csr_ack rises within 10 reg_clk cycles of
-the edge that first samples csr_req high, and falls within 10 reg_clk cycles
-of the edge that first samples csr_req low. The cycle t in which an access
-lands is not fixed relative to the request, because the two clocks are
-asynchronous. It always lies after csr_req is sampled high and before
-csr_ack rises.
+rx_ack rises more than three and at most four rx_clk cycles after port_req
+rises, and falls more than two and at most three cycles after port_req
+falls. At 13.333 ns the acknowledge synchronizer therefore takes the rise on
+edge 3 and the fall on edge 2, and csr_ack rises on edge 6 and falls on
+edge 4. These counts are exact for every access that starts after both
+domains have left reset and meets no reset, unless a rising edge of rx_clk
+falls inside the setup and hold window of a reg_clk edge. Such an edge can
+make the rise one edge earlier or the fall one edge later.
+
+The cycle t in which an access lands is not fixed relative to the request,
+because the two clocks are asynchronous. It always lies after csr_req is
+sampled high and before csr_ack rises.
 
 A write that lands in cycle t is held from cycle t+1. A read that lands in
 cycle t returns the value held during cycle t, with the exception stated in
