@@ -19,6 +19,13 @@ module csr_host (
 
     localparam int ACK_TIMEOUT = 400;
 
+    // Rising edges of reg_clk from the edge that first samples csr_req high
+    // to the rise of csr_ack, and from the edge that first samples it low to
+    // the fall. Accesses within RESET_CLEAR_EDGES of a reset pin are not timed.
+    localparam int ACK_RISE_EDGES    = 6;
+    localparam int ACK_FALL_EDGES    = 4;
+    localparam int RESET_CLEAR_EDGES = 4;
+
     // Reads carry this on csr_wdata, so that a read taken as a write shows
     localparam logic [15:0] READ_FILLER = 16'hA5C3;
 
@@ -67,16 +74,55 @@ module csr_host (
     // holds the domain in reset.
     int quiet_cycles;
     bit req_seen;
+    int calm_edges;
+    int edge_count;
+    bit timed;
+    int timed_accesses;
+    int rise_min;
+    int rise_max;
+    int fall_min;
+    int fall_max;
 
     initial begin
-        quiet_cycles = 0;
-        req_seen     = 0;
+        quiet_cycles   = 0;
+        req_seen       = 0;
+        calm_edges     = 0;
+        edge_count     = 0;
+        timed          = 0;
+        timed_accesses = 0;
+        rise_min       = 1 << 30;
+        rise_max       = -1;
+        fall_min       = 1 << 30;
+        fall_max       = -1;
         forever begin
             @(posedge reg_clk);
             #39ns;
             if (!rx_rst_n || !reg_rst_n) begin
                 quiet_cycles = 3;
+                calm_edges   = 0;
+                timed        = 0;
+            end else begin
+                calm_edges++;
             end
+
+            // Acknowledge timing. An edge of csr_ack seen here happened at
+            // the previous edge of reg_clk.
+            edge_count++;
+            if (csr_req != req_seen) begin
+                edge_count = 0;
+            end
+            if (csr_req && !req_seen) begin
+                timed = monitor_on && calm_edges >= RESET_CLEAR_EDGES;
+            end
+            if (timed && csr_ack && !sample_ack) begin
+                note_edges(1, edge_count - 1);
+            end
+            if (timed && !csr_ack && sample_ack) begin
+                note_edges(0, edge_count - 1);
+                timed = 0;
+                timed_accesses++;
+            end
+
             if (monitor_on) begin
                 if (csr_ack && !sample_ack && !req_seen) begin
                     fail("csr_ack rose with no request");
@@ -101,6 +147,24 @@ module csr_host (
             req_seen   = csr_req;
         end
     end
+
+    function automatic void note_edges(input bit rise, input int edges);
+        if (rise) begin
+            if (edges < rise_min) rise_min = edges;
+            if (edges > rise_max) rise_max = edges;
+            if (edges != ACK_RISE_EDGES) begin
+                fail($sformatf("csr_ack rose %0d edges after csr_req was sampled high, expected %0d",
+                               edges, ACK_RISE_EDGES));
+            end
+        end else begin
+            if (edges < fall_min) fall_min = edges;
+            if (edges > fall_max) fall_max = edges;
+            if (edges != ACK_FALL_EDGES) begin
+                fail($sformatf("csr_ack fell %0d edges after csr_req was sampled low, expected %0d",
+                               edges, ACK_FALL_EDGES));
+            end
+        end
+    endfunction
 
     // ------------------------------------------------------------------------
     // Access tasks

@@ -128,10 +128,16 @@ module ojai_dfe_tb;
         return (drift >= 0.0) ? half + 2.0 : 2.0 * half - 2.0;
     endfunction
 
+    // +reg_phase_ns=X puts the reg_clk edges X ns after an rx_clk rising
+    // edge instead, for sweeps of the handshake over the clock phase
     initial begin
+        real phase;
         period_ns = 13.333;
         void'($value$plusargs("period_ns=%f", period_ns));
         reg_start_ns = reg_phase(period_ns);
+        if ($value$plusargs("reg_phase_ns=%f", phase)) begin
+            reg_start_ns = period_ns / 2.0 + phase;
+        end
         u_player.period_ns  = period_ns;
         u_monitor.period_ns = period_ns;
     end
@@ -1107,6 +1113,11 @@ module ojai_dfe_tb;
             default:         fail({"unknown test ", test});
         endcase
 
+        if (u_host.timed_accesses == 0) begin
+            fail("no register access was far enough from a reset to time its acknowledge");
+        end
+        $display("csr_ack after the request edge: rise %0d to %0d, fall %0d to %0d reg_clk edges, %0d accesses timed",
+                 u_host.rise_min, u_host.rise_max, u_host.fall_min, u_host.fall_max, u_host.timed_accesses);
         $display("%s: %0d cases, %0d cycles compared, %0d register accesses, %0d errors, %0.1f us, edge spacing %0.3f ns",
                  test, cases_run, compared, u_host.accesses, total_errors(), $realtime / 1000.0, u_monitor.closest);
         if (total_errors() == 0) begin
