@@ -662,3 +662,16 @@ W    Reach (symbols)  Reach (ns)   Offset max   History (blocks)   Cells (est.) 
 5    320              426.7        314          33                 43,400        2,726 x 1,363
 6    384              512.0        378          40                 46,300        2,755 x 1,378
 ===  ===============  ===========  ===========  =================  ============  ================
+
+13 Verification
+===============
+
+The testbench plays the cases of the bit-true model and compares dec_valid,
+dec_symbol and sqi_mse with it in every checked cycle. Two kinds of mutant
+in the sign-off mutation run are known survivors, because neither can change
+an output. Holding a detector's read enable of the high macro at 1 only adds
+reads between segments and in the steps whose four samples all come from
+the low macro, and no output uses their data. Keeping a survivor source
+between segments, where it is normally set back to its own state, changes
+nothing, because after the last step all three survivors hold the same
+decisions and the next segment sets every source before its first use.
