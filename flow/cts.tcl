@@ -205,9 +205,11 @@ puts "rx_clk trunk: $taps taps, [llength $trunk_cells] cells"
 # ----------------------------------------------------------------------------
 
 # Each tap grows its own tree, and reg_clk gets a small one at the south edge.
-# The builder prices wires at the default rule, so its spans are cut short to
-# leave room for the heavier trunk rule that routing gives the nets above the
-# leaves.
+# Gate outputs are listed too, so that a gate gets a buffer where its flops
+# would otherwise miss the clock-pin transition. The builder prices wires at
+# the default rule, so its spans are cut short to leave room for the heavier
+# trunk rule that routing gives the nets above the leaves.
+set gate_nets [lmap gate $gates { [[$gate findITerm GCLK] getNet] getName }]
 set trunk_nets [concat rx_clk [lsearch -all -inline -not -glob $trunk_cells rx_clk_tap_*]]
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
@@ -217,7 +219,7 @@ set tree_options {}
 if {[info exists ::env(CTS_OPTIONS)]} {
     set tree_options $::env(CTS_OPTIONS)
 }
-clock_tree_synthesis -clk_nets [concat $tap_nets reg_clk] -distance_between_buffers $max_branch \
+clock_tree_synthesis -clk_nets [concat $tap_nets $gate_nets reg_clk] -distance_between_buffers $max_branch \
     -apply_ndr none {*}$tree_options
 report_cts -out_file $::env(REPORT_DIR)/cts_trees.txt
 

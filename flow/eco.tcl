@@ -59,8 +59,9 @@ puts "trunk cells resized for slew: [lsort -unique $resized]"
 # Repair
 # ----------------------------------------------------------------------------
 
+# Data nets keep 10% of the transition limit in hand for sign-off extraction
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
