@@ -120,36 +120,41 @@ def make_stimulus(case):
     return remote, valid, sample_blocks, code_blocks, tx_blocks
 
 
-LAST_RUN_START = 136
+LONG_RUN_START = 142
 
 
 def alternating_runs(case, remote):
-    """Alternating runs over the symbols of every released segment.
+    """Alternating runs over the symbols of the released segments.
 
-    Each run follows a zero and ends before a few random symbols, and the
-    last run of a segment ends with it. Returns the first symbol of each run
-    with its sign, for the entry sample.
+    Each run follows +1, +1, 0 and ends before a few random symbols. In every
+    other segment the runs fill the positions from 20 on, and the last run
+    starts at LONG_RUN_START and covers all of the next segment. Returns the
+    first symbol of each run with its sign, for the entry sample.
     """
     rng = case.rng
     entries = []
-    for segment in range(case.cycles // SEGMENT_STRIDE):
-        base = LANES * SEGMENT_STRIDE * segment
-        end = base + LANES * SEGMENT_BLOCKS
+    segment_symbols = LANES * SEGMENT_STRIDE
+    for segment in range(0, case.cycles // SEGMENT_STRIDE, 2):
+        base = segment_symbols * segment
+        end = base + segment_symbols + LANES * SEGMENT_BLOCKS
         if base < LANES * case.valid_from or end > len(remote):
             continue
-        # positions 0 to 19 hold the last run of the segment before
+
+        # positions 0 to 19 hold the long run of the segment before
         runs = []
         position = 2 * LANES
         while True:
             position += int(rng.integers(3, 9))
             length = int(rng.integers(8, 21))
-            if position + length >= LAST_RUN_START - 4:
+            if position + length >= LONG_RUN_START - 4:
                 break
             runs.append((position, length))
             position += length
-        runs.append((LAST_RUN_START, LANES * SEGMENT_BLOCKS - LAST_RUN_START))
+        runs.append((LONG_RUN_START, end - base - LONG_RUN_START))
+
         for first, length in runs:
             sign = int(rng.choice([-1, 1]))
+            remote[base + first - 3:base + first - 1] = 1
             remote[base + first - 1] = 0
             remote[base + first:base + first + length] = sign * (-1) ** np.arange(length)
             entries.append((base + first, sign))
@@ -291,11 +296,11 @@ def survivor_paths(windows):
     # At a 1+D target an alternating run gives the same samples as all zeros
     # or the opposite run, and only its first sample tells them apart. That
     # sample is set nearer the run than the zeros, so the survivors of the
-    # three states stay apart over every run, the last one included.
+    # three states stay apart over every run.
     case = Case("survivor_paths", windows, 113, Channel(h1=128, noise_rms=6.0))
     case.write(ADDR_H1, coef(128))
     case.entry_sample = 72
-    case.cycles = 1000
+    case.cycles = 1400
     case.correct_from = 0
     return case
 
