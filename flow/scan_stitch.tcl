@@ -55,15 +55,21 @@ proc strip_order {flops} {
     lmap entry [concat $north $south] { lindex $entry 0 }
 }
 
-# The last flop drives a port, which must never be a synchronizer's first
-# stage, so such a flop is moved to the start of its chain
+# The last flop drives a port. It must never be a synchronizer's first stage,
+# and it must have an asynchronous reset or set, so that scan_out is known
+# once reset has acted in the functional mode. The nearest such flop to the
+# end of the chain is moved there.
 proc safe_end {flops} {
     global sync_first_stage
-    set last [lindex $flops end]
-    if {[string match $sync_first_stage [string map {\\ ""} [$last getName]]]} {
-        set flops [linsert [lrange $flops 0 end-1] 0 $last]
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $flops $index]
+        set name [string map {\\ ""} [$inst getName]]
+        set cleared [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
+        if {$cleared && ![string match $sync_first_stage $name]} {
+            return [concat [lreplace $flops $index $index] [list $inst]]
+        }
     }
-    return $flops
+    error "no flop with a reset can end the chain"
 }
 
 # ----------------------------------------------------------------------------
