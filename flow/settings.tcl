@@ -19,10 +19,13 @@ set dont_use_cells   {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The core is sized from the synthesized cell area until RTL freeze, when
-# core_width and core_height are fixed here
+# Outline fixed at RTL freeze from the frozen netlist's 712,167 um2 of cells
+# and 1,144,275 um2 of macros at 46% and 2:1. Without these two lines the
+# core is sized from the synthesized area at core_utilization.
 set core_utilization 0.46
 set core_aspect      2.0
+set core_width       2842.34
+set core_height      1419.84
 set core_margin_x    10.12
 set core_margin_y    10.88
 
