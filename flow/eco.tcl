@@ -59,9 +59,11 @@ puts "trunk cells resized for slew: [lsort -unique $resized]"
 # Repair
 # ----------------------------------------------------------------------------
 
-# Data nets keep 10% of the transition limit in hand for sign-off extraction
+# Data nets keep a quarter of the transition limit in hand. Sign-off's
+# extraction read a scan enable branch 25% over the limit that had been met
+# here with 10% in hand.
 global_route -start_incremental
-repair_design -slew_margin 10
+repair_design -slew_margin 25
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -80,7 +82,7 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
 # Rerouted long nets can break the antenna rule again
 set antennas [check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.rpt]
 if {$antennas > 0} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
     detailed_placement
     global_connect
     detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \

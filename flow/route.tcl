@@ -83,7 +83,8 @@ puts "trunk rule on [llength $upper_nets] clock nets, [llength $mixed_nets] of t
 # Antennas
 # ----------------------------------------------------------------------------
 
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+# Diodes only, since a bridge adds wire on the layer above
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
