@@ -3,8 +3,9 @@
 # Tool options and hooks of the back-end stages
 # ============================================================================
 
-# The tree builder spends skew on slack unless a bound is given
-export CTS_OPTIONS := -max_skew 0.15
+# The tree builder spends skew on slack unless a bound is given. Its sink
+# slew aim of 0.2 ns at ss keeps clock pins under sign-off's 150 ps at tt.
+export CTS_OPTIONS := -max_skew 0.15 -max_sink_slew 0.2
 
 # Per-net layer range for the clock trunk, sourced by flow/route.tcl
 export ROUTE_HOOK  := $(abspath tools/route_hook.tcl)
