@@ -185,3 +185,20 @@ cases:
 .PHONY: clean
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(KIT) $(EQUIV)
+
+# ----------------------------------------------------------------------------
+# Back end, own checks and sign-off
+# ----------------------------------------------------------------------------
+
+include flow/backend.mk
+include tools/checks.mk
+
+# The sign-off command runs whatever the layout gives, and the own checks run
+# after it, since the SRAM power check reads its report
+.PHONY: signoff
+signoff: backend
+	status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+

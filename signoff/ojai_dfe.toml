@@ -25,8 +25,11 @@ sdc  = ["constraints/ojai_dfe_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The run-time LEF gives every input pin a gate area, which the kit's leaves
+# out, so that the antenna check sees the nets into the macros
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 # ----------------------------------------------------------------------------
