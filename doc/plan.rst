@@ -667,11 +667,37 @@ W    Reach (symbols)  Reach (ns)   Offset max   History (blocks)   Cells (est.) 
 ===============
 
 The testbench plays the cases of the bit-true model and compares dec_valid,
-dec_symbol and sqi_mse with it in every checked cycle. Two kinds of mutant
-in the sign-off mutation run are known survivors, because neither can change
-an output. Holding a detector's read enable of the high macro at 1 only adds
-reads between segments and in the steps whose four samples all come from
-the low macro, and no output uses their data. Keeping a survivor source
-between segments, where it is normally set back to its own state, changes
-nothing, because after the last step all three survivors hold the same
-decisions and the next segment sets every source before its first use.
+dec_symbol and sqi_mse with it in every checked cycle. Some mutants of the
+sign-off mutation runs survive because no output can change with them. They
+are listed in the table below with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Reason
+   * - Read enable of a detector's high macro held at 1
+     - The added reads fall between segments and in the steps whose four
+       samples all come from the low macro, and no output uses their data.
+   * - Survivor source kept between segments instead of being set back to
+       its own state
+     - After the last step all three survivors hold the same decisions, and
+       the next segment sets every source before its first use.
+   * - Survivor source of state 0 or +1 not set to the best end state
+     - Only the survivor of state -1 goes to the hold buffer.
+   * - seg_done of a detector held at 1
+     - The hold buffer then reloads in every cycle, but the next segment
+       writes each position only after that position has been released.
+   * - Last-step flag of a detector without its reset
+     - rx_clk runs during a reset, so the flag is cleared on the first edge
+       while the stages after it are still held in reset.
+   * - DFE decisions enabled during the warm-up after a reset
+     - The reset clears the samples and the coefficients, and the first
+       edge fills the stages ahead of the loop with zeros, so every warm-up
+       decision is 0, as in the model.
+   * - Held port address and data reloaded in every reg_clk cycle
+     - The rx side takes them only at capture, and the host holds them
+       until csr_ack rises.
+   * - SRAM write select that ignores scan_mode
+     - It changes the macro pins in shift only.
