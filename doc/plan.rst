@@ -22,13 +22,15 @@ The block is one flat level, ``ojai_dfe``, in sky130hd with six
 latency from the input ports to the output ports is 58 rx_clk cycles for every
 block.
 
-The main sizing parameter is ``ECHO_WINDOWS`` (W below), legal from 3 to 6
-and 4 by default. The transmit history holds ``HISTORY_BLOCKS`` blocks of ten
-symbols, with::
+The main sizing parameter is ``ECHO_WINDOWS`` (W below), legal from 3 to 6.
+The design is built with W = 3, the smallest accepted count, which was chosen
+after the first synthesis (section 12). The transmit history holds
+``HISTORY_BLOCKS`` blocks of ten symbols, with::
 
     HISTORY_BLOCKS = (64*W + 9) / 10 + 1        (integer division)
 
-which gives 21, 27, 33 and 40 blocks for W = 3, 4, 5 and 6.
+which gives 21, 27, 33 and 40 blocks for W = 3, 4, 5 and 6. At three windows
+the echo reach is 192 symbols and each offset runs from 0 to 186.
 
 Ports, registers and the handshake are specified in the Ojai-DFE Interface
 Specification.
@@ -60,34 +62,46 @@ from before the last rx reset, is 0.
 =======
 
 The data flows west to east through the units in the table below. Each unit
-is one module in its own file. The cell figures are estimates at W = 4 and
-are replaced by the counts of the first synthesis.
+is one module in its own file. The cell counts come from synthesis of each
+unit alone at ss_100C_1v60 (trial netlist run record, section 1). echo_window
+and lms_adapt were synthesized for four windows, and rx_input and tx_history
+were not synthesized alone.
 
-=========================  ==============================================================  =================
-Unit                       Function                                                        Cells (planned)
-=========================  ==============================================================  =================
-rx_input                   Input registers, zeroes the samples of invalid blocks           200
-tx_history                 Shift register of the last HISTORY_BLOCKS transmit blocks       700
-echo_window (x W)          Six taps at one offset for all ten lanes, adder tree            2,300 each
-echo_subtract              Sum of the windows, subtracted from each sample                 600
-dfe_loop                   Tail, 90 speculative slicers, decision selection                8,000
-viterbi_prepare            Residual, 6-bit soft sample and slicer error                    600
-viterbi_detector (x 3)     Segment memory, lookahead branch metrics, ACS, survivors        4,800 each
-decision_release           Hold buffers and in-order release to the output registers       1,800
-sqi_mse                    Squared error per block, aligned to its decisions               1,500
-lms_adapt                  Sign-sign LMS, coefficient accumulators, host access            2,500
-csr_port, csr_regs         reg_clk port registers, handshake, register file                1,000
+=========================  ==============================================================  ===============
+Unit                       Function                                                        Cells
+=========================  ==============================================================  ===============
+rx_input                   Input registers, zeroes the samples of invalid blocks           n/a
+tx_history                 Shift register of the last HISTORY_BLOCKS transmit blocks       n/a
+echo_window (x W)          Six taps at one offset for all ten lanes, adder tree            2,804 each
+echo_subtract              Sum of the windows, subtracted from each sample                 1,487
+dfe_loop                   Tail, 90 speculative slicers, decision selection                12,029
+viterbi_prepare            Residual, 6-bit soft sample and slicer error                    2,130
+viterbi_detector (x 3)     Segment memory, lookahead branch metrics, ACS, survivors        10,205 each
+decision_release           Hold buffers and in-order release to the output registers       2,358
+sqi_mse                    Squared error per block, aligned to its decisions               1,844
+lms_adapt                  Sign-sign LMS, coefficient accumulators, host access            5,109
+csr_port, csr_regs         reg_clk port registers, handshake, register file                390
 sram_256x32                Wrapper of the SRAM macro
 clock_gate                 Wrapper of sky130_fd_sc_hd__sdlclkp_4, test enable on scan_en
 sync_2ff, reset_sync       Two-flop synchronizer and reset synchronizer
-Total at W = 4                                                                             40,500
-=========================  ==============================================================  =================
+=========================  ==============================================================  ===============
 
 The release unit's module is named ``decision_release`` because ``release``
 is a Verilog keyword.
 
+The flat netlist at W = 3 holds 81,187 logic cells, 81,835 cells in all with
+10,404 registers, and 712,167 um2 of standard cells. At W = 4 it held 89,401
+logic cells. The units above sum to 67,178 cells at four windows without
+rx_input and tx_history, and the run record does not account for the
+difference from the flat count. The detectors take the largest share. Each
+keeps 27 three-way compare-selects of lookahead, 36 branch metrics, about 650
+pipeline flops and 840 survivor flops behind 3:1 multiplexers.
+
 4 Pipeline and Latency
 ======================
+
+4.1 Block Schedule
+------------------
 
 Block b enters in cycle b and moves one stage per cycle with its valid bit.
 Gaps in eq_valid never stall or shift the pipeline. The schedule of block b
@@ -106,7 +120,7 @@ b+6                 DFE loop, decisions of block b registered
 b+7                 Viterbi preparation, z, q and e registered
 b+8                 LMS update, SQI, soft samples presented to the SRAM write port
 14k+8 to 14k+23     Segment k written (16 blocks, both overlap blocks to both detectors)
-14k+30 to 14k+57    Detector of segment k pulses seg_done once with its 280 decisions
+14k+57              Detector of segment k asserts seg_done with its 280 decisions
 b+57                Release loads block b's decisions into the output registers
 b+58                dec_valid, dec_symbol and sqi_mse of block b on the ports
 ==================  ===============================================================================
@@ -126,14 +140,62 @@ Total (limit 96)                            58
 
 The 48 cycles of the third group are set by the first released block of a
 segment. Block 14k+1 is written in cycle 14k+9 and must be in the output
-registers in cycle 14k+58, one cycle after the latest seg_done. Every later
-block of the segment is released one cycle after the one before it, so all
-blocks see the same delay.
+registers in cycle 14k+58, one cycle after seg_done. Every later block of the
+segment is released one cycle after the one before it, so all blocks see the
+same delay. The schedule has no spare cycle, so a stage added anywhere in the
+detector or the release adds a cycle of latency.
 
 Internal stage boundaries may move only where the sampling cycles above stay
 exactly as stated. These are the cycles in which offsets, echo and DFE
 coefficients, freeze bits and step sizes are held, the target snapshot, the
 LMS update cycle and the output cycle.
+
+4.2 Detector Schedule
+---------------------
+
+Segment k is decoded by detector k mod 3, whose cycle counter repeats every
+42 cycles. The detector takes one step of four positions per cycle, so 40
+steps fit in 42 cycles. Step i (i = 0 to 39) moves through the cycles listed
+in the table below.
+
+==================  ===============================================================================
+Cycle               Detector step for segment k
+==================  ===============================================================================
+14k+8 to 14k+23     Port 0 writes block 14k+j in cycle 14k+8+j, one word in each macro
+14k+8               H0 and H1 held during this cycle are rounded into the target snapshot
+14k+9+i             Read address of step i on port 1
+14k+10+i            Read data after the falling edge, captured at the next rising edge
+14k+11+i            Branch metrics of positions 4i and 4i+1
+14k+12+i            Lookahead over two positions, branch metrics of position 4i+2
+14k+13+i            Lookahead over three positions, branch metrics of position 4i+3
+14k+14+i            Lookahead over four positions, 3 x 3 metrics M[s][e] registered
+14k+15+i            Add-compare-select of step i
+14k+16+i            Survivor update of step i
+14k+55              All survivor sources set to the best end state
+14k+56              All three survivors take the best one
+14k+57              seg_done asserted, seg_decisions holds positions 10 to 149
+==================  ===============================================================================
+
+The snapshot moves to a working copy at the end of cycle 14k+10. The branch
+metrics of segment k run until 14k+52, past the next snapshot of the same
+detector in 14k+50, so they must not use the snapshot register itself. Step
+5m+r reads lanes 4r to 4r+3 (mod 10) of blocks 2m and 2m+1 of the segment,
+each macro at its own address. A word is read at least one cycle after its
+write. Segments alternate between two regions of 16 words in each macro.
+
+The survivors of segment k are final during cycle 14k+57 and stay unchanged
+through 14k+58. The next segment of the same detector overwrites them at the
+end of 14k+58, so decision_release copies them into a 280-bit hold buffer of
+that detector when seg_done is asserted.
+
+4.3 Release
+-----------
+
+In cycle 14k+58+j (j = 0 to 13) the output registers take the ten decisions
+of block 14k+1+j from the hold buffer of detector k mod 3, and block 14k+1+j
+is on the ports during cycle 14k+59+j. A 49-stage delay line carries the
+valid bit of each block from cycle b+8 to the output registers, so dec_valid
+and dec_symbol leave together. dec_symbol is 0 for an invalid block.
 
 5 Arithmetic
 ============
@@ -179,8 +241,8 @@ and error term of block b. With p1 = a(n-1) and p2 = a(n-2)::
 If TH is negative and both conditions hold, +1 wins. Decisions of blocks
 before the reset are 0. The tail of a lane spans two blocks. Over a block the
 tail uses 17 decisions, lanes 1 to 9 of block b-2 and lanes 0 to 7 of block
-b-1. Lane n takes 9 - n terms from block b-2 (none for lane 9) and, for
-n >= 2, n - 1 terms from block b-1. Section 6 gives the structure that
+b-1. Lane n takes min(8, 9 - n) terms from block b-2 (none for lane 9) and,
+for n >= 2, n - 1 terms from block b-1. Section 6 gives the structure that
 computes this within one cycle.
 
 5.4 Viterbi Preparation and Slicer Error
@@ -263,12 +325,6 @@ state value u (symbol p-1) to symbol c is::
     d          = q_p - G0*c - G1*u
     BM_p(u, c) = min(d^2, 1023) >> 2
 
-The squared metric is used because the absolute difference gave more errors
-than the DFE alone on the link of the model's demonstration. Saturating the
-square at 1023 and dropping two bits keeps every branch metric in 8 bits and
-gave the same error count as the full square, because a branch with
-|d| of 32 or more is never on a surviving path at a usable SNR.
-
 Four positions are taken per step, and step i (i = 0 to 39) covers positions
 4i to 4i+3. For each start state s (symbol 4i-1) and end state e (symbol
 4i+3)::
@@ -286,16 +342,40 @@ follow::
     PM_i+1[e]  = min over s of (PM_i[s] + M_i[s][e])
 
 The best end state is the argmin of PM_40. Tracing back through the 40 steps
-gives decisions for all 160 positions. The RTL keeps 13-bit modulo path metrics, which is enough for a spread of
-4 x 255 = 1020, and a register exchange. Its results equal those of the exact
-integer model.
+gives decisions for all 160 positions. The 27 paths between each pair of
+start and end states are reduced ahead of the ACS, so the ACS loop holds one
+three-way add-compare-select per cycle.
 
-A detector has 42 cycles per segment for 40 steps. The 27 paths between each
-pair of start and end states are reduced outside the ACS, so the ACS loop
-holds one three-way add-compare-select per cycle. The survivors are resolved
-at the end of the segment into a 280-bit hold buffer in decision_release,
-because the next segment of the same detector starts to overwrite them two
-cycles later. Release reads the hold buffers in order, ten symbols per cycle.
+The RTL keeps path metrics modulo 2^13 and orders two of them by the sign of
+their difference. A four-position metric is at most 4 x 255 = 1020, so the
+path metrics of a step lie within 1020 of each other and the candidates of
+the next step within 2040, which is less than half the 8192 range. The
+survivors are kept by register exchange for positions 10 to 149 only. The
+results equal those of the exact-integer model.
+
+The branch metric was chosen on the link of the model's demonstration
+(``python3 model/demo.py --snr 14``). The link has a main cursor of 128,
+postcursors of 40 and 10 and one reflection of 26, -14 and 7 at 90 symbols,
+with a main-cursor SNR of 14 dB. The run covers 20,000 cycles with the
+coefficients written to the channel values and adaptation on.
+Its error counts over 199,410 released symbols are given in the table below.
+The last two rows are runs of the same demonstration with the model's branch
+metric changed, which are not kept in the repository.
+
+==========================================  =======  ========
+Decisions                                   Errors   SER
+==========================================  =======  ========
+Released, min(d^2, 1023) >> 2 (built)       246      1.23e-3
+DFE                                         368      1.85e-3
+Plain slicer                                24,005   1.20e-1
+Released, absolute difference abs(d)        446      2.24e-3
+Released, full square d^2                   249      1.25e-3
+==========================================  =======  ========
+
+The absolute difference gave more errors than the DFE decisions that the
+detector is meant to improve on, and the square gave a third fewer.
+Saturating the square at 1023 and dropping two bits keeps a branch metric
+in 8 bits and costs nothing on this link.
 
 6 DFE Loop
 ==========
@@ -304,91 +384,139 @@ cycles later. Release reads the hold buffers in order, ten symbols per cycle.
 -------------
 
 The decision carry is the one loop of the design that must close in a single
-cycle for all ten lanes. Its structure is fixed here because the cell delays
-at the slow corner leave little room.
+cycle for all ten lanes. Each lane compares its sample, less its tail, with
+18 thresholds, two for each of the nine pairs (p1, p2), and the decisions of
+the lanes before it choose one of the nine results.
 
-In the pre-loop cycle (b+5) each lane forms its sample minus the block b-2
-tail terms and subtracts the shifted thresholds ``H1*p1 + H2*p2 + TH`` and
-``H1*p1 + H2*p2 - TH`` for the nine values of (p1, p2). The terms of block b-1
-lanes 0 and 1 are added in the same cycle. Those two decisions are resolved
-by the first step of the selection of block b-1, about 3 ns into the cycle.
-Lanes 0 to 3 of block b then have their whole tail, and their 18 signs are
-taken and registered as candidates. Lanes 4 to 9 register their 18 partial
-values.
+In the pre-loop cycle (b+5) each lane forms its sample minus the terms of
+block b-2 and, for lanes 2 to 9, minus the terms of block b-1 lanes 0 to 2.
+The loop decides block b-1 in the same cycle, and its chain resolves lanes 0
+to 2 first, early enough for their terms to be summed ahead of the loop. The
+result is clamped and registered once per lane. Nine thresholds shared by all
+lanes are registered with it, one for the +1 slicer of each pair::
 
-In the loop cycle (b+6) lane n of lanes 4 to 9 adds its n - 3 terms from
-block b-1 lanes 2 to n-2 in carry-save form, joins each partial value in one
-more carry-save level and takes the 18 signs. The nine candidates of a lane
-are one-hot {+1, 0, -1}. Selection runs as a serial chain of five steps from
-lane 0 upward. Each step takes the two latest decisions and resolves two lanes
-with a nine-way AND-OR, so lanes 8 and 9 are resolved last. The candidate of
-the upper lane of a pair is composed ahead of the step from the candidates of
-both lanes. No parallel prefix is used.
+    THR(p1, p2) = -(H1*p1 + H2*p2) - TH - 1
 
-The in-loop sum of a lane is at most 6 x 512 = 3072 in magnitude. The partial
-values are clamped to +/-3073 in the pre-loop cycle, which leaves every sign
-unchanged, so the in-loop comparisons are 14 bits wide.
+The -1 slicer of (p1, p2) uses the bitwise complement of THR(-p1, -p2), so
+nine registers serve all 18 comparisons. Lanes 0 and 1 take their whole tail
+from block b-2, so their 18 signs are taken and registered in the pre-loop
+cycle.
 
-dfe_loop is placed as one compact region with its decision registers at its
-centre. Each decision register is duplicated so that no copy drives more than 20
-loads, which keeps buffer trees out of the loop.
+In the loop cycle (b+6) lane n of lanes 5 to 9 adds its n - 4 terms from
+block b-1 lanes 3 to n-2 in carry-save form, joins each threshold in one more
+carry-save level and takes the 18 signs. Lanes 2 to 4 have no term left and
+compare the registered value directly. The split of the tail is given in the
+table below.
 
-6.2 Timing Budget
------------------
+======  =================  ====================  ===================  ==============
+Lane    Block b-2 terms    Block b-1, pre-loop   Block b-1, in loop   Sign width
+======  =================  ====================  ===================  ==============
+0       lanes 1 to 8       none                  none                 13, pre-loop
+1       lanes 2 to 9       none                  none                 13, pre-loop
+2       lanes 3 to 9       lane 0                none                 13
+3       lanes 4 to 9       lanes 0 and 1         none                 13
+4       lanes 5 to 9       lanes 0 to 2          none                 13
+5       lanes 6 to 9       lanes 0 to 2          lane 3               13
+6       lanes 7 to 9       lanes 0 to 2          lanes 3 and 4        14
+7       lanes 8 and 9      lanes 0 to 2          lanes 3 to 5         14
+8       lane 9             lanes 0 to 2          lanes 3 to 6         14
+9       none               lanes 0 to 2          lanes 3 to 7         14
+======  =================  ====================  ===================  ==============
 
-The delays below are read from the sky130_fd_sc_hd ss_100C_1v60 Liberty at
-the stated loads, which include 0.2 fF per um of local wire. The critical
-path runs from a block b-1 decision through the candidate of lane 7, the
-step that resolves lanes 6 and 7, and the step that resolves lanes 8 and 9.
-Its stages are listed in the table below.
+A tail term is at most 512 in magnitude and a threshold at most 1280. The
+registered value of a lane with t terms in the loop is therefore clamped to
+the smallest width w of at least 12 bits with 2^(w-1) > 512*t + 1280, which
+leaves all signs unchanged. This gives 12 bits for t of 0 or 1 and 13 bits
+for t of 2 to 5, and the sign is taken one bit wider. The full residual
+v - tail for the Viterbi preparation is summed off the loop from an
+unclamped copy.
 
-================================  ==============================  ==============  ============
-Stage                             Cell and arc                    Load (fF)       Delay (ns)
-================================  ==============================  ==============  ============
-Decision register, block b-1      sdfxtp_4 CLK to Q               67.6            1.010
-Term select                       a22oi_1 A1 to Y                 8.7             0.502
-Carry-save levels (3)             maj3_2 A to X                   8.7             2.448
-Sign, generate                    nand2_1 A to Y                  5.9             0.177
-Sign, prefix levels (4)           o21ai_1 and a21oi_1 B1 to Y     6.4 to 12.7     1.492
-Sign bit                          xnor2_1 A to Y                  6.8             0.439
-One-hot candidate                 nor2_1 A to Y                   4.2             0.290
-Composite candidate of lane 7     a222oi_1 A1, inv_2              5.3, 3.8        0.869
-Nine-way select, lanes 6 and 7    a222oi_1 A1, nand3_1 A          3.1, 22.5       1.202
-Two-lane step, lanes 8 and 9      and2_1, a222oi_1 C1, nand3_1    15.7 to 22.5    1.487
-Cell delay                                                                        9.916
-================================  ==============================  ==============  ============
+The selection chain carries a nine-bit one-hot state from lane to lane. Bit
+3*(a_n + 1) + (a_n-1 + 1) is set after lane n, which is also the candidate
+index of lane n+1. Each state bit of the next lane is one AND-OR over three
+bits of the current state and the matching candidates, with a fanout of
+three. The chain starts at lane 0 from the carry register, which holds the
+state after lane 9 of block b-1. No parallel prefix is used.
 
-The budget against the clock follows in the next table.
+After a reset the decisions are forced to 0 and the carry register to the
+state of two zero decisions until block 0 reaches the loop in cycle 6. The
+blocks in flight at the reset therefore count as decided 0, as in the model.
+
+The decision registers are not duplicated. Synthesis and placement drive
+their loads through inverters (inv_6 and inv_8 on the worst path).
+
+6.2 Timing
+----------
+
+The worst placed path into the carry register starts at the decision
+register of block b-1 lane 4 and runs through an in-loop tail term, a 14-bit
+sign and the selection chain (trial netlist run record, section 3). The
+figures are at ss_100C_1v60 with scan flops, clock gates, 5% OCV, the 1.155
+late cell derate and ideal clocks. The stages are listed in the table below.
+
+====================================  ========================================  ============
+Stage                                 Cells                                     Arrival (ns)
+====================================  ========================================  ============
+Decision register                     sdfrtp_2                                  0.925
+Decision fanout                       inv_6, inv_8                              1.418
+Tail term select                      a22oi_2, two inverters                    1.844
+Carry-save levels                     fa_4, fa_1                                5.233
+14-bit sign                           or3, maj3 and nine NAND, NOR, AOI levels  9.127
+Candidate decode and selection        eleven two- and three-input levels        12.011
+====================================  ========================================  ============
+
+The path meets the clock as shown in the next table.
 
 ================================================  ===========
 Item                                              Time (ns)
 ================================================  ===========
 Clock period                                      13.333
 Setup uncertainty                                 -0.400
-Setup of sdfxtp_4 (data 0.57 ns, clock 0.3 ns)    -0.587
-Cell delay with the 1.155 derate                  -11.453
-Left for wire delay and placement                 0.893
+Setup of the carry register (sdfrtp_1)            -0.690
+Arrival                                           -12.011
+Slack                                             0.232
 ================================================  ===========
 
-The carry alone (a register and five steps) takes 8.30 ns, or 10.18 ns with
-derate and setup. The pre-loop path from block b-1 lanes 0 and 1 into the
-registers of block b takes 8.09 ns and leaves 3.0 ns after derate, setup and
-uncertainty. The next table compares this structure with the two that keep
-every block b-1 term in the loop, computed with the same cells and loads.
-Neither of those closes.
+The same path also ends at the decision register of lane 9. Its last gate is
+an a31oi_1 and its setup is 0.708 ns, which leaves +0.100 ns, the least slack
+in the loop. The paths into the pre-loop registers close as well. The
+early-sum path from the carry register through lanes 0 to 2 of block b-1 has
++0.224 ns, and the registered signs of lanes 0 and 1 have +0.077 ns. These
+three figures are from the same placed database (``make place`` at the
+frozen outline), reported at the decision and pre-loop registers.
 
-===============================================================  ==========  ==========
-Loop structure                                                   Cells (ns)  Slack (ns)
-===============================================================  ==========  ==========
-All block b-1 terms in the loop, one lane per selection step     13.69       -3.36
-All block b-1 terms in the loop, two lanes per selection step    11.40       -0.82
-Block b-1 lanes 0 and 1 ahead, two lanes per step (this design)  9.92        0.89
-===============================================================  ==========  ==========
+The loop budget was derived from the ss Liberty before the RTL was written,
+for a loop with lanes 0 and 1 of block b-1 summed ahead and two lanes
+resolved per selection step. The next table sets its stages, with the 1.155
+derate, against the placed path of the built loop.
 
-If placed timing does not leave 0.89 ns for wires, lane 2 of block b-1 is
-also summed ahead. That gives 1.67 ns in the loop but cuts the pre-loop path
-to 0.35 ns, so the pre-loop stage must then be placed next to the decision
-registers.
+================================================  ============  ============
+Stage                                             Derived (ns)  Placed (ns)
+================================================  ============  ============
+Decision register and fanout                      1.167         1.418
+Tail term select                                  0.580         0.426
+Carry-save levels                                 2.827         3.389
+Sign                                              2.435         3.894
+Candidate decode and selection                    4.444         2.884
+Arrival                                           11.453        12.011
+Setup of the capture flop                         0.587         0.690
+Left after the 0.4 ns uncertainty                 0.893         0.232
+================================================  ============  ============
+
+The derivation left 0.893 ns for wires and the placed path keeps 0.232 ns.
+The placed arrival includes the wires and is 0.558 ns later in total, and the
+capture flop carries a reset, which adds 0.103 ns of setup over the
+sdfxtp_4 of the derivation. Two stages account for most of the difference in
+arrival. Synthesis built the 14-bit sign from an or3 and maj3 stage and nine
+NAND, NOR and AOI levels, 1.459 ns more than the four-level prefix of the
+derivation. The one-lane chain with its one-hot state takes 1.560 ns less
+than the two-lane steps with composite candidates. The carry-save stage is
+two full-adder cells on the path and costs 0.562 ns more than three maj3
+levels. The derivation had also predicted that summing lane 2 of block b-1
+ahead would cut the early-sum path to 0.35 ns. The placed early-sum path
+keeps 0.224 ns.
+
+The clock tree, routing and the fast corner were not timed for these paths.
 
 7 Memories
 ==========
@@ -400,18 +528,19 @@ Detector d owns two macros, the "low" macro for lanes 0 to 4 and the "high"
 macro for lanes 5 to 9. A block occupies one word in each. The word layout is
 given in the table below.
 
-==========  ====================================================
+==========  ==================================================================
 Bits        Content
-==========  ====================================================
+==========  ==================================================================
 [6i+5:6i]   q of lane i (low macro) or lane i+5 (high macro), i = 0 to 4
 [31:30]     0
-==========  ====================================================
+==========  ==================================================================
 
 Port 0 writes 60 bits per cycle (30 per macro) during the 16 cycles of the
-detector's write window. Port 1 reads. A segment uses 16 words in each macro,
-and the addresses are internal to the detector. The detector never reads a
-word in the cycle in which port 0 writes it, because the macro gives no
-defined read data for that case.
+detector's write window, with web0 tied low and wmask0 tied to all ones.
+Port 1 reads. A segment uses 16 words in each macro, and the addresses are
+internal to the detector. The detector never reads a word in the cycle in
+which port 0 writes it, because the macro gives no defined read data for
+that case.
 
 7.2 Read Timing
 ---------------
@@ -443,11 +572,10 @@ holds even if the view is optimistic by a factor of five.
 -------------------------
 
 The macro Liberty sets a 40 ps transition limit on addr0, addr1 and wmask0
-(120 pins in total), and no kit cell meets it at ss. Each of these pins is
-driven by a buf_12 or buf_16 placed next to the pin, which gives 40 to 46 ps
-into the bare pin at ss. The constraints set the limit on these pins to the
-value that this buffer reaches, and the pins are listed as macro pin
-exceptions with that reason.
+(120 pins in total), and no kit cell meets it at ss. The flow therefore
+repairs these pins against a run-time copy of the Liberty with a limit of
+0.08 ns, which places a strong buffer next to each address pin. Sign-off
+lists the 120 pins as macro pin exceptions with that reason.
 
 7.4 Power
 ---------
@@ -469,6 +597,10 @@ clocks only the port registers and the reg_clk half of the handshake in
 csr_port. Every crossing is a two-flop synchronizer on a level signal, with
 the address and data held stable while the level is high. The crossings are
 bounded flop to flop by a maximum delay of 13.3 ns.
+
+A host access crosses to rx_clk, is performed in one rx_clk cycle and crosses
+back. The Ojai-DFE Interface Specification, section 4, gives the reg_clk edges
+on which csr_ack rises and falls and the outcome of concurrent requests.
 
 8.2 Resets
 ----------
@@ -495,19 +627,31 @@ groups frozen, so adaptation starts only when the host clears it. The port
 behaviour during and after each reset is specified in the Ojai-DFE Interface
 Specification.
 
-8.3 Modes
----------
+8.3 Modes and Scan
+------------------
 
 There are two timing modes. In ``func`` rx_clk runs at 13.333 ns and reg_clk
 at 40 ns, with scan_en and scan_mode held at 0. In ``shift`` both clocks run
 at 40 ns (25 MHz) with scan_en and scan_mode held at 1.
 
-Every flop is written as a plain flop in the RTL and replaced by a scan flop
-in the flow. The flow stitches 16 chains. Chain 15 (scan_in[15] to
-scan_out[15]) holds every reg_clk flop, and chains 0 to 14 hold the rx_clk
-flops, with lengths within 1% of each other. Chains never cross a clock
-domain, so no lockup latches are needed. scan_out is tied to 0 in the RTL
-and driven by the stitched chains in the netlist.
+Every flop is written as a plain flop in the RTL. The flow replaces each one
+by its scan twin after the floorplan and stitches 16 chains by location after
+a first global placement. The chains are listed in the table below.
+
+=======  ========  =============  ================================================================
+Chain    Clock     Flops          Content
+=======  ========  =============  ================================================================
+0        reg_clk   76             Every reg_clk flop
+1 to 15  rx_clk    688 or 689     rx_clk flops in 15 strips of equal count, ordered west to east
+=======  ========  =============  ================================================================
+
+An rx_clk chain runs north through the west half of its strip and back south
+through the east half, so that it starts and ends near its pins on the south
+edge. The last flop of each chain has an asynchronous reset and is not the
+first stage of a synchronizer, so that scan_out is known after reset in the
+functional mode. No chain crosses a clock domain, so no lockup latches are
+needed. scan_out is tied to 0 in the RTL and driven by the stitched chains in
+the netlist.
 
 With scan_mode at 1 the reset synchronizers pass the reset pins straight
 through, so the tester controls every reset. The SRAM chip selects csb0 and
@@ -520,19 +664,19 @@ Every clock gate is a ``clock_gate`` wrapper around sky130_fd_sc_hd__sdlclkp_4
 with scan_en on its test enable, so every gate is transparent in shift. The
 gated groups are listed in the next table.
 
-===============================  ==============================================
-Group                            Enable
-===============================  ==============================================
-SRAM clk0 of each macro          Write window of its detector (16 of 42 cycles)
-LMS coefficient accumulators     Update of its group, host write or clear
-Configuration registers          Write strobe of the register
-===============================  ==============================================
+=================================  ==============================================  ===============
+Group                              Enable                                          Loads per gate
+=================================  ==============================================  ===============
+SRAM clk0, one gate per macro      Write window of its detector (16 of 42 cycles)  1 macro pin
+LMS coefficient, one gate each     Update of its group, host write or clear        16 flops
+FREEZE, STEP, each OFFSET[w]       Write strobe of the register                    3, 12, 9 flops
+=================================  ==============================================  ===============
 
 The read clocks, the survivor registers and the decision registers are not
-gated. A gate drives at most 24 flops and is cloned for larger groups, which
-keeps every gate a leaf of the clock tree. The limit follows from the
-Liberty. sdlclkp_4 reaches the 0.5 ns clock transition at 105 fF, and a
-scan flop's clock pin with its share of wire is about 4 fF.
+gated. A gate may drive at most 24 flops, which keeps each gate a leaf of
+the clock tree. The limit follows from the Liberty. sdlclkp_4 reaches the
+0.5 ns clock transition at 105 fF, and a scan flop's clock pin with its share
+of wire is about 4 fF.
 
 9 Floorplan
 ===========
@@ -541,77 +685,148 @@ scan flop's clock pin with its share of wire is about 4 fF.
 -----------
 
 Utilization is the standard-cell area of the synthesized netlist plus the
-macro area, over the core area, and is 46% at the floorplan. The outline is a
-2:1 rectangle with its long side east-west. The planned figures at W = 4 are
-derived below. They are replaced at RTL freeze by the measured cell area.
+macro area, over the core area. The outline is a 2:1 rectangle with its long
+side east-west, and it was fixed at RTL freeze from the netlist at W = 3 as
+derived in the table below.
 
-=====================================  ==================================
-Item                                   Planned value
-=====================================  ==================================
-Cells                                  40,500 at about 13 um2
-Cell area                              0.527 mm2
-Macro area (6 x 479.78 x 397.5 um)     1.144 mm2
-Total                                  1.671 mm2
-Core area at 46%                       3.632 mm2
-Core, 2:1                              2,695 x 1,348 um
-=====================================  ==================================
+==================================================  ======================
+Item                                                Value
+==================================================  ======================
+Standard cells (synthesis at W = 3)                 712,167 um2
+Macros (6 x 479.78 x 397.5 um)                      1,144,275 um2
+Total                                               1,856,442 um2
+Core area at 46%                                    4,035,743 um2
+Core height at 2:1, 522 rows of 2.72 um             1,419.84 um
+Core width, 6,179 sites of 0.46 um                  2,842.34 um
+Core area as built                                  4,035,668 um2
+Utilization at the floorplan                        46.00%
+Margins, 22 sites and 4 rows                        10.12 um and 10.88 um
+Die                                                 2,862.58 x 1,441.60 um
+==================================================  ======================
 
-9.2 Placement
--------------
+With taps, port buffers and repair buffers the trial placement reached 49.8%
+(trial netlist run record, section 2).
 
-The west third (about 900 um) holds rx_input along the west edge, then
-tx_history, the echo windows, dfe_loop, viterbi_prepare and lms_adapt. The
-register port logic is at the south edge of the west third. The unit cells
-of the west third use about 0.32 mm2 of its 1.21 mm2, which leaves room for
-the wide buses between the units.
+9.2 Macros and Placement
+------------------------
 
-The east two thirds hold three detector columns, each one macro wide
-(480 um), with 60 um channels between them. The three columns and two
-channels take 1,559 um of the 1,797 um. The rest holds the channel on the
-west side of the first column and decision_release with the output registers
-at the east end. A column has one macro in a north row in orientation MX and
-one in a south row in R0. The two rows and two outer channels of at least
-60 um take 915 um of the height, which leaves a middle band of about 433 um.
-The macro pins then face the following places:
+The macros are placed in three detector columns in the east two thirds of
+the core (1,894.89 um), and the west third (947.45 um) holds standard cells
+only. The positions follow from the settings in the next table.
 
-* dout1, clk1, addr1[0] and csb1 face the middle band, where the detector
-  logic and the read capture flops are placed.
-* din0, wmask0, clk0, addr0[0] and addr1[7:4] face the outer channels.
-* addr0[7:1], web0 and csb0 face the west side channel, and addr1[3:1] the
-  east side channel.
+==================================================  ======================
+Item                                                Value
+==================================================  ======================
+Column width (macro 479.78 um)                      480 um
+Channel between columns                             60.26 um
+Three columns and two channels                      1,559.86 um
+Side channel west of column 0                       167.59 um
+Side channel east of column 2                       167.44 um
+South row above the south core edge                 70.72 um (26 rows)
+North row below the north core edge                 70.34 um
+Middle band between the macro rows                  483.78 um
+==================================================  ======================
 
-The write registers and the read address drivers are placed in the channels
-next to their pins.
+Column d holds the macros of detector d. The low macro sits in the south row
+in orientation R0 and the high macro in the north row in MX, so that both
+read ports face the middle band. The macro pins then face the following
+places:
+
+* dout1, clk1 and addr1[0] face the middle band, and csb1 sits on the east
+  side next to it.
+* din0, wmask0, clk0, addr0[0] and addr1[7:4] face the outer channel.
+* addr0[7:1], web0 and csb0 face the channel on the west side of the column,
+  and addr1[3:1] the channel on the east side.
+
+Standard cells are placed by timing-driven global placement at a target
+density of 0.55 with no region constraints. In the trial placement the logic
+filled the west third and the middle band, and the outer channels stayed
+nearly empty (layout picture of the README).
 
 9.3 Pins
 --------
 
 Signal pins are on met3 on the west and east edges and on met2 on the south
-edge, placed in bus order by query. The west edge carries 122 signal pins
-(eq_valid, eq_sample, tx_symbol, rx_rst_n), the east edge 37 (dec_valid,
-dec_symbol, sqi_mse) and the south edge 78 (the register port, reg_rst_n and
-scan). rx_clk enters on the west edge at mid-height on a met5 pin at trunk
-width, and reg_clk on the south edge on a met4 pin at trunk width.
+edge, at a pitch of 8 um and in bus order. The pin groups are listed in the
+table below.
+
+==========  =====  ======  =================================================================
+Edge        Pins   Layer   Content and position
+==========  =====  ======  =================================================================
+West        122    met3    rx_rst_n, eq_valid, eq_sample, tx_symbol, centred at mid-height
+East        37     met3    dec_valid, dec_symbol, sqi_mse, centred at mid-height
+South       48     met2    Register port, reg_rst_n, scan_en, scan_mode, chain 0, centred
+                           at one sixth of the core width
+South       30     met2    scan_in and scan_out of chains 1 to 15, one pair at the centre
+                           of each of 15 strips east of the register port
+==========  =====  ======  =================================================================
+
+rx_clk enters at mid-height of the west edge on a met5 pin of 6.4 x 3.2 um,
+and reg_clk on the south edge west of the register port on a met4 pin of
+0.6 x 2.4 um.
 
 10 Clock Tree and Power Grid
 ============================
 
-A trunk for rx_clk runs east along the middle band on met5 at twice the
-minimum width and spacing. Branches on met4 under the same rule reach the
-west region, each detector column and the outer channels. reg_clk gets a
-small tree at the south edge under the same rule. Every clock net above the
-leaf buffers follows the trunk rule on both clocks, and leaf buffers, clock
-gates acting as leaves and everything below them use the default rule. The
-trunk is buffered, because one clkbuf_16 cannot drive 2.7 mm within the
-0.5 ns clock transition. The targets on rx_clk are a skew of 0.6 ns and an
-insertion delay of at most 3.5 ns. A script of the project counts the clock nets
-above the leaves that break the trunk rule, and the count must be 0.
+10.1 Clock Tree
+---------------
 
-The power grid uses the met1 rails, met4 vertical straps and met5 horizontal
-straps. A macro grid joins each macro's met4 vccd1 and vssd1 pins to met5.
-The met5 straps leave a gap along the clock trunk. Signals are routed on met1
-to met4 only, and met5 carries only power and the clock trunks. Static IR
-drop is at most 2% of the supply on each rail.
+The rx_clk trunk is a line of clkinv_16 inverters at mid-height of the core,
+in the middle band. Repeaters at most 800 um apart carry the clock from the
+west pin to the centre of the core. From there a binary tree of branch
+inverters splits it down to eight taps, one at the centre of each of eight
+equal slices of the core width (355.29 um). A branch driver whose two
+branches together would run longer than 800 um is doubled, one copy for each
+branch, because one 16x driver on 1.4 mm of trunk misses the 0.5 ns clock
+transition at ss. The root next to the pin is a clkbuf_16 where the
+inverters alone would leave the taps inverted.
+
+Each slice has two taps. One feeds the flops and SRAM read clocks of the
+slice. The other, the gate tap, feeds the clock gates of the slice, so that
+the delay of a gate (about 0.5 ns) does not make all flops of the slice
+later. Each clock gate is moved to the median of its loads, and its flops
+that lie further than 40 um from it are pulled in. Each tap, each clock
+gate output and reg_clk then gets a tree of its own, with buffers at most
+400 um apart and a sink slew aim of 0.2 ns at ss. After the trees are built, the
+mean register latency of each tap is brought towards that of the latest
+tap, with an aim of 0.02 ns, by the size of the tap inverter and, where
+needed, a clkbuf delay cell ahead of it.
+
+A clock net above the leaves is one that drives a buffer or inverter of a
+tree. On both clocks these nets are routed on met4 and met5 under the
+non-default rule ``clock_trunk``, at twice the minimum width and spacing. The
+horizontal trunk runs on met5 and the vertical branches on met4. The rule is
+assigned after global routing, because with it in place the global router
+found no room for the wide met5 wire in its gcells and left most of the trunk
+on met3. Nets into flops, SRAM clock pins and clock gates keep the default
+rule. reg_clk gets a small tree at the south edge under the same rule.
+
+The targets on rx_clk are a skew of 0.6 ns and an insertion delay of at most
+3.5 ns. ``make check-clocks`` measures both at the ss, tt and ff corners and
+counts the clock nets above the leaves that break the trunk rule, which must
+be 0. ``make check-met5`` counts the signal wires and vias on met5, which
+must also be 0.
+
+10.2 Power Grid
+---------------
+
+The grid settings are listed in the table below.
+
+==========  ===========  ===========  ===========  =====================================
+Layer       Direction    Width (um)   Pitch (um)   Placement
+==========  ===========  ===========  ===========  =====================================
+met1        horizontal   0.48         row          Rails on every cell row
+met4        vertical     1.6          27.14        First strap 13.57 um from the core edge
+met5        horizontal   1.6          27.2         26 straps from each of the south and north
+                                                   core edges, first 13.6 um from the edge
+==========  ===========  ===========  ===========  =====================================
+
+The two sets of met5 straps leave a band of about 31 um without met5 power at
+mid-height, where the rx_clk trunk runs. met1 joins met4, and met4 joins
+met5. A macro grid joins each macro's met4 supply ring to the met5 straps
+that cross it, with a 4 um halo around the macro. Signals are routed on met1
+to met4 only, and met5 carries only the straps and the clock trunks. Static
+IR drop must be at most 2% of the supply on each rail.
 
 11 Constraints and Port Budgets
 ===============================
@@ -619,29 +834,34 @@ drop is at most 2% of the supply on each rail.
 Setup is signed off at ss_100C_1v60 and hold at ss_100C_1v60 and
 ff_n40C_1v95, with 5% OCV on cells and nets, early and late. At the slow
 corner cell delays take a further 10% late derate for aging and a 150 C
-junction, 1.155 in total. The uncertainty is 0.4 ns for setup and 50 ps for
-hold. The maximum transition is 1.0 ns on data nets and 0.5 ns on clock
-nets. Port delays count from the mean clock arrival at the registers, so the
+junction, 1.155 in total. The SRAM arcs take a further 10% each way because
+only a typical view exists. The uncertainty is 0.4 ns for setup and 50 ps for
+hold. The maximum transition is 1.0 ns on data nets and 0.5 ns on clock nets.
+Port delays count from the mean clock arrival at the registers, so the
 insertion delay is not charged to a port.
 
 The port budgets in the table below leave the internal share after the
-external delay and the setup uncertainty. Every port connects to a register
-at its edge, so the internal path is a buffer and a short wire.
+external delay and the setup uncertainty. scan_en and scan_mode are held
+constant in each mode and have no budget.
 
-=======================================  =============  ===============  =====================  =======
-Ports                                    Period (ns)    External (ns)    Internal share (ns)    Mode
-=======================================  =============  ===============  =====================  =======
-eq_valid, eq_sample (in)                 13.333         5.3              7.633                  func
-tx_symbol (in)                           13.333         6.7              6.233                  func
-dec_valid, dec_symbol, sqi_mse (out)     13.333         5.3              7.633                  func
-csr_* (in and out)                       40.0           20.0             19.6                   func
-scan_in, scan_out, scan_en, scan_mode    40.0           20.0             19.6                   shift
-=======================================  =============  ===============  =====================  =======
+=========================================  =======  ======  ========  ========  =========
+Ports                                      Clock    Period  External  Internal  Mode
+=========================================  =======  ======  ========  ========  =========
+eq_valid, eq_sample (in)                   rx_clk   13.333  5.3       7.633     func
+tx_symbol (in)                             rx_clk   13.333  6.7       6.233     func
+dec_valid, dec_symbol, sqi_mse (out)       rx_clk   13.333  5.3       7.633     func
+csr_* (in and out)                         reg_clk  40.0    20.0      19.6      func
+scan_in[1:15], scan_out[1:15]              rx_clk   13.333  6.7       6.233     func
+scan_in[0], scan_out[0]                    reg_clk  40.0    20.0      19.6      both
+All rx_clk ports                           rx_clk   40.0    20.0      19.6      shift
+csr_* (in and out)                         reg_clk  40.0    20.0      19.6      shift
+=========================================  =======  ======  ========  ========  =========
 
-The largest internal path is an output register to its pin across the last
-few microns of the east edge, about 1.5 ns with derate, so every port keeps
-more than 4.5 ns. The reset pins and the register port crossings are bounded
-flop to flop by a maximum delay of 13.3 ns.
+Each port connects to a register at its edge, so the internal path is a
+buffer and a short wire. The scan ports carry nothing in func but keep half a
+period outside, so that the first and last flops of each chain stay timed.
+The reset pins and the register port crossings are bounded flop to flop by a
+maximum delay of 13.3 ns in both modes and have no hold check.
 
 12 Echo Reach and Size
 ======================
@@ -649,19 +869,27 @@ flop to flop by a maximum delay of 13.3 ns.
 A window covers six consecutive delays, and its offset runs from 0 to
 64W - 6, so the echo reach is 64W symbols. One symbol is 1.333 ns at
 750 MBd. The history must hold lane 0's oldest tap, 64W - 1 symbols back,
-which sets HISTORY_BLOCKS. The cell figures scale the estimate of section 3
-by 2,300 cells per window, 26 cells per history block and 71 cells per LMS
-coefficient. They are estimates, and the count of the first synthesis
-replaces them.
+which sets HISTORY_BLOCKS.
 
-===  ===============  ===========  ===========  =================  ============  ================
-W    Reach (symbols)  Reach (ns)   Offset max   History (blocks)   Cells (est.)  Core at 46% (um)
-===  ===============  ===========  ===========  =================  ============  ================
-3    192              256.0        186          21                 37,600        2,665 x 1,332
-4    256              341.3        250          27                 40,500        2,695 x 1,348
-5    320              426.7        314          33                 43,400        2,726 x 1,363
-6    384              512.0        378          40                 46,300        2,755 x 1,378
-===  ===============  ===========  ===========  =================  ============  ================
+The plan assumed four windows at about 40,500 cells. The first synthesis gave
+89,401 logic cells at four windows and 81,187 at three, so one window costs
+8,214 logic cells with its share of the echo subtraction and the LMS
+accumulators (trial netlist run record, section 1). Three windows is the
+smallest accepted count and the nearest to the requirement of about 38,000
+cells, so the design is built with W = 3. The sizes for each legal count are
+given in the table below.
+
+===  ===============  ===========  ===========  =================  ==========================
+W    Reach (symbols)  Reach (ns)   Offset max   History (blocks)   Logic cells (synthesis)
+===  ===============  ===========  ===========  =================  ==========================
+3    192              256.0        186          21                 81,187 (built)
+4    256              341.3        250          27                 89,401
+5    320              426.7        314          33                 not synthesized
+6    384              512.0        378          40                 not synthesized
+===  ===============  ===========  ===========  =================  ==========================
+
+The built design is more than twice the required size of about 38,000
+cells. Nothing was removed to move the count.
 
 13 Verification
 ===============
