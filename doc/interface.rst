@@ -40,8 +40,8 @@ csr_ack      out   1      reg_clk    south  Acknowledge
 csr_rdata    out   16     reg_clk    south  Read data, valid while csr_ack is high after a read
 scan_en      in    1      static     south  0 in func, 1 in shift, also the clock gates' test enable
 scan_mode    in    1      static     south  0 in func, 1 in shift, bypasses the reset synchronizers
-scan_in      in    16     shift      south  Scan chain inputs, chain 15 on reg_clk
-scan_out     out   16     shift      south  Scan chain outputs
+scan_in      in    16     shift      south  Scan chain inputs, chain 0 on reg_clk
+scan_out     out   16     shift      south  Scan chain outputs, chain 0 on reg_clk
 ===========  ====  =====  =========  =====  ===============================================================
 
 PAM3 codes are 2'b00 for 0, 2'b01 for +1 and 2'b11 for -1. On tx_symbol the
@@ -150,7 +150,8 @@ Address     Name        Access  Reset      Reset by  Fields
 0x40+8w+k   E[w][k]     RW      0x0000     rx        Q10.6 accumulator, w < W, k = 0 to 5
 ==========  ==========  ======  =========  ========  ===================================================
 
-Bits not listed read 0. ID reads 0xDF04 at the default of four windows.
+Bits not listed read 0. The design has three windows, so ID reads 0xDF03,
+the offsets reset to 0, 64 and 128, and an offset stores at most 186.
 OFFSET[w] for w >= W and the addresses 0x40+8w+6 and 0x40+8w+7 are
 unmapped.
 
@@ -201,11 +202,12 @@ reset, and only this second access is acknowledged. If a reset clears
 csr_ack after the host has seen it high, the host drops csr_req as usual and
 the request is complete. The host thus sees one csr_ack per request.
 
-After an rx reset ends, a request lands no earlier than cycle 2, because the
-request synchronizer restarts from 0. An access that lands in any cycle
-after a reset behaves as in normal operation and sees the reset values. A
-coefficient written in cycle t is held from t+1, whether or not the
-datapath has started.
+After an rx reset the reg_clk side of the handshake leaves reset on the
+second reg_clk edge after rx_rst_n is released and raises a held request
+again on the next edge. At the nominal clocks the access therefore lands in
+cycle 7 or later. An access that lands in any cycle after a reset behaves as
+in normal operation and sees the reset values. A coefficient written in
+cycle t is held from t+1, whether or not the datapath has started.
 
 6 Concurrent Requests
 =====================
