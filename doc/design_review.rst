@@ -8,15 +8,19 @@ Ojai-DFE Design Review
 The plan was reviewed once by reading, against the customer requirements
 only. The review worked concrete cases through the plan for ordinary
 operation, limits, errors and mode changes, and recomputed its budgets. Each
-finding was raised with a failing case, and the plan was then changed. The
-bench runs named below are those of the testbench, and the layout runs are
-those of the flow and sign-off.
+finding was raised with a failing case, and the plan was then changed.
+
+The covering runs are named as follows. A bench run is a run of the
+testbench (``+test=NAME``), and it compares the decisions, valid bits and
+squared errors with the model in every checked cycle. Placed timing is the
+trial netlist run record. Sign-off checks are those of the sign-off command,
+and the project's own checks are make targets.
 
 2 Findings
 ==========
 
 The findings are listed in the table below with their severity, the change
-that was made and the run that covers them.
+that was made and the runs that cover them.
 
 .. list-table::
    :header-rows: 1
@@ -36,9 +40,10 @@ that was made and the run that covers them.
      - Block b-2 terms, echo and thresholds are added one cycle ahead, and
        only block b-1 terms stay in the loop. Selection is a serial one-hot
        chain from lane 0 upward with no prefix network. Retiming the terms
-       of the early lanes of block b-1 is the named fallback.
-     - Placed timing at ss (trial netlist run record), sign-off timing.
-       Decisions equal to the model in every bench run.
+       of the early lanes of block b-1 is the named fallback, since taken
+       (section 3).
+     - Trial netlist run record, section 3 (placed loop path at ss). Sign-off
+       timing. Every bench run.
    * - R2
      - Lane 0 of block b needs symbols 10b-19 to 10b-12, which are lanes 1
        to 8 of block b-2. A tail built from the previous block alone gives
@@ -46,7 +51,8 @@ that was made and the run that covers them.
      - Medium
      - The specification states the 17-decision window (block b-2 lanes 1
        to 9, block b-1 lanes 0 to 7) and which terms are inside the loop.
-     - tail_taps (single tap at delay 12, then at 19, every lane checked)
+     - Bench run tail_taps (cases tail12 and tail19, a single tap at delay
+       12, then at 19, every lane checked)
    * - R3
      - Segments of 160 symbols that start 140 symbols apart share 20
        symbols, not 10. A design built on 10 writes 15 blocks, and its last
@@ -55,8 +61,8 @@ that was made and the run that covers them.
      - Segment k is blocks 14k to 14k+15. Neighbours share two blocks,
        written to both detectors, 10 symbols at each end are discarded and
        blocks 14k+1 to 14k+14 are released.
-     - workload (every block released once and in order over more than six
-       segments)
+     - Bench run workload (every block released once and in order over
+       4,000 cycles)
    * - R4
      - A detector ends a segment about 44 cycles after it starts and begins
        to overwrite its survivors three cycles later, while releasing 140
@@ -64,7 +70,8 @@ that was made and the run that covers them.
      - Medium
      - A 280-bit hold buffer per detector in decision_release. Survivor
        registers and read clocks are not gated.
-     - workload (more than 20 segments, decisions equal to the model)
+     - Bench runs workload and gaps (case survivor_paths, which keeps the
+       three survivors apart to the segment end)
    * - R5
      - A read completes on rx_clk, rx_rst_n pulses, and the reg_clk
        acknowledge synchronizer still raises csr_ack with cleared data. The
@@ -75,9 +82,9 @@ that was made and the run that covers them.
        csr_rdata is a reg_clk register. No csr_ack while either domain is in
        reset, and a request held through a reset is performed and
        acknowledged once after it.
-     - rx_reset (pulse between request and acknowledge on a read and on a
-       write, access in the first cycle after the reset), reg_reset,
-       csr_collide
+     - Bench runs rx_reset, reg_reset and csr_collide (resets between
+       request and acknowledge on reads and writes, both resets
+       overlapping, access right after each reset). ``make check-reset``
    * - R6
      - csr_wdata went straight to an rx_clk register, so its 20 ns input
        delay exceeded the 13.3 ns crossing bound by 6.7 ns. csr_rdata came
@@ -85,7 +92,8 @@ that was made and the run that covers them.
      - High
      - Every port of the register interface has a reg_clk register at the
        south edge, and the crossing bound applies flop to flop.
-     - Sign-off timing (register port budgets in func and the crossings)
+     - Sign-off timing (register port budgets in func) and the sign-off
+       crossings check
    * - R7
      - With freeze resetting to 0 and the configuration cleared by rx_rst_n,
        the LMS adapts for about 200 cycles on default offsets before the
@@ -94,8 +102,9 @@ that was made and the run that covers them.
      - The configuration is reset by reg_rst_n only, FREEZE resets to all
        groups frozen, and an offset write clears its window's six
        coefficients.
-     - rx_reset (configuration kept, coefficients cleared), reg_reset,
-       offset_change
+     - Bench runs rx_reset (configuration kept, coefficients cleared),
+       reg_reset, offset_change and csr_collide (an offset write clears its
+       own window only)
    * - R8
      - A one-cycle eq_valid drop in cycle 14k+5 either shifts later symbols
        by one cycle or feeds invalid samples into decisions, depending on
@@ -104,7 +113,7 @@ that was made and the run that covers them.
      - Segments, detector rotation and release count cycles. Every block
        keeps the same latency, dec_valid repeats eq_valid, and an invalid
        block has zero samples and no LMS update.
-     - gaps (a one-cycle drop at each of the 14 segment phases)
+     - Bench run gaps (a one-cycle drop at each of the 14 segment phases)
    * - R9
      - sdlclkp_4 reaches the 0.5 ns clock transition at about 105 fF, or 28
        flops. Gate groups of 100 to 960 flops need buffer trees below the
@@ -112,15 +121,15 @@ that was made and the run that covers them.
      - Medium
      - A gate drives at most 24 flops and is cloned for larger groups. Every
        clock net above the leaves follows the trunk rule on both clocks.
-     - Trunk-rule count
+     - ``make check-clocks`` (trunk-rule count)
    * - R10
      - The macro Liberty sets a 0.04 ns transition limit on addr0, addr1 and
        wmask0 (120 pins), and a buf_16 at ss gives about 46 ps into the bare
        pin.
      - Medium
-     - A strong buffer next to each pin, a constraint at the transition that
-       it reaches, and the pins listed as macro pin exceptions with that
-       reason.
+     - A strong buffer next to each pin, repair against a run-time view
+       with a 0.08 ns limit, and the pins listed as macro pin exceptions
+       with that reason.
      - Sign-off electrical check
    * - R11
      - addr1[7:4] sit on the write edge and addr1[3:1] on the side edge, 314
@@ -130,8 +139,8 @@ that was made and the run that covers them.
      - The read address drivers are placed in the outer and side channels
        next to their pins, and the specification states which pins face
        where.
-     - Floorplan check (pin sides, macro orientation), placed timing at ss
-       (trial netlist run record)
+     - ``make check-floorplan`` (pin sides, macro orientation). Trial
+       netlist run record, section 2 (placed timing at ss)
    * - R12
      - The rx_clk and reg_clk port nets run to the first clock buffers and
        are above the leaves, but were planned on met3 and met2 at default
@@ -139,31 +148,66 @@ that was made and the run that covers them.
      - Medium
      - rx_clk enters on a met5 pin and reg_clk on a met4 pin, both at trunk
        width, and the reg_clk tree follows the same rule.
-     - Trunk-rule count, floorplan check
+     - ``make check-clocks`` (trunk-rule count), ``make check-floorplan``
+       and ``make check-met5``
    * - R13
      - At four windows and offset 250, the last tap of lane 0 lies 264
        symbols back in a history of 256 symbols.
      - Low
      - The history is the reach rounded up to whole blocks plus one block
-       (270 symbols at four windows), and offsets run from 0 to 64W - 6.
-     - echo_ends (each window at both ends of its offset range)
+       (270 symbols at four windows, 210 at three), and offsets run from 0
+       to 64W - 6.
+     - Bench run echo_ends (cases echo_low and echo_high, and a stress case
+       with the windows at offsets 0 and 186)
    * - R14
      - The unit table summed to 40,600 cells while the floorplan used
        38,000.
      - Low
-     - One figure, 40,500 cells at four windows, is used in both places
-       until the first synthesis replaces it.
-     - Cell count of the trial netlist run record
+     - One figure, 40,500 cells at four windows, was used in both places
+       until the first synthesis replaced it.
+     - Trial netlist run record, section 1. The specification now uses the
+       synthesized counts in the unit table and the outline.
 
 3 Changes After the Review
 ==========================
 
-The DFE loop budget in the Ojai-DFE Block Specification, section 6, was
-later taken stage by stage from the ss_100C_1v60 Liberty. It showed that the
-R1 structure with every block b-1 term inside the loop still misses by
-0.82 ns with two-lane selection steps and by 3.36 ns with one-lane steps.
-The specification therefore sums the terms of block b-1 lanes 0 and 1 ahead
-of the loop as the baseline, not as a fallback, and resolves two lanes per
-selection step. This change has not yet been reviewed. It is covered by
-placed timing at ss (trial netlist run record) and sign-off timing, and by
-decisions equal to the model in every bench run.
+Three later changes altered the architecture. They are listed in the table
+below with the case that motivated each and the runs that cover it. These
+changes have not yet had an independent review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 40 30
+
+   * - ID
+     - Change
+     - Case
+     - Covered by
+   * - C1
+     - ECHO_WINDOWS from 4 to 3. Echo reach 192 symbols, history 21
+       blocks, offsets 0 to 186.
+     - The first synthesis gave 89,401 logic cells at four windows, far
+       above the planned 38,000. Three windows gave 81,187, and the
+       smallest accepted count is the nearest to the requirement.
+     - Trial netlist run record, section 1. Bench runs echo_ends (offsets
+       0 and 186) and registers (ID 0xDF03, offset clamp at 186)
+   * - C2
+     - Squared branch metric min(d^2, 1023) >> 2 in 8 bits, path metrics
+       modulo 2^13.
+     - On the link of the model's demonstration at 14 dB, the absolute
+       difference gave more errors than the DFE decisions (446 against
+       368). The saturated square gave 246, a third fewer than the DFE.
+     - ``python3 model/demo.py --snr 14``. Every bench run, with the
+       detector decisions equal to the model
+   * - C3
+     - DFE loop with block b-1 lanes 0 to 2 summed in the pre-loop cycle
+       (the fallback of R1), nine shared thresholds, and a selection chain
+       that resolves one lane per step from a one-hot state of the two
+       latest decisions.
+     - The derived budget of the planned loop, with lanes 0 and 1 summed
+       ahead and two lanes per step, left 0.893 ns for wires and kept six
+       block b-1 terms and four carry-save levels in the loop for lane 9.
+     - Trial netlist run record, section 3 (placed loop path with +0.232 ns
+       at the carry register) and ``make place`` (+0.100 ns at the decision
+       register of lane 9). Sign-off timing. Bench run tail_taps and every
+       other bench run
