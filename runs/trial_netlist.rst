@@ -21,9 +21,11 @@ is the smallest accepted one, so ECHO_WINDOWS is 3 from commit e1c8ff5 on.
 Echo reach is then 192 symbols.
 
 The unit counts below come from synthesis of each unit alone at
-ss_100C_1v60 and show where the plan's estimates were low. The flat netlist
-is smaller than their sum because shared constants and duplicate registers
-are merged.
+ss_100C_1v60 and show where the plan's estimates were low. They add up to
+67,178 cells at four windows without rx_input and tx_history, so the flat
+netlist is about 22,000 cells larger than their sum. The unit runs were made
+without the flow's register keeping and with their own constraints, and the
+difference was not broken down further.
 
 .. list-table::
    :header-rows: 1
@@ -105,10 +107,10 @@ tree stage, where timing is repaired against the propagated clock.
 3 DFE loop
 ==========
 
-The decision carry closes inside one cycle. Its worst placed path runs from
-a block b-1 decision flop to the selection chain's carry register. The stages
-below are read from the path report, with the plan's budget of 11.4 ns
-derated logic and 1.5 ns for wires against 12.93 ns.
+The decision carry closes inside one cycle. The path below runs from a block
+b-1 decision flop to the selection chain's carry register. The stages are
+read from the path report, with the plan's budget of 11.4 ns derated logic
+and 1.5 ns for wires against 12.93 ns.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +138,8 @@ derated logic and 1.5 ns for wires against 12.93 ns.
      - 12.011
 
 The required time is 12.244 ns after the 0.690 ns setup of the scan flop, so
-the loop has 0.232 ns of slack. Lanes 0 to 2 of block b-1 are summed in the
+this path has 0.232 ns of slack. The same path ending at lane 9's decision
+register is the loop's worst, with 0.100 ns of slack in the same database. Lanes 0 to 2 of block b-1 are summed in the
 cycle that decides them (the plan's fallback), and the chain resolves one
 lane per step from the one-hot pair of the two latest decisions.
 
