@@ -86,6 +86,9 @@ module dfe_loop (
     logic [LANES-1:0] decided_neg;
     logic [2:0]       warmup;
     logic             live;
+    logic             carry_lost;
+    logic             carry_single;
+    logic             carry_seen;
 
     // ------------------------------------------------------------------------
     // Pre-loop stage, cycle b+5
@@ -371,6 +374,26 @@ module dfe_loop (
         end
     end
 
+    // A carry with no bit or several bits set would hold the chain in that
+    // state for good, so an upset one is replaced by the two-zero state a
+    // cycle later. The check is registered to keep it out of the loop.
+    always_comb begin
+        carry_single = 1'b0;
+        carry_seen   = 1'b0;
+        for (int bit_index = 0; bit_index < 9; bit_index++) begin
+            carry_single = (carry_single & ~carry_state[bit_index]) | (~carry_seen & carry_state[bit_index]);
+            carry_seen   = carry_seen | carry_state[bit_index];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carry_lost <= 1'b0;
+        end else begin
+            carry_lost <= ~carry_single;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             decision_pos <= '0;
@@ -379,7 +402,7 @@ module dfe_loop (
         end else begin
             decision_pos <= decided_pos;
             decision_neg <= decided_neg;
-            carry_state  <= live ? state[LANES] : 9'b000010000;
+            carry_state  <= (live && !carry_lost) ? state[LANES] : 9'b000010000;
         end
     end
 
