@@ -172,8 +172,8 @@ that was made and the runs that cover them.
 ==========================
 
 Three later changes altered the architecture. They are listed in the table
-below with the case that motivated each and the runs that cover it. These
-changes have not yet had an independent review.
+below with the case that motivated each and the runs that cover it. Section 4
+gives the result of their review.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +211,65 @@ changes have not yet had an independent review.
        at the carry register) and ``make place`` (+0.100 ns at the decision
        register of lane 9). Sign-off timing. Bench run tail_taps and every
        other bench run
+
+4 Review of the Changes
+=======================
+
+The changes C1 to C3 were reviewed by reading, against the requirements and
+the specification only, in the same way as the plan. No fault was found in the
+widths, the modulo comparison, the tie rules or the block schedule. The
+findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The loop's placed slacks (+0.077 to +0.232 ns) were read with ideal
+       clocks. A launch-to-capture skew of 0.1 ns between the lane 4 and
+       lane 9 decision registers takes the worst to 0.
+     - High
+     - The loop is timed with the propagated tree and extracted parasitics
+       at every corner, which the requirement asks for in any case.
+     - Sign-off slack (setup/func/ss_100C_1v60)
+   * - D2
+     - A carry register with no bit or several bits set (an upset, or a scan
+       load without a reset) keeps the one-hot chain in that state, so every
+       later decision is wrong until an rx reset.
+     - Medium
+     - A registered one-hot check returns the carry to the two-zero state a
+       cycle later, outside the loop path (RTL change after freeze, commit
+       ab0d548).
+     - A forced upset of the carry in a unit simulation recovers within two
+       blocks. No port shows the carry, so the bench can't inject it
+   * - D3
+     - The echo reach of three windows (192 symbols) leaves about 78 symbols
+       for the front end's latency on a 15 m link with its far connector.
+       Eight rx_clk cycles of front-end latency put that reflection out of
+       reach, where four windows (255 symbols) still reached it.
+     - Medium
+     - None in this block. The reach follows the window count, which the
+       requirements tie to size, and the alignment of offset 0 to the line is
+       set by the front end. The limit is stated in the integration notes of
+       the interface specification.
+     - Bench runs echo_ends (offsets 0 and 186)
+   * - D4
+     - The branch-metric stage has no recorded slack, and an estimate from
+       the placed unit costs leaves about 0.9 ns.
+     - Low
+     - The detector stages are timed with the whole block.
+     - Sign-off slack
+   * - D5
+     - The specification did not state which cycle's tail coefficients the
+       in-loop terms use.
+     - Low
+     - The in-loop terms use the coefficients held during cycle b+5, registered
+       with the pre-loop values. The specification states it.
+     - Every bench run, with decisions equal to the model while the LMS
+       adapts (workload, adapt)
+

@@ -61,6 +61,14 @@ eq_valid low has its samples replaced by 0. Block 0, the first cycle after
 an rx reset, is always taken as invalid. The ports are ignored while the rx
 domain is in reset.
 
+The three echo windows reach 192 symbols behind the sample they correct,
+counted from the transmit symbol that arrives with the same block. The
+front end's latency from line to eq_sample, less that of tx_symbol, takes its
+share of this reach. On a 15 m link with a reflection at the far connector
+(a round trip of about 113 symbols) the front end may therefore delay the
+samples by at most about 70 symbols (7 rx_clk cycles) against the transmit
+symbols.
+
 3.2 PCS
 -------
 

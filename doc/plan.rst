@@ -442,6 +442,16 @@ After a reset the decisions are forced to 0 and the carry register to the
 state of two zero decisions until block 0 reaches the loop in cycle 6. The
 blocks in flight at the reset therefore count as decided 0, as in the model.
 
+A carry register with no bit or with several bits set would keep the chain
+in that state for good, since every later state is formed from it. A
+registered check therefore returns the carry to the state of two zero
+decisions one cycle after it finds it not one-hot. This never happens in
+operation and only guards against an upset or a scan load without a reset.
+
+The block b-1 tail terms added inside the loop use the tail coefficients held
+during cycle b+5, which are registered with the pre-loop values, so a
+coefficient update that lands during cycle b+6 does not reach block b.
+
 The decision registers are not duplicated. Synthesis and placement drive
 their loads through inverters (inv_6 and inv_8 on the worst path).
 
