@@ -7,5 +7,10 @@
 # slew aim of 0.2 ns at ss keeps clock pins under sign-off's 150 ps at tt.
 export CTS_OPTIONS := -max_skew 0.15 -max_sink_slew 0.2
 
-# Per-net layer range for the clock trunk, sourced by flow/route.tcl
+# The detailed router cures antennas with bridges to the layer above, which
+# put signal wire on met5. The flow cures them with diodes instead.
+export ROUTE_OPTIONS := -skip_antennas
+
+# Per-net layer ranges for the clock trunk and the signals, sourced by
+# flow/route.tcl and flow/eco.tcl
 export ROUTE_HOOK  := $(abspath tools/route_hook.tcl)
