@@ -113,13 +113,14 @@ foreach pin [get_pins -of_objects [get_nets rx_clk] -filter "direction == input"
 }
 
 # The cell takes over the loads and is fed from their old net. It is built in
-# the database, because insert_buffer takes no inverters.
+# the database, because insert_buffer takes no inverters. Its output net
+# carries the suffix _net, so that no net is named like a cell.
 proc trunk_cell {master loads x name} {
-    global block dbu trunk_y trunk_cells
+    global block dbu trunk_y trunk_cells trunk_nets
     set loads  [lmap load $loads { sta::sta_to_db_pin [get_pins $load] }]
     set input  [[lindex $loads 0] getNet]
     set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     foreach load $loads {
         $load disconnect
         $load connect $output
@@ -133,18 +134,20 @@ proc trunk_cell {master loads x name} {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($trunk_y * $dbu)}]
     $inst setPlacementStatus PLACED
     lappend trunk_cells $name
+    lappend trunk_nets ${name}_net
     return $name
 }
 
 # Taps
 set trunk_cells {}
+set trunk_nets  {}
 set tap_nets    {}
 set balance     {}
 set level       {}
 for {set slice 0} {$slice < $taps} {incr slice} {
     set x [expr {$core_left + ($slice + 0.5) * $slice_width}]
     set tap [trunk_cell $trunk_cell [dict get $sinks $slice] $x rx_clk_tap_$slice]
-    lappend tap_nets $tap
+    lappend tap_nets ${tap}_net
     lappend balance $tap [dict get $sinks $slice]
     set pins [list $tap/A]
     if {[dict exists $gate_sinks $slice]} {
@@ -210,7 +213,7 @@ puts "rx_clk trunk: $taps taps, [llength $trunk_cells] cells"
 # the default rule, so its spans are cut short to leave room for the heavier
 # trunk rule that routing gives the nets above the leaves.
 set gate_nets [lmap gate $gates { [[$gate findITerm GCLK] getNet] getName }]
-set trunk_nets [concat rx_clk [lsearch -all -inline -not -glob $trunk_cells rx_clk_tap_*]]
+set trunk_nets [concat rx_clk [lmap net $trunk_nets { if {$net in $tap_nets} continue; set net }]]
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
 
@@ -308,7 +311,7 @@ foreach {tap pins} $balance {
         set box [[sta::sta_to_db_inst [get_cells $tap]] getBBox]
         set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 2.0}]]
         set delay [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $tap/A] \
-            -location $location -buffer_name ${tap}_delay -net_name ${tap}_delay]
+            -location $location -buffer_name ${tap}_delay -net_name ${tap}_delay_net]
         set delay [get_full_name $delay]
         foreach cell $delay_cells {
             replace_cell [get_cells $delay] $cell
@@ -354,6 +357,7 @@ global_connect
 
 estimate_parasitics -placement
 stage_report cts
+check_names
 
 write_db  $::env(OUT_DB).odb
 write_def $::env(OUT_DB).def

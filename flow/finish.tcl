@@ -5,7 +5,7 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
-file mkdir $::env(REPORT_DIR)
+source [file join [file dirname [info script]] stage_report.tcl]
 
 # ----------------------------------------------------------------------------
 # Fillers
@@ -34,5 +34,6 @@ puts "antenna violations: $antennas"
 # Final database
 # ----------------------------------------------------------------------------
 
+check_names
 write_db  $::env(OUT_DB).odb
 write_def $::env(OUT_DB).def

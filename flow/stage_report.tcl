@@ -1,6 +1,6 @@
 # ============================================================================
 # stage_report.tcl
-# Timing and clock summary of a back-end stage
+# Timing, clock and name checks of a back-end stage
 # ============================================================================
 
 file mkdir $::env(REPORT_DIR)
@@ -15,7 +15,13 @@ proc stage_report {stage} {
         report_checks -path_delay min -corner $corner -group_path_count 10 -sort_by_slack \
             -digits 3 > $dir/${stage}_hold_$corner.txt
     }
+
+    # Electrical, with the scan controls switching as in shift
+    unset_case_analysis [get_ports {scan_en scan_mode}]
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/${stage}_electrical.txt
+    set slew_violations [sta::max_slew_violation_count]
+    set cap_violations  [sta::max_capacitance_violation_count]
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
     # Clocks
     set clocks {}
@@ -62,8 +68,8 @@ proc stage_report {stage} {
         puts $summary [format "%-26s %.3f %.3f" ${clock}_late_arrival_slow_ns [lindex $times 0] [lindex $times end]]
         puts $summary [format "%-26s %.3f" ${clock}_late_spread_slow_ns [expr {[lindex $times end] - [lindex $times 0]}]]
     }
-    puts $summary [format "%-26s %d" slew_violations [sta::max_slew_violation_count]]
-    puts $summary [format "%-26s %d" cap_violations  [sta::max_capacitance_violation_count]]
+    puts $summary [format "%-26s %d" slew_violations $slew_violations]
+    puts $summary [format "%-26s %d" cap_violations  $cap_violations]
     close $summary
 }
 
@@ -72,4 +78,23 @@ proc read_report {path} {
     set text [read $file]
     close $file
     return $text
+}
+
+# A net named like an instance stops the netlist readers of sign-off and
+# breaks the node names of extracted parasitics
+proc check_names {} {
+    set block [ord::get_db_block]
+    set instances [dict create]
+    foreach inst [$block getInsts] {
+        dict set instances [$inst getName] 1
+    }
+    set clashes {}
+    foreach net [$block getNets] {
+        if {[dict exists $instances [$net getName]]} {
+            lappend clashes [$net getName]
+        }
+    }
+    if {[llength $clashes]} {
+        error "[llength $clashes] nets are named like an instance: [lrange $clashes 0 9]"
+    }
 }
