@@ -28,7 +28,7 @@ export FAST_LIB_FILES = $(abspath $(FAST_LIB) $(SRAM_LIB))
 export REPORT_DIR     = $(abspath $(REPORTS))
 export RCX_MAX RCX_MIN SRAM_GATE_AREA
 
-BACKEND_COMMON := $(OPEN_COMMON) flow/corners.tcl flow/stage_report.tcl $(FAST_LIB)
+BACKEND_COMMON := $(OPEN_COMMON) flow/corners.tcl flow/stage_report.tcl tools/backend.mk $(FAST_LIB)
 
 $(SRAM_ANTENNA_LEF): $(SRAM_LEF)
 	@mkdir -p $(@D)
@@ -40,8 +40,8 @@ $(SRAM_ANTENNA_LEF): $(SRAM_LEF)
 
 $(eval $(call layout_stage,7_cts,cts,$(LAYOUT)/6_place.odb,$(BACKEND_COMMON)))
 $(eval $(call layout_stage,8_route,route,$(LAYOUT)/7_cts.odb,$(BACKEND_COMMON) flow/clock_nets.tcl $(ROUTE_HOOK) $(RCX_MAX) $(RCX_MIN)))
-$(eval $(call layout_stage,9_eco,eco,$(LAYOUT)/8_route.odb,$(BACKEND_COMMON) $(RCX_MAX) $(RCX_MIN)))
-$(eval $(call layout_stage,10_finish,finish,$(LAYOUT)/9_eco.odb,$(OPEN_COMMON) flow/corners.tcl $(FAST_LIB)))
+$(eval $(call layout_stage,9_eco,eco,$(LAYOUT)/8_route.odb,$(BACKEND_COMMON) flow/clock_nets.tcl $(ROUTE_HOOK) $(RCX_MAX) $(RCX_MIN)))
+$(eval $(call layout_stage,10_finish,finish,$(LAYOUT)/9_eco.odb,$(OPEN_COMMON) flow/corners.tcl flow/stage_report.tcl $(FAST_LIB)))
 
 $(LAYOUT)/9_eco.odb: export IN_SPEF_SLOW = $(abspath $(LAYOUT)/8_route_slow.spef)
 $(LAYOUT)/9_eco.odb: export IN_SPEF_FAST = $(abspath $(LAYOUT)/8_route_fast.spef)

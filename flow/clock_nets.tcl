@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_nets.tcl
-# Finds the clock nets above the leaves
+# Clock nets above the leaves and the signal nets
 # ============================================================================
 
 # A clock net above the leaves drives a buffer or inverter of the tree. Such
@@ -46,4 +46,21 @@ proc upper_clock_nets {} {
         }
     }
     return $upper
+}
+
+# Timing objects of every routed net that is neither a supply nor above the
+# leaves of a clock tree
+proc signal_nets {upper} {
+    set skip [dict create]
+    foreach name $upper {
+        dict set skip $name 1
+    }
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $skip [$net getName]]} {
+            continue
+        }
+        lappend nets [sta::db_to_sta_net $net]
+    }
+    return $nets
 }

@@ -6,26 +6,67 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] clock_nets.tcl]
+
+set block [ord::get_db_block]
 
 read_spef -corner slow $::env(IN_SPEF_SLOW)
 read_spef -corner fast $::env(IN_SPEF_FAST)
 puts [format "routed: setup WNS %.3f ns, hold WNS %.3f ns slow, %.3f ns fast" \
     [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
 
+# Every change from here on is routed again by the incremental router
+global_route -start_incremental
+
 # ----------------------------------------------------------------------------
-# Clock trunk
+# Tap balance
 # ----------------------------------------------------------------------------
 
-# Taps and their delay cells were sized for balance on estimated wires. A
-# trunk cell whose routed net now misses the clock transition goes up one
-# size at a time within its family.
-set families {
-    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__clkinv_8
-     sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__clkinv_16}
-    {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-     sky130_fd_sc_hd__clkbuf_16}
+# The taps were balanced on estimated wires, and the routed trunk spreads
+# their mean latencies again by up to 0.3 ns at ss. They are set once more
+# on extracted wires, towards the latest tap without its delay cell. A delay
+# cell is removed where its tap comes closer to that target without it.
+proc tap_sinks {inst} {
+    set pins  {}
+    set queue {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[string match *sdlclkp* [[$load getMaster] getName]]} {
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend queue [[$load findITerm GCLK] getNet]
+                }
+            } elseif {[tree_cell $load]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$load getMaster] isBlock]} {
+                lappend pins [sta::db_to_sta_pin $iterm]
+            }
+        }
+    }
+    return $pins
 }
-set clock_slew 0.5
+
+proc mean_latency {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
 
 proc load_slew {cell} {
     set driver [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
@@ -35,6 +76,138 @@ proc load_slew {cell} {
     }
     return $worst
 }
+
+proc delay_cell {tap} {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $tap/A]] -filter "direction == output"]
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    expr {[string match ${tap}_delay* $cell] ? $cell : ""}
+}
+
+# Best tap size as {miss size}, in the order of growing delay
+proc best_size {tap pins} {
+    global target tolerance tap_sizes tap_slew
+    set best {1e9 ""}
+    foreach size $tap_sizes {
+        replace_cell [get_cells $tap] $size
+        set miss [expr {$target - [mean_latency $pins]}]
+        if {$size ne [lindex $tap_sizes 0] && [load_slew $tap] > $tap_slew} {
+            break
+        }
+        if {abs($miss) < abs([lindex $best 0])} {
+            set best [list $miss $size]
+        }
+        if {$miss < -$tolerance} {
+            break
+        }
+    }
+    return $best
+}
+
+set tap_sizes {
+    sky130_fd_sc_hd__clkinv_16
+    sky130_fd_sc_hd__inv_16
+    sky130_fd_sc_hd__inv_12
+    sky130_fd_sc_hd__clkinv_8
+    sky130_fd_sc_hd__inv_8
+    sky130_fd_sc_hd__inv_6
+    sky130_fd_sc_hd__clkinv_4
+}
+set delay_cells {
+    sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_1
+}
+set tolerance 0.02
+set tap_slew  0.25
+
+# Taps with their registers, and the latency of each without its delay cell
+set taps   [dict create]
+set floors [dict create]
+foreach inst [$block getInsts] {
+    set tap [$inst getName]
+    if {![regexp {^rx_clk_(gate_)?tap_[0-9]+$} $tap]} {
+        continue
+    }
+    set pins [tap_sinks $inst]
+    if {![llength $pins]} {
+        continue
+    }
+    dict set taps $tap $pins
+    set floor [mean_latency $pins]
+    set delay [delay_cell $tap]
+    if {$delay ne ""} {
+        set floor [expr {$floor - [get_property [get_pins $tap/A] arrival_max_rise] \
+                                + [get_property [get_pins $delay/A] arrival_max_rise]}]
+    }
+    dict set floors $tap $floor
+}
+set target [tcl::mathfunc::max {*}[dict values $floors]]
+puts [format "tap balance target %.3f ns" $target]
+
+dict for {tap pins} $taps {
+    set delay [delay_cell $tap]
+    set cells [list $tap]
+    if {$delay ne ""} {
+        lappend cells $delay
+    }
+    unset_dont_touch [get_cells $cells]
+    unset_dont_touch [get_nets -of_objects [get_pins [lindex $cells end]/A]]
+    unset_dont_touch [get_nets -of_objects [get_pins $tap/A]]
+
+    set before [mean_latency $pins]
+    set choice [list [expr {$target - $before}] [get_property [get_cells $tap] ref_name] \
+                     [expr {$delay eq "" ? "" : [get_property [get_cells $delay] ref_name]}]]
+    if {$delay ne ""} {
+        set gain [expr {$before - [dict get $floors $tap]}]
+        if {$target - [dict get $floors $tap] < $gain / 2.0} {
+            remove_buffers [get_cells $delay]
+            set delay ""
+            set choice [list [expr {$target - [mean_latency $pins]}] [lindex $choice 1] ""]
+        }
+    }
+    set options $delay_cells
+    if {$delay eq ""} {
+        set options [list ""]
+    }
+    foreach cell $options {
+        if {$cell ne ""} {
+            replace_cell [get_cells $delay] $cell
+            if {[load_slew $delay] > $tap_slew} {
+                continue
+            }
+        }
+        lassign [best_size $tap $pins] miss size
+        if {$size ne "" && abs($miss) < abs([lindex $choice 0])} {
+            set choice [list $miss $size $cell]
+        }
+    }
+    replace_cell [get_cells $tap] [lindex $choice 1]
+    if {$delay ne ""} {
+        replace_cell [get_cells $delay] [lindex $choice 2]
+        set_dont_touch [get_cells $delay]
+    }
+    set_dont_touch [get_cells $tap]
+    set_dont_touch [get_nets -of_objects [get_pins $tap/A]]
+    set_dont_touch [get_nets -of_objects [get_pins [lindex [concat $delay $tap] 0]/A]]
+    puts [format "%-20s %.3f ns, now %.3f ns%s" $tap $before [mean_latency $pins] \
+        [expr {$delay eq "" && [llength $cells] > 1 ? ", delay cell removed" : ""}]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+
+# A trunk cell whose routed net misses the clock transition goes up one size
+# at a time within its family
+set families {
+    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__clkinv_8
+     sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__clkinv_16}
+    {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+     sky130_fd_sc_hd__clkbuf_16}
+}
+set clock_slew 0.5
 
 set resized {}
 foreach object [get_cells rx_clk_*] {
@@ -56,14 +229,28 @@ foreach object [get_cells rx_clk_*] {
 puts "trunk cells resized for slew: [lsort -unique $resized]"
 
 # ----------------------------------------------------------------------------
+# Layer ranges
+# ----------------------------------------------------------------------------
+
+# As in the first route, met5 is kept for the clock trunk
+set trunk_layers met4-met5
+set upper_nets [upper_clock_nets]
+set signal_nets [signal_nets $upper_nets]
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+if {[info exists ::env(ROUTE_HOOK)]} {
+    source $::env(ROUTE_HOOK)
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# Data nets keep a quarter of the transition limit in hand. Sign-off's
-# extraction read a scan enable branch 25% over the limit that had been met
-# here with 10% in hand.
-global_route -start_incremental
+# Data nets keep a quarter of the transition limit in hand. The scan controls
+# are freed from their case for the repair, so that their branches are timed
+# switching as sign-off reads them.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 25
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -76,15 +263,30 @@ global_connect
 # Route
 # ----------------------------------------------------------------------------
 
-detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+set route_options {}
+if {[info exists ::env(ROUTE_OPTIONS)]} {
+    set route_options $::env(ROUTE_OPTIONS)
+}
+detailed_route -bottom_routing_layer met1 -top_routing_layer met5 {*}$route_options \
     -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
 
 # Rerouted long nets can break the antenna rule again
 set antennas [check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.rpt]
-if {$antennas > 0} {
+set previous [expr {$antennas + 1}]
+while {$antennas > 0 && $antennas < $previous} {
+    set previous $antennas
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     global_connect
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 {*}$route_options \
+        -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.rpt]
+}
+
+# A net that runs over an SRAM finds no row for a diode there. The router's
+# own cure bridges what the diodes leave.
+if {$antennas > 0} {
     detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
         -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
     set antennas [check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.rpt]

@@ -26,11 +26,14 @@ foreach mterm [[$db findMaster $sram_master] getMTerms] {
 }
 
 # ----------------------------------------------------------------------------
-# Clock trunk nets
+# Layer ranges
 # ----------------------------------------------------------------------------
 
+# met5 carries only the supply straps and the clock trunk, so every other
+# net is given met1-met4 as its own range, which the repairs keep to
 set trunk_layers met4-met5
 set upper_nets [upper_clock_nets]
+set signal_nets [signal_nets $upper_nets]
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 if {[info exists ::env(ROUTE_HOOK)]} {
     source $::env(ROUTE_HOOK)
@@ -56,6 +59,14 @@ puts [format "global route: setup WNS %.3f ns, hold WNS %.3f ns slow, %.3f ns fa
 # Repair on global routes, which read about 0.7 ns worse than placement
 global_route -start_incremental
 repair_design
+
+# The functional SDC holds scan_en and scan_mode at 0, which hides their slew
+# from repair. They are freed for one more repair with a quarter of the
+# limit in hand, because sign-off reads them switching.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 25
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -94,11 +105,36 @@ global_connect
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# Signals keep to met1-met4 by their guides. met5 is open for the clock trunk.
-detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+# The router's own antenna cure is left out where the tool options say so,
+# because its bridges climb to met5 over met4 wires. Diodes cure what the
+# route leaves, in rounds while the count falls.
+set route_options {}
+if {[info exists ::env(ROUTE_OPTIONS)]} {
+    set route_options $::env(ROUTE_OPTIONS)
+}
+detailed_route -bottom_routing_layer met1 -top_routing_layer met5 {*}$route_options \
     -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
 
 set antennas [check_antennas -report_file $::env(REPORT_DIR)/route_antenna.rpt]
+set previous [expr {$antennas + 1}]
+while {$antennas > 0 && $antennas < $previous} {
+    set previous $antennas
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    global_connect
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 {*}$route_options \
+        -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $::env(REPORT_DIR)/route_antenna.rpt]
+}
+
+# A net that runs over an SRAM finds no row for a diode there. The router's
+# own cure bridges what the diodes leave.
+if {$antennas > 0} {
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+        -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $::env(REPORT_DIR)/route_antenna.rpt]
+}
 puts "antenna violations after routing: $antennas"
 
 # The database and DEF are written ahead of extraction, which drops the
