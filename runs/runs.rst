@@ -46,3 +46,13 @@ and macros.
      - n/a
      - 819,644
      - trial_netlist.rst
+   * - First whole sign-off (trial layout)
+     - e1c8ff5 RTL, c9a32b9 back end
+     - GDS, whole sign-off
+     - +0.457
+     - 0
+     - +0.082 (ff)
+     - 0
+     - 0
+     - 856,602
+     - signoff_trial1.rst
