@@ -12,7 +12,7 @@ Run record: first whole sign-off
 =====
 
 The first routed layout (three windows, RTL of commit e1c8ff5, back end of
-commit c9a32b9's parent) was signed off whole with the project's
+the flow as it stood before commit c9a32b9) was signed off whole with the project's
 configuration pointed at it. The run took 82 minutes, of which DRC took 80
 on two threads. It gave SIGNOFF FAIL with 18 checks passing.
 
