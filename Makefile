@@ -198,7 +198,7 @@ include tools/checks.mk
 .PHONY: signoff
 signoff: backend
 	status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
