@@ -35,7 +35,7 @@ LANDING_EARLY = -1
 LANDING_LATE = 40
 EVENT_SPACING = 240
 
-CASE_NAMES = ("workload", "gaps", "survivor_paths", "tail12", "tail19", "echo_low", "echo_high",
+CASE_NAMES = ("workload", "gaps", "survivor_paths", "path_ties", "tail12", "tail19", "echo_low", "echo_high",
               "offset_change", "adapt", "rx_reset_a", "rx_reset_b", "reg_reset", "stress")
 
 
@@ -69,6 +69,9 @@ class Case:
         self.spare_zero_code = False
         self.entry_sample = 0
         self.correct_from = None
+        self.runs = []
+        self.forced = {}
+        self.near_ties = None
 
     def write(self, addr, data):
         self.writes.append((addr, data & 0xFFFF))
@@ -102,9 +105,17 @@ def make_stimulus(case):
     remote[:LANES * case.valid_from] = 0
     local = random_symbols(rng, LANES * cycles)
     entries = alternating_runs(case, remote) if case.entry_sample else []
+    for first, end in case.runs:
+        sign = int(rng.choice([-1, 1]))
+        remote[first:end] = sign * (-1) ** np.arange(end - first)
     samples = case.channel.receive(remote, local, rng)
     for symbol, sign in entries:
         samples[symbol] = sign * case.entry_sample
+    for symbol, value in case.forced.items():
+        samples[symbol] = value
+    if case.near_ties:
+        first, end, level = case.near_ties
+        samples[first:end] = 8 * rng.integers(-level, level, size=end - first)
 
     codes = [pam3_encode(int(symbol)) for symbol in local]
     if case.spare_zero_code:
@@ -305,6 +316,37 @@ def survivor_paths(windows):
     return case
 
 
+def segment_symbol(segment, position=0):
+    return LANES * SEGMENT_STRIDE * segment + position
+
+
+def path_ties(windows):
+    # A 1+D segment that lies wholly inside an alternating run has three
+    # paths of equal metric, so the tie rule and the cleared path metrics
+    # alone choose its decisions. Detector 0 gets such segments first.
+    case = Case("path_ties", windows, 114, Channel(h1=128, noise_rms=6.0))
+    case.write(ADDR_H1, coef(128))
+    for segment in (12, 18, 24, 30):
+        case.runs.append((segment_symbol(segment, -12), segment_symbol(segment, 172)))
+
+    # A run segment of detectors 1 and 2 ends on q = -11, which a target of
+    # G0 = -4 reads differently. H0 moves there after the snapshot of that
+    # segment and before the next one of its detector.
+    for segment in (34, 71):
+        case.runs.append((segment_symbol(segment, -12), segment_symbol(segment, 159)))
+        case.forced[segment_symbol(segment, 159)] = -88
+    case.event(SEGMENT_STRIDE * 34 + 12, ADDR_H0, coef(-32))
+    case.event(SEGMENT_STRIDE * 34 + 12 + EVENT_SPACING, ADDR_H0, coef(128))
+    case.event(SEGMENT_STRIDE * 71 + 12, ADDR_H0, coef(-32))
+
+    # A weak target (-4, -4) on samples spread evenly over +-8 levels brings
+    # lookahead sums within a few units of each other
+    case.event(SEGMENT_STRIDE * 71 + 12 + EVENT_SPACING, ADDR_H1, coef(-32))
+    case.near_ties = (segment_symbol(92), segment_symbol(114), 8)
+    case.cycles = SEGMENT_STRIDE * 114 + LATENCY + 4 * SEGMENT_STRIDE
+    return case
+
+
 def tail_tap(windows, delay, seed):
     case = Case(f"tail{delay}", windows, seed, Channel(tail={delay: 40}, noise_rms=6.0))
     case.write(tail_addr(delay), coef(40))
@@ -481,6 +523,7 @@ BUILDERS = {
     "workload": workload,
     "gaps": gaps,
     "survivor_paths": survivor_paths,
+    "path_ties": path_ties,
     "tail12": lambda windows: tail_tap(windows, 12, 110),
     "tail19": lambda windows: tail_tap(windows, 19, 111),
     "echo_low": echo_low,

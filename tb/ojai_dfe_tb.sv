@@ -533,6 +533,7 @@ module ojai_dfe_tb;
     task automatic run_gaps();
         run_case("gaps", 0);
         run_case("survivor_paths", 0);
+        run_case("path_ties", 0);
     endtask
 
     task automatic run_tail_taps();
