@@ -263,6 +263,13 @@ global_connect
 # Route
 # ----------------------------------------------------------------------------
 
+# Trunk nets are released from dont_touch for the antenna repair, as in the
+# first route
+set held_nets [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
 set route_options {}
 if {[info exists ::env(ROUTE_OPTIONS)]} {
     set route_options $::env(ROUTE_OPTIONS)
@@ -292,6 +299,10 @@ if {$antennas > 0} {
     set antennas [check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.rpt]
 }
 puts "antenna violations after the ECO: $antennas"
+
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
 
 write_db  $::env(OUT_DB).odb
 write_def $::env(OUT_DB).def

@@ -94,6 +94,14 @@ puts "trunk rule on [llength $upper_nets] clock nets, [llength $mixed_nets] of t
 # Antennas
 # ----------------------------------------------------------------------------
 
+# Trunk nets are under dont_touch, which keeps the antenna repair off them.
+# They are released until the database is written, so that a trunk cell
+# input can get a diode like any other gate.
+set held_nets [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
 # Diodes only, since a bridge adds wire on the layer above
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -136,6 +144,10 @@ if {$antennas > 0} {
     set antennas [check_antennas -report_file $::env(REPORT_DIR)/route_antenna.rpt]
 }
 puts "antenna violations after routing: $antennas"
+
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches
