@@ -88,7 +88,7 @@ create_ndr -name clock_trunk -width {met4:met5 *2} -spacing {met4:met5 *2}
 foreach net $upper_nets {
     assign_ndr -ndr clock_trunk -net $net
 }
-puts "trunk rule on [llength $upper_nets] clock nets, [llength $mixed_nets] of them also drive leaves"
+puts "trunk rule on [llength $upper_nets] clock nets"
 
 # ----------------------------------------------------------------------------
 # Antennas
