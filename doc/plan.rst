@@ -905,9 +905,57 @@ cells. Nothing was removed to move the count.
 ===============
 
 The testbench plays the cases of the bit-true model and compares dec_valid,
-dec_symbol and sqi_mse with it in every checked cycle. Some mutants of the
-sign-off mutation runs survive because no output can change with them. They
-are listed in the table below with the reason.
+dec_symbol and sqi_mse with it in every checked cycle.
+
+Some detector faults reach the outputs only when paths tie. The path_ties
+case of the gaps run is decoded at a 1+D target, where a segment that lies
+wholly inside an alternating run has three paths of equal metric. Its
+decisions then depend on the path metrics being cleared at the segment start
+and on the tie rule. Two such segments of detectors 1 and 2 end on a sample
+that a different G0 reads differently, and H0 is written between their
+target snapshot and the next snapshot of the same detector, so a target
+loaded early changes their released decisions. The case ends with samples
+spread evenly over q = -8 to 7 at the target (-4, -4), which gives many
+near-ties in the lookahead. The detector mutants caught by this case are
+given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 26
+     - Path metrics of detector 0 not cleared between segments
+     - Run segments of detector 0
+   * - 29
+     - One bit of a three-position lookahead sum of detector 2 inverted
+       in a comparison
+     - Near-tie samples
+   * - 94
+     - G0 of detector 1 loaded outside the target load cycle
+     - H0 write after segment 34
+   * - 105
+     - Target sum of detector 2 loaded in every cycle
+     - H0 write after segment 71
+
+The mutant numbers are those of the seed 2 draw. The sign-off mutation
+figures with path_ties in the gaps run are given in the table below. The
+seed 2 draw held 26 of 30 and 14 of 20 before the case was added. Mutant 105
+of the seed 1 draw (the target of detector 0 loaded in every cycle) still
+survives, because no run segment of detector 0 ends on a sample that a
+changed G0 reads differently.
+
+=====  ==============  ==============  ==========================
+Seed   All mutants     Control         Survivors
+=====  ==============  ==============  ==========================
+1      29 of 30        16 of 20        21, 92, 97, 102, 105
+2      28 of 30        16 of 20        1, 12, 91, 93, 102, 109
+=====  ==============  ==============  ==========================
+
+Some mutants of the sign-off mutation runs survive because no output can
+change with them. They are listed in the table below with the reason.
 
 .. list-table::
    :header-rows: 1
