@@ -338,6 +338,37 @@ set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
 
 # ----------------------------------------------------------------------------
+# SRAM read selects
+# ----------------------------------------------------------------------------
+
+# The csb1 pin sits near a corner on the channel side of the macro. Its net
+# comes in along the macro edge on met4, where no row is free for a diode,
+# and the router then bridges it on met5. A buffer just outside the halo
+# ends the long wire on a cell in the channel. It is kept from the timing
+# repair, which would otherwise take it out again.
+set select_buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set pin   [$inst findITerm csb1]
+    set box   [$pin getBBox]
+    set macro [$inst getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$pin_x > ([$macro xMin] + [$macro xMax]) / 2.0 / $dbu} {
+        set x [expr {[$macro xMax] / double($dbu) + $macro_halo + 1.0}]
+    } else {
+        set x [expr {[$macro xMin] / double($dbu) - $macro_halo - 4.0}]
+    }
+    set name sram_select_[llength $select_buffers]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [sta::db_to_sta_pin $pin] \
+        -location [list $x $pin_y] -buffer_name $name -net_name ${name}_net]
+    lappend select_buffers [get_full_name $buffer]
+}
+set_dont_touch [get_cells $select_buffers]
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
