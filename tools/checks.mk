@@ -6,7 +6,8 @@
 CHECKS         ?= $(BUILD)/checks
 CHECK_TIMEOUT  ?= 1800
 CHECK_LAYOUT   ?= $(BUILD)/final/$(TOP).def
-CHECK_SPEF_DIR ?=
+# Extracted parasitics of the sign-off run; empty for a placement estimate
+CHECK_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
 SCAN_CHAINS    ?= $(LAYOUT)/5_scan_stitch.chains.tsv
 SCAN_NETLIST   ?= $(CHECKS)/scan/$(TOP).v
 RESET_NETLIST  ?= $(SYNTH)/$(TOP).v
@@ -83,7 +84,7 @@ check-clocks: $(addprefix check-clocks-,$(CLOCK_CORNERS))
 $(addprefix check-clocks-,$(CLOCK_CORNERS)): check-clocks-%: $(CHECK_LAYOUT) $(SRAM_LIB)
 	$(call run_check,CORNER=$* SIGNOFF_ROLE=$(role_$*) LAYOUT_DB=$(CHECK_LAYOUT) \
 	    LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(abspath $(SRAM_LIB))" \
-	    SPEF=$(if $(CHECK_SPEF_DIR),$(CHECK_SPEF_DIR)/$(TOP)_$*.spef) \
+	    SPEF=$(if $(CHECK_SPEF_DIR),$(CHECK_SPEF_DIR)/$*.spef) \
 	    $(PNR_CMD) scripts/clock_report.tcl,$(CHECKS)/clocks_$*.log)
 
 check-met5: $(CHECK_LAYOUT)
