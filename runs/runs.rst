@@ -56,3 +56,24 @@ and macros.
      - 0
      - 856,602
      - signoff_trial1.rst
+   * - Placement after RTL freeze and the carry recovery
+     - ab0d548
+     - detailed placement
+     - +0.092
+     - 0
+     - +0.324 (ideal clocks)
+     - n/a
+     - n/a
+     - 823,530
+     - signoff_release.rst
+   * - make signoff from a clean checkout
+     - 1dbbc13
+     - GDS, whole sign-off, own checks
+     - +0.385
+     - 0
+     - +0.128 (ff)
+     - 0
+     - 0
+     - 719,954 (synthesis)
+     - signoff_release.rst
+
