@@ -13,7 +13,8 @@ Run record: make signoff, commit 1dbbc13
 
 ``make signoff THREADS=8`` was run in a clean clone of commit 1dbbc13. It
 rebuilt every stage from synthesis to the GDS and the views in about 25
-minutes, then ran the sign-off command whole and the project's own checks.
+minutes, then ran the sign-off command whole (85 minutes, DRC alone 85 of
+them on two threads in parallel with the rest) and the project's own checks.
 The RTL is that of commit ab0d548, the frozen RTL with the carry recovery of
 review finding D2. The lines below are from the command's summary::
 
@@ -29,6 +30,11 @@ review finding D2. The lines below are from the command's summary::
     PASS  ir           2 of 2 items passed, 1664 s
     PASS  lvs          10 of 10 items passed, 2777 s
     PASS  rtl          7 of 7 items passed, 2955 s
+    PASS  drc          3 of 3 items passed, 5111 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL ojai_dfe (not signed off): 28 passed; failed: antenna;
+    not applicable: frozen, rebuilt, levels, faults, record
 
 2 Figures
 =========
@@ -78,9 +84,9 @@ rest on their typical-only view and are estimates.
    * - Static IR drop, vccd1 / vssd1
      - 0.02% / 0.01% (limit 2%)
      - sign-off ir
-   * - Global route overflow, router DRC
-     - 0 / 0
-     - route and finish stage reports
+   * - Global route overflow, router DRC, sign-off DRC markers
+     - 0 / 0 / 0
+     - route and finish stage reports, sign-off drc
    * - Logic cells / standard-cell area
      - 81,940 / 719,954 um2 (synthesis)
      - build/synth/reports/summary.txt
@@ -114,7 +120,10 @@ run.
 4 Not checked
 =============
 
-The SRAMs are black boxes in DRC and LVS, and their timing and power come
+In this run the own checks stopped at the first failing one (make without
+-k), so the met5 count and the SRAM power check were run by hand on the same
+build; make signoff now runs every check. The SRAMs are black boxes in DRC
+and LVS, and their timing and power come
 from the typical-only view. Glitch power is left out of the power figure.
 The layout changes of commits a5f20ad, 0d184f3 and 8b751ae have had only a
 partial sign-off.
