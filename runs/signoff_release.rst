@@ -13,8 +13,8 @@ Run record: make signoff, commit 1dbbc13
 
 ``make signoff THREADS=8`` was run in a clean clone of commit 1dbbc13. It
 rebuilt every stage from synthesis to the GDS and the views in about 25
-minutes, then ran the sign-off command whole (85 minutes, DRC alone 85 of
-them on two threads in parallel with the rest) and the project's own checks.
+minutes, then ran the sign-off command whole (85 minutes, set by DRC, which
+runs on two threads beside the other checks) and the project's own checks.
 The RTL is that of commit ab0d548, the frozen RTL with the carry recovery of
 review finding D2. The lines below are from the command's summary::
 
