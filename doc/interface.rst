@@ -178,44 +178,84 @@ datapath use them as defined in the Ojai-DFE Block Specification, section 5.
 5 Resets
 ========
 
+Both reset pins are asserted asynchronously and released through a reset
+synchronizer in every domain that uses them. The register handshake and the
+configuration registers see each reset only through a further two-flop
+stage, so that they change on clock edges of their own domain. A datapath that keeps
+running through a reset of the other domain therefore never sees an
+asynchronous change. Both resets must be asserted together at power-up, with
+both clocks running for at least five rx_clk and five reg_clk cycles.
+
 5.1 rx Reset Alone
 ------------------
 
 rx_rst_n clears the datapath, the transmit history, every coefficient (H0 to
-0x2000, the others to 0), STATUS, SQI_LAST and both sides of the handshake.
+0x2000, the others to 0), STATUS, SQI_LAST and the rx side of the handshake.
 The outputs are 0 from the assertion through cycle 58 after the release,
 and blocks in flight are lost. FREEZE, STEP and OFFSET keep their values.
-While the rx domain is in reset no access is performed and csr_ack stays
-low.
+
+The reg side of the handshake sees the rx reset from the second reg_clk edge
+after rx_rst_n falls until the fourth edge after it rises (one edge later on
+either side when the pin changes inside the setup window of an edge). During
+that time no request is sent to the rx side and csr_ack does not rise. The
+rx side stops taking requests from the third rx_clk edge after rx_rst_n falls,
+and after the reset it takes a request only once it has seen port_req low.
 
 5.2 reg Reset Alone
 -------------------
 
-reg_rst_n clears the port registers, csr_rdata and both sides of the
-handshake. It sets FREEZE to 0x0007, STEP to 0x0444 and OFFSET[w] to 64w.
-This reset does not clear E[w], and the coefficients keep their values. The
-configuration changes when the reset is asserted, which is asynchronous to
-rx_clk, so blocks whose offset is sampled around that cycle can use either
-offset. Adaptation stops because all groups are frozen. The datapath and the
-output ports carry on with the same latency. While the reg domain is in
-reset no access is performed and csr_ack stays low.
+reg_rst_n clears the port registers, csr_ack, csr_rdata and the reg side of
+the handshake. FREEZE takes 0x0007, STEP 0x0444, OFFSET[w] 64w, and the six
+coefficients E[w][0] to E[w][5] of every window take 0, all on the third
+rx_clk edge after reg_rst_n falls (the fourth when the pin falls inside the
+setup window of an edge). They hold these values until the fourth rx_clk edge
+after reg_rst_n rises. Adaptation stops because all groups are frozen. The
+datapath and the output ports carry on with the same latency, and blocks
+whose offsets are sampled around the change may mix the old and the new
+echo terms, as for an OFFSET write (section 6). H0 to H2 and T[12] to T[19]
+keep their values.
+
+The rx side takes no request while the reg reset is seen there. An access
+that lands in the first three rx_clk cycles after reg_rst_n falls is not
+acknowledged, and the reset values override its write to FREEZE, STEP or
+OFFSET.
 
 5.3 Requests and Resets
 -----------------------
 
-A request that is held through a reset of either domain is performed once
-after both domains are out of reset and is acknowledged once. If the access
-had already been performed before the reset, it is performed again after the
-reset, and only this second access is acknowledged. If a reset clears
-csr_ack after the host has seen it high, the host drops csr_req as usual and
-the request is complete. The host thus sees one csr_ack per request.
+The host sees exactly one csr_ack per request, and the read data that comes
+with it belongs to that request. The cases are listed in the table below.
 
-After an rx reset the reg_clk side of the handshake leaves reset on the
-second reg_clk edge after rx_rst_n is released and raises a held request
-again on the next edge. At the nominal clocks the access therefore lands in
-cycle 7 or later. An access that lands in any cycle after a reset behaves as
-in normal operation and sees the reset values. A coefficient written in
-cycle t is held from t+1, whether or not the datapath has started.
+=============================================  ===============================================================
+Case                                           Outcome
+=============================================  ===============================================================
+csr_ack is high when the reg side sees an rx   csr_ack and csr_rdata stay high and unchanged until csr_req
+reset                                          falls. csr_ack falls on the edge after the boundary register
+                                               samples csr_req low. The access is not repeated
+A request is held, not yet acknowledged, when  The access is performed after the reset and acknowledged once
+the reg side sees an rx reset                  with its own data. If it had already landed before the reset
+                                               or in its first three cycles, it is performed again and only
+                                               the second access is acknowledged
+A request is held through a reg reset          It is performed once after both domains are out of reset and
+                                               acknowledged once
+A request is raised during a reset of either   It waits, and is performed once both resets have ended
+domain
+=============================================  ===============================================================
+
+A reg reset clears csr_ack whether or not the host has seen it. A host that
+had already seen csr_ack high must drop csr_req while reg_rst_n is asserted,
+because a request still high after the reset is taken as a new one.
+
+The rx side raises rx_ack at its reset and keeps it high until it sees
+port_req low. The reg side drops port_req when it sees the rx reset and
+raises it again only after rx_ack has fallen, so an acknowledge that was
+under way at the reset is never taken for a later request. This ordering
+holds while the reg_clk period is more than twice the rx_clk period, as it is
+at the nominal clocks. At the nominal clocks a request held through an rx
+reset lands no earlier than the seventh rx_clk cycle after the rx domain
+leaves reset. An access that lands in any cycle after a reset behaves as in
+normal operation and sees the reset values. A coefficient written in cycle t
+is held from t+1, whether or not the datapath has started.
 
 6 Concurrent Requests
 =====================

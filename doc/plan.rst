@@ -622,18 +622,37 @@ listed in the next table.
 ===============  ===========  =========  ===========================================================
 Reset            From pin     Clock      Clears
 ===============  ===========  =========  ===========================================================
-rx_reset_n       rx_rst_n     rx_clk     Datapath, history, coefficients, STATUS, SQI_LAST,
-                                         rx side of the handshake
-reg_rx_reset_n   rx_rst_n     reg_clk    reg side of the handshake (csr_ack low)
-cfg_reset_n      reg_rst_n    rx_clk     FREEZE, STEP, OFFSET, rx side of the handshake
-reg_reset_n      reg_rst_n    reg_clk    Port registers, csr_rdata, reg side of the handshake
+rx_reset_n       rx_rst_n     rx_clk     Datapath, history, coefficients, STATUS, SQI_LAST
+reg_rx_reset_n   rx_rst_n     reg_clk    Nothing directly, see below
+cfg_reset_n      reg_rst_n    rx_clk     Nothing directly, see below
+reg_reset_n      reg_rst_n    reg_clk    Port registers, csr_ack, csr_rdata, reg side of the handshake
 ===============  ===========  =========  ===========================================================
+
+The register handshake and the configuration registers drive clock gates,
+select lines and the coefficient clears of a datapath that keeps running
+through a reset of the other domain. An asynchronous change there could clip
+a gated clock or break the setup of the echo window's offset select, and
+neither shows in RTL simulation or in timing analysis. These registers
+therefore see a reset only through a second two-flop stage behind its
+synchronizer, which asserts and releases on a clock edge, and use it as a
+synchronous clear. The three clears are listed in the next table.
+
+=============  ===============  =========  =========================================================
+Clear          From             Clock      Clears
+=============  ===============  =========  =========================================================
+rx_clear       rx_reset_n       rx_clk     rx side of the handshake, rx_ack set high
+cfg_clear      cfg_reset_n      rx_clk     FREEZE, STEP, OFFSET and every E[w], with their clock
+                                           gates enabled
+rx_busy        reg_rx_reset_n   reg_clk    port_req and the acknowledge state, keeping csr_ack
+=============  ===============  =========  =========================================================
 
 An rx reset alone restarts the datapath and the coefficients (H0 to 0x2000,
 which is 128.0, and all others to 0) and keeps the host's configuration. A
-reg reset alone restores FREEZE, STEP and the offsets to their reset values
-and leaves the datapath and the coefficients running. FREEZE resets to all
-groups frozen, so adaptation starts only when the host clears it. The port
+reg reset alone restores FREEZE, STEP and the offsets to their reset values,
+clears the echo coefficients so that no window applies coefficients adapted
+at another offset, and leaves the datapath and the other coefficients
+running. FREEZE resets to all groups frozen, so adaptation starts only when
+the host clears it. The port
 behaviour during and after each reset is specified in the Ojai-DFE Interface
 Specification.
 

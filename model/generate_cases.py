@@ -485,8 +485,8 @@ def reg_reset(windows):
     case.write(ADDR_H2, coef(8))
     case.write(ADDR_STEP, 0x0123)
 
-    # the reset moves window 1 back to 64 with its taps kept, then the
-    # events program it again
+    # the reset moves window 1 back to 64 and clears every echo tap, then
+    # the events program window 1 again
     changes = [(ADDR_REG_RESET, 0x0000),
                (ADDR_OFFSET + 1, 98),
                (echo_addr(1, 2), coef(20)),

@@ -231,6 +231,7 @@ class OjaiModel:
             self.freeze = FREEZE_RESET
             self.step_word = STEP_RESET
             self.offsets = [64 * w for w in range(self.windows)]
+            self.acc[SLOT_ECHO:SLOT_ECHO + TAPS * self.windows] = [0] * (TAPS * self.windows)
         elif addr == ADDR_FREEZE:
             self.freeze = data & 0x7
         elif addr == ADDR_STEP:

@@ -44,21 +44,35 @@ module csr_port (
     end
 
     // ------------------------------------------------------------------------
+    // rx reset seen from this side
+    // ------------------------------------------------------------------------
+    // rx_in_reset_n asserts asynchronously, and csr_ack and csr_rdata must
+    // survive an rx reset, so the handshake sees it only through a second
+    // two-flop stage.
+    logic rx_running;
+    logic rx_busy;
+
+    sync_2ff #(
+        .RESET_VALUE (1'b0)
+    ) u_rx_busy_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (rx_in_reset_n),
+        .q     (rx_running)
+    );
+
+    assign rx_busy = ~rx_running;
+
+    // ------------------------------------------------------------------------
     // Handshake state
     // ------------------------------------------------------------------------
-    // Either reset clears the handshake. The AND of two resets that are
-    // both synchronized to this clock still releases on a clock edge.
-    logic handshake_reset_n;
-
-    assign handshake_reset_n = rst_n & rx_in_reset_n;
-
     logic ack_synced;
 
     sync_2ff #(
         .RESET_VALUE (1'b0)
     ) u_ack_sync (
         .clk   (clk),
-        .rst_n (handshake_reset_n),
+        .rst_n (rst_n),
         .d     (rx_ack),
         .q     (ack_synced)
     );
@@ -67,32 +81,42 @@ module csr_port (
     logic start;
     logic take;
     logic finish;
+    logic release_held;
 
-    assign start  = req_reg & ~port_req & ~ack_taken & ~ack_synced;
-    assign take   = port_req & ack_synced & ~ack_taken;
+    assign start  = req_reg & ~port_req & ~ack_taken & ~ack_synced & ~csr_ack & ~rx_busy;
+    assign take   = port_req & ack_synced & ~ack_taken & ~rx_busy;
     assign finish = ack_taken & ~port_req & ~ack_synced;
 
-    always_ff @(posedge clk or negedge handshake_reset_n) begin
-        if (!handshake_reset_n) begin
+    // An rx reset drops the request but keeps an acknowledge that the host may
+    // have seen. That acknowledge falls with csr_req and the access is not
+    // repeated. A request not yet acknowledged starts again after the reset.
+    assign release_held = csr_ack & ~ack_taken & ~req_reg;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             port_req  <= 1'b0;
             ack_taken <= 1'b0;
             csr_ack   <= 1'b0;
         end else begin
-            if (start) begin
+            if (rx_busy) begin
+                port_req <= 1'b0;
+            end else if (start) begin
                 port_req <= 1'b1;
             end else if (csr_ack && !req_reg) begin
                 port_req <= 1'b0;
             end
 
-            if (take) begin
+            if (rx_busy) begin
+                ack_taken <= 1'b0;
+            end else if (take) begin
                 ack_taken <= 1'b1;
             end else if (finish) begin
                 ack_taken <= 1'b0;
             end
 
-            if (ack_taken && port_req) begin
+            if (ack_taken && port_req && !rx_busy) begin
                 csr_ack <= 1'b1;
-            end else if (finish) begin
+            end else if (finish || release_held) begin
                 csr_ack <= 1'b0;
             end
         end

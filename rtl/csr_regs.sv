@@ -41,21 +41,48 @@ module csr_regs #(
     localparam logic [7:0] ADDR_OFFSET   = 8'h08;
 
     // ------------------------------------------------------------------------
+    // Synchronous clears
+    // ------------------------------------------------------------------------
+    // Both resets assert asynchronously. The handshake and the configuration
+    // registers drive the clock gates and select lines of a datapath that keeps
+    // running through a reg reset, so they see each reset only through a second
+    // two-flop stage, which asserts and releases on an rx_clk edge.
+    logic rx_running;
+    logic cfg_running;
+    logic rx_clear;
+    logic cfg_clear;
+
+    sync_2ff #(
+        .RESET_VALUE (1'b0)
+    ) u_rx_clear_sync (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (rst_n),
+        .q     (rx_running)
+    );
+
+    sync_2ff #(
+        .RESET_VALUE (1'b0)
+    ) u_cfg_clear_sync (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (cfg_rst_n),
+        .q     (cfg_running)
+    );
+
+    assign rx_clear  = ~rx_running;
+    assign cfg_clear = ~cfg_running;
+
+    // ------------------------------------------------------------------------
     // Request synchronizer and capture
     // ------------------------------------------------------------------------
-    // Either reset clears the handshake. The AND of two resets that are
-    // both synchronized to this clock still releases on a clock edge.
-    logic handshake_reset_n;
-
-    assign handshake_reset_n = rst_n & cfg_rst_n;
-
     logic req_synced;
 
     sync_2ff #(
         .RESET_VALUE (1'b0)
     ) u_req_sync (
         .clk   (clk),
-        .rst_n (handshake_reset_n),
+        .rst_n (1'b1),
         .d     (port_req),
         .q     (req_synced)
     );
@@ -66,12 +93,12 @@ module csr_regs #(
     logic [7:0]  access_addr;
     logic [15:0] access_wdata;
 
-    assign capture = req_synced & ~access & ~rx_ack;
+    assign capture = req_synced & ~access & ~rx_ack & ~rx_clear & ~cfg_clear;
 
     // Only these flops sample port_write, port_addr and port_wdata. Those are
     // loaded with port_req and held until the acknowledge returns.
-    always_ff @(posedge clk or negedge handshake_reset_n) begin
-        if (!handshake_reset_n) begin
+    always_ff @(posedge clk) begin
+        if (rx_clear) begin
             access_write <= 1'b0;
             access_addr  <= 8'd0;
             access_wdata <= 16'd0;
@@ -85,12 +112,16 @@ module csr_regs #(
     // ------------------------------------------------------------------------
     // Access cycle and acknowledge
     // ------------------------------------------------------------------------
+    // An rx reset leaves rx_ack high until port_req is seen low. A request
+    // held from before the reset is thus never taken as new, and the reg side
+    // reads the high acknowledge as the end of an access and waits for it to
+    // fall before it raises port_req again.
     logic [15:0] read_value;
 
-    always_ff @(posedge clk or negedge handshake_reset_n) begin
-        if (!handshake_reset_n) begin
+    always_ff @(posedge clk) begin
+        if (rx_clear) begin
             access   <= 1'b0;
-            rx_ack   <= 1'b0;
+            rx_ack   <= 1'b1;
             rx_rdata <= 16'd0;
         end else begin
             access <= capture;
@@ -129,7 +160,7 @@ module csr_regs #(
     assign coef_write   = write_strobe & is_coef;
     assign coef_addr    = access_addr;
     assign coef_wdata   = access_wdata;
-    assign window_clear = offset_write;
+    assign window_clear = offset_write | {ECHO_WINDOWS{cfg_clear}};
 
     // ------------------------------------------------------------------------
     // Configuration registers
@@ -139,13 +170,13 @@ module csr_regs #(
 
     clock_gate u_freeze_gate (
         .clk         (clk),
-        .enable      (freeze_write),
+        .enable      (freeze_write | cfg_clear),
         .test_enable (scan_en),
         .gated_clk   (freeze_clk)
     );
 
-    always_ff @(posedge freeze_clk or negedge cfg_rst_n) begin
-        if (!cfg_rst_n) begin
+    always_ff @(posedge freeze_clk) begin
+        if (cfg_clear) begin
             freeze <= 3'b111;
         end else begin
             freeze <= access_wdata[2:0];
@@ -154,13 +185,13 @@ module csr_regs #(
 
     clock_gate u_step_gate (
         .clk         (clk),
-        .enable      (step_write),
+        .enable      (step_write | cfg_clear),
         .test_enable (scan_en),
         .gated_clk   (step_clk)
     );
 
-    always_ff @(posedge step_clk or negedge cfg_rst_n) begin
-        if (!cfg_rst_n) begin
+    always_ff @(posedge step_clk) begin
+        if (cfg_clear) begin
             step <= 12'h444;
         end else begin
             step <= access_wdata[11:0];
@@ -177,13 +208,13 @@ module csr_regs #(
 
         clock_gate u_offset_gate (
             .clk         (clk),
-            .enable      (offset_write[w]),
+            .enable      (offset_write[w] | cfg_clear),
             .test_enable (scan_en),
             .gated_clk   (offset_clk)
         );
 
-        always_ff @(posedge offset_clk or negedge cfg_rst_n) begin
-            if (!cfg_rst_n) begin
+        always_ff @(posedge offset_clk) begin
+            if (cfg_clear) begin
                 offset_value <= 9'(64 * w);
             end else begin
                 offset_value <= offset_clamped;
