@@ -40,6 +40,8 @@
       "+test=rx_reset",
       "+test=reg_reset",
       "+test=csr_collide",
+      "+test=ack_hold",
+      "+test=echo_clear",
       "+test=gaps",
       "+test=tail_taps",
       "+test=echo_ends",

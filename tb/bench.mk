@@ -8,7 +8,8 @@ BENCH_JOBS   ?= 4
 BENCH_FLAGS  ?=
 TEST         ?= workload
 PERIOD_NS    ?= 13.333
-BENCH_TESTS  ?= workload rx_reset reg_reset csr_collide gaps tail_taps echo_ends offset_change adapt registers
+BENCH_TESTS  ?= workload rx_reset reg_reset csr_collide ack_hold echo_clear gaps tail_taps echo_ends offset_change adapt \
+                registers
 
 BENCH_SOURCES = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.sv)) \
                 tb/csr_host.sv tb/case_player.sv tb/port_monitor.sv tb/ojai_dfe_tb.sv

@@ -69,10 +69,9 @@ module csr_host (
     // ------------------------------------------------------------------------
     // Handshake monitor
     // ------------------------------------------------------------------------
-    // Sampled 1 ns before each rising edge. The quiet count keeps checking for
-    // two edges after a reset pin is released, while its synchronizer still
-    // holds the domain in reset.
-    int quiet_cycles;
+    // Sampled 1 ns before each rising edge. The reset histories note whether
+    // a pin was low at any time since the previous sample, so that pulses
+    // shorter than a cycle count too. Bit n is the interval n samples back.
     bit req_seen;
     int calm_edges;
     int edge_count;
@@ -82,9 +81,14 @@ module csr_host (
     int rise_max;
     int fall_min;
     int fall_max;
+    bit rx_low_since;
+    bit reg_low_since;
+    logic [7:0]  rx_history;
+    logic [7:0]  reg_history;
+    logic [15:0] rdata_seen;
+    bit          rdata_moved;
 
     initial begin
-        quiet_cycles   = 0;
         req_seen       = 0;
         calm_edges     = 0;
         edge_count     = 0;
@@ -94,13 +98,22 @@ module csr_host (
         rise_max       = -1;
         fall_min       = 1 << 30;
         fall_max       = -1;
+        rx_low_since   = 0;
+        reg_low_since  = 0;
+        rx_history     = '0;
+        reg_history    = '0;
+        rdata_seen     = '0;
+        rdata_moved    = 0;
         forever begin
             @(posedge reg_clk);
             #39ns;
-            if (!rx_rst_n || !reg_rst_n) begin
-                quiet_cycles = 3;
-                calm_edges   = 0;
-                timed        = 0;
+            rx_history  = {rx_history[6:0], rx_low_since | !rx_rst_n};
+            reg_history = {reg_history[6:0], reg_low_since | !reg_rst_n};
+            rx_low_since  = 0;
+            reg_low_since = 0;
+            if (rx_history[0] || reg_history[0]) begin
+                calm_edges = 0;
+                timed      = 0;
             end else begin
                 calm_edges++;
             end
@@ -123,29 +136,49 @@ module csr_host (
                 timed_accesses++;
             end
 
+            // The reg side sees an rx reset from the second edge after the
+            // pin falls until the fourth edge after it rises, so csr_ack may
+            // still rise on the first two edges.
             if (monitor_on) begin
                 if (csr_ack && !sample_ack && !req_seen) begin
                     fail("csr_ack rose with no request");
                 end
-                if (!csr_ack && sample_ack && req_seen && csr_req && quiet_cycles == 0) begin
+                if (!csr_ack && sample_ack && req_seen && csr_req && reg_history[3:0] == '0) begin
                     fail("csr_ack fell while csr_req was still high");
                 end
-                if (csr_ack && quiet_cycles > 0) begin
-                    fail("csr_ack high while a domain is in reset");
+                if (csr_ack && !sample_ack && (|rx_history[5:3] || |reg_history[3:0])) begin
+                    fail("csr_ack rose while a domain is in reset");
+                end
+                if (csr_ack && !reg_rst_n) begin
+                    fail("csr_ack high during reg reset");
                 end
                 if (!reg_rst_n && csr_rdata != 16'h0000) begin
                     fail($sformatf("csr_rdata 0x%04h during reg reset", csr_rdata));
                 end
+                if (csr_ack && sample_ack && csr_rdata != rdata_seen && reg_history[1:0] == '0) begin
+                    fail($sformatf("csr_rdata changed from 0x%04h to 0x%04h while csr_ack was high",
+                                   rdata_seen, csr_rdata));
+                end
+                if (rdata_moved && !(csr_ack && !sample_ack) && reg_history[2:0] == '0) begin
+                    fail("csr_rdata changed with no acknowledge on the next edge");
+                end
             end
+            rdata_moved = (csr_rdata != rdata_seen) && !csr_ack;
+            rdata_seen  = csr_rdata;
             if (csr_ack && !sample_ack) begin
                 ack_rises++;
-            end
-            if (quiet_cycles > 0 && rx_rst_n && reg_rst_n) begin
-                quiet_cycles--;
             end
             sample_ack = csr_ack;
             req_seen   = csr_req;
         end
+    end
+
+    always @(negedge rx_rst_n) begin
+        rx_low_since = 1;
+    end
+
+    always @(negedge reg_rst_n) begin
+        reg_low_since = 1;
     end
 
     function automatic void note_edges(input bit rise, input int edges);
@@ -194,17 +227,34 @@ module csr_host (
     // Four-phase access. Returns at the drive point after csr_ack is seen low.
     task automatic access(input bit write, input logic [7:0] addr, input logic [15:0] wdata,
                           output logic [15:0] rdata);
-        int waited;
         int rises_before;
-
-        align();
         rises_before = ack_rises;
+        request(write, addr, wdata);
+        wait_ack(rdata);
+        #2ns;
+        drop_request();
+        wait_idle();
+        if (ack_rises - rises_before != 1) begin
+            fail($sformatf("%0d acknowledges for one access to 0x%02h", ack_rises - rises_before, addr));
+        end
+    endtask
+
+    task automatic request(input bit write, input logic [7:0] addr, input logic [15:0] wdata);
+        align();
         csr_write = write;
         csr_addr  = addr;
         csr_wdata = wdata;
         csr_req   = 1;
         accesses++;
+    endtask
 
+    task automatic drop_request();
+        csr_req = 0;
+    endtask
+
+    // Returns 1 ns before the edge after the one that raised csr_ack
+    task automatic wait_ack(output logic [15:0] rdata);
+        int waited;
         waited = 0;
         forever begin
             #38ns;
@@ -214,7 +264,7 @@ module csr_host (
             end
             if (waited >= ACK_TIMEOUT) begin
                 fail($sformatf("no acknowledge for %s 0x%02h after %0d cycles",
-                               write ? "write" : "read", addr, waited));
+                               csr_write ? "write" : "read", csr_addr, waited));
                 break;
             end
             #2ns;
@@ -225,9 +275,12 @@ module csr_host (
         if (waited > max_latency) begin
             max_latency = waited;
         end
-        #2ns;
-        csr_req = 0;
+    endtask
 
+    // Call at a drive point with csr_req low. Returns at the drive point
+    // after csr_ack is seen low.
+    task automatic wait_idle();
+        int waited;
         waited = 0;
         forever begin
             #38ns;
@@ -236,16 +289,12 @@ module csr_host (
                 break;
             end
             if (waited >= ACK_TIMEOUT) begin
-                fail($sformatf("csr_ack stuck high after access 0x%02h", addr));
+                fail($sformatf("csr_ack stuck high after access 0x%02h", csr_addr));
                 break;
             end
             #2ns;
         end
         #2ns;
-
-        if (ack_rises - rises_before != 1) begin
-            fail($sformatf("%0d acknowledges for one access to 0x%02h", ack_rises - rises_before, addr));
-        end
     endtask
 
     task automatic write(input logic [7:0] addr, input logic [15:0] data);

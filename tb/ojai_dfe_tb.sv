@@ -263,11 +263,19 @@ module ojai_dfe_tb;
         return config_freeze[group];
     endfunction
 
+    // A reg reset also clears every echo coefficient, which then stays 0
+    // because the echo group is frozen
     function automatic void shadow_reg_reset();
         config_freeze = FREEZE_RESET;
         config_step   = STEP_RESET;
         for (int window = 0; window < 8; window++) begin
             config_offset[window] = 16'(64 * window);
+        end
+        for (int window = 0; window < windows; window++) begin
+            for (int tap = 0; tap < 6; tap++) begin
+                known[echo_addr(window, tap)]       = 1;
+                known_value[echo_addr(window, tap)] = 16'h0000;
+            end
         end
     endfunction
 
@@ -399,12 +407,23 @@ module ojai_dfe_tb;
     task automatic check_after_reg_reset(input int next_event_cycle);
         logic [7:0] order [$];
         logic [15:0] before_offset [0:7];
+        logic [7:0] echo_moved;
         int spare;
+
+        // An echo coefficient that was adapting or held a value before the reset
+        echo_moved = 8'h00;
+        for (int addr = ADDR_ECHO; addr < ADDR_ECHO + 8 * windows; addr++) begin
+            if (is_coefficient(8'(addr)) && (!known[addr] || known_value[addr] != 16'h0000)) begin
+                echo_moved = 8'(addr);
+                break;
+            end
+        end
 
         before_offset = config_offset;
         shadow_reg_reset();
         u_host.check(ADDR_FREEZE, FREEZE_RESET, "FREEZE after reg reset");
 
+        if (echo_moved != 8'h00) order.push_back(echo_moved);
         for (int window = 0; window < windows; window++) begin
             if (before_offset[window] != config_offset[window]) order.push_back(8'(ADDR_OFFSET + window));
         end
@@ -422,7 +441,9 @@ module ojai_dfe_tb;
                 $display("note: %0d reads after the reg reset left out before the next event", order.size() - index);
                 break;
             end
-            if (is_coefficient(order[index])) begin
+            if (order[index] == echo_moved) begin
+                u_host.check(order[index], 16'h0000, "echo coefficient after reg reset");
+            end else if (is_coefficient(order[index])) begin
                 u_host.check(order[index], known_value[order[index]], "coefficient kept over reg reset");
             end else begin
                 u_host.check(order[index], reset_value(order[index]), "configuration after reg reset");
@@ -893,6 +914,17 @@ module ojai_dfe_tb;
     // ------------------------------------------------------------------------
     // Register port collisions
     // ------------------------------------------------------------------------
+    // The reg side sees an rx reset from the second reg_clk edge after the
+    // pin falls. An acknowledge that rose by then belongs to an access that
+    // landed before the reset and is neither cleared nor repeated.
+    real reset_fall_time;
+
+    function automatic bit acknowledged_first();
+        real rise_time;
+        rise_time = u_host.ack_time - 39.0;
+        return rise_time - reset_fall_time < 80.0;
+    endfunction
+
     // Pulses a reset pin from delay reg_clk cycles after the access starts
     task automatic access_under_reset(input bit write, input logic [7:0] addr, input logic [15:0] data,
                                       input bit rx_pin, input bit reg_pin, input int delay, input int length,
@@ -904,6 +936,7 @@ module ojai_dfe_tb;
                 repeat (delay) u_host.step();
                 if (rx_pin)  rx_rst_n  = 0;
                 if (reg_pin) reg_rst_n = 0;
+                reset_fall_time = $realtime;
                 repeat (length) u_host.step();
                 if (rx_pin)  rx_rst_n  = 1;
                 if (reg_pin) reg_rst_n = 1;
@@ -936,13 +969,17 @@ module ojai_dfe_tb;
         u_host.write(ADDR_STEP, 16'h0123);
         shadow_write(ADDR_STEP, 16'h0123);
         for (int delay = 0; delay <= last_delay; delay++) begin
+            logic [15:0] expected;
+
             access_under_reset(1, ADDR_H1, 16'h1000 + 16'(delay), 1, 0, delay, 1 + delay % 3, data);
-            u_host.check(ADDR_H1, 16'h1000 + 16'(delay), $sformatf("write under rx reset, delay %0d", delay));
+            expected = acknowledged_first() ? 16'h0000 : 16'h1000 + 16'(delay);
+            u_host.check(ADDR_H1, expected, $sformatf("write under rx reset, delay %0d", delay));
 
             u_host.write(ADDR_H0, 16'h1111);
             access_under_reset(0, ADDR_H0, u_host.READ_FILLER, 1, 0, delay, 1 + delay % 3, data);
-            if (data !== H0_RESET) begin
-                fail($sformatf("read of H0 under rx reset, delay %0d: 0x%04h, expected 0x%04h", delay, data, H0_RESET));
+            expected = acknowledged_first() ? 16'h1111 : H0_RESET;
+            if (data !== expected) begin
+                fail($sformatf("read of H0 under rx reset, delay %0d: 0x%04h, expected 0x%04h", delay, data, expected));
             end
 
             access_under_reset(0, ADDR_STEP, u_host.READ_FILLER, 1, 0, delay, 2, data);
@@ -1025,6 +1062,264 @@ module ojai_dfe_tb;
                              "echo coefficient after OFFSET[1] write");
             end
         end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Echo coefficients over a reg reset
+    // ------------------------------------------------------------------------
+    // Every block taken with eq_valid must come out exactly LATENCY edges
+    // later, and no other. Checked from one full history after it is enabled.
+    bit valid_watch;
+    bit valid_history [0:LATENCY];
+    int valid_filled;
+
+    initial begin
+        valid_watch  = 0;
+        valid_filled = 0;
+        forever begin
+            @(posedge rx_clk);
+            if (!valid_watch || !rx_rst_n) begin
+                valid_filled = 0;
+                continue;
+            end
+            for (int index = LATENCY; index > 0; index--) begin
+                valid_history[index] = valid_history[index - 1];
+            end
+            valid_history[0] = eq_valid;
+            if (valid_filled < LATENCY) begin
+                valid_filled++;
+            end else if (dec_valid !== valid_history[LATENCY]) begin
+                fail($sformatf("dec_valid %b, eq_valid was %b %0d cycles before", dec_valid,
+                               valid_history[LATENCY], LATENCY));
+            end
+        end
+    end
+
+    task automatic write_window(input int window, input logic [15:0] base);
+        for (int tap = 0; tap < 6; tap++) begin
+            u_host.write(echo_addr(window, tap), base + 16'(tap));
+            shadow_write(echo_addr(window, tap), base + 16'(tap));
+        end
+    endtask
+
+    task automatic check_window(input int window, input logic [15:0] base, input string label);
+        for (int tap = 0; tap < 6; tap++) begin
+            u_host.check(echo_addr(window, tap), (base == 16'h0000) ? 16'h0000 : base + 16'(tap), label);
+        end
+    endtask
+
+    task automatic run_echo_clear();
+        logic [15:0] value;
+        int          moved;
+
+        // Window 1 adapts at offset 120 on a running link
+        u_player.filler_mode = u_player.FILL_RANDOM;
+        repeat (2) rx_drive_point();
+        valid_watch = 1;
+        for (int window = 0; window < windows; window++) begin
+            write_window(window, 16'(16'h0C00 * (window + 1)));
+        end
+        u_host.write(8'(ADDR_OFFSET + 1), 16'd120);
+        shadow_write(8'(ADDR_OFFSET + 1), 16'd120);
+        u_host.write(ADDR_STEP, 16'h0448);
+        shadow_write(ADDR_STEP, 16'h0448);
+        u_host.write(ADDR_FREEZE, 16'h0000);
+        shadow_write(ADDR_FREEZE, 16'h0000);
+        u_host.wait_cycles(20);
+        moved = 0;
+        for (int tap = 0; tap < 6; tap++) begin
+            u_host.read(echo_addr(1, tap), value);
+            if (value != 16'h0000) moved++;
+        end
+        if (moved == 0) begin
+            fail("window 1 holds no coefficient to clear");
+        end
+
+        // A gap of three blocks, which must leave the port across the reset
+        repeat (2) rx_drive_point();
+        u_player.filler_mode = u_player.FILL_ZERO;
+        repeat (3) rx_drive_point();
+        u_player.filler_mode = u_player.FILL_RANDOM;
+
+        u_host.align();
+        reg_rst_n = 0;
+        u_host.wait_cycles(3);
+        reg_rst_n = 1;
+        shadow_reg_reset();
+        check_config("configuration after reg reset");
+        for (int window = 0; window < windows; window++) begin
+            check_window(window, 16'h0000, $sformatf("E[%0d] after reg reset", window));
+        end
+
+        // A new offset while frozen clears the window, with no blocks to adapt it
+        write_window(2, 16'h1F00);
+        write_window(0, 16'h0700);
+        u_host.write(8'(ADDR_OFFSET + 2), 16'd180);
+        shadow_write(8'(ADDR_OFFSET + 2), 16'd180);
+        u_player.filler_mode = u_player.FILL_ZERO;
+        valid_watch = 0;
+        u_host.write(ADDR_FREEZE, 16'h0000);
+        shadow_write(ADDR_FREEZE, 16'h0000);
+        check_window(2, 16'h0000, "E[2] at offset 180");
+        check_window(0, 16'h0700, "E[0] kept over the OFFSET[2] write");
+        check_config("configuration after OFFSET[2] write");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Acknowledge held through an rx reset
+    // ------------------------------------------------------------------------
+    localparam logic [15:0] STEP_MARK   = 16'h0A5A;
+    localparam logic [15:0] OFFSET_MARK = 16'h00A7;
+    localparam logic [15:0] H0_MARK     = 16'h1111;
+    localparam logic [15:0] H1_MARK     = 16'h1357;
+    localparam int          HOLD_CYCLES = 8;
+
+    bit pulse_busy;
+
+    task automatic rx_pulse_at(input real start_ns, input real length_ns);
+        pulse_busy = 1;
+        #((start_ns - $realtime) * 1ns);
+        rx_rst_n = 0;
+        reset_fall_time = $realtime;
+        shadow_rx_reset();
+        #(length_ns * 1ns);
+        rx_rst_n = 1;
+        pulse_busy = 0;
+    endtask
+
+    // Holds csr_req while csr_ack and csr_rdata must stay as acknowledged
+    task automatic hold_request(input logic [15:0] rdata, input int cycles, input string label);
+        bit failed;
+        failed = 0;
+        repeat (cycles) begin
+            #2ns;
+            #38ns;
+            if (!failed && (csr_ack !== 1'b1 || csr_rdata !== rdata)) begin
+                fail($sformatf("%s: csr_ack %b csr_rdata 0x%04h while csr_req is held, acknowledged with 0x%04h",
+                               label, csr_ack, csr_rdata, rdata));
+                failed = 1;
+            end
+        end
+    endtask
+
+    // Access B, raised one cycle after csr_ack of access A has fallen
+    task automatic next_request(input string label);
+        logic [15:0] data;
+        int          rises;
+        u_host.step();
+        rises = u_host.ack_rises;
+        u_host.request(0, 8'(ADDR_OFFSET + 2), u_host.READ_FILLER);
+        u_host.wait_ack(data);
+        #2ns;
+        u_host.drop_request();
+        u_host.wait_idle();
+        if (data !== OFFSET_MARK) begin
+            fail($sformatf("%s: next read returned 0x%04h, expected 0x%04h", label, data, OFFSET_MARK));
+        end
+        if (u_host.ack_rises - rises != 1) begin
+            fail($sformatf("%s: %0d acknowledges for the next read", label, u_host.ack_rises - rises));
+        end
+    endtask
+
+    // Access A is acknowledged and held, and the rx reset falls offset_ns
+    // after csr_ack is seen high
+    task automatic held_access(input bit write, input real offset_ns, input real length_ns);
+        logic [15:0] data;
+        logic [15:0] expected;
+        string       label;
+        if (write) label = "write of H1";
+        else       label = "read of STEP";
+        label = $sformatf("%s held, reset %0.1f ns after the acknowledge for %0.0f ns", label, offset_ns, length_ns);
+
+        u_host.request(write, write ? ADDR_H1 : ADDR_STEP, write ? H1_MARK : u_host.READ_FILLER);
+        u_host.wait_ack(data);
+        expected = write ? data : STEP_MARK;
+        if (data !== expected) begin
+            fail($sformatf("%s: read 0x%04h before the reset", label, data));
+        end
+        pulse_busy = 1;
+        fork
+            rx_pulse_at($realtime + offset_ns, length_ns);
+        join_none
+        hold_request(data, HOLD_CYCLES, label);
+        #2ns;
+        u_host.drop_request();
+        u_host.wait_idle();
+        next_request(label);
+        wait (!pulse_busy);
+        if (write) begin
+            u_host.check(ADDR_H1, 16'h0000, {label, ", H1 after the reset"});
+        end
+    endtask
+
+    // The rx reset falls offset_ns after access A is raised, so before or
+    // after it is acknowledged. A read of H0 returns the value of one
+    // access, 0x1111 if acknowledged before the reset and the reset value if
+    // performed after it.
+    task automatic access_through_reset(input bit write, input real offset_ns, input real length_ns);
+        logic [15:0] data;
+        logic [15:0] expected;
+        int          rises;
+        string       label;
+        if (write) label = "write of H1";
+        else       label = "read of H0";
+        label = $sformatf("%s, reset %0.1f ns after the request for %0.0f ns", label, offset_ns, length_ns);
+
+        if (!write) begin
+            u_host.write(ADDR_H0, H0_MARK);
+        end
+        rises = u_host.ack_rises;
+        u_host.request(write, write ? ADDR_H1 : ADDR_H0, write ? H1_MARK : u_host.READ_FILLER);
+        pulse_busy = 1;
+        fork
+            rx_pulse_at($realtime + offset_ns, length_ns);
+        join_none
+        u_host.wait_ack(data);
+        #2ns;
+        u_host.drop_request();
+        u_host.wait_idle();
+        wait (!pulse_busy);
+        if (u_host.ack_rises - rises != 1) begin
+            fail($sformatf("%s: %0d acknowledges", label, u_host.ack_rises - rises));
+        end
+        if (write) begin
+            u_host.check(ADDR_H1, acknowledged_first() ? 16'h0000 : H1_MARK, {label, ", H1 after the reset"});
+        end else begin
+            expected = acknowledged_first() ? H0_MARK : H0_RESET;
+            if (data !== expected) begin
+                fail($sformatf("%s: read 0x%04h, expected 0x%04h", label, data, expected));
+            end
+        end
+        next_request(label);
+    endtask
+
+    task automatic run_ack_hold();
+        real   reg_period;
+        int    position;
+        real   length;
+
+        reg_period = 40.0;
+        u_host.write(ADDR_STEP, STEP_MARK);
+        shadow_write(ADDR_STEP, STEP_MARK);
+        u_host.write(8'(ADDR_OFFSET + 2), OFFSET_MARK);
+        shadow_write(8'(ADDR_OFFSET + 2), OFFSET_MARK);
+
+        // Reset while the acknowledge is held, short and long pulses
+        position = 0;
+        for (real offset = 0.0; offset < (HOLD_CYCLES - 1) * reg_period; offset += 11.7) begin
+            length = (position % 2 == 0) ? 2.0 : 5.0 * reg_period;
+            held_access(position % 4 >= 2, offset, length);
+            position++;
+        end
+
+        // Reset anywhere in an access, from the request to the acknowledge
+        position = 0;
+        for (real offset = 0.0; offset < 9.0 * reg_period; offset += 8.3) begin
+            length = (position % 2 == 0) ? 2.0 : 3.0 * reg_period;
+            access_through_reset(position % 4 >= 2, offset, length);
+            position++;
+        end
+        check_config("configuration kept over rx resets");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1111,6 +1406,8 @@ module ojai_dfe_tb;
             "offset_change": run_offset_change();
             "adapt":         run_adapt();
             "registers":     run_registers();
+            "echo_clear":    run_echo_clear();
+            "ack_hold":      run_ack_hold();
             default:         fail({"unknown test ", test});
         endcase
 
