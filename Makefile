@@ -174,6 +174,26 @@ check-floorplan: $(LAYOUT)/reports/place.sum
 	FLOORPLAN_DEF=$(abspath $(LAYOUT)/1_floorplan.def) PLACED_DEF=$(abspath $(LAYOUT)/6_place.def) \
 	    openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Every reset effect on a clock edge of its own domain, RTL only
+RESET_EDGES     ?= $(BUILD)/reset_edges
+RESET_EDGES_SRC := $(RTL) $(sort $(wildcard tb/models/*.sv)) tb/csr_host.sv tb/case_player.sv \
+                   tb/reset_edges_tb.sv
+
+$(RESET_EDGES)/obj/reset_edges_tb: $(RESET_EDGES_SRC)
+	@mkdir -p $(RESET_EDGES)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	    -j $(THREADS) --Mdir $(RESET_EDGES)/obj --top-module reset_edges_tb -o reset_edges_tb \
+	    -CFLAGS -O1 $(RESET_EDGES_SRC) > $(RESET_EDGES)/build.log 2>&1 \
+	    || { tail -20 $(RESET_EDGES)/build.log; exit 1; }
+
+.PHONY: check-reset-edges
+check-reset-edges: $(RESET_EDGES)/obj/reset_edges_tb
+	timeout 120 $< +verilator+rand+reset+2 > $(RESET_EDGES)/run.log 2>&1 \
+	    || { tail -20 $(RESET_EDGES)/run.log; exit 1; }
+	@grep -E "^(ERROR|reset edges|  |RESET EDGES)" $(RESET_EDGES)/run.log | tail -40
+	@grep -q "^RESET EDGES PASS" $(RESET_EDGES)/run.log
+
 # ----------------------------------------------------------------------------
 # Model cases
 # ----------------------------------------------------------------------------
