@@ -9,7 +9,7 @@ module reset_xcheck_tb;
 
     localparam realtime RX_PERIOD    = 13.333ns;
     localparam realtime REG_PERIOD   = 40ns;
-    localparam int      RESET_CYCLES = 4;
+    localparam int      RESET_CYCLES = 5;
     localparam int      CHECK_CYCLES = 160;
     localparam int      READ_START   = 10;
     localparam int      ACK_TIMEOUT  = 100;
@@ -70,6 +70,7 @@ module reset_xcheck_tb;
     bit checking = 0;
     int rx_cycles = 0;
 
+    // Both resets together for five cycles of reg_clk, the slower clock
     initial begin
         repeat (RESET_CYCLES) @(posedge reg_clk);
         #7ns;
