@@ -1006,3 +1006,83 @@ change with them. They are listed in the table below with the reason.
        until csr_ack rises.
    * - SRAM write select that ignores scan_mode
      - It changes the macro pins in shift only.
+
+Three runs check the register port and the configuration around resets of
+a single domain. They use the ports only, so they also run on netlists. The
+runs are described in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - csr_collide
+     - rx and reg reset pulses from each reg_clk cycle of an access up to
+       its acknowledge, and both resets overlapping
+     - An access acknowledged by the second reg_clk edge after rx_rst_n
+       falls is not repeated, so a write of H1 is lost to the reset and a
+       read of H0 returns the value written before it. A later
+       acknowledge carries the access performed after the reset.
+   * - ack_hold
+     - rx_rst_n pulses of 2 ns and of three or five reg_clk cycles, in
+       steps of 11.7 ns through an acknowledge held for eight reg_clk
+       cycles, and in steps of 8.3 ns from a request to its acknowledge
+     - csr_ack and csr_rdata unchanged until csr_req falls, one
+       acknowledge per request, H1 at 0 after its acknowledged write, read
+       data as for csr_collide, and the next read with its own data
+   * - echo_clear
+     - Window 1 adapting at offset 120 on random blocks, reg_rst_n pulsed
+       alone, then OFFSET[2] set to 180 while frozen and FREEZE cleared
+       with no valid block
+     - FREEZE, STEP, OFFSET and every E[w][k] at their reset values,
+       dec_valid equal to eq_valid 58 cycles earlier across the reset,
+       E[2] at 0 and E[0] kept after the OFFSET[2] write
+
+In every run the host monitor fails a csr_ack that rises from the third
+reg_clk edge after rx_rst_n falls through the fifth edge after it rises, or
+near a reg reset. It also fails a csr_ack that falls while csr_req is
+high, unless a reg reset caused it, and a csr_rdata that changes while
+csr_ack is high or without an acknowledge on the next edge.
+
+A change between clock edges does not show at the ports in RTL simulation,
+so ``make check-reset-edges`` runs an RTL bench with hierarchical references
+in Verilator. It drives random valid blocks with FREEZE at 0 and the
+configuration away from its reset values, and pulses reg_rst_n alone and
+rx_rst_n alone 180 times each. The pulses are 2 ns and 200 ns long, fall at
+ten phases from 0.05 ns after a rising edge of rx_clk to 0.05 ns before the
+next, and start in each of nine reg_clk cycles of a write in flight. The
+check fails when any of the signals in the table below changes outside the
+time step of a rising edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Signals
+     - Clock
+     - Exempt while
+   * - FREEZE, STEP, OFFSET, window_clear, coef_write, clock gates of the
+       register file
+     - rx_clk
+     - never
+   * - Echo accumulators, other clock gates
+     - rx_clk
+     - rx_reset_n is low
+   * - csr_ack, csr_rdata, port_req, ack_taken, ack_synced
+     - reg_clk
+     - reg_reset_n is low
+
+The exempt signals are cleared asynchronously by the reset of their own
+domain, as intended.
+
+The check also fails when port_write, port_addr or port_wdata change within
+the rx_clk cycle before the edge that captures them, or rx_rdata within the
+reg_clk cycle before the edge at which the reg side takes it. On the present
+RTL both of these crossings fail. A reg reset clears the port registers
+asynchronously while an access can still be captured. rx_clear sets rx_rdata
+to 0 on the third rx_clk edge after rx_rst_n falls, while the reg side still
+takes a waiting acknowledge on the first and second reg_clk edges, so a read
+can be acknowledged with 0. The runs csr_collide and ack_hold fail on the
+same read data.
