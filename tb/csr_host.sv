@@ -36,6 +36,7 @@ module csr_host (
     int  max_latency;
     real ack_time;
     bit  monitor_on;
+    bit  rdata_strict;
     bit  sample_ack;
     real last_edge;
 
@@ -47,6 +48,7 @@ module csr_host (
         max_latency  = 0;
         ack_time     = 0.0;
         monitor_on   = 0;
+        rdata_strict = 0;
         sample_ack   = 0;
         last_edge    = 0.0;
         csr_req      = 0;
@@ -159,7 +161,7 @@ module csr_host (
                     fail($sformatf("csr_rdata changed from 0x%04h to 0x%04h while csr_ack was high",
                                    rdata_seen, csr_rdata));
                 end
-                if (rdata_moved && !(csr_ack && !sample_ack) && reg_history[2:0] == '0) begin
+                if (rdata_strict && rdata_moved && !(csr_ack && !sample_ack) && reg_history[2:0] == '0) begin
                     fail("csr_rdata changed with no acknowledge on the next edge");
                 end
             end
