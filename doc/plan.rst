@@ -1044,7 +1044,8 @@ In every run the host monitor fails a csr_ack that rises from the third
 reg_clk edge after rx_rst_n falls through the fifth edge after it rises, or
 near a reg reset. It also fails a csr_ack that falls while csr_req is
 high, unless a reg reset caused it, and a csr_rdata that changes while
-csr_ack is high or without an acknowledge on the next edge.
+csr_ack is high. In ack_hold it also fails a csr_rdata that changes without
+an acknowledge on the next edge.
 
 A change between clock edges does not show at the ports in RTL simulation,
 so ``make check-reset-edges`` runs an RTL bench with hierarchical references
