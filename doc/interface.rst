@@ -110,7 +110,7 @@ Step  Clock    Edge  Event
 4     rx_clk         The access is performed in exactly one cycle t
 5     rx_clk         The acknowledge (rx_ack) rises, with the read data held
 6     reg_clk  4     The acknowledge passes a two-flop synchronizer
-7     reg_clk  5, 6  csr_rdata is loaded for a read, and csr_ack rises one edge later
+7     reg_clk  6     csr_ack rises, and csr_rdata is loaded for a read on the same edge
 8     reg_clk  0, 1  The boundary registers sample csr_req low, and the held request falls
 9     rx_clk         The synchronized request falls, and rx_ack falls
 10    reg_clk  3, 4  The synchronized acknowledge falls, and csr_ack falls

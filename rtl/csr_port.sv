@@ -81,11 +81,16 @@ module csr_port (
     logic start;
     logic take;
     logic finish;
+    logic raise_ack;
     logic release_held;
 
     assign start  = req_reg & ~port_req & ~ack_taken & ~ack_synced & ~csr_ack & ~rx_busy;
     assign take   = port_req & ack_synced & ~ack_taken & ~rx_busy;
     assign finish = ack_taken & ~port_req & ~ack_synced;
+
+    // The read data is loaded on the edge that raises csr_ack, so that an rx
+    // reset seen one edge after take leaves csr_rdata unchanged as well.
+    assign raise_ack = ack_taken & port_req & ~rx_busy & ~csr_ack;
 
     // An rx reset drops the request but keeps an acknowledge that the host may
     // have seen. That acknowledge falls with csr_req and the access is not
@@ -114,7 +119,7 @@ module csr_port (
                 ack_taken <= 1'b0;
             end
 
-            if (ack_taken && port_req && !rx_busy) begin
+            if (raise_ack) begin
                 csr_ack <= 1'b1;
             end else if (finish || release_held) begin
                 csr_ack <= 1'b0;
@@ -125,12 +130,10 @@ module csr_port (
     // ------------------------------------------------------------------------
     // Request data, held while port_req is high
     // ------------------------------------------------------------------------
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            port_write <= 1'b0;
-            port_addr  <= 8'd0;
-            port_wdata <= 16'd0;
-        end else if (start) begin
+    // No reset here. The rx side can still capture these for two rx_clk
+    // cycles after a reg reset has dropped port_req, so they must not change.
+    always_ff @(posedge clk) begin
+        if (start) begin
             port_write <= write_reg;
             port_addr  <= addr_reg;
             port_wdata <= wdata_reg;
@@ -140,12 +143,12 @@ module csr_port (
     // ------------------------------------------------------------------------
     // Read data
     // ------------------------------------------------------------------------
-    // rx_rdata is held from the rise of rx_ack, which is at least two cycles
-    // before take.
+    // rx_rdata is held from the rise of rx_ack, which is at least three
+    // cycles before csr_ack rises.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             csr_rdata <= 16'd0;
-        end else if (take && !port_write) begin
+        end else if (raise_ack && !port_write) begin
             csr_rdata <= rx_rdata;
         end
     end

@@ -120,18 +120,24 @@ module csr_regs #(
 
     always_ff @(posedge clk) begin
         if (rx_clear) begin
-            access   <= 1'b0;
-            rx_ack   <= 1'b1;
-            rx_rdata <= 16'd0;
+            access <= 1'b0;
+            rx_ack <= 1'b1;
         end else begin
             access <= capture;
 
             if (access) begin
-                rx_ack   <= 1'b1;
-                rx_rdata <= read_value;
+                rx_ack <= 1'b1;
             end else if (!req_synced) begin
                 rx_ack <= 1'b0;
             end
+        end
+    end
+
+    // The reg side can take an acknowledge that was raised before an rx reset
+    // in the first two reg_clk cycles of that reset, so the read data is kept.
+    always_ff @(posedge clk) begin
+        if (access) begin
+            rx_rdata <= read_value;
         end
     end
 
