@@ -273,3 +273,59 @@ findings are listed in the table below.
      - Every bench run, with decisions equal to the model while the LMS
        adapts (workload, adapt)
 
+
+5 Second Review of the Plan
+===========================
+
+A second review by reading, against the requirements and the plan, worked
+resets of one domain through the register port and the configuration
+registers. Each case was then run as a directed test on the design as it
+stood. The cases that held are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - FREEZE, STEP and the offsets sit on rx_clk but were reset by a reset
+       that asserts asynchronously. With the link running and adaptation
+       on, reg_rst_n falling just ahead of an rx_clk edge dropped the enable
+       of the coefficient clock gates inside their latch window, and changed
+       the offset select of the echo pipeline inside its setup window. RTL
+       simulation and timing analysis show neither.
+     - High
+     - The configuration registers, the handshake and the reg side's
+       acknowledge state see each reset only through a second two-flop
+       stage and use it as a synchronous clear, with the clock gates
+       enabled by the clear. The port data and the rx read data keep their
+       values through a reset of the other domain, because either can still
+       be captured for two cycles after it.
+     - ``make check-reset-edges`` (pulses of each reset at ten phases of
+       rx_clk). Bench runs csr_collide and ack_hold
+   * - E2
+     - A reg reset returned the offsets to their reset values but kept the
+       echo coefficients, so each window applied coefficients adapted at
+       another offset, with adaptation frozen, until the host wrote them.
+       The host sequence of freeze, offset write and unfreeze was already
+       handled, because the clear is part of the clock-gate enable.
+     - High
+     - The synchronous reg reset clears E[w] of every window with the
+       offsets. The specification and the model state it.
+     - Bench run echo_clear
+   * - E3
+     - An rx reset cleared csr_ack while the host still held csr_req after
+       seeing it, and the held request was then sent again. The host
+       dropped csr_req, saw csr_ack already low and raised the next request,
+       which took the repeated access's acknowledge and data.
+     - High
+     - An rx reset drops port_req but keeps csr_ack and csr_rdata until
+       csr_req falls, and the access is not repeated. The rx side holds
+       rx_ack high from its reset until it sees port_req low, so an
+       acknowledge under way at the reset is never taken for a later
+       request. Requests not yet acknowledged are performed after the reset.
+     - Bench runs ack_hold and csr_collide
