@@ -36,7 +36,6 @@ module csr_host (
     int  max_latency;
     real ack_time;
     bit  monitor_on;
-    bit  rdata_strict;
     bit  sample_ack;
     real last_edge;
 
@@ -48,7 +47,6 @@ module csr_host (
         max_latency  = 0;
         ack_time     = 0.0;
         monitor_on   = 0;
-        rdata_strict = 0;
         sample_ack   = 0;
         last_edge    = 0.0;
         csr_req      = 0;
@@ -88,7 +86,6 @@ module csr_host (
     logic [7:0]  rx_history;
     logic [7:0]  reg_history;
     logic [15:0] rdata_seen;
-    bit          rdata_moved;
 
     initial begin
         req_seen       = 0;
@@ -105,7 +102,6 @@ module csr_host (
         rx_history     = '0;
         reg_history    = '0;
         rdata_seen     = '0;
-        rdata_moved    = 0;
         forever begin
             @(posedge reg_clk);
             #39ns;
@@ -157,16 +153,12 @@ module csr_host (
                 if (!reg_rst_n && csr_rdata != 16'h0000) begin
                     fail($sformatf("csr_rdata 0x%04h during reg reset", csr_rdata));
                 end
-                if (csr_ack && sample_ack && csr_rdata != rdata_seen && reg_history[1:0] == '0) begin
-                    fail($sformatf("csr_rdata changed from 0x%04h to 0x%04h while csr_ack was high",
+                if (csr_rdata != rdata_seen && !(csr_ack && !sample_ack) && reg_history[2:0] == '0) begin
+                    fail($sformatf("csr_rdata changed from 0x%04h to 0x%04h on an edge that did not raise csr_ack",
                                    rdata_seen, csr_rdata));
                 end
-                if (rdata_strict && rdata_moved && !(csr_ack && !sample_ack) && reg_history[2:0] == '0) begin
-                    fail("csr_rdata changed with no acknowledge on the next edge");
-                end
             end
-            rdata_moved = (csr_rdata != rdata_seen) && !csr_ack;
-            rdata_seen  = csr_rdata;
+            rdata_seen = csr_rdata;
             if (csr_ack && !sample_ack) begin
                 ack_rises++;
             end

@@ -1298,9 +1298,6 @@ module ojai_dfe_tb;
         int    position;
         real   length;
 
-        // csr_rdata keeps the last read data until the next read is acknowledged
-        u_host.rdata_strict = 1;
-
         reg_period = 40.0;
         u_host.write(ADDR_STEP, STEP_MARK);
         shadow_write(ADDR_STEP, STEP_MARK);
