@@ -1043,9 +1043,8 @@ runs are described in the table below.
 In every run the host monitor fails a csr_ack that rises from the third
 reg_clk edge after rx_rst_n falls through the fifth edge after it rises, or
 near a reg reset. It also fails a csr_ack that falls while csr_req is
-high, unless a reg reset caused it, and a csr_rdata that changes while
-csr_ack is high. In ack_hold it also fails a csr_rdata that changes without
-an acknowledge on the next edge.
+high, unless a reg reset caused it, and a csr_rdata that changes on any
+edge other than the one that raises csr_ack, except through a reg reset.
 
 A change between clock edges does not show at the ports in RTL simulation,
 so ``make check-reset-edges`` runs an RTL bench with hierarchical references
@@ -1080,10 +1079,8 @@ domain, as intended.
 
 The check also fails when port_write, port_addr or port_wdata change within
 the rx_clk cycle before the edge that captures them, or rx_rdata within the
-reg_clk cycle before the edge at which the reg side takes it. On the present
-RTL both of these crossings fail. A reg reset clears the port registers
-asynchronously while an access can still be captured. rx_clear sets rx_rdata
-to 0 on the third rx_clk edge after rx_rst_n falls, while the reg side still
-takes a waiting acknowledge on the first and second reg_clk edges, so a read
-can be acknowledged with 0. The runs csr_collide and ack_hold fail on the
-same read data.
+reg_clk cycle before the edge at which the reg side takes it. Such a change
+would break the setup of the capturing flops, which RTL simulation cannot
+show. Both crossings must hold their data through a reset of the sending
+domain, because the receiving side still captures for two or three of its
+cycles after that reset falls. Build and run take about 45 s.
