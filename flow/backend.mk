@@ -24,9 +24,12 @@ SRAM_ANTENNA_LEF := $(KIT)/$(SRAM).lef
 
 PYTHON       ?= python3
 
+# 1 draws the clock nets above the leaves to the trunk rule before routing
+TRUNK_WIRES  ?= 0
+
 export FAST_LIB_FILES = $(abspath $(FAST_LIB) $(SRAM_LIB))
 export REPORT_DIR     = $(abspath $(REPORTS))
-export RCX_MAX RCX_MIN SRAM_GATE_AREA
+export RCX_MAX RCX_MIN SRAM_GATE_AREA TRUNK_WIRES
 
 BACKEND_COMMON := $(OPEN_COMMON) flow/corners.tcl flow/stage_report.tcl tools/backend.mk $(FAST_LIB)
 

@@ -143,6 +143,41 @@ foreach inst [$block getInsts] {
     }
     dict set floors $tap $floor
 }
+
+# Masters, nets and places of the cells on the clock nets above the leaves,
+# ahead of the changes
+proc trunk_cell_state {} {
+    set block [ord::get_db_block]
+    set insts [dict create]
+    foreach name [upper_clock_nets] {
+        foreach iterm [[$block findNet $name] getITerms] {
+            dict set insts [$iterm getInst] 1
+        }
+    }
+    set state [dict create]
+    foreach inst [dict keys $insts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                lappend nets [[$iterm getNet] getName]
+            }
+        }
+        dict set state [$inst getName] [list [[$inst getMaster] getName] $nets [$inst getLocation]]
+    }
+    return $state
+}
+set trunk_before [trunk_cell_state]
+
+# The cells held for the drawn wires are let go for the changes below. Nets
+# of every cell that changes master or place are drawn again afterwards.
+if {$::env(TRUNK_WIRES)} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
 set target [tcl::mathfunc::max {*}[dict values $floors]]
 puts [format "tap balance target %.3f ns" $target]
 
@@ -260,12 +295,62 @@ global_route -end_incremental
 global_connect
 
 # ----------------------------------------------------------------------------
+# Trunk wires
+# ----------------------------------------------------------------------------
+
+# Where the trunk is drawn, the nets of the trunk cells changed above and
+# trunk nets without wire are drawn again clear of the trunk wires that stay
+set trunk_after [trunk_cell_state]
+set changed [dict create]
+dict for {name state} $trunk_before {
+    if {[dict exists $trunk_after $name] && [dict get $trunk_after $name] eq $state} {
+        continue
+    }
+    foreach net [lindex $state 1] {
+        dict set changed $net 1
+    }
+    if {[dict exists $trunk_after $name]} {
+        foreach net [lindex [dict get $trunk_after $name] 1] {
+            dict set changed $net 1
+        }
+    }
+}
+set redrawn {}
+set kept {}
+foreach name [upper_clock_nets] {
+    set net [$block findNet $name]
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        assign_ndr -ndr clock_trunk -net $name
+    }
+    if {[dict exists $changed $name] || [$net getWire] eq "NULL"} {
+        lappend redrawn $net
+    } else {
+        lappend kept $net
+    }
+}
+set trunk_drawn [dict create]
+if {$::env(TRUNK_WIRES)} {
+    foreach name [draw_trunk_wires $redrawn $kept] {
+        [$block findNet $name] setDoNotTouch 1
+        dict set trunk_drawn $name 1
+    }
+    hold_trunk_cells [dict keys $trunk_drawn]
+    foreach net $kept {
+        if {[$net isDoNotTouch]} {
+            dict set trunk_drawn [$net getName] 1
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
-# Trunk nets are released from dont_touch for the antenna repair, as in the
-# first route
-set held_nets [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
+# Trunk nets that the router draws are released from dont_touch for the
+# antenna repair, as in the first route
+set held_nets [lmap net [$block getNets] {
+    expr {[$net isDoNotTouch] && ![dict exists $trunk_drawn [$net getName]] ? $net : [continue]}
+}]
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
@@ -279,6 +364,23 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met5 {*}$route_opti
 
 # Rerouted long nets can break the antenna rule again
 set antennas [check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.rpt]
+
+# A drawn net whose riser still breaks the antenna rule is released too. Its
+# diode has the router draw the net anew, which costs the trunk rule on that
+# net and keeps the antenna rule.
+set report [open $::env(REPORT_DIR)/eco_antenna.rpt]
+set net ""
+while {[gets $report line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+        set net [string map {\\ ""} $name]
+    } elseif {[string match *VIOLATED* $line] && [dict exists $trunk_drawn $net]} {
+        [$block findNet $net] setDoNotTouch 0
+        lappend held_nets [$block findNet $net]
+        dict unset trunk_drawn $net
+        puts "trunk net released for diodes: $net"
+    }
+}
+close $report
 set previous [expr {$antennas + 1}]
 while {$antennas > 0 && $antennas < $previous} {
     set previous $antennas

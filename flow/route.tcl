@@ -91,13 +91,35 @@ foreach net $upper_nets {
 puts "trunk rule on [llength $upper_nets] clock nets"
 
 # ----------------------------------------------------------------------------
+# Trunk wires
+# ----------------------------------------------------------------------------
+
+# Drawn nets stay under dont_touch from here on, which keeps diodes and
+# repairs off them, so that the router finds them sound and loads them as
+# they are. The drawn wires load the trunk and tree drivers with up to twice
+# the capacitance of the router's, which leaves little of the skew limit in
+# hand, so the trunk is drawn only on request.
+set trunk_drawn [dict create]
+if {$::env(TRUNK_WIRES)} {
+    foreach name [draw_trunk_wires [lmap name $upper_nets { $block findNet $name }]] {
+        [$block findNet $name] setDoNotTouch 1
+        dict set trunk_drawn $name 1
+    }
+    hold_trunk_cells [dict keys $trunk_drawn]
+}
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Trunk nets are under dont_touch, which keeps the antenna repair off them.
-# They are released until the database is written, so that a trunk cell
-# input can get a diode like any other gate.
-set held_nets [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
+# Trunk nets that the router draws are under dont_touch, which keeps the
+# antenna repair off them. They are released until the database is written,
+# so that a trunk cell input can get a diode like any other gate. The drawn
+# nets stay held, because a diode would have the router draw the whole net
+# anew, and their risers are kept short enough for the rule.
+set held_nets [lmap net [$block getNets] {
+    expr {[$net isDoNotTouch] && ![dict exists $trunk_drawn [$net getName]] ? $net : [continue]}
+}]
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
