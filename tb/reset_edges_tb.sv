@@ -289,11 +289,18 @@ module reset_edges_tb;
         .value({dut.u_csr_port.port_req, dut.u_csr_port.ack_taken, dut.u_csr_port.ack_synced}));
 
     // Data crossing between the domains must be held for a whole cycle of
-    // the receiving clock before the edge that takes it
+    // the receiving clock before the edge that takes it. The reg side may
+    // load rx_rdata on the edge that takes the acknowledge or on the one that
+    // raises csr_ack, so both are watched.
+    logic rdata_edge;
+
+    assign rdata_edge = dut.u_csr_port.take
+                      | (dut.u_csr_port.ack_taken & dut.u_csr_port.port_req & ~dut.u_csr_port.csr_ack);
+
     reset_hold_watch #(.WIDTH(25)) u_port_hold_watch (
         .clk(rx_clk), .take(dut.u_csr_regs.capture), .value({dut.port_write, dut.port_addr, dut.port_wdata}));
     reset_hold_watch #(.WIDTH(16)) u_rdata_hold_watch (
-        .clk(reg_clk), .take(dut.u_csr_port.take), .value(dut.rx_rdata));
+        .clk(reg_clk), .take(rdata_edge), .value(dut.rx_rdata));
 
     // ------------------------------------------------------------------------
     // Stimulus
