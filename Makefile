@@ -219,6 +219,6 @@ include tools/checks.mk
 signoff: backend
 	status=0; \
 	signoff run signoff/$(TOP).toml --record || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks check-reset-edges || status=1; \
 	exit $$status
 
