@@ -42,8 +42,17 @@ $(SRAM_ANTENNA_LEF): $(SRAM_LEF)
 # ----------------------------------------------------------------------------
 
 $(eval $(call layout_stage,7_cts,cts,$(LAYOUT)/6_place.odb,$(BACKEND_COMMON)))
-$(eval $(call layout_stage,8_route,route,$(LAYOUT)/7_cts.odb,$(BACKEND_COMMON) flow/clock_nets.tcl scripts/clock_tree.tcl $(ROUTE_HOOK) $(RCX_MAX) $(RCX_MIN)))
-$(eval $(call layout_stage,9_eco,eco,$(LAYOUT)/8_route.odb,$(BACKEND_COMMON) flow/clock_nets.tcl scripts/clock_tree.tcl $(ROUTE_HOOK) $(RCX_MAX) $(RCX_MIN)))
+# The setting is kept in a file of its own, so that a change of it runs the
+# route and the ECO again
+TRUNK_SETTING := $(LAYOUT)/trunk_wires.txt
+
+$(TRUNK_SETTING): FORCE
+	@mkdir -p $(@D)
+	@echo "TRUNK_WIRES=$(TRUNK_WIRES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call layout_stage,8_route,route,$(LAYOUT)/7_cts.odb,$(BACKEND_COMMON) flow/clock_nets.tcl scripts/clock_tree.tcl $(TRUNK_SETTING) $(ROUTE_HOOK) $(RCX_MAX) $(RCX_MIN)))
+$(eval $(call layout_stage,9_eco,eco,$(LAYOUT)/8_route.odb,$(BACKEND_COMMON) flow/clock_nets.tcl scripts/clock_tree.tcl $(TRUNK_SETTING) $(ROUTE_HOOK) $(RCX_MAX) $(RCX_MIN)))
 $(eval $(call layout_stage,10_finish,finish,$(LAYOUT)/9_eco.odb,$(OPEN_COMMON) flow/corners.tcl flow/stage_report.tcl $(FAST_LIB)))
 
 $(LAYOUT)/9_eco.odb: export IN_SPEF_SLOW = $(abspath $(LAYOUT)/8_route_slow.spef)
