@@ -1080,8 +1080,7 @@ domain, as intended.
 The check also fails when port_write, port_addr or port_wdata change within
 the rx_clk cycle before the edge that captures them, or rx_rdata within the
 reg_clk cycle before the edge that takes the acknowledge or the one that
-raises csr_ack. Such a change
-would break the setup of the capturing flops, which RTL simulation cannot
-show. Both crossings must hold their data through a reset of the sending
+raises csr_ack. Such a change would break the setup of the capturing flops,
+which RTL simulation cannot show. Both crossings must hold their data through a reset of the sending
 domain, because the receiving side still captures for two or three of its
 cycles after that reset falls. Build and run take about 45 s.
