@@ -45,7 +45,7 @@ proc signal_nets {upper} {
 # in a lane clear of the met5 straps, a met4 riser at the rule width to each
 # pin, and a short met1-met3 stack into the pin. The router loads sound wires
 # as they are.
-set trunk_pin_layers  {li1}
+set trunk_pin_layers  {met1 li1}
 set trunk_met3_reach  4.6
 set trunk_met2_step   0.6
 set trunk_input_reach 12.0
@@ -84,64 +84,121 @@ proc is_free {layer box owner spacing} {
     return 1
 }
 
-# Largest pin shape on li1 of an instance terminal, in the layout's frame
-proc pin_rect {iterm} {
-    global trunk_pin_layers
-    set inst   [$iterm getInst]
+# Master shape of an instance in the layout's frame
+proc placed_box {inst shape} {
     set master [$inst getMaster]
     set box    [$inst getBBox]
-    set left   [$box xMin]
-    set bottom [$box yMin]
     set width  [$master getWidth]
     set height [$master getHeight]
     set orient [$inst getOrient]
-    set best {}
-    set best_area 0
-    foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach shape [$mpin getGeometry] {
-            if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ni $trunk_pin_layers} {
-                continue
+    set x1 [$shape xMin]
+    set y1 [$shape yMin]
+    set x2 [$shape xMax]
+    set y2 [$shape yMax]
+    if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+    }
+    if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+    }
+    list [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}] [expr {[$box xMin] + $x2}] [expr {[$box yMin] + $y2}]
+}
+
+# Largest pin shape of an instance terminal as {layer box}, on met1 where
+# the pin has met1, else on li1
+proc pin_rect {iterm} {
+    global trunk_pin_layers
+    set inst [$iterm getInst]
+    foreach layer $trunk_pin_layers {
+        set best {}
+        set best_area 0
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne $layer} {
+                    continue
+                }
+                lassign [placed_box $inst $shape] x1 y1 x2 y2
+                set area [expr {($x2 - $x1) * ($y2 - $y1)}]
+                if {$area > $best_area} {
+                    set best_area $area
+                    set best [list $x1 $y1 $x2 $y2]
+                }
             }
-            set x1 [$shape xMin]
-            set y1 [$shape yMin]
-            set x2 [$shape xMax]
-            set y2 [$shape yMax]
-            if {$orient in {MY R180}} {
-                lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
-            }
-            if {$orient in {MX R180}} {
-                lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
-            }
-            set area [expr {($x2 - $x1) * ($y2 - $y1)}]
-            if {$area > $best_area} {
-                set best_area $area
-                set best [list [expr {$left + $x1}] [expr {$bottom + $y1}] [expr {$left + $x2}] [expr {$bottom + $y2}]]
+        }
+        if {[llength $best]} {
+            return [list $layer $best]
+        }
+    }
+    return {}
+}
+
+# met1 of the pins and obstructions of a cell, entered once. The smaller
+# met1 shapes of a pin are kept apart from its largest, since a via pad
+# next to them leaves a notch.
+proc occupy_cell {inst} {
+    global occupied_cells
+    if {[dict exists $occupied_cells $inst]} {
+        return
+    }
+    dict set occupied_cells $inst 1
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+        set owner pin
+        if {[$iterm getNet] ne "NULL"} {
+            set owner [[$iterm getNet] getName]
+        }
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set largest [lindex [pin_rect $iterm] 1]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "met1"} {
+                    set box [placed_box $inst $shape]
+                    occupy met1 $box [expr {$box eq $largest ? $owner : "$owner:ear"}]
+                }
             }
         }
     }
-    return $best
+    foreach shape [$master getObstructions] {
+        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "met1"} {
+            occupy met1 [placed_box $inst $shape] obstruction
+        }
+    }
 }
 
 proc trunk_wire_setup {} {
-    global occupancy trunk_lanes block tech dbu
+    global occupancy occupied_cells trunk_lanes block tech dbu
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
     set dbu   [$block getDbUnitsPerMicron]
     set occupancy [dict create]
+    set occupied_cells [dict create]
 
-    # Supply straps on met4 and met5, and macros on met2 to met4
+    # Supply straps on met4 and met5, the met2 and met3 pads of their via
+    # stacks down to the rails, and macros on met2 to met4
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} {
             continue
         }
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
+                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                 if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    foreach layer [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
+                        if {$layer in {met2 met3}} {
+                            occupy $layer $rect supply
+                        }
+                    }
                     continue
                 }
                 set layer [[$box getTechLayer] getName]
                 if {$layer in {met4 met5}} {
-                    occupy $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] supply
+                    occupy $layer $rect supply
                 }
             }
         }
@@ -171,30 +228,61 @@ proc trunk_wire_setup {} {
 # the middle of the cell first.
 proc pin_access {iterm owner} {
     global trunk_met3_reach trunk_met2_step dbu
-    set rect [pin_rect $iterm]
-    if {![llength $rect]} {
+    set shape [pin_rect $iterm]
+    if {![llength $shape]} {
         return {}
     }
+    lassign $shape pin_layer rect
     lassign $rect x1 y1 x2 y2
+    occupy_cell [$iterm getInst]
     set cell [[$iterm getInst] getBBox]
-    set low  [expr {max($y1 + 85, [$cell yMin] + 530)}]
-    set high [expr {min($y2 - 85, [$cell yMax] - 530)}]
+
+    # A met1 pin takes the via to met2 on its own strip, with no contact
+    # from li1 next to the cell's own contacts
+    if {$pin_layer eq "met1"} {
+        set margin 160
+        set low  [expr {max((($y1 + $y2) / 10) * 5, [$cell yMin] + 530)}]
+        set high [expr {min((($y1 + $y2) / 10) * 5, [$cell yMax] - 530)}]
+    } else {
+        set margin 85
+        set low  [expr {max($y1 + 85, [$cell yMin] + 530)}]
+        set high [expr {min($y2 - 85, [$cell yMax] - 530)}]
+    }
     if {$low > $high} {
         return {}
     }
-    set centre_x [expr {($x1 + $x2) / 2}]
+    set centre_x [expr {(($x1 + $x2) / 10) * 5}]
     set centre_y [expr {($low + $high) / 2}]
     set points {}
-    for {set px [expr {$x1 + 85}]} {$px <= $x2 - 85} {incr px 170} {
+    for {set px [expr {$x1 + $margin}]} {$px <= $x2 - $margin} {incr px 170} {
         for {set py $low} {$py <= $high} {incr py 170} {
             lappend points [list [expr {abs($px - $centre_x) + abs($py - $centre_y)}] $px $py]
         }
+    }
+
+    # The middle of a met1 strip is clear of the smaller shapes at its ends
+    if {$pin_layer eq "met1"} {
+        lappend points [list 0 $centre_x $low]
     }
     if {![llength $points]} {
         lappend points [list 0 $centre_x $centre_y]
     }
     set middle [expr {([$cell yMin] + [$cell yMax]) / 2}]
     set reach [expr {round($trunk_met3_reach * $dbu)}]
+
+    # Risers of one net stand on one track or 1.6 um apart, the pitch of two
+    # via4 cuts. The second pass drops that where no other way is free.
+    foreach strict {1 0} {
+        set way [pin_way $points $middle $reach $owner $strict]
+        if {[llength $way]} {
+            return [concat $way [list $pin_layer]]
+        }
+    }
+    return {}
+}
+
+proc pin_way {points middle reach owner strict} {
+    global trunk_met2_step dbu trunk_risers
     foreach point [lsort -integer -index 0 $points] {
         lassign $point distance px py
         set met1 [list [expr {$px - 160}] [expr {$py - 145}] [expr {$px + 160}] [expr {$py + 145}]]
@@ -205,7 +293,8 @@ proc pin_access {iterm owner} {
         if {$py > $middle} {
             set step [expr {-$step}]
         }
-        foreach y3 [list [expr {$py + $step}] [expr {$py - $step}]] {
+        foreach y3 [list [expr {$py + $step}] [expr {$py - $step}] [expr {$py + 2 * $step}] [expr {$py - 2 * $step}] \
+                         [expr {$py + 3 * $step}] [expr {$py - 3 * $step}]] {
             set met2 [list [expr {$px - 140}] [expr {min($py, $y3) - 185}] [expr {$px + 140}] [expr {max($py, $y3) + 185}]]
             if {![is_free met2 $met2 $owner 140]} {
                 continue
@@ -219,6 +308,10 @@ proc pin_access {iterm owner} {
             }
             foreach candidate [lsort -integer -index 0 $candidates] {
                 set rx [lindex $candidate 1]
+                if {$strict && [lsearch -exact $trunk_risers $rx] < 0
+                    && [llength [lmap other $trunk_risers { expr {abs($other - $rx) < 1600 ? 1 : [continue]} }]]} {
+                    continue
+                }
                 set met3 [list [expr {min($px, $rx) - 190}] [expr {$y3 - 165}] [expr {max($px, $rx) + 190}] [expr {$y3 + 165}]]
                 if {[is_free met3 $met3 $owner 300] && [is_free met4 [riser_box $rx $y3 $y3] $owner 600]} {
                     return [list $px $py $y3 $rx]
@@ -277,7 +370,7 @@ proc lane_link {owner x lane main left right} {
     for {set step 0} {$step < 60} {incr step} {
         foreach sign {1 -1} {
             set link [expr {(($x + $sign * $step * 920 - 460) / 920) * 920 + 460}]
-            if {$link < $left || $link > $right} {
+            if {$link < $left || $link > $right || ($link != $x && abs($link - $x) < 1600)} {
                 continue
             }
             set run [list [expr {min($x, $link)}] [expr {max($x, $link)}]]
@@ -345,6 +438,16 @@ proc plan_spread {owner access} {
                 if {![is_free met4 $box $owner:link 600]} {
                     continue
                 }
+                set near 0
+                foreach link $links {
+                    lassign $link other other_low other_high
+                    if {$other != $x && abs($other - $x) < 1600 && $low in [list $other_low $other_high]} {
+                        set near 1
+                    }
+                }
+                if {$near} {
+                    continue
+                }
                 set low_run  [list [expr {min($low_left, $x)}] [expr {max($low_right, $x)}]]
                 set high_run [list [expr {min($high_left, $x)}] [expr {max($high_right, $x)}]]
                 if {![is_free met5 [run_box {*}$low_run $low] $owner 3200] || ![is_free met5 [run_box {*}$high_run $high] $owner 3200]} {
@@ -410,9 +513,26 @@ proc plan_main {owner access} {
             if {$kind ne "port5" && ![is_free met4 [riser_box $rx $y3 $lane] $owner 600]} {
                 continue
             }
-            if {$lane == $main} {
-                set link {}
-            } else {
+            # A side lane that has a run of the net already is joined by
+            # that run, since a second link would close a ring
+            set side ""
+            if {$lane != $main} {
+                dict for {key run} $runs {
+                    if {[llength $key] == 2 && [lindex $key 0] == $lane} {
+                        set side $key
+                    }
+                }
+            }
+            set link {}
+            if {$side ne ""} {
+                lassign [dict get $runs $side] run_left run_right
+                set run [list [expr {min($run_left, $rx)}] [expr {max($run_right, $rx)}]]
+                if {![is_free met5 [run_box {*}$run $lane] $owner 3200]} {
+                    continue
+                }
+                occupy met5 [run_box {*}$run $lane] $owner
+                dict set runs $side $run
+            } elseif {$lane != $main} {
                 set link [lane_link $owner $rx $lane $main $left $right]
                 if {![llength $link]} {
                     continue
@@ -463,6 +583,16 @@ proc trunk_wire {net} {
             foreach box [$bpin getBoxes] {
                 set x [expr {([$box xMin] + [$box xMax]) / 2}]
                 set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                # The riser of a wide met5 pin stands at its end towards the
+                # core, so that the run leaves no notch over the pin
+                set die [$block getDieArea]
+                if {[$box getDX] > 3200} {
+                    if {$x < ([$die xMin] + [$die xMax]) / 2} {
+                        set x [expr {[$box xMax] - 1600}]
+                    } else {
+                        set x [expr {[$box xMin] + 1600}]
+                    }
+                }
                 switch [[$box getTechLayer] getName] {
                     met5 { lappend access [list port5 $x $y $y $x 1 5000] }
                     met4 { lappend access [list port4 $x $y $y $x 1 400000] }
@@ -474,16 +604,21 @@ proc trunk_wire {net} {
             }
         }
     }
+    set ::trunk_risers [lmap way $access { lindex $way 4 }]
+    set pin_layers [dict create]
     foreach iterm $pins {
         set way [pin_access $iterm $owner]
         if {![llength $way]} {
             set ::trunk_fault "no way into [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             return 0
         }
-        lassign $way px py y3 rx
-        occupy met1 [list [expr {$px - 160}] [expr {$py - 145}] [expr {$px + 160}] [expr {$py + 145}]] $owner
-        occupy met2 [list [expr {$px - 140}] [expr {min($py, $y3) - 185}] [expr {$px + 140}] [expr {max($py, $y3) + 185}]] $owner
-        occupy met3 [list [expr {min($px, $rx) - 190}] [expr {$y3 - 165}] [expr {max($px, $rx) + 190}] [expr {$y3 + 165}]] $owner
+        lassign $way px py y3 rx pin_layer
+        lappend ::trunk_risers $rx
+        dict set pin_layers $px,$py $pin_layer
+        set stack $owner/[llength $access]
+        occupy met1 [list [expr {$px - 160}] [expr {$py - 145}] [expr {$px + 160}] [expr {$py + 145}]] $stack
+        occupy met2 [list [expr {$px - 140}] [expr {min($py, $y3) - 185}] [expr {$px + 140}] [expr {max($py, $y3) + 185}]] $stack
+        occupy met3 [list [expr {min($px, $rx) - 190}] [expr {$y3 - 165}] [expr {max($px, $rx) + 190}] [expr {$y3 + 165}]] $stack
         lappend access [list pin $px $py $y3 $rx [$iterm isOutputSignal] [input_reach $iterm]]
     }
     if {[llength $access] < 2} {
@@ -517,25 +652,34 @@ proc trunk_wire {net} {
     }
     set wire    [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
+    set vias    [dict create]
     $encoder begin $wire
     dict for {key run} $runs {
         set lane [lindex $key 0]
         lassign $run left right
-        if {$left == $right} {
-            set right [expr {$left + 1}]
-        }
+        set left  [expr {($left / 10) * 10}]
+        set right [expr {max((($right + 9) / 10) * 10, $left + 10)}]
         $encoder newPath $met5 ROUTED $rule5
         $encoder addPoint $left $lane
         $encoder addPoint $right $lane
         occupy met5 [run_box $left $right $lane] $owner
     }
+
+    # One via4 on each point, since two cuts on one spot are a short to the
+    # router
     foreach link $links {
         lassign $link x low high
-        $encoder newPath $met5 ROUTED $rule5
+        $encoder newPath $met4 ROUTED $rule4
         $encoder addPoint $x $low
-        $encoder addTechVia [$tech findVia M4M5_PR]
         $encoder addPoint $x $high
-        $encoder addTechVia [$tech findVia M4M5_PR]
+        foreach y [list $low $high] {
+            if {![dict exists $vias $x,$y]} {
+                $encoder newPath $met4 ROUTED $rule4
+                $encoder addPoint $x $y
+                $encoder addTechVia [$tech findVia M4M5_PR]
+                dict set vias $x,$y 1
+            }
+        }
     }
     foreach item $plan {
         lassign $item kind px py y3 rx lane
@@ -548,24 +692,83 @@ proc trunk_wire {net} {
             continue
         }
         if {$kind eq "pin"} {
-            $encoder newPath [$tech findLayer li1] ROUTED
-            $encoder addPoint $px $py
-            $encoder addTechVia [$tech findVia L1M1_PR]
+            if {[dict get $pin_layers $px,$py] eq "met1"} {
+                $encoder newPath [$tech findLayer met1] ROUTED
+                $encoder addPoint $px $py
+            } else {
+                $encoder newPath [$tech findLayer li1] ROUTED
+                $encoder addPoint $px $py
+                $encoder addTechVia [$tech findVia L1M1_PR]
+            }
             $encoder addTechVia [$tech findVia M1M2_PR]
             $encoder addPoint $px $y3
             $encoder addTechVia [$tech findVia M2M3_PR]
             $encoder addPoint $rx $y3
             $encoder addTechVia [$tech findVia M3M4_PR]
         }
-        $encoder newPath $met4 ROUTED $rule4
-        $encoder addPoint $rx $y3
-        if {$y3 != $lane} {
-            $encoder addPoint $rx $lane
+
+        # A riser next to a via4 of the net ends on that via, since two cuts
+        # closer than 1.6 um break the cut spacing
+        set top $rx
+        dict for {point -} $vias {
+            lassign [split $point ,] x y
+            if {$y == $lane && abs($x - $rx) < 1600} {
+                set top $x
+                break
+            }
         }
-        $encoder addTechVia [$tech findVia M4M5_PR]
+        if {$y3 != $lane || $top != $rx} {
+            $encoder newPath $met4 ROUTED $rule4
+            $encoder addPoint $rx $y3
+            if {$y3 != $lane} {
+                $encoder addPoint $rx $lane
+            }
+            if {$top != $rx} {
+                $encoder addPoint $top $lane
+                continue
+            }
+        }
+        if {![dict exists $vias $rx,$lane]} {
+            $encoder newPath $met4 ROUTED $rule4
+            $encoder addPoint $rx $lane
+            $encoder addTechVia [$tech findVia M4M5_PR]
+            dict set vias $rx,$lane 1
+        }
     }
     $encoder end
     return 1
+}
+
+# A wire breaks the trunk rule where it runs more than 5 um below met4, or
+# more than 5 um on met4 or met5 under twice the minimum width
+proc breaks_trunk_rule {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 1
+    }
+    set tech  [ord::get_db_tech]
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set item  [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [odb::dbWirePathShape_shape_get $item]
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer  [$shape getTechLayer]
+            set width  [expr {min([$shape getDX], [$shape getDY])}]
+            set length [expr {max([$shape getDX], [$shape getDY]) - $width}]
+            if {$length <= 5000} {
+                continue
+            }
+            if {[$layer getName] ni {met4 met5} || $width < 2 * [$layer getMinWidth]} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 # Shapes of nets that keep their wires, so that new trunk wires keep clear
@@ -632,4 +835,56 @@ proc hold_trunk_cells {names} {
             [$iterm getInst] setPlacementStatus FIRM
         }
     }
+}
+
+# Signal wires that come closer to the drawn trunk wires than the spacing
+# of their layer are removed, so that the router draws them again around
+# the trunk instead of moving the trunk
+proc clear_trunk_wires {names} {
+    global occupancy
+    set block [ord::get_db_block]
+    set occupancy [dict create]
+    set trunk [dict create]
+    foreach name $names {
+        dict set trunk $name 1
+    }
+    occupy_wires [lmap name $names { $block findNet $name }]
+    set spacing {met1 140 met2 140 met3 300 met4 600 met5 3200}
+    set cleared 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $trunk [$net getName]]} {
+            continue
+        }
+        set paths [odb::dbWirePathItr]
+        set path  [odb::dbWirePath]
+        set item  [odb::dbWirePathShape]
+        set near  0
+        $paths begin $wire
+        while {!$near && [$paths getNextPath $path]} {
+            while {!$near && [$paths getNextShape $item]} {
+                set shape [odb::dbWirePathShape_shape_get $item]
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set layers [list [[$shape getTechLayer] getName]]
+                }
+                foreach layer $layers {
+                    if {[dict exists $spacing $layer] && ![is_free $layer $box [$net getName] [dict get $spacing $layer]]} {
+                        set near 1
+                    }
+                }
+            }
+        }
+        if {$near} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    puts "signal wires removed next to the redrawn trunk: $cleared"
 }

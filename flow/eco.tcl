@@ -298,8 +298,9 @@ global_connect
 # Trunk wires
 # ----------------------------------------------------------------------------
 
-# Where the trunk is drawn, the nets of the trunk cells changed above and
-# trunk nets without wire are drawn again clear of the trunk wires that stay
+# Where the trunk is drawn, the nets of the trunk cells changed above, trunk
+# nets without wire and those that the first route left off the trunk rule
+# are drawn again clear of the trunk wires that stay
 set trunk_after [trunk_cell_state]
 set changed [dict create]
 dict for {name state} $trunk_before {
@@ -322,7 +323,8 @@ foreach name [upper_clock_nets] {
     if {[$net getNonDefaultRule] eq "NULL"} {
         assign_ndr -ndr clock_trunk -net $name
     }
-    if {[dict exists $changed $name] || [$net getWire] eq "NULL"} {
+    if {[dict exists $changed $name] || [$net getWire] eq "NULL"
+        || ($::env(TRUNK_WIRES) && [breaks_trunk_rule $net])} {
         lappend redrawn $net
     } else {
         lappend kept $net
@@ -330,7 +332,9 @@ foreach name [upper_clock_nets] {
 }
 set trunk_drawn [dict create]
 if {$::env(TRUNK_WIRES)} {
-    foreach name [draw_trunk_wires $redrawn $kept] {
+    set drawn [draw_trunk_wires $redrawn $kept]
+    clear_trunk_wires $drawn
+    foreach name $drawn {
         [$block findNet $name] setDoNotTouch 1
         dict set trunk_drawn $name 1
     }
@@ -359,6 +363,10 @@ set route_options {}
 if {[info exists ::env(ROUTE_OPTIONS)]} {
     set route_options $::env(ROUTE_OPTIONS)
 }
+set antenna_options {}
+if {[info exists ::env(ANTENNA_OPTIONS)]} {
+    set antenna_options $::env(ANTENNA_OPTIONS)
+}
 detailed_route -bottom_routing_layer met1 -top_routing_layer met5 {*}$route_options \
     -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
 
@@ -384,7 +392,7 @@ close $report
 set previous [expr {$antennas + 1}]
 while {$antennas > 0 && $antennas < $previous} {
     set previous $antennas
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only {*}$antenna_options
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     global_connect

@@ -124,8 +124,14 @@ foreach net $held_nets {
     $net setDoNotTouch 0
 }
 
-# Diodes only, since a bridge adds wire on the layer above
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+# Diodes only, since a bridge adds wire on the layer above. Where the tool
+# options say so, the repair spares the drawn trunk wires, because the later
+# routes would otherwise move them for the antenna cure and break the rule.
+set antenna_options {}
+if {[info exists ::env(ANTENNA_OPTIONS)]} {
+    set antenna_options $::env(ANTENNA_OPTIONS)
+}
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only {*}$antenna_options
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
@@ -149,7 +155,7 @@ set antennas [check_antennas -report_file $::env(REPORT_DIR)/route_antenna.rpt]
 set previous [expr {$antennas + 1}]
 while {$antennas > 0 && $antennas < $previous} {
     set previous $antennas
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only {*}$antenna_options
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     global_connect
