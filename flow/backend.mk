@@ -25,7 +25,7 @@ SRAM_ANTENNA_LEF := $(KIT)/$(SRAM).lef
 PYTHON       ?= python3
 
 # 1 draws the clock nets above the leaves to the trunk rule before routing
-TRUNK_WIRES  ?= 0
+TRUNK_WIRES  ?= 1
 
 export FAST_LIB_FILES = $(abspath $(FAST_LIB) $(SRAM_LIB))
 export REPORT_DIR     = $(abspath $(REPORTS))

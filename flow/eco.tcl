@@ -298,9 +298,10 @@ global_connect
 # Trunk wires
 # ----------------------------------------------------------------------------
 
-# Where the trunk is drawn, the nets of the trunk cells changed above, trunk
-# nets without wire and those that the first route left off the trunk rule
-# are drawn again clear of the trunk wires that stay
+# Where the trunk is drawn, the nets of the trunk cells changed above and
+# trunk nets without wire are drawn again clear of the trunk wires that stay.
+# Nets that the first route left off the rule are not redrawn here, because
+# that comes after the taps are balanced and took the skew at ss to 0.674 ns.
 set trunk_after [trunk_cell_state]
 set changed [dict create]
 dict for {name state} $trunk_before {
@@ -323,8 +324,7 @@ foreach name [upper_clock_nets] {
     if {[$net getNonDefaultRule] eq "NULL"} {
         assign_ndr -ndr clock_trunk -net $name
     }
-    if {[dict exists $changed $name] || [$net getWire] eq "NULL"
-        || ($::env(TRUNK_WIRES) && [breaks_trunk_rule $net])} {
+    if {[dict exists $changed $name] || [$net getWire] eq "NULL"} {
         lappend redrawn $net
     } else {
         lappend kept $net
