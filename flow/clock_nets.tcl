@@ -739,38 +739,6 @@ proc trunk_wire {net} {
     return 1
 }
 
-# A wire breaks the trunk rule where it runs more than 5 um below met4, or
-# more than 5 um on met4 or met5 under twice the minimum width
-proc breaks_trunk_rule {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return 1
-    }
-    set tech  [ord::get_db_tech]
-    set paths [odb::dbWirePathItr]
-    set path  [odb::dbWirePath]
-    set item  [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $item]} {
-            set shape [odb::dbWirePathShape_shape_get $item]
-            if {[$shape isVia]} {
-                continue
-            }
-            set layer  [$shape getTechLayer]
-            set width  [expr {min([$shape getDX], [$shape getDY])}]
-            set length [expr {max([$shape getDX], [$shape getDY]) - $width}]
-            if {$length <= 5000} {
-                continue
-            }
-            if {[$layer getName] ni {met4 met5} || $width < 2 * [$layer getMinWidth]} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-
 # Shapes of nets that keep their wires, so that new trunk wires keep clear
 proc occupy_wires {nets} {
     foreach net $nets {
