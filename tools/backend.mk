@@ -14,3 +14,7 @@ export ROUTE_OPTIONS := -skip_antennas
 # Per-net layer ranges for the clock trunk and the signals, sourced by
 # flow/route.tcl and flow/eco.tcl
 export ROUTE_HOOK  := $(abspath tools/route_hook.tcl)
+
+# The diode repair spares the drawn trunk wires. Without it the later router
+# passes move them for the antenna cure and take them off the trunk rule.
+export ANTENNA_OPTIONS := -spare_given
