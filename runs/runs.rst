@@ -76,4 +76,13 @@ and macros.
      - 0
      - 719,954 (synthesis)
      - signoff_release.rst
-
+   * - make signoff after the reset changes
+     - a28f2b5
+     - GDS, whole sign-off, own checks
+     - +0.618
+     - 0
+     - +0.095 (ff)
+     - 0
+     - 0
+     - 727,659 (synthesis)
+     - signoff_reset.rst
