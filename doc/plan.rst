@@ -822,13 +822,17 @@ tap, with an aim of 0.02 ns, by the size of the tap inverter and, where
 needed, a clkbuf delay cell ahead of it.
 
 A clock net above the leaves is one that drives a buffer or inverter of a
-tree. On both clocks these nets are routed on met4 and met5 under the
-non-default rule ``clock_trunk``, at twice the minimum width and spacing. The
-horizontal trunk runs on met5 and the vertical branches on met4. The rule is
-assigned after global routing, because with it in place the global router
-found no room for the wide met5 wire in its gcells and left most of the trunk
-on met3. Nets into flops, SRAM clock pins and clock gates keep the default
-rule. reg_clk gets a small tree at the south edge under the same rule.
+tree, or a clock gate with more than 24 loads or a tree of its own. On both
+clocks these nets follow the non-default rule ``clock_trunk``, at twice the
+minimum width and spacing. The router kept that rule poorly near pins and ran
+horizontal pieces on met4 with met3 dips under every met4 strap, so the nets
+are drawn before detailed routing. Each gets a met5 run 3.2 um wide in a lane
+clear of the met5 straps, a met4 riser 0.6 um wide to each pin, and a via
+stack into the pin with at most 4.6 um of met3. The router keeps these wires,
+the diode repair spares them, and the ECO draws again the nets of any trunk
+cell that it resizes or moves. Nets into flops, SRAM clock pins and small
+clock gates keep the default rule. reg_clk gets a small tree at the south
+edge under the same rule.
 
 The targets on rx_clk are a skew of 0.6 ns and an insertion delay of at most
 3.5 ns. ``make check-clocks`` measures both at the ss, tt and ff corners and
