@@ -86,3 +86,13 @@ and macros.
      - 0
      - 727,659 (synthesis)
      - signoff_reset.rst
+   * - make signoff with the trunk drawn before routing
+     - eb22227
+     - GDS, whole sign-off (SIGNOFF PASS), own checks
+     - +0.449
+     - 0
+     - +0.095 (ff)
+     - 0
+     - 0
+     - 727,659 (synthesis)
+     - signoff_reset.rst
