@@ -1,7 +1,7 @@
 # Ojai-DFE sign-off limits, from the specification
 kind = "block"
 kit = "sky130hd"
-cells = 76000                      # twice the planned 38,000
+cells = 76000                      # twice the estimate of 38,000; synthesis is held to 1.5 times this
 
 [limits]
 ir_drop_pct = 2.0                  # static drop on each rail
@@ -96,3 +96,8 @@ max = 0
 [[goal]]
 figure = "macro_power_mw"
 max = 30.0
+
+# Outline fixed at RTL freeze: 2862.58 x 1441.60 um die, 2:1, 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4127000
