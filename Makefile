@@ -213,6 +213,18 @@ clean:
 include flow/backend.mk
 include tools/checks.mk
 
+# Placed cells shaded by RTL unit, with the count by unit beside it
+UNIT_PICTURE := $(FINAL)/$(TOP)_units.png
+
+.PHONY: unit-picture
+unit-picture: $(UNIT_PICTURE)
+
+$(UNIT_PICTURE): $(FINAL)/$(TOP).def scripts/unit_picture.py
+	@mkdir -p $(LOGS)
+	$(PYTHON) scripts/unit_picture.py --def $< --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	    --out $@ --table $(FINAL)/$(TOP)_units.txt > $(LOGS)/unit_picture.log 2>&1 \
+	    || { tail -20 $(LOGS)/unit_picture.log; exit 1; }
+
 # The sign-off command runs whatever the layout gives, and the own checks run
 # after it, since the SRAM power check reads its report
 .PHONY: signoff
