@@ -62,40 +62,184 @@ from before the last rx reset, is 0.
 =======
 
 The data flows west to east through the units in the table below. Each unit
-is one module in its own file. The cell counts come from synthesis of each
-unit alone at ss_100C_1v60 (trial netlist run record, section 1). echo_window
-and lms_adapt were synthesized for four windows, and rx_input and tx_history
-were not synthesized alone.
+is one module in its own file.
 
-=========================  ==============================================================  ===============
-Unit                       Function                                                        Cells
-=========================  ==============================================================  ===============
-rx_input                   Input registers, zeroes the samples of invalid blocks           n/a
-tx_history                 Shift register of the last HISTORY_BLOCKS transmit blocks       n/a
-echo_window (x W)          Six taps at one offset for all ten lanes, adder tree            2,804 each
-echo_subtract              Sum of the windows, subtracted from each sample                 1,487
-dfe_loop                   Tail, 90 speculative slicers, decision selection                12,029
-viterbi_prepare            Residual, 6-bit soft sample and slicer error                    2,130
-viterbi_detector (x 3)     Segment memory, lookahead branch metrics, ACS, survivors        10,205 each
-decision_release           Hold buffers and in-order release to the output registers       2,358
-sqi_mse                    Squared error per block, aligned to its decisions               1,844
-lms_adapt                  Sign-sign LMS, coefficient accumulators, host access            5,109
-csr_port, csr_regs         reg_clk port registers, handshake, register file                390
+=========================  ==============================================================
+Unit                       Function
+=========================  ==============================================================
+rx_input                   Input registers, zeroes the samples of invalid blocks
+tx_history                 Shift register of the last HISTORY_BLOCKS transmit blocks
+echo_window (x W)          Six taps at one offset for all ten lanes, adder tree
+echo_subtract              Sum of the windows, subtracted from each sample
+dfe_loop                   Tail, 90 speculative slicers, decision selection
+viterbi_prepare            Residual, 6-bit soft sample and slicer error
+viterbi_detector (x 3)     Segment memory, lookahead branch metrics, ACS, survivors
+decision_release           Hold buffers and in-order release to the output registers
+sqi_mse                    Squared error per block, aligned to its decisions
+lms_adapt                  Sign-sign LMS, coefficient accumulators, host access
+csr_port, csr_regs         reg_clk port registers, handshake, register file
 sram_256x32                Wrapper of the SRAM macro
 clock_gate                 Wrapper of sky130_fd_sc_hd__sdlclkp_4, test enable on scan_en
 sync_2ff, reset_sync       Two-flop synchronizer and reset synchronizer
-=========================  ==============================================================  ===============
+=========================  ==============================================================
 
 The release unit's module is named ``decision_release`` because ``release``
 is a Verilog keyword.
 
-The flat netlist at W = 3 holds 81,187 logic cells, 81,835 cells in all with
-10,404 registers, and 712,167 um2 of standard cells. At W = 4 it held 89,401
-logic cells. The units above sum to 67,178 cells at four windows without
-rx_input and tx_history, and the run record does not account for the
-difference from the flat count. The detectors take the largest share. Each
-keeps 27 three-way compare-selects of lookahead, 36 branch metrics, about 650
-pipeline flops and 840 survivor flops behind 3:1 multiplexers.
+3.1 Size
+--------
+
+The requirements give the size as about 38,000 cells, which was an estimate.
+W is at its smallest accepted value, so the planned size is the measured one,
+83,445 logic cells in the flat synthesized netlist at W = 3 (make synth,
+commit a55ff93). The netlist holds 84,049 standard cells with 10,411
+registers and 727,659 um2 of cell area beside the six macros. Logic cells are
+all standard cells except buffers and tie cells, and they include inverters,
+registers and clock gates. Nothing was added to the design or removed from it
+to move the count.
+
+3.2 Cells by Unit
+-----------------
+
+Only registers, clock gates and SRAM macros keep their hierarchy path in the
+flat netlist (10,451 of the 84,049 standard cells). Every other cell has a
+generated name and is counted with the unit whose named cells it drives,
+through other such cells. A cell that drives several units goes to the one
+among them that also feeds it, and the remaining ones are counted as shared.
+``scripts/unit_picture.py`` makes this count with ``--table`` and shades the
+layout picture by the same rule. A synthesis of the same design that keeps
+each unit's border but optimizes across it gives the same number of cells of
+every type, and the same count for every unit except dfe_loop, lms_adapt and
+csr_regs, whose 512 border cells it leaves at the top level with the shared
+ones.
+
+The count by unit is given in the table below. Logic cells include the
+registers, clock gates and inverters of their row. The Alone column is the
+unit synthesized by itself at W = 3 with the settings of the flow (section
+3.3), and the Layout column gives the logic cells of the unit in the routed
+layout of the same commit (section 3.4).
+
+======================  ===========  =========  ===========  =======  =========  ========  ========
+Unit                    Logic cells  Registers  Clock gates  Buffers  Inverters  Alone     Layout
+======================  ===========  =========  ===========  =======  =========  ========  ========
+rx_input                        224        122            0        3          1       223       226
+tx_history                      402        402            0        0          0       420       439
+echo_window (x 3)            18,185        528            0      207      1,161    15,078    19,398
+echo_subtract                 1,325        464            0        0        291     1,214     1,348
+dfe_loop                     13,144        802            0      137      1,446    12,007    14,608
+viterbi_prepare               2,563        279            0        4        224     2,144     2,667
+viterbi_detector (x 3)       38,199      5,229            6      128      4,932    35,380    39,444
+decision_release              2,406        916            0       23         25     2,236     2,494
+sqi_mse                       1,805        861            0        0        107     1,844     1,858
+lms_adapt                     4,160        618           29       76        438     4,168     4,538
+csr_port                        133         74            0        0          4       128       140
+csr_regs                        716        108            5        6         73       292       853
+reset_sync (x 4)                  8          8            0        0          0        12         8
+Shared                          175          0            0       18         87         -     1,096
+Total                        83,445     10,411           40      602      8,789    75,146    89,117
+======================  ===========  =========  ===========  =======  =========  ========  ========
+
+The detectors hold 46% of the logic cells, the echo windows 22% and dfe_loop
+16%. The three windows have 6,028 to 6,084 cells each and the three detectors
+12,596 to 12,812. Each detector keeps 27 three-way compare-selects of
+lookahead, 36 branch metrics, about 650 pipeline flops and 840 survivor flops
+behind 3:1 multiplexers, and its two macros are not counted.
+
+3.3 Unit Runs and the Flat Count
+--------------------------------
+
+The first unit counts (trial netlist run record, section 1) add up to 67,178
+cells for nine units at W = 4. The flat netlist at W = 4 held 89,401 logic
+cells, about 22,000 more, and the flat count at W = 3 is 16,267 above them.
+Those unit runs had free registers and their own constraints. They were
+repeated at commit a55ff93 and then changed one setting at a time up to the
+flat build, as given in the table below. Each change is measured against the
+step before it, and the split depends on the order of the steps.
+
+====  ==============================================================  ===========  ========
+Step  Build                                                           Logic cells  Change
+====  ==============================================================  ===========  ========
+1     Nine units of the first count alone, free registers, W = 4           68,582
+2     The same at W = 3                                                    64,105    -4,477
+3     With rx_input, tx_history and the reset synchronizers                64,760      +655
+4     Registers kept by name and polarity, as in the flow                  75,146   +10,386
+5     All units in one run, unit borders kept, design constraints          79,170    +4,024
+6     Flat (make synth)                                                    83,445    +4,275
+====  ==============================================================  ===========  ========
+
+The unit runs of steps 1 to 4 use a 13.333 ns clock (40 ns for csr_port),
+the setup uncertainty and derates of the functional constraints, and 1.0 ns
+at every port. Step 1 gives 1,404 cells (2.1%) more than the first count.
+Three windows take one echo window out and shrink lms_adapt, echo_subtract
+and csr_regs (step 2). The units that the first count left out add 655 cells
+(step 3).
+
+Register keeping is the largest step. The flow keeps every register by name
+and polarity so that the RTL comparison of sign-off can follow the netlist.
+The register count hardly moves (10,376 free, 10,384 kept), but the logic
+between the registers is built in another way. An echo window grows from
+2,581 to 5,026 cells, because its lane sums are then built from XOR and
+small gates with 23 full adders instead of 477, and its area grows by 23%
+(27,042 to 33,277 um2). The windows give 7,335 cells of this step and the
+detectors 2,893. The flat build shows the same effect, with 77,173 logic
+cells (6,272 fewer) when its registers are free.
+
+Step 5 builds every unit apart inside the design, with the functional
+constraints at the ports and budgets that synthesis sets at the unit borders.
+These budgets are tighter than the 1.0 ns of the unit runs, and the
+detectors (+1,942) and windows (+1,266) grow most. This build still misses
+the 13.333 ns clock by 1.38 ns by the synthesis estimate.
+
+The flat build of step 6 meets the clock with 0.22 ns to spare by the same
+estimate. It grows most in the echo windows (+1,841) and dfe_loop (+1,259),
+at the ends of the paths that cross unit borders. These are the LMS
+coefficients into the window sums, which is the latest path of the flat
+netlist, and the dfe_loop decisions into viterbi_prepare, which is the latest
+path of step 5. The flat netlist also has 602 buffers against 124 in step 5,
+and the logic count leaves them out. Constants and unread outputs pass the borders only in the flat
+build, but they remove little, namely 85 register bits that nothing reads
+(65 of the dfe_loop tail, 18 of the oldest transmit history and 2 in
+viterbi_prepare).
+
+Of the 16,267 cells between the first count and the flat count at W = 3,
+register keeping accounts for 10,386, the budgets at the unit borders for
+4,024, the flat build for 4,275, the units outside the first count for 655
+and the repeat of the unit runs for 1,404. The smaller window count takes
+4,477 off. At W = 4 the flat build of commit a55ff93 gives 88,796 logic
+cells.
+
+Scan flops are not part of these counts. The flops are swapped one for one
+for their scan twins after the floorplan, and the layout has the same 10,411
+registers.
+
+3.4 Cells Added by the Layout
+-----------------------------
+
+The routed layout of commit a55ff93 holds 94,798 standard cells beside 37,920
+taps, 2,278 antenna diodes, filler and decap cells, and 89,117 of them are
+logic cells.
+Repair and the clock tree add the cells in the table below, grouped by the
+names that the layout flow gives them. Timing repair also replaces 5,853
+synthesized cells with remapped logic. The shares in the last column come
+from the rule of section 3.2, because the names do not tell the unit.
+
+===============================  ======  =========================================================
+Added by                         Cells   Largest shares
+===============================  ======  =========================================================
+Timing repair, rebuffering        8,016  viterbi_detector 2,714, dfe_loop 1,409, shared 769
+Timing repair, remapped logic     6,277  echo_window 3,141, dfe_loop 2,309, viterbi_detector 647
+Clock tree                          792  shared 448 above the leaves, the rest at unit leaves
+Hold repair                         634  viterbi_detector 407, rx_input 88, sqi_mse 76
+Slew repair                         551  viterbi_detector 274, shared 162, csr_regs 39
+Port buffers                        233  rx_input 122, csr_port 45, decision_release 25
+Tie cells and SRAM read selects      99  viterbi_detector 96
+Total                            16,602
+===============================  ======  =========================================================
+
+The rebuffering cells are 3,925 buffers and 4,091 inverters, and the clock
+tree has 216 buffers and 576 inverters. The layout thus adds 10,749 cells to
+the synthesized netlist, of which 5,672 are logic cells, most of them in
+dfe_loop (1,464), the echo windows (1,213) and the detectors (1,245).
 
 4 Pipeline and Latency
 ======================
