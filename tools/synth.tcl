@@ -36,7 +36,10 @@ set_register_policy keep
 set_keep_registers
 
 read_rtl -top $top {*}$::env(RTL_FILES)
-read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SDC_FILE)
+
+# An SDC file reads only below its own folder and the folders given here.
+# The grade scripts read the kit's Liberty and LEF under PDK_ROOT.
+read_sdc -read_dir $::env(SIGNOFF_HOME) -read_dir $::env(PDK_ROOT) $::env(SDC_FILE)
 
 # Gates that are held open would otherwise be folded into their clock
 set_dont_touch [get_cells -hierarchical *.u_icg]
