@@ -4,22 +4,6 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Corner
-# ----------------------------------------------------------------------------
-
-# The slow corner carries 10% more late cell delay for aging and a 150 C
-# junction, 1.155 in all with the on-chip variation. The flow runs at the slow
-# corner, so that is the default when no corner role is given.
-set corner_role slow
-if {[info exists ::env(SIGNOFF_ROLE)]} {
-    set corner_role $::env(SIGNOFF_ROLE)
-}
-set cell_late 1.05
-if {$corner_role eq "slow"} {
-    set cell_late 1.155
-}
-
-# ----------------------------------------------------------------------------
 # rx_clk
 # ----------------------------------------------------------------------------
 
@@ -50,21 +34,23 @@ set_case_analysis 0 [get_ports scan_mode]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-set_max_transition 1.0 [current_design]
-set_max_transition -clock_path 0.5 [all_clocks]
-
 # ----------------------------------------------------------------------------
-# Derates
+# Grade set-up
 # ----------------------------------------------------------------------------
 
-set_timing_derate -early 0.95
-set_timing_derate -late  1.05
-set_timing_derate -late  -cell_delay $cell_late
+# Sign-off names the corner of each session. The flow gives none, so its
+# sessions take the slow corner's limits and derates, the fast corner too.
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set grade_corner $::env(SIGNOFF_ROLE)
+}
 
-# The SRAM has a typical view only, so its own arcs take 10% more each way
-set sram [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-set_timing_derate -early -cell_delay 0.855 $sram
-set_timing_derate -late  -cell_delay [expr {$cell_late * 1.10}] $sram
+# The hand-off views are written from a copy of this file in the build
+# folder, which finds the scripts beside the SDC that the flow names
+set grade_dir [file join [file dirname [info script]] grade]
+if {![file isdirectory $grade_dir] && [info exists ::env(SDC_FILE)]} {
+    set grade_dir [file join [file dirname $::env(SDC_FILE)] grade]
+}
+source [file join $grade_dir timing.tcl]
 
 # ----------------------------------------------------------------------------
 # Port budgets
