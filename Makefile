@@ -7,6 +7,7 @@ TOP          := ojai_dfe
 THREADS      ?= 4
 
 PDK_ROOT     ?= /opt/pdk
+export PDK_ROOT
 FLOW_HOME    ?= /opt/orfs/flow
 SIGNOFF_HOME ?= /opt/signoff
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -48,6 +49,7 @@ $(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 
 RTL          := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC     := constraints/$(TOP)_func.sdc
+GRADE        := $(sort $(wildcard constraints/grade/*.tcl))
 
 export TOP THREADS PLATFORM_DIR SIGNOFF_HOME
 export LIB_FILES  = $(abspath $(SLOW_LIB) $(SRAM_LIB))
@@ -78,7 +80,7 @@ FORCE:
 .PHONY: synth
 synth: $(SYNTH)/$(TOP).v
 
-$(SYNTH)/inputs.sum: $(RTL) $(FUNC_SDC) tools/synth.tcl flow/settings.tcl $(SLOW_LIB) $(SRAM_LIB) FORCE
+$(SYNTH)/inputs.sum: $(RTL) $(FUNC_SDC) $(GRADE) tools/synth.tcl flow/settings.tcl $(SLOW_LIB) $(SRAM_LIB) FORCE
 	$(stamp)
 
 $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sum
@@ -92,7 +94,7 @@ $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sum
 # Layout stages
 # ----------------------------------------------------------------------------
 
-FLOW_COMMON  := flow/settings.tcl $(FUNC_SDC) $(SLOW_LIB) $(SRAM_LIB)
+FLOW_COMMON  := flow/settings.tcl $(FUNC_SDC) $(GRADE) $(SLOW_LIB) $(SRAM_LIB)
 OPEN_COMMON  := $(FLOW_COMMON) flow/open.tcl
 
 # stage script, previous database -> database

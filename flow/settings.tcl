@@ -52,8 +52,9 @@ set reg_clk_width    0.6
 # Routing layers
 # ----------------------------------------------------------------------------
 
-set signal_layers    met1-met4
-set clock_layers     met1-met5
+source [file join [file dirname [info script]] .. constraints grade routing.tcl]
+set signal_layers    [grade::signal_layers]
+set clock_layers     [grade::clock_layers]
 
 # ----------------------------------------------------------------------------
 # Power grid
