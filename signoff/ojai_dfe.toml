@@ -93,3 +93,46 @@ reason = "scan flops replace plain flops after the floorplan and the chains are 
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+# Each plant edits the copy's build, and -o takes the named build file as it
+# stands, so that make does not rerun the layout stages behind it.
+
+[[fault]]
+name    = "freeze_cleared_between_edges"
+patch   = "scripts/faults/freeze_async_clear.patch"
+command = "make check-reset-edges"
+says    = "RESET EDGES FAIL"
+
+[[fault]]
+name    = "dec_valid_unknown_after_reset"
+build   = "python3 scripts/faults/unreset_output_flop.py build/synth/ojai_dfe.v"
+command = "make check-reset -o build/synth/ojai_dfe.v"
+says    = "FAIL  dec_valid  unknown"
+needs   = ["build/synth/ojai_dfe.v"]
+
+[[fault]]
+name    = "core_without_north_rows"
+build   = "python3 scripts/faults/drop_north_rows.py build/ojai_dfe/1_floorplan.def"
+command = "make check-utilization -o build/synth/ojai_dfe.v"
+says    = "FAIL  utilization"
+needs   = ["build/synth/ojai_dfe.v", "build/ojai_dfe/1_floorplan.def"]
+
+[[fault]]
+name    = "north_macro_turned"
+build   = "python3 scripts/faults/flip_north_macro.py build/ojai_dfe/6_place.def"
+command = "make check-floorplan -o build/ojai_dfe/reports/place.sum"
+says    = "orientation R0, dout1[0] faces the core edge"
+needs   = ["build/ojai_dfe/1_floorplan.def", "build/ojai_dfe/6_place.def"]
+
+# The chains are whole after stitching, so the placed database serves and the
+# fault needs no routed layout
+[[fault]]
+name    = "scan_chain_cut"
+build   = "make build/checks/placed/scan/ojai_dfe.v CHECKS=build/checks/placed CHECK_LAYOUT=build/ojai_dfe/6_place.odb -o build/ojai_dfe/6_place.odb && python3 scripts/faults/break_scan_link.py build/checks/placed/scan/ojai_dfe.v build/ojai_dfe/5_scan_stitch.chains.tsv"
+command = "make check-scan CHECKS=build/checks/placed CHECK_LAYOUT=build/ojai_dfe/6_place.odb -o build/ojai_dfe/6_place.odb"
+says    = "FAIL  chain_7"
+needs   = ["build/ojai_dfe/6_place.odb", "build/ojai_dfe/5_scan_stitch.chains.tsv"]
+
