@@ -97,8 +97,8 @@ workload = "test=workload"
 # ----------------------------------------------------------------------------
 # Faults of the own checks
 # ----------------------------------------------------------------------------
-# Each plant edits the copy's build, and -o takes the named build file as it
-# stands, so that make does not rerun the layout stages behind it.
+# Every plant edits the copy alone, and -o takes the named build file as it
+# stands, so that make does not rerun the flow stages behind it.
 
 [[fault]]
 name    = "freeze_cleared_between_edges"
@@ -136,3 +136,10 @@ command = "make check-scan CHECKS=build/checks/placed CHECK_LAYOUT=build/ojai_df
 says    = "FAIL  chain_7"
 needs   = ["build/ojai_dfe/6_place.odb", "build/ojai_dfe/5_scan_stitch.chains.tsv"]
 
+# Sign-off leaves the details of its own reports out of the fault copies, so
+# the SRAM rows of a sign-off power report are kept beside the plant
+[[fault]]
+name    = "sram_power_over_budget"
+build   = "python3 scripts/faults/raise_macro_power.py scripts/faults/power_report/power/instances.tsv"
+command = "make check-macro-power SIGNOFF_OUT=scripts/faults/power_report"
+says    = "6.000 mW (limit 5.0)"
