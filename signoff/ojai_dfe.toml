@@ -136,6 +136,25 @@ command = "make check-scan CHECKS=build/checks/placed CHECK_LAYOUT=build/ojai_df
 says    = "FAIL  chain_7"
 needs   = ["build/ojai_dfe/6_place.odb", "build/ojai_dfe/5_scan_stitch.chains.tsv"]
 
+# The typical corner and the placement estimate keep the clean run free of
+# the slow corner's insertion delay and of the sign-off parasitics, neither
+# of which the trunk rule reads
+[[fault]]
+name    = "trunk_run_on_met3"
+build   = "python3 scripts/faults/trunk_run_on_met3.py build/final/ojai_dfe.def"
+command = "make check-clocks-tt_025C_1v80 CHECK_SPEF_DIR= -o build/final/ojai_dfe.def"
+says    = "FAIL  trunk_rule"
+needs   = ["build/final/ojai_dfe.def"]
+release = true
+
+[[fault]]
+name    = "signal_wire_on_met5"
+build   = "python3 scripts/faults/signal_on_met5.py build/final/ojai_dfe.def"
+command = "make check-met5 -o build/final/ojai_dfe.def"
+says    = "clock trunk nets left out: dec_valid"
+needs   = ["build/final/ojai_dfe.def"]
+release = true
+
 # Sign-off leaves the details of its own reports out of the fault copies, so
 # the SRAM rows of a sign-off power report are kept beside the plant
 [[fault]]
