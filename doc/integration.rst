@@ -1,0 +1,338 @@
+..
+   ==========================================================================
+   integration.rst
+   Ojai-DFE block data for chip integration
+   ==========================================================================
+
+=================================
+Ojai-DFE Integration Datasheet
+=================================
+
+Ojai-DFE is a flat hard block, ``ojai_dfe``, in sky130hd with six
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. It runs on two asynchronous
+clocks, rx_clk at 75 MHz and reg_clk at 25 MHz, and on one supply pair,
+vccd1 and vssd1. Port functions and the register map are given in the
+Ojai-DFE Interface Specification. Every figure below names the run that made
+it. Coordinates are in um from the lower left corner of the die.
+
+1 Outline, Pins and Blockages
+=============================
+
+1.1 Outline
+-----------
+
+The outline was fixed at RTL freeze and is given in the table below.
+
+==============================  ===========================================
+Item                            Value
+==============================  ===========================================
+Die                             2862.58 x 1441.60 um (4.127 mm2)
+Core                            2842.34 x 1419.84 um (4.036 mm2), 2:1
+Core origin                     (10.12, 10.88)
+Rows                            522 rows of 2.72 um, 6,179 sites of 0.46 um
+Utilization at the floorplan    46.38% (commit eb22227)
+==============================  ===========================================
+
+1.2 Pins
+--------
+
+Signal pins sit on the die edge in bus order, at a nominal pitch of 8 um
+that is snapped to the routing tracks. The groups are listed in the table
+below, with the span of pin centres along the edge in the final layout of
+commit a55ff93. Bits run south to
+north on the west and east edges and west to east on the south edge.
+
+================  =============================================  =====  =====  ============  ===================
+Interface         Pins, in order                                 Side   Layer  Pitch (um)    Span (um)
+================  =============================================  =====  =====  ============  ===================
+Front end         rx_rst_n, eq_valid, eq_sample[0:99],           west   met3   7.48 to 8.16  y 236.98 to 1204.62
+                  tx_symbol[0:19]
+rx_clk            rx_clk, 6.4 x 3.2 um                           west   met5                 y 722.50
+PCS               dec_valid, dec_symbol[0:19], sqi_mse[0:15]     east   met3   7.48 to 8.16  y 576.98 to 864.62
+reg_clk           reg_clk, 0.6 x 2.4 um                          south  met4                 x 287.50
+Register port     reg_rst_n, csr_req, csr_write, csr_addr[0:7],  south  met2   7.82 to 8.28  x 296.01 to 639.63
+                  csr_wdata[0:15], csr_ack, csr_rdata[0:15]
+Test controls     scan_en, scan_mode, scan_in[0], scan_out[0]    south  met2   7.82 to 8.28  x 647.91 to 671.83
+Chains 1 to 15    scan_in[i], scan_out[i], one pair per strip    south  met2   7.82 in pair  x 752.33 to 2784.15
+================  =============================================  =====  =====  ============  ===================
+
+The front end and PCS groups are centred at mid-height of the die. The
+register port group is centred one sixth of the core width from the west
+core edge, and the chain pairs sit at the centres of 15 equal strips east of
+it (section 4).
+Signal pins are 0.8 x 0.3 um on met3 and 0.14 x 0.49 um on met2.
+
+1.3 Macros
+----------
+
+The six SRAMs stand in three columns in the east two thirds of the core.
+Each is 479.78 x 397.50 um, and its origin and orientation are given in the
+table below.
+
+================================================  ====================  ===========
+Instance                                          Origin (um)           Orientation
+================================================  ====================  ===========
+g_detector[0].u_viterbi_detector.u_sram_low       (1125.16, 81.60)      R0
+g_detector[0].u_viterbi_detector.u_sram_high      (1125.16, 962.88)     MX
+g_detector[1].u_viterbi_detector.u_sram_low       (1665.20, 81.60)      R0
+g_detector[1].u_viterbi_detector.u_sram_high      (1665.20, 962.88)     MX
+g_detector[2].u_viterbi_detector.u_sram_low       (2205.24, 81.60)      R0
+g_detector[2].u_viterbi_detector.u_sram_high      (2205.24, 962.88)     MX
+================================================  ====================  ===========
+
+1.4 Blockages
+-------------
+
+The block routes on met1 to met5 over its whole area, so the top level must
+treat the outline as blocked on every routing layer. The fixed shapes inside
+it are listed in the table below, as drawn in the final layout of commit
+a55ff93.
+
+===================  =====  ==========================================================
+Shape                Layer  Extent
+===================  =====  ==========================================================
+Macro halos          all    4 um around each SRAM, free of standard cells
+Trunk lane           met5   y 718.88 to 736.32 over the full core width, free of
+                            straps. The rx_clk trunk is 3.2 um wide at y 725.90
+met5 straps          met5   1.6 um wide, 52 of each supply at a pitch of 27.2 um,
+                            vssd1 and vccd1 alternating every 13.6 um, from x 10.12
+                            to 2852.46
+met4 straps          met4   1.6 um wide at a pitch of 27.14 um, the first 13.57 um
+                            from the west core edge
+Rails                met1   0.48 um on every row
+===================  =====  ==========================================================
+
+Clock nets above the leaves also run on met5 between the straps, at 3.2 um
+width with twice the minimum spacing.
+
+2 Clocks
+========
+
+Both clocks are propagated through trees built inside the block. Insertion
+delay is the latest rising arrival at a register or macro clock pin, and
+skew is the spread of those arrivals. The figures are given in the table
+below.
+
+=======  ======  ======================  ======================  =====================================
+Clock    Period  Insertion ss / tt / ff  Skew ss / tt / ff       Source
+=======  ======  ======================  ======================  =====================================
+rx_clk   13.333  3.740 / 1.895 / 1.290   0.415 / 0.232 / 0.175   make check-clocks with the parasitics
+                                                                 of the sign-off run, commit eb22227
+reg_clk  40.0    0.828 / n/a / 0.318     0.146 / n/a / 0.057     ECO stage report, router parasitics,
+                                                                 commit a55ff93
+=======  ======  ======================  ======================  =====================================
+
+All times are in ns, and the slow corner carries the 1.155 late cell derate.
+rx_clk is held to 3.5 ns of insertion delay and 0.6 ns of skew, and misses
+the insertion limit at ss (section 7). reg_clk has no limit of its own and
+was reported only at the slow and fast corners.
+
+Port budgets count from the mean register arrival of each clock, so the
+block's insertion delay is not charged to the ports. The top level must
+therefore deliver rx_clk to the block's pin earlier than to its own flops on
+eq_valid, eq_sample, tx_symbol, dec_valid, dec_symbol and sqi_mse, by the
+block's mean rx_clk arrival, and reg_clk earlier than to its flops on csr_*
+by the mean reg_clk arrival. The mean arrivals are not recorded yet. Each
+lies below the insertion delay of the table by less than the skew. The two
+clocks need no balance between them, because every crossing inside the
+block is synchronized.
+
+3 Port Budgets and Resets
+=========================
+
+3.1 Port Budgets
+----------------
+
+The external delays that the top level may use are listed in the table
+below. The internal share is what remains after the setup uncertainty of
+0.4 ns, and every minimum delay is 0.0 ns. scan_en and scan_mode are held
+constant in each mode and carry no budget.
+
+=========================================  =======  ======  ========  ========  =====
+Ports                                      Clock    Period  External  Internal  Mode
+                                                    (ns)    (ns)      (ns)
+=========================================  =======  ======  ========  ========  =====
+eq_valid, eq_sample (in)                   rx_clk   13.333  5.3       7.633     func
+tx_symbol (in)                             rx_clk   13.333  6.7       6.233     func
+dec_valid, dec_symbol, sqi_mse (out)       rx_clk   13.333  5.3       7.633     func
+csr_* (in and out)                         reg_clk  40.0    20.0      19.6      func
+scan_in[1:15], scan_out[1:15]              rx_clk   13.333  6.7       6.233     func
+scan_in[0], scan_out[0]                    reg_clk  40.0    20.0      19.6      both
+All rx_clk ports                           rx_clk   40.0    20.0      19.6      shift
+csr_* (in and out)                         reg_clk  40.0    20.0      19.6      shift
+=========================================  =======  ======  ========  ========  =====
+
+Each port meets a register at its edge through a buffer. The drive assumed
+at every input is a sky130_fd_sc_hd__buf_2, and the load on every output is
+10 fF. The reset pins and the register port crossings are bounded by a
+maximum delay of 13.3 ns and have no hold check.
+
+3.2 Resets
+----------
+
+Both reset pins are active low, asserted asynchronously and released through
+a two-flop synchronizer in every domain that uses them. The register
+handshake and the configuration registers see the other domain's reset only
+as a synchronous clear. The effect of each pin alone is given in the table
+below.
+
+=========  ===================================================  ==============================
+Pin        Clears                                               Keeps
+=========  ===================================================  ==============================
+rx_rst_n   Datapath, transmit history, every coefficient (H0    FREEZE, STEP and OFFSET
+           to 0x2000), STATUS, SQI_LAST and the rx side of the
+           handshake. The outputs are 0 from the assertion
+           through cycle 58 after the release
+reg_rst_n  Port registers, csr_ack, csr_rdata and the reg side  Datapath, output latency, H0
+           of the handshake. FREEZE, STEP, OFFSET and every     to H2 and T[12] to T[19]
+           E[w] take their reset values on the third rx_clk
+           edge after the pin falls
+=========  ===================================================  ==============================
+
+At power-up both resets must be asserted together, with both clocks running
+for at least five rx_clk and five reg_clk cycles. A host that has seen
+csr_ack high must drop csr_req while reg_rst_n is asserted, because a request
+still high after the reset is taken as a new one.
+
+4 Scan
+======
+
+The flow replaces every flop by its scan twin and stitches 16 chains by
+location. No chain crosses a domain, so there are no lockup latches, and the
+last flop of each chain has an asynchronous reset so that scan_out is known
+after reset in func. The chains are listed in the table below, with their
+pins on the south edge.
+
+=====  ============  =======  =====  ===========  ============
+Chain  Ports         Clock    Flops  scan_in x    scan_out x
+=====  ============  =======  =====  ===========  ============
+0      [0]           reg_clk  78     664.01       671.83
+1      [1]           rx_clk   688    752.33       760.15
+2      [2]           rx_clk   689    896.77       904.59
+3      [3]           rx_clk   689    1041.21      1049.49
+4      [4]           rx_clk   689    1185.65      1193.93
+5      [5]           rx_clk   689    1330.55      1338.37
+6      [6]           rx_clk   689    1474.99      1482.81
+7      [7]           rx_clk   689    1619.43      1627.71
+8      [8]           rx_clk   688    1764.33      1772.15
+9      [9]           rx_clk   689    1908.77      1916.59
+10     [10]          rx_clk   689    2053.21      2061.49
+11     [11]          rx_clk   689    2197.65      2205.93
+12     [12]          rx_clk   689    2342.55      2350.37
+13     [13]          rx_clk   689    2486.99      2494.81
+14     [14]          rx_clk   689    2631.43      2639.71
+15     [15]          rx_clk   689    2776.33      2784.15
+=====  ============  =======  =====  ===========  ============
+
+The 10,411 flops are those of the placement of commit a55ff93. In the run
+of commit eb22227 all 16 chains shifted a pattern through the final netlist
+in simulation.
+
+Shift runs both clocks at 40 ns (25 MHz). The test controls take the values
+in the table below.
+
+=====  =======  =========  ==========  ==========
+Mode   scan_en  scan_mode  rx_clk      reg_clk
+=====  =======  =========  ==========  ==========
+func   0        0          13.333 ns   40 ns
+shift  1        1          40 ns       40 ns
+=====  =======  =========  ==========  ==========
+
+scan_en is also the test enable of every clock gate, so all gates are
+transparent in shift. With scan_mode at 1 the reset synchronizers pass the
+reset pins straight through and the SRAM chip selects are held inactive.
+Only these two modes are constrained, and no test patterns are part of the
+block.
+
+5 Power
+=======
+
+5.1 Supplies and Grid
+---------------------
+
+vccd1 and vssd1 are pins on the block's met5 straps, 52 straps for each
+supply across the full core width. The grid is given in the table below.
+
+=====  ===========  ==========  ==========  ======================================
+Layer  Direction    Width (um)  Pitch (um)  Placement
+=====  ===========  ==========  ==========  ======================================
+met1   horizontal   0.48        row         Rails on every row
+met4   vertical     1.6         27.14       First strap 13.57 um from the core edge
+met5   horizontal   1.6         27.2        26 straps from each of the south and
+                                            north core edges, first 13.6 um from
+                                            the edge, none in the trunk lane
+=====  ===========  ==========  ==========  ======================================
+
+met1 joins met4 and met4 joins met5. Each SRAM's met4 ring is joined to the
+met5 straps that cross it.
+
+5.2 Drop and Power
+------------------
+
+The static drop on each rail may be 2% of the supply in all, and the drops of
+the block and of the chip grid add. Sign-off took every met5 strap as a feed
+point, so the block's figure is its own share and the rest is left to the
+chip grid that feeds the straps. The figures are given in the table below.
+
+=====================================  ==================================  ==============
+Figure                                 Value                               Run
+=====================================  ==================================  ==============
+Block's own static drop, vccd1         0.015%                              eb22227
+Block's own static drop, vssd1         0.010%                              eb22227
+Left to the chip grid, vccd1           1.985% (35.7 mV at 1.80 V)          eb22227
+Left to the chip grid, vssd1           1.990% (35.8 mV at 1.80 V)          eb22227
+Power, whole block                     121.7 mW                            eb22227
+Power per SRAM                         1.99 to 2.01 mW (estimate)          eb22227
+Power, six SRAMs                       12.0 mW (estimate)                  a55ff93
+=====================================  ==================================  ==============
+
+Power is that of the sign-off power check on the workload run of the
+testbench at the typical corner, with the parasitics of the final layout.
+Glitch power is left out. The limit per SRAM is 5 mW and 30 mW for the six.
+
+6 SRAM Estimates
+================
+
+Only a typical Liberty view exists for the macro, so the figures in the table
+below are estimates. Timing figures carry the 1.155 grade derate and a
+further 10% on the SRAM's own arcs.
+
+====================================================  ================  ======================================
+Figure                                                Value             Source
+====================================================  ================  ======================================
+clk1 to dout1, typical view at 27.6 fF                0.484 ns          Block Specification, section 7.2
+Half-cycle read, left after derates and 0.6 ns skew   4.684 ns          Block Specification, section 7.2
+Energy per clock edge and port                        9.59 pJ           Block Specification, section 7.4
+Power per SRAM on the workload                        1.99 to 2.01 mW   sign-off power, eb22227
+====================================================  ================  ======================================
+
+The address and write mask pins are repaired against a run-time view with a
+0.08 ns transition limit in place of the view's 0.04 ns, which no sky130hd
+cell reaches at the slow corner. Sign-off lists these 120 pins as macro pin
+exceptions.
+
+7 Open Items
+============
+
+The targets that the block still misses are given in the table below.
+
+==================================================  ============  ============  =======
+Item                                                Measured      Limit         Run
+==================================================  ============  ============  =======
+rx_clk insertion delay at ss                        3.740 ns      3.5 ns        eb22227
+Clock nets above the leaves that break the trunk    6 of 279      0             eb22227
+rule
+Signal nets on met5                                 1 (net673)    0             eb22227
+Logic cells                                         83,445        about 38,000  eb22227
+==================================================  ============  ============  =======
+
+The insertion delay is set by six inverter stages from the west pin to a tap
+and three tree levels under each tap. The router moved five of the six trunk
+nets that break the rule onto met3 for more than 5 um. net673 is a scan
+enable that the router's antenna cure bridged on met5.
+
+8 Grade Set-up and Constraints
+==============================
+
+The grade set-up scripts are sourced by the SDC of each mode, so that the
+block and the top level read the same derates, limits and layer rules.
