@@ -25,6 +25,12 @@ GATE_SIM = $(SIM_CMD) sim -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify --timescale 1
            --threads $(THREADS) --seed 1 \
            -v $(CELL_VERILOG)/primitives.v -v $(CELL_VERILOG)/sky130_fd_sc_hd.v $(SIM_MODELS)
 
+# The netlist with supply pins is only elaborated, against the kit's cell
+# models and the SRAM's own model, both with their supply ports
+POWER_ELAB = $(SIM_CMD) elab -DUSE_POWER_PINS -DFUNCTIONAL -DUNIT_DELAY=\#1 --timescale 1ns/1ps \
+             --threads $(THREADS) -v $(CELL_VERILOG)/primitives.v -v $(CELL_VERILOG)/sky130_fd_sc_hd.v \
+             -v $(SRAM_DIR)/verilog/$(SRAM).v
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
