@@ -1,12 +1,11 @@
 # ============================================================================
 # backend.mk
-# Clock tree, routing, GDS and hand-off views
+# Clock tree, routing and GDS
 # ============================================================================
 
 include tools/backend.mk
 
 FINAL        := $(BUILD)/final
-VIEWS        := $(FINAL)/views
 REPORTS      := $(LAYOUT)/reports
 
 LIB_DIR      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -91,25 +90,8 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/image.tcl
 	    openroad -no_init -exit flow/image.tcl > $(LOGS)/image_final.log 2>&1 || { tail -20 $(LOGS)/image_final.log; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Hand-off views
+# Back end
 # ----------------------------------------------------------------------------
-
-# One session for each corner, because with several loaded the fast model
-# takes the slow clock-to-output
-define view_corner
-$(VIEWS)/$(TOP)_$(1).lib: $(FINAL)/$(TOP).def flow/views.tcl $(FUNC_SDC) $(2) $(SRAM_LIB) $(3)
-	@mkdir -p $(VIEWS) $(LOGS)
-	IN_DB=$(abspath $(FINAL)/$(TOP).odb) VIEW_DIR=$(abspath $(VIEWS)) VIEW_CORNER=$(1) \
-	    VIEW_LIB_FILES="$(abspath $(2) $(SRAM_LIB))" VIEW_RCX=$(3) SIGNOFF_ROLE=$(4) $(5) \
-	    $(PNR_CMD) flow/views.tcl > $(LOGS)/views_$(1).log 2>&1 || { tail -20 $(LOGS)/views_$(1).log; exit 1; }
-endef
-
-$(eval $(call view_corner,ss_100C_1v60,$(SLOW_LIB),$(RCX_MAX),slow,))
-$(eval $(call view_corner,tt_025C_1v80,$(TYP_LIB),$(RCX_NOM),typical,VIEW_ABSTRACT=1))
-$(eval $(call view_corner,ff_n40C_1v95,$(FAST_LIB),$(RCX_MIN),fast,))
-
-.PHONY: views
-views: $(addprefix $(VIEWS)/$(TOP)_,ss_100C_1v60.lib tt_025C_1v80.lib ff_n40C_1v95.lib) $(SRAM_ANTENNA_LEF)
 
 .PHONY: backend
 backend: gds views

@@ -1,15 +1,16 @@
 # ============================================================================
 # views.tcl
-# Hand-off views of the final layout at one corner
+# Parasitics and derated clock arrivals at one corner
 # ============================================================================
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] settings.tcl]
 
-set top    $::env(TOP)
-set corner $::env(VIEW_CORNER)
-set dir    $::env(VIEW_DIR)
-file mkdir $dir
+set top        $::env(TOP)
+set corner     $::env(VIEW_CORNER)
+set dir        $::env(VIEW_DIR)
+set report_dir $::env(REPORT_DIR)
+file mkdir $dir $report_dir
 
 foreach lib $::env(VIEW_LIB_FILES) {
     read_liberty $lib
@@ -17,14 +18,16 @@ foreach lib $::env(VIEW_LIB_FILES) {
 read_db $::env(IN_DB)
 
 # The timing model counts the SDC's driving cell into every arc, so the
-# views are written from a copy of the SDC without it
+# views are timed with a copy of the SDC without it
 set file [open $::env(SDC_FILE)]
 set lines [split [read $file] \n]
 close $file
-set file [open $dir/${top}_views.sdc w]
+set sdc $report_dir/views_$corner.sdc
+set file [open $sdc w]
 puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
 close $file
-read_sdc $dir/${top}_views.sdc
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -35,20 +38,29 @@ extract_parasitics -ext_model_file $::env(VIEW_RCX)
 write_spef $dir/${top}_$corner.spef
 read_spef $dir/${top}_$corner.spef
 
-# ----------------------------------------------------------------------------
-# Timing model
-# ----------------------------------------------------------------------------
-
-write_timing_model -library_name ${top}_$corner -cell_name $top $dir/${top}_$corner.lib
-report_checks -path_delay min_max -digits 3 > $dir/${top}_${corner}_checks.txt
+report_checks -path_delay min_max -digits 3 > $report_dir/views_${corner}_checks.txt
 
 # ----------------------------------------------------------------------------
-# Abstract and netlist
+# Derated clock arrivals
 # ----------------------------------------------------------------------------
 
-# Written once, from the typical session
-if {[info exists ::env(VIEW_ABSTRACT)]} {
-    write_abstract_lef -bloat_occupied_layers $dir/$top.lef
-    write_verilog $dir/$top.v
-    write_verilog -include_pwr_gnd $dir/${top}_power.v
+# Earliest early and latest late arrival at the clock pins of the registers
+# and SRAMs of each clock, with the SDC's derates, against which the model
+# session judges its clock tree arcs
+set file [open $report_dir/views_${corner}_arrivals.txt w]
+foreach clock {rx_clk reg_clk} {
+    set earliest  1e9
+    set latest   -1e9
+    set pins [all_registers -clock $clock -clock_pins]
+    foreach pin $pins {
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e3} {
+            error "no $clock arrival at [get_full_name $pin]"
+        }
+        set earliest [expr {min($earliest, $early)}]
+        set latest   [expr {max($latest, $late)}]
+    }
+    puts $file [format "%s %d %.4f %.4f" $clock [llength $pins] $earliest $latest]
 }
+close $file

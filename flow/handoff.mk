@@ -1,0 +1,154 @@
+# ============================================================================
+# handoff.mk
+# Hand-off package of the final layout
+# ============================================================================
+
+HANDOFF        := $(BUILD)/handoff
+HANDOFF_LOGS   := $(LOGS)/handoff
+HANDOFF_CHECKS  = $(CHECKS)/handoff
+FINAL_DB       := $(FINAL)/$(TOP).odb
+
+VIEW_CORNERS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES  := func shift
+
+# Generator of the hand-off SDC, run by the layout tool on the final database
+# once for each mode. While it is empty the flow's own SDC is copied, and the
+# manifest marks the copy as a stand-in.
+HANDOFF_SDC_SCRIPT :=
+HANDOFF_SDC_CORNER := ss_100C_1v60
+
+GRADE_SCRIPTS  := $(sort $(shell find constraints/grade -type f 2>/dev/null))
+
+HANDOFF_FILES  := $(TOP).gds $(TOP).v $(TOP)_power.v $(TOP).lef \
+                  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+                  $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) \
+                  $(patsubst constraints/%,%,$(GRADE_SCRIPTS))
+
+# ----------------------------------------------------------------------------
+# Run records
+# ----------------------------------------------------------------------------
+
+HANDOFF_COMMIT := $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
+HANDOFF_RUN    := $(shell date -u +%Y-%m-%dT%H:%M:%SZ)
+
+# Commit and run that made a hand-off file, collected by the manifest
+define record_run
+	@mkdir -p $(HANDOFF_LOGS)
+	@printf '%-19s  %-20s  %s\n' '$(HANDOFF_COMMIT)' '$(HANDOFF_RUN)' '$(2)' > $(HANDOFF_LOGS)/$(subst /,_,$(1)).run
+endef
+
+# ----------------------------------------------------------------------------
+# Timing models and parasitics
+# ----------------------------------------------------------------------------
+
+# Cell derates of the SDC by corner role (section Derates), folded into
+# run-time copies of the libraries for the model. The SRAM copies take the
+# SDC's further 10% each way for its typical-only view.
+LATE_slow      := 1.155
+LATE_typical   := 1.05
+LATE_fast      := 1.05
+EARLY          := 0.95
+SRAM_MARGIN    := 0.10
+DERATED        := $(KIT)/derated
+
+# Library copy: source, factor, name suffix, copy, corner
+derate_lib = $(PYTHON) flow/derate_lib.py --factor $(2) --suffix $(3) $(1) $(DERATED)/$(4) >> $(HANDOFF_LOGS)/views_$(5).log
+product    = $(shell awk 'BEGIN { print $(1) * ($(2)) }')
+
+# Parasitics and the derated reference in one session, then the model in a
+# second one from the library copies. One corner a session, because with
+# several loaded the fast model takes the slow clock-to-output.
+define view_corner
+$(HANDOFF)/$(TOP)_$(1).lib $(HANDOFF)/$(TOP)_$(1).spef &: $(FINAL)/$(TOP).def flow/views.tcl flow/model.tcl \
+        flow/derate_lib.py flow/settings.tcl $(FUNC_SDC) $(2) $(SRAM_LIB) $(3)
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS) $(DERATED)
+	IN_DB=$(abspath $(FINAL_DB)) VIEW_DIR=$(abspath $(HANDOFF)) VIEW_CORNER=$(1) \
+	    VIEW_LIB_FILES="$(abspath $(2) $(SRAM_LIB))" VIEW_RCX=$(3) SIGNOFF_ROLE=$(4) \
+	    $(PNR_CMD) flow/views.tcl > $(HANDOFF_LOGS)/views_$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/views_$(1).log; exit 1; }
+	@! grep -E '$(PNR_STOP)' $(HANDOFF_LOGS)/views_$(1).log
+	$(call derate_lib,$(2),$(LATE_$(4)),late,cells_$(1)_late.lib,$(1))
+	$(call derate_lib,$(2),$(EARLY),early,cells_$(1)_early.lib,$(1))
+	$(call derate_lib,$(SRAM_LIB),$(call product,$(LATE_$(4)),1 + $(SRAM_MARGIN)),late,sram_$(1)_late.lib,$(1))
+	$(call derate_lib,$(SRAM_LIB),$(call product,$(EARLY),1 - $(SRAM_MARGIN)),early,sram_$(1)_early.lib,$(1))
+	IN_DB=$(abspath $(FINAL_DB)) VIEW_DIR=$(abspath $(HANDOFF)) VIEW_CORNER=$(1) SIGNOFF_ROLE=$(4) \
+	    MODEL_LATE_LIBS="$(abspath $(DERATED)/cells_$(1)_late.lib $(DERATED)/sram_$(1)_late.lib)" \
+	    MODEL_EARLY_LIBS="$(abspath $(DERATED)/cells_$(1)_early.lib $(DERATED)/sram_$(1)_early.lib)" \
+	    $(PNR_CMD) flow/model.tcl > $(HANDOFF_LOGS)/model_$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/model_$(1).log; exit 1; }
+	@! grep -E '$(PNR_STOP)' $(HANDOFF_LOGS)/model_$(1).log
+	@grep '^clock tree arc' $(HANDOFF_LOGS)/model_$(1).log
+	$(call record_run,$(TOP)_$(1).lib,timing model at $(1))
+	$(call record_run,$(TOP)_$(1).spef,extraction at $(1))
+endef
+
+$(eval $(call view_corner,ss_100C_1v60,$(SLOW_LIB),$(RCX_MAX),slow))
+$(eval $(call view_corner,tt_025C_1v80,$(TYP_LIB),$(RCX_NOM),typical))
+$(eval $(call view_corner,ff_n40C_1v95,$(FAST_LIB),$(RCX_MIN),fast))
+
+# ----------------------------------------------------------------------------
+# Abstract and netlists
+# ----------------------------------------------------------------------------
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_power.v &: $(FINAL)/$(TOP).def flow/abstract.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	IN_DB=$(abspath $(FINAL_DB)) VIEW_DIR=$(abspath $(HANDOFF)) \
+	    $(PNR_CMD) flow/abstract.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/abstract.log; exit 1; }
+	@grep '^abstract cover' $(HANDOFF_LOGS)/abstract.log
+	$(call record_run,$(TOP).lef,abstract)
+	$(call record_run,$(TOP).v,netlist without supply pins)
+	$(call record_run,$(TOP)_power.v,netlist with supply pins)
+
+# ----------------------------------------------------------------------------
+# GDS, constraints and grade set-up
+# ----------------------------------------------------------------------------
+
+$(HANDOFF)/$(TOP).gds: $(FINAL)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call record_run,$(@F),copy of the merged GDS in $(FINAL))
+
+$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(FINAL)/$(TOP).def \
+        $(if $(HANDOFF_SDC_SCRIPT),$(HANDOFF_SDC_SCRIPT) $(HANDOFF)/$(TOP)_$(HANDOFF_SDC_CORNER).spef $(GRADE_SCRIPTS))
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+ifeq ($(HANDOFF_SDC_SCRIPT),)
+	cp $< $@
+	$(call record_run,$(@F),stand-in: copy of $<)
+else
+	IN_DB=$(abspath $(FINAL_DB)) LIB_FILES="$(abspath $(SLOW_LIB) $(SRAM_LIB))" \
+	    SPEF=$(abspath $(HANDOFF)/$(TOP)_$(HANDOFF_SDC_CORNER).spef) CORNER=$(HANDOFF_SDC_CORNER) MODE=$* \
+	    OUT_SDC=$(abspath $@) $(PNR_CMD) $(HANDOFF_SDC_SCRIPT) > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/sdc_$*.log; exit 1; }
+	$(call record_run,$(@F),$(HANDOFF_SDC_SCRIPT) in mode $* at $(HANDOFF_SDC_CORNER))
+endif
+
+$(HANDOFF)/grade/%: constraints/grade/%
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call record_run,grade/$*,copy of $<)
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+
+$(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	@{ echo "Hand-off of $(TOP) from $(FINAL_DB), sha256 $$(sha256sum $(FINAL_DB) | cut -d' ' -f1)"; \
+	   echo; \
+	   printf '%-28s  %11s  %-19s  %-20s  %s\n' file bytes commit run step; \
+	   for name in $(HANDOFF_FILES); do \
+	       record=$(HANDOFF_LOGS)/$$(echo $$name | tr / _).run; \
+	       test -s $$record || { echo "no run record $$record" >&2; exit 1; }; \
+	       printf '%-28s  %11d  %s\n' $$name $$(stat -c %s $(HANDOFF)/$$name) "$$(cat $$record)"; \
+	   done; \
+	   $(if $(GRADE_SCRIPTS),,echo; echo "No grade set-up scripts: constraints/grade holds none at this commit.";) \
+	   echo; \
+	   echo "sha256"; \
+	   cd $(HANDOFF) && sha256sum $(HANDOFF_FILES); } > $@.new
+	@mv $@.new $@
+	@cat $@
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff views
+handoff: $(HANDOFF)/manifest.txt
+views: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) $(HANDOFF)/$(TOP).lef $(SRAM_ANTENNA_LEF)
