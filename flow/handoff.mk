@@ -152,3 +152,27 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 .PHONY: handoff views
 handoff: $(HANDOFF)/manifest.txt
 views: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) $(HANDOFF)/$(TOP).lef $(SRAM_ANTENNA_LEF)
+
+# ----------------------------------------------------------------------------
+# Read-back
+# ----------------------------------------------------------------------------
+
+.PHONY: check-handoff check-handoff-scan check-handoff-power $(addprefix check-handoff-,$(VIEW_CORNERS))
+check-handoff: $(addprefix check-handoff-,$(VIEW_CORNERS)) check-handoff-scan check-handoff-power
+
+# The abstract and each timing model under a small top in the layout tool's timer
+$(addprefix check-handoff-,$(VIEW_CORNERS)): check-handoff-%: $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_%.lib \
+        flow/handoff_read.tcl flow/handoff_top.v flow/settings.tcl
+	$(call run_check,VIEW_CORNER=$* TECH_LEF=$(TECH_LEF) HANDOFF_LEF=$(abspath $(HANDOFF)/$(TOP).lef) \
+	    HANDOFF_LIB=$(abspath $(HANDOFF)/$(TOP)_$*.lib) $(PNR_CMD) flow/handoff_read.tcl,$(HANDOFF_CHECKS)/read_$*.log)
+
+# The plain netlist shifts every scan chain in the simulator
+check-handoff-scan: $(HANDOFF)/$(TOP).v $(SCAN_CHAINS)
+	$(call run_check,$(GATE_SIM) $< tb/scan_shift_tb.sv --top scan_shift_tb +chains=$(SCAN_CHAINS),$(HANDOFF_CHECKS)/scan.log)
+
+# The netlist with supply pins elaborates against the kit's powered models
+check-handoff-power: $(HANDOFF)/$(TOP)_power.v
+	@mkdir -p $(HANDOFF_CHECKS)
+	@$(POWER_ELAB) $< --top $(TOP) > $(HANDOFF_CHECKS)/power.log 2>&1 \
+	    || { grep -m 10 'error' $(HANDOFF_CHECKS)/power.log; echo "FAIL  power_netlist  see $(HANDOFF_CHECKS)/power.log"; exit 1; }
+	@echo "PASS  power_netlist  $(notdir $<) elaborates with supply pins on every instance"
