@@ -149,9 +149,16 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff views
+COMMITTED_VIEWS := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
+
+.PHONY: handoff views update-views
 handoff: $(HANDOFF)/manifest.txt
-views: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) $(HANDOFF)/$(TOP).lef $(SRAM_ANTENNA_LEF)
+views: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) $(SRAM_ANTENNA_LEF)
+
+# The abstract and the timing models are kept in views/ as well, where
+# sign-off compares them with the ones just built
+update-views: views
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/
 
 # ----------------------------------------------------------------------------
 # Read-back

@@ -89,6 +89,19 @@ stage  = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The abstract and the timing models in views/ are those of make handoff on
+# the final layout, refreshed with make update-views
+[[rebuilt]]
+committed = "views/ojai_dfe.lef"
+built     = "build/handoff/ojai_dfe.lef"
+
+[[rebuilt]]
+committed = "views/ojai_dfe_*.lib"
+built     = "build/handoff/ojai_dfe_*.lib"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]
