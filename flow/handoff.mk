@@ -107,7 +107,7 @@ $(HANDOFF)/$(TOP).gds: $(FINAL)/$(TOP).gds
 	$(call record_run,$(@F),copy of the merged GDS in $(FINAL))
 
 $(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(FINAL)/$(TOP).def \
-        $(if $(HANDOFF_SDC_SCRIPT),$(HANDOFF_SDC_SCRIPT) $(HANDOFF)/$(TOP)_$(HANDOFF_SDC_CORNER).spef $(GRADE_SCRIPTS))
+        $(if $(HANDOFF_SDC_SCRIPT),$(HANDOFF_SDC_SCRIPT) $(HANDOFF)/$(TOP)_$(HANDOFF_SDC_CORNER).spef)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 ifeq ($(HANDOFF_SDC_SCRIPT),)
 	cp $< $@
