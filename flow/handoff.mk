@@ -183,3 +183,26 @@ check-handoff-power: $(HANDOFF)/$(TOP)_power.v
 	@$(POWER_ELAB) $< --top $(TOP) > $(HANDOFF_CHECKS)/power.log 2>&1 \
 	    || { grep -m 10 'error' $(HANDOFF_CHECKS)/power.log; echo "FAIL  power_netlist  see $(HANDOFF_CHECKS)/power.log"; exit 1; }
 	@echo "PASS  power_netlist  $(notdir $<) elaborates with supply pins on every instance"
+
+# The netlist with each SPEF and SDC, timed flat as the top will time it
+FLAT_RUNS := $(addsuffix .func,$(VIEW_CORNERS)) ss_100C_1v60.shift
+
+.PHONY: $(addprefix check-handoff-flat-,$(FLAT_RUNS))
+check-handoff: $(addprefix check-handoff-flat-,$(FLAT_RUNS))
+
+$(addprefix check-handoff-flat-,$(FLAT_RUNS)): check-handoff-flat-%: $(HANDOFF)/$(TOP).v $(HANDOFF)/manifest.txt \
+        flow/handoff_flat.tcl $(SRAM_LIB)
+	$(call run_check,FLAT_RUN=$* SIGNOFF_ROLE=$(role_$(basename $*)) \
+	    FLAT_LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(basename $*).lib $(abspath $(SRAM_LIB))" \
+	    HANDOFF_NETLIST=$(abspath $(HANDOFF)/$(TOP).v) HANDOFF_SPEF=$(abspath $(HANDOFF)/$(TOP)_$(basename $*).spef) \
+	    HANDOFF_SDC=$(abspath $(HANDOFF)/$(TOP)_$(subst .,,$(suffix $*)).sdc) \
+	    $(PNR_CMD) flow/handoff_flat.tcl,$(HANDOFF_CHECKS)/flat_$*.log)
+	@! grep -E '$(PNR_STOP)' $(HANDOFF_CHECKS)/flat_$*.log
+
+# The GDS in KLayout, against the abstract's outline and the layout's cells
+.PHONY: check-handoff-gds
+check-handoff: check-handoff-gds
+
+check-handoff-gds: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef flow/handoff_gds.py
+	$(call run_check,$(PYTHON) flow/handoff_gds.py --gds $(HANDOFF)/$(TOP).gds --top $(TOP) \
+	    --lef $(HANDOFF)/$(TOP).lef --def $(FINAL)/$(TOP).def,$(HANDOFF_CHECKS)/gds.log)
