@@ -55,15 +55,19 @@ DERATED        := $(KIT)/derated
 derate_lib = $(PYTHON) flow/derate_lib.py --factor $(2) --suffix $(3) $(1) $(DERATED)/$(4) >> $(HANDOFF_LOGS)/views_$(5).log
 product    = $(shell awk 'BEGIN { print $(1) * ($(2)) }')
 
-# Parasitics and the derated reference in one session, then the model in a
-# second one from the library copies. One corner a session, because with
+# The parasitics come from OpenROAD's extraction, as the sign-off command's
+# do. The derated reference is timed in one session and the model written in
+# a second one from the library copies. One corner a session, because with
 # several loaded the fast model takes the slow clock-to-output.
 define view_corner
-$(HANDOFF)/$(TOP)_$(1).lib $(HANDOFF)/$(TOP)_$(1).spef &: $(FINAL)/$(TOP).def flow/views.tcl flow/model.tcl \
-        flow/derate_lib.py flow/settings.tcl $(FUNC_SDC) $(2) $(SRAM_LIB) $(3)
+$(HANDOFF)/$(TOP)_$(1).lib $(HANDOFF)/$(TOP)_$(1).spef &: $(FINAL)/$(TOP).def flow/extract.tcl flow/views.tcl \
+        flow/model.tcl flow/derate_lib.py flow/settings.tcl $(FUNC_SDC) $(2) $(SRAM_LIB) $(3)
 	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS) $(DERATED)
+	IN_DEF=$(abspath $(FINAL)/$(TOP).def) VIEW_CORNER=$(1) VIEW_RCX=$(3) OUT_SPEF=$(abspath $(HANDOFF)/$(TOP)_$(1).spef) \
+	    openroad -no_splash -no_init -exit flow/extract.tcl > $(HANDOFF_LOGS)/extract_$(1).log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/extract_$(1).log; exit 1; }
 	IN_DB=$(abspath $(FINAL_DB)) VIEW_DIR=$(abspath $(HANDOFF)) VIEW_CORNER=$(1) \
-	    VIEW_LIB_FILES="$(abspath $(2) $(SRAM_LIB))" VIEW_RCX=$(3) SIGNOFF_ROLE=$(4) \
+	    VIEW_LIB_FILES="$(abspath $(2) $(SRAM_LIB))" SIGNOFF_ROLE=$(4) \
 	    $(PNR_CMD) flow/views.tcl > $(HANDOFF_LOGS)/views_$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/views_$(1).log; exit 1; }
 	@! grep -E '$(PNR_STOP)' $(HANDOFF_LOGS)/views_$(1).log
 	$(call derate_lib,$(2),$(LATE_$(4)),late,cells_$(1)_late.lib,$(1))

@@ -1,6 +1,6 @@
 # ============================================================================
 # views.tcl
-# Parasitics and derated clock arrivals at one corner
+# Derated clock arrivals of the final layout at one corner
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -29,15 +29,7 @@ close $file
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 $::env(VIEW_RCX)
-extract_parasitics -ext_model_file $::env(VIEW_RCX)
-write_spef $dir/${top}_$corner.spef
 read_spef $dir/${top}_$corner.spef
-
 report_checks -path_delay min_max -digits 3 > $report_dir/views_${corner}_checks.txt
 
 # ----------------------------------------------------------------------------
