@@ -71,19 +71,19 @@ detailed_placement
 # rx_clk trunk
 # ----------------------------------------------------------------------------
 
-# The trunk runs along the middle band, where the met5 straps leave a gap. It
-# is a binary tree over equal slices of the core, so that every tap sees
-# nearly the same arrival. A driver whose two branches together would run
-# longer than max_span is doubled, one copy for each branch, because one
-# 16x driver on 1.4 mm of trunk misses the 0.5 ns clock transition at ss.
-# Inverters are used, since a buf_16 stage costs about twice an inverter
-# stage at the slow corner.
-set trunk_cell  sky130_fd_sc_hd__clkinv_16
-set root_buffer sky130_fd_sc_hd__clkbuf_16
-set taps        8
-set max_span    800.0
-set trunk_y     [expr {($core_bottom + $core_top) / 2.0}]
-set slice_width [expr {($core_right - $core_left) / $taps}]
+# One inverter beside the west pin drives a feed track to the centre of the
+# core, where two inverters in parallel drive the west and east halves of a
+# met5 spine along the middle band. The taps hang on the spine, so that every
+# tap is the same two stages from the pin with the same polarity. A series
+# driver at a cut of the spine would make the taps beyond it a stage later
+# and inverted.
+set driver_cell   sky130_fd_sc_hd__clkinv_16
+set tap_cell      sky130_fd_sc_hd__clkbuf_16
+set taps_per_half 8
+set taps          [expr {2 * $taps_per_half}]
+set trunk_y       [expr {($core_bottom + $core_top) / 2.0}]
+set centre_x      [expr {($core_left + $core_right) / 2.0}]
+set slice_width   [expr {($core_right - $core_left) / $taps}]
 
 proc slice_of {inst} {
     global core_left slice_width taps dbu
@@ -93,9 +93,9 @@ proc slice_of {inst} {
 }
 
 # Sinks by slice. Each slice has a tap for its flops and SRAM read clocks,
-# and a gate tap beside it that feeds the slice's clock gates directly.
-# Hung on the flops' tree, a gate would push every flop of the slice later
-# by the gate's own delay of about 0.5 ns.
+# and a gate tap beside it that feeds the slice's clock gates. Hung on the
+# flops' tree, a gate would push every flop of the slice later by its own
+# delay of about 0.6 ns.
 set sinks      {}
 set gate_sinks {}
 set gate_flops {}
@@ -143,87 +143,54 @@ set trunk_cells {}
 set trunk_nets  {}
 set tap_nets    {}
 set balance     {}
-set level       {}
+set half_pins   {west {} east {}}
 for {set slice 0} {$slice < $taps} {incr slice} {
     set x [expr {$core_left + ($slice + 0.5) * $slice_width}]
-    set tap [trunk_cell $trunk_cell [dict get $sinks $slice] $x rx_clk_tap_$slice]
-    lappend tap_nets ${tap}_net
-    lappend balance $tap [dict get $sinks $slice]
-    set pins [list $tap/A]
+    set half [expr {$slice < $taps_per_half ? "west" : "east"}]
+    if {[dict exists $sinks $slice]} {
+        set tap [trunk_cell $tap_cell [dict get $sinks $slice] $x rx_clk_tap_$slice]
+        lappend tap_nets ${tap}_net
+        lappend balance $tap [dict get $sinks $slice]
+        dict lappend half_pins $half $tap/A
+    }
     if {[dict exists $gate_sinks $slice]} {
-        set gate_tap [trunk_cell $trunk_cell [dict get $gate_sinks $slice] $x rx_clk_gate_tap_$slice]
+        set gate_tap [trunk_cell $tap_cell [dict get $gate_sinks $slice] $x rx_clk_gate_tap_$slice]
+        lappend tap_nets ${gate_tap}_net
         lappend balance $gate_tap [dict get $gate_flops $slice]
-        lappend pins $gate_tap/A
+        dict lappend half_pins $half $gate_tap/A
     }
-    lappend level [list $x $pins]
-}
-set stages 1
-
-# Branch levels up to the centre
-while {[llength $level] > 1} {
-    set upper {}
-    set index 0
-    foreach {west east} $level {
-        lassign $west west_x west_pins
-        lassign $east east_x east_pins
-        set x    [expr {($west_x + $east_x) / 2.0}]
-        set name rx_clk_branch_${stages}_$index
-        if {$east_x - $west_x > $max_span} {
-            set pins [list [trunk_cell $trunk_cell $west_pins $x ${name}_west]/A \
-                           [trunk_cell $trunk_cell $east_pins $x ${name}_east]/A]
-        } else {
-            set pins [list [trunk_cell $trunk_cell [concat $west_pins $east_pins] $x $name]/A]
-        }
-        lappend upper [list $x $pins]
-        incr index
-    }
-    set level $upper
-    incr stages
 }
 
-# Repeaters from the west pin to the centre. The root next to the pin is a
-# buffer where the inverters alone would leave the taps inverted.
-lassign [lindex $level 0] x pins
-set repeaters [expr {int(ceil(($x - $core_left) / $max_span))}]
-set step [expr {($x - $core_left) / $repeaters}]
-for {set count 1} {$count <= $repeaters} {incr count} {
-    set cell $trunk_cell
-    if {$count == $repeaters} {
-        set x [expr {$core_left + 4.0}]
-        if {($stages + $repeaters) % 2} {
-            set cell $root_buffer
-        }
-    } else {
-        set x [expr {$x - $step}]
-    }
-    set pins [list [trunk_cell $cell $pins $x rx_clk_trunk_$count]/A]
+# Spine drivers at the centre and the root beside the pin
+set spine_pins {}
+foreach half {west east} {
+    lappend spine_pins [trunk_cell $driver_cell [dict get $half_pins $half] $centre_x rx_clk_spine_$half]/A
 }
+trunk_cell $driver_cell $spine_pins [expr {$core_left + 4.0}] rx_clk_root
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-puts "rx_clk trunk: $taps taps, [llength $trunk_cells] cells"
+puts "rx_clk trunk: $taps slices, [llength $trunk_cells] cells"
 
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
 # Each tap grows its own tree, and reg_clk gets a small one at the south edge.
-# Gate outputs are listed too, so that a gate gets a buffer where its flops
-# would otherwise miss the clock-pin transition. The builder prices wires at
-# the default rule, so its spans are cut short to leave room for the heavier
-# trunk rule that routing gives the nets above the leaves.
-set gate_nets [lmap gate $gates { [[$gate findITerm GCLK] getNet] getName }]
+# A clock gate drives its flops without a buffer, as a leaf of the tree. A
+# slice is 1.4 mm tall with its tap at mid-height, so spans of up to 800 um
+# and clusters of at most 32 sinks keep most trees to two levels.
 set trunk_nets [concat rx_clk [lmap net $trunk_nets { if {$net in $tap_nets} continue; set net }]]
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
 
-set max_branch 400
+set max_branch 800
 set tree_options {}
 if {[info exists ::env(CTS_OPTIONS)]} {
     set tree_options $::env(CTS_OPTIONS)
 }
-clock_tree_synthesis -clk_nets [concat $tap_nets $gate_nets reg_clk] -distance_between_buffers $max_branch \
-    -apply_ndr none {*}$tree_options
+clock_tree_synthesis -clk_nets [concat $tap_nets reg_clk] -distance_between_buffers $max_branch \
+    -apply_ndr none -sink_clustering_size 32 {*}$tree_options
 report_cts -out_file $::env(REPORT_DIR)/cts_trees.txt
 
 # ----------------------------------------------------------------------------
@@ -231,7 +198,7 @@ report_cts -out_file $::env(REPORT_DIR)/cts_trees.txt
 # ----------------------------------------------------------------------------
 
 # The trees of the taps are built apart and differ in depth. A delay cell
-# ahead of an early tap and the size of the tap inverter bring the mean
+# ahead of an early tap and the size of the tap buffer bring the mean
 # latency of its registers to that of the latest tap.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -245,16 +212,16 @@ proc mean_latency {pins} {
     expr {$total / [llength $pins]}
 }
 
-# Sizes of the tap inverter and delay cells ahead of it, both in order of
-# growing delay. Either alone moves a tap by 0.2 ns or more at ss.
+# Sizes of the tap buffer and delay cells ahead of it, both in order of
+# growing delay
 set tap_sizes {
-    sky130_fd_sc_hd__clkinv_16
-    sky130_fd_sc_hd__inv_16
-    sky130_fd_sc_hd__inv_12
-    sky130_fd_sc_hd__clkinv_8
-    sky130_fd_sc_hd__inv_8
-    sky130_fd_sc_hd__inv_6
-    sky130_fd_sc_hd__clkinv_4
+    sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__buf_16
+    sky130_fd_sc_hd__buf_12
+    sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__buf_8
+    sky130_fd_sc_hd__buf_6
+    sky130_fd_sc_hd__clkbuf_4
 }
 set delay_cells {
     sky130_fd_sc_hd__clkbuf_16
@@ -285,7 +252,7 @@ proc best_size {tap pins} {
         if {$miss < -$tolerance} {
             break
         }
-        if {$size ne [lindex $tap_sizes 0] && [load_slew $tap/Y] > $tap_slew} {
+        if {$size ne [lindex $tap_sizes 0] && [load_slew $tap/X] > $tap_slew} {
             break
         }
         if {abs($miss) < abs([lindex $best 0])} {

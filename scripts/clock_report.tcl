@@ -72,6 +72,62 @@ result rx_clk_insertion/$corner [expr {$latest <= $insertion_limit}] \
     [format "%.3f ns (limit %.1f) at %s" $latest $insertion_limit $latest_pin]
 
 # ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Cells between the rx_clk pin and each register or macro clock pin, clock
+# gates and delay cells included, for the stage budget
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+set net_stages [dict create]
+proc stages_to {net} {
+    global net_stages
+    set name [$net getName]
+    if {[dict exists $net_stages $name]} {
+        return [dict get $net_stages $name]
+    }
+    set driver [driver_inst $net]
+    if {$driver eq "NULL"} {
+        set count 0
+    } else {
+        switch [cell_kind $driver] {
+            gate {
+                set input [$driver findITerm CLK]
+            }
+            repeater {
+                set input [$driver findITerm A]
+            }
+            default {
+                error "clock net [$net getName] is driven by [$driver getName], neither a repeater nor a gate"
+            }
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            error "clock driver [$driver getName] has no clock input"
+        }
+        set count [expr {[stages_to [$input getNet]] + 1}]
+    }
+    dict set net_stages $name $count
+    return $count
+}
+
+set most_stages 0
+foreach pin $sinks {
+    set count [stages_to [[sta::sta_to_db_pin $pin] getNet]]
+    if {$count > $most_stages} {
+        set most_stages $count
+        set deepest_pin [get_full_name $pin]
+    }
+}
+puts [format "rx_clk stages: at most %d cells from the pin, at %s" $most_stages $deepest_pin]
+
+# ----------------------------------------------------------------------------
 # Trunk rule
 # ----------------------------------------------------------------------------
 
