@@ -944,26 +944,60 @@ and reg_clk on the south edge west of the register port on a met4 pin of
 10.1 Clock Tree
 ---------------
 
-The rx_clk trunk is a line of clkinv_16 inverters at mid-height of the core,
-in the middle band. Repeaters at most 800 um apart carry the clock from the
-west pin to the centre of the core. From there a binary tree of branch
-inverters splits it down to eight taps, one at the centre of each of eight
-equal slices of the core width (355.29 um). A branch driver whose two
-branches together would run longer than 800 um is doubled, one copy for each
-branch, because one 16x driver on 1.4 mm of trunk misses the 0.5 ns clock
-transition at ss. The root next to the pin is a clkbuf_16 where the
-inverters alone would leave the taps inverted.
+The rx_clk trunk runs along the middle band at mid-height of the core. A
+clkinv_16 beside the west pin drives a met5 feed to the centre of the core,
+where two clkinv_16 in parallel drive the west and east halves of a met5
+spine. The core width is cut into 16 slices of 177.6 um, and each slice has a
+tap on the spine at its centre. Every tap is therefore the same two inverters
+from the pin, with the same polarity. The taps are clkbuf_16, whose input of
+7.5 fF keeps the spine light and whose two internal stages keep the clock
+upright. A spine cut into segments driven in series would make every tap
+beyond a cut a stage later and inverted, which the skew limit cannot absorb.
 
 Each slice has two taps. One feeds the flops and SRAM read clocks of the
 slice. The other, the gate tap, feeds the clock gates of the slice, so that
-the delay of a gate (about 0.5 ns) does not make all flops of the slice
-later. Each clock gate is moved to the median of its loads, and its flops
-that lie further than 40 um from it are pulled in. Each tap, each clock
-gate output and reg_clk then gets a tree of its own, with buffers at most
-400 um apart and a sink slew aim of 0.2 ns at ss. After the trees are built, the
-mean register latency of each tap is brought towards that of the latest
-tap, with an aim of 0.02 ns, by the size of the tap inverter and, where
-needed, a clkbuf delay cell ahead of it.
+the delay of a gate (about 0.65 ns at ss) does not make all flops of the
+slice later. Each clock gate is moved to the median of its loads, its flops
+further than 40 um from it are pulled in, and it drives them without a
+buffer. Each tap and reg_clk then get a tree of their own, with cells at
+most 800 um apart and clusters of at most 32 sinks, so that a slice 1.4 mm
+tall is covered in two or three levels. The trees may use inverters, which
+cost about 0.1 to 0.4 ns each at ss against 0.5 ns for a buffer. After the
+trees are built, the mean register latency of each tap is brought to that of
+the latest tap, with an aim of 0.02 ns, by the size of the tap buffer and,
+where needed, a delay cell ahead of it.
+
+The trunk was costed from the ss_100C_1v60 tables at the loads that the
+sign-off parasitics give, with the 1.155 derate, as listed below. On those
+parasitics a 3.2 um met5 wire carries about 0.26 fF per um, which is more
+than twice what the technology LEF's plate and edge values give (about 0.1).
+A clkinv_16 reaches the 0.5 ns clock transition at about 0.47 pF, so the
+feed (1.42 mm and two inverter inputs) and each spine half (1.42 mm and 13
+tap inputs) are close to the most that one stage can drive. The layout
+tool's own extraction reads about 0.4 fF per um, so the flow's stage reports
+show the trunk about 0.5 ns later than sign-off does.
+
+=========================  ==========  =========  ===========  ============
+Stage                      Cell        Load (pF)  Delay (ns)   Transition
+=========================  ==========  =========  ===========  ============
+rx_clk pin, buf_2 driver   port        0.045      0.27         0.35
+Root to the centre         clkinv_16   0.44       0.59         0.47
+Spine half                 clkinv_16   0.42       0.63         0.43
+Delay cell (early taps)    clkbuf_2    0.015      up to 0.47   0.14
+Tap                        clkbuf_16   0.02-0.10  0.23-0.58    0.06-0.18
+Tree, two to four levels   inverters   0.05-0.42  0.8-1.0      0.10-0.41
+Clock gate (gated flops)   sdlclkp_4   0.07       0.65         0.37
+=========================  ==========  =========  ===========  ============
+
+From the pin to a flop this adds up to 3.3 to 3.5 ns at ss, 1.7 ns at tt
+and 1.2 ns at ff, with 0.5 ns of skew at ss. The deepest path has eight
+cells: the two trunk inverters, a delay cell, the tap and four tree
+inverters. Two other trunks were built and measured on the same sign-off
+parasitics and are kept in the run record. The trunk of the first pass
+(two repeaters to the centre, three binary branch levels back out, then the
+taps) gave 3.740 ns. A feed tree of four inverter levels, which holds every
+trunk net under 0.45 pF at 0.4 fF per um, gave 3.620 ns and 0.651 ns of
+skew, because the two extra levels cost more than the lighter loads gain.
 
 A clock net above the leaves is one that drives a buffer or inverter of a
 tree, or a clock gate with more than 24 loads or a tree of its own. On both
