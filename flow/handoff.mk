@@ -11,18 +11,14 @@ FINAL_DB       := $(FINAL)/$(TOP).odb
 VIEW_CORNERS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES  := func shift
 
-# Generator of the hand-off SDC, run by the layout tool on the final database
-# once for each mode. While it is empty the flow's own SDC is copied, and the
-# manifest marks the copy as a stand-in.
-HANDOFF_SDC_SCRIPT :=
-HANDOFF_SDC_CORNER := ss_100C_1v60
+HANDOFF_SDC_SCRIPT := flow/handoff_sdc.tcl
+HANDOFF_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).sdc))
 
 GRADE_SCRIPTS  := $(sort $(shell find constraints/grade -type f 2>/dev/null))
 
 HANDOFF_FILES  := $(TOP).gds $(TOP).v $(TOP)_power.v $(TOP).lef \
                   $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
-                  $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) \
-                  $(patsubst constraints/%,%,$(GRADE_SCRIPTS))
+                  $(HANDOFF_SDCS) $(patsubst constraints/%,%,$(GRADE_SCRIPTS))
 
 # ----------------------------------------------------------------------------
 # Run records
@@ -110,19 +106,24 @@ $(HANDOFF)/$(TOP).gds: $(FINAL)/$(TOP).gds
 	cp $< $@
 	$(call record_run,$(@F),copy of the merged GDS in $(FINAL))
 
-$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(FINAL)/$(TOP).def \
-        $(if $(HANDOFF_SDC_SCRIPT),$(HANDOFF_SDC_SCRIPT) $(HANDOFF)/$(TOP)_$(HANDOFF_SDC_CORNER).spef)
-	@mkdir -p $(@D) $(HANDOFF_LOGS)
-ifeq ($(HANDOFF_SDC_SCRIPT),)
-	cp $< $@
-	$(call record_run,$(@F),stand-in: copy of $<)
-else
-	IN_DB=$(abspath $(FINAL_DB)) LIB_FILES="$(abspath $(SLOW_LIB) $(SRAM_LIB))" \
-	    SPEF=$(abspath $(HANDOFF)/$(TOP)_$(HANDOFF_SDC_CORNER).spef) CORNER=$(HANDOFF_SDC_CORNER) MODE=$* \
-	    OUT_SDC=$(abspath $@) $(PNR_CMD) $(HANDOFF_SDC_SCRIPT) > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 \
-	    || { tail -20 $(HANDOFF_LOGS)/sdc_$*.log; exit 1; }
-	$(call record_run,$(@F),$(HANDOFF_SDC_SCRIPT) in mode $* at $(HANDOFF_SDC_CORNER))
-endif
+# One SDC for each mode and corner, with the mean register arrival measured
+# on that corner's SPEF written in as a number
+cell_lib = $(LIB_DIR)/sky130_fd_sc_hd__$(1).lib
+
+define handoff_sdc
+$(HANDOFF)/$(TOP)_$(1)_$(2).sdc: $(HANDOFF_SDC_SCRIPT) constraints/$(TOP)_$(1).sdc $(GRADE_SCRIPTS) \
+        $(FINAL)/$(TOP).def $(HANDOFF)/$(TOP)_$(2).spef $(call cell_lib,$(2)) $(SRAM_LIB)
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	IN_DB=$(abspath $(FINAL_DB)) LIB_FILES="$(abspath $(call cell_lib,$(2)) $(SRAM_LIB))" \
+	    SPEF=$(abspath $(HANDOFF)/$(TOP)_$(2).spef) CORNER=$(2) MODE=$(1) OUT_SDC=$(abspath $(HANDOFF)/$(TOP)_$(1)_$(2).sdc) \
+	    $(PNR_CMD) $(HANDOFF_SDC_SCRIPT) > $(HANDOFF_LOGS)/sdc_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/sdc_$(1)_$(2).log; exit 1; }
+	@! grep -E '$(PNR_STOP)' $(HANDOFF_LOGS)/sdc_$(1)_$(2).log
+	@grep -E '^(grade:|.* mean register arrival)' $(HANDOFF_LOGS)/sdc_$(1)_$(2).log
+	$(call record_run,$(TOP)_$(1)_$(2).sdc,$(HANDOFF_SDC_SCRIPT) in mode $(1) at $(2))
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 $(HANDOFF)/grade/%: constraints/grade/%
 	@mkdir -p $(@D)
@@ -136,11 +137,11 @@ $(HANDOFF)/grade/%: constraints/grade/%
 $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	@{ echo "Hand-off of $(TOP) from $(FINAL_DB), sha256 $$(sha256sum $(FINAL_DB) | cut -d' ' -f1)"; \
 	   echo; \
-	   printf '%-28s  %11s  %-19s  %-20s  %s\n' file bytes commit run step; \
+	   printf '%-32s  %11s  %-19s  %-20s  %s\n' file bytes commit run step; \
 	   for name in $(HANDOFF_FILES); do \
 	       record=$(HANDOFF_LOGS)/$$(echo $$name | tr / _).run; \
 	       test -s $$record || { echo "no run record $$record" >&2; exit 1; }; \
-	       printf '%-28s  %11d  %s\n' $$name $$(stat -c %s $(HANDOFF)/$$name) "$$(cat $$record)"; \
+	       printf '%-32s  %11d  %s\n' $$name $$(stat -c %s $(HANDOFF)/$$name) "$$(cat $$record)"; \
 	   done; \
 	   $(if $(GRADE_SCRIPTS),,echo; echo "No grade set-up scripts: constraints/grade holds none at this commit.";) \
 	   echo; \
@@ -188,7 +189,8 @@ check-handoff-power: $(HANDOFF)/$(TOP)_power.v
 	    || { grep -m 10 'error' $(HANDOFF_CHECKS)/power.log; echo "FAIL  power_netlist  see $(HANDOFF_CHECKS)/power.log"; exit 1; }
 	@echo "PASS  power_netlist  $(notdir $<) elaborates with supply pins on every instance"
 
-# The netlist with each SPEF and SDC, timed flat as the top will time it
+# The netlist with the SPEF and SDC of a corner, timed flat as the top will
+# time it
 FLAT_RUNS := $(addsuffix .func,$(VIEW_CORNERS)) ss_100C_1v60.shift
 
 .PHONY: $(addprefix check-handoff-flat-,$(FLAT_RUNS))
@@ -199,7 +201,7 @@ $(addprefix check-handoff-flat-,$(FLAT_RUNS)): check-handoff-flat-%: $(HANDOFF)/
 	$(call run_check,FLAT_RUN=$* SIGNOFF_ROLE=$(role_$(basename $*)) \
 	    FLAT_LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(basename $*).lib $(abspath $(SRAM_LIB))" \
 	    HANDOFF_NETLIST=$(abspath $(HANDOFF)/$(TOP).v) HANDOFF_SPEF=$(abspath $(HANDOFF)/$(TOP)_$(basename $*).spef) \
-	    HANDOFF_SDC=$(abspath $(HANDOFF)/$(TOP)_$(subst .,,$(suffix $*)).sdc) \
+	    HANDOFF_SDC=$(abspath $(HANDOFF)/$(TOP)_$(subst .,,$(suffix $*))_$(basename $*).sdc) \
 	    $(PNR_CMD) flow/handoff_flat.tcl,$(HANDOFF_CHECKS)/flat_$*.log)
 	@! grep -E '$(PNR_STOP)' $(HANDOFF_CHECKS)/flat_$*.log
 
