@@ -189,19 +189,26 @@ check-handoff-power: $(HANDOFF)/$(TOP)_power.v
 	    || { grep -m 10 'error' $(HANDOFF_CHECKS)/power.log; echo "FAIL  power_netlist  see $(HANDOFF_CHECKS)/power.log"; exit 1; }
 	@echo "PASS  power_netlist  $(notdir $<) elaborates with supply pins on every instance"
 
-# The netlist with the SPEF and SDC of a corner, timed flat as the top will
-# time it
-FLAT_RUNS := $(addsuffix .func,$(VIEW_CORNERS)) ss_100C_1v60.shift
+# The netlist with each SPEF and SDC, timed flat as the top will time it. The
+# sign-off variables are taken out of the environment, so an SDC that still
+# leans on them fails here.
+FLAT_RUNS   := $(foreach mode,$(HANDOFF_MODES),$(addsuffix .$(mode),$(VIEW_CORNERS)))
+SIGNOFF_ENV := SIGNOFF_ROLE SIGNOFF_HOME SDC_FILE
+
+flat_corner = $(basename $(1))
+flat_mode   = $(subst .,,$(suffix $(1)))
 
 .PHONY: $(addprefix check-handoff-flat-,$(FLAT_RUNS))
 check-handoff: $(addprefix check-handoff-flat-,$(FLAT_RUNS))
 
 $(addprefix check-handoff-flat-,$(FLAT_RUNS)): check-handoff-flat-%: $(HANDOFF)/$(TOP).v $(HANDOFF)/manifest.txt \
         flow/handoff_flat.tcl $(SRAM_LIB)
-	$(call run_check,FLAT_RUN=$* SIGNOFF_ROLE=$(role_$(basename $*)) \
-	    FLAT_LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(basename $*).lib $(abspath $(SRAM_LIB))" \
-	    HANDOFF_NETLIST=$(abspath $(HANDOFF)/$(TOP).v) HANDOFF_SPEF=$(abspath $(HANDOFF)/$(TOP)_$(basename $*).spef) \
-	    HANDOFF_SDC=$(abspath $(HANDOFF)/$(TOP)_$(subst .,,$(suffix $*))_$(basename $*).sdc) \
+	$(call run_check,$(addprefix -u ,$(SIGNOFF_ENV)) FLAT_RUN=$* \
+	    FLAT_GRADE_CORNER=$(role_$(call flat_corner,$*)) FLAT_LATE_DERATE=$(LATE_$(role_$(call flat_corner,$*))) \
+	    FLAT_LIB_FILES="$(call cell_lib,$(call flat_corner,$*)) $(abspath $(SRAM_LIB))" \
+	    HANDOFF_NETLIST=$(abspath $(HANDOFF)/$(TOP).v) \
+	    HANDOFF_SPEF=$(abspath $(HANDOFF)/$(TOP)_$(call flat_corner,$*).spef) \
+	    HANDOFF_SDC=$(abspath $(HANDOFF)/$(TOP)_$(call flat_mode,$*)_$(call flat_corner,$*).sdc) \
 	    $(PNR_CMD) flow/handoff_flat.tcl,$(HANDOFF_CHECKS)/flat_$*.log)
 	@! grep -E '$(PNR_STOP)' $(HANDOFF_CHECKS)/flat_$*.log
 

@@ -3,7 +3,6 @@
 # Hand-off netlist, SPEF and SDC timed flat
 # ============================================================================
 
-set ::clock_tree_built 1
 set here [file dirname [info script]]
 source [file join $here settings.tcl]
 source [file join $here .. scripts common.tcl]
@@ -31,10 +30,46 @@ result netlist/$run [expr {[llength $registers] && [llength $macros] == 6}] \
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
 
+# Nothing of the sign-off run may be left in the SDC, neither in its text nor
+# as a procedure that it sourced
+set file [open $::env(HANDOFF_SDC)]
+set sdc_text [read $file]
+close $file
+set leftovers {}
+foreach pattern {/opt/signoff at_mean_arrival SIGNOFF_ SDC_FILE} {
+    if {[string first $pattern $sdc_text] >= 0} {
+        lappend leftovers $pattern
+    }
+}
+
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
+
+foreach command {at_mean_arrival mean_clock_arrival} {
+    if {[llength [info commands ::$command]]} {
+        lappend leftovers "procedure $command"
+    }
+}
+set sdc_name [file tail $::env(HANDOFF_SDC)]
+if {[llength $leftovers]} {
+    result standalone/$run 0 "$sdc_name still holds [join $leftovers {, }]"
+} else {
+    result standalone/$run 1 "$sdc_name names no sign-off file, procedure or variable"
+}
 result sdc/$run [expr {[llength [all_clocks]] == 2}] \
-    "[file tail $::env(HANDOFF_SDC)] gives [join [lsort [lmap clock [all_clocks] {get_name $clock}]] { and }]"
+    "$sdc_name gives [join [lsort [lmap clock [all_clocks] {get_name $clock}]] { and }]"
+
+# Grade corner
+set expected_corner $::env(FLAT_GRADE_CORNER)
+set expected_late   $::env(FLAT_LATE_DERATE)
+if {[llength [info commands ::grade::corner]]} {
+    set corner [grade::corner]
+    set late   [grade::late_cell_derate]
+    result grade/$run [expr {$corner eq $expected_corner && abs($late - $expected_late) < 1e-6}] \
+        "$corner corner with late cell derate $late, expected $expected_corner with $expected_late"
+} else {
+    result grade/$run 0 "$sdc_name sets up no grade corner"
+}
 
 read_spef $::env(HANDOFF_SPEF)
 
