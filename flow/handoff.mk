@@ -198,8 +198,8 @@ SIGNOFF_ENV := SIGNOFF_ROLE SIGNOFF_HOME SDC_FILE
 flat_corner = $(basename $(1))
 flat_mode   = $(subst .,,$(suffix $(1)))
 
-.PHONY: $(addprefix check-handoff-flat-,$(FLAT_RUNS))
-check-handoff: $(addprefix check-handoff-flat-,$(FLAT_RUNS))
+.PHONY: $(addprefix check-handoff-flat-,$(FLAT_RUNS)) check-handoff-timing
+check-handoff: check-handoff-timing
 
 $(addprefix check-handoff-flat-,$(FLAT_RUNS)): check-handoff-flat-%: $(HANDOFF)/$(TOP).v $(HANDOFF)/manifest.txt \
         flow/handoff_flat.tcl $(SRAM_LIB)
@@ -211,6 +211,12 @@ $(addprefix check-handoff-flat-,$(FLAT_RUNS)): check-handoff-flat-%: $(HANDOFF)/
 	    HANDOFF_SDC=$(abspath $(HANDOFF)/$(TOP)_$(call flat_mode,$*)_$(call flat_corner,$*).sdc) \
 	    $(PNR_CMD) flow/handoff_flat.tcl,$(HANDOFF_CHECKS)/flat_$*.log)
 	@! grep -E '$(PNR_STOP)' $(HANDOFF_CHECKS)/flat_$*.log
+
+# Worst slack of the flat runs against the figures of the last sign-off run
+check-handoff-timing: $(addprefix check-handoff-flat-,$(FLAT_RUNS)) flow/handoff_timing.py runs/signoff.csv
+	$(call run_check,$(PYTHON) flow/handoff_timing.py --figures runs/signoff.csv \
+	    $(foreach run,$(FLAT_RUNS),--log $(run)=$(HANDOFF_CHECKS)/flat_$(run).log),$(HANDOFF_CHECKS)/timing.log)
+	@sed -n '/^run /,/^$$/p' $(HANDOFF_CHECKS)/timing.log
 
 # The GDS in KLayout, against the abstract's outline and the layout's cells
 .PHONY: check-handoff-gds
