@@ -88,7 +88,10 @@ set grade_block [list \
 set arrival_block [list \
     "# Budgets count from the mean register clock arrival at $corner_name on the" \
     "# final layout. Input budgets are added to it and output budgets taken from" \
-    "# it, so the clock insertion delay of the block is not charged to a port."]
+    "# it, so the clock insertion delay of the block is not charged to a port." \
+    "# Sign-off counts them from the early and late arrival at one reference" \
+    "# register instead, so port slacks read with this file differ from its" \
+    "# figures. Register-to-register slack is the same."]
 dict for {clock arrival} $arrivals {
     lappend arrival_block [format "set %-*s %s" $width ${clock}_arrival $arrival]
 }
