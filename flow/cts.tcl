@@ -177,9 +177,11 @@ puts "rx_clk trunk: $taps slices, [llength $trunk_cells] cells"
 # ----------------------------------------------------------------------------
 
 # Each tap grows its own tree, and reg_clk gets a small one at the south edge.
-# A clock gate drives its flops without a buffer, as a leaf of the tree. A
-# slice is 1.4 mm tall with its tap at mid-height, so spans of up to 800 um
-# and clusters of at most 32 sinks keep most trees to two levels.
+# Gate outputs are listed too, because a gate into 16 flops gives 0.22 ns at
+# the clock pins at tt, against sign-off's 150 ps. A slice is 1.4 mm tall with
+# its tap at mid-height, so spans of up to 800 um and clusters of at most 32
+# sinks keep most trees to two levels.
+set gate_nets [lmap gate $gates { [[$gate findITerm GCLK] getNet] getName }]
 set trunk_nets [concat rx_clk [lmap net $trunk_nets { if {$net in $tap_nets} continue; set net }]]
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
@@ -189,7 +191,7 @@ set tree_options {}
 if {[info exists ::env(CTS_OPTIONS)]} {
     set tree_options $::env(CTS_OPTIONS)
 }
-clock_tree_synthesis -clk_nets [concat $tap_nets reg_clk] -distance_between_buffers $max_branch \
+clock_tree_synthesis -clk_nets [concat $tap_nets $gate_nets reg_clk] -distance_between_buffers $max_branch \
     -apply_ndr none -sink_clustering_size 32 {*}$tree_options
 report_cts -out_file $::env(REPORT_DIR)/cts_trees.txt
 
@@ -338,6 +340,10 @@ set_dont_touch [get_cells $select_buffers]
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+
+# Timing repair would otherwise size the SRAM write-clock gates down to
+# sdlclkp_1
+set_dont_touch [lmap gate $gates { sta::db_to_sta_inst $gate }]
 
 # Port budgets count from the mean arrival of the built tree
 read_sdc $::env(SDC_FILE)
