@@ -8,6 +8,9 @@ source [file join [file dirname [info script]] open.tcl]
 estimate_parasitics -placement
 
 buffer_ports
+
+source [file join [file dirname [info script]] sram_pins.tcl]
+
 repair_design
 
 # conb_1 abutting some cells breaks the npc.2 spacing rule
