@@ -33,15 +33,7 @@ TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SRAM_LEF     := $(SRAM_DIR)/lef/$(SRAM).lef
 SLOW_LIB     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-SRAM_LIB     := $(KIT)/$(SRAM)_TT_1p8V_25C.lib
-
-# No cell reaches the 40 ps limit on the SRAM address and mask pins, so the
-# run-time view asks for what a strong buffer next to the pin gives
-SRAM_PIN_SLEW := 0.08
-
-$(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
-	@mkdir -p $(@D)
-	sed 's/max_transition *: *0\.04 *;/max_transition : $(SRAM_PIN_SLEW);/' $< > $@
+SRAM_LIB     := $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 
 # ----------------------------------------------------------------------------
 # Design inputs

@@ -51,10 +51,6 @@ modes   = ["func"]
 driver  = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
-[[timing.macro_pin]]
-name   = ["*u_macro/addr0[*]", "*u_macro/addr1[*]", "*u_macro/wmask0[*]"]
-reason = "the SRAM Liberty limits these pins to 0.04 ns, which no sky130hd cell reaches at ss; the flow repairs them against a run-time view with 0.08 ns, which puts a strong buffer next to each pin"
-
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
