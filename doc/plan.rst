@@ -725,11 +725,78 @@ holds even if the view is optimistic by a factor of five.
 7.3 Address and Mask Pins
 -------------------------
 
-The macro Liberty sets a 40 ps transition limit on addr0, addr1 and wmask0
-(120 pins in total), and no kit cell meets it at ss. The flow therefore
-repairs these pins against a run-time copy of the Liberty with a limit of
-0.08 ns, which places a strong buffer next to each address pin. Sign-off
-lists the 120 pins as macro pin exceptions with that reason.
+The macro Liberty sets a transition limit of 0.04 ns on addr0, addr1 and
+wmask0, 120 pins over the six macros. The macro measures transitions from
+10% to 90% of the supply and the kit from 20% to 80%. For a ramp the 10-90
+time is 4/3 of the 20-80 time, so the limit is about 0.030 ns in the kit's
+tables.
+
+Both the layout tool's timer and the sign-off timer convert a transition to
+the thresholds of the library whose pin it reaches, by the ratio of the two
+threshold spans. A kit slew into a macro pin is scaled by 4/3, and a dout1
+slew into a kit cell by 3/4. The kit sets slew_derate_from_library to 1.0
+and the macro leaves it at that default, so it plays no part. This was read
+from the Liberty headers and confirmed on a small netlist at ss_100C_1v60,
+in which a clkinv_16 fed by a clkinv_16 drives addr0[0] of one macro through
+2 fF of lumped wire. Both timers give the figures in the table below.
+
+======================================================  ==========  ==========
+Slew                                                    Rise (ns)   Fall (ns)
+======================================================  ==========  ==========
+clkinv_16 output, from its ss table by hand at 8.89 fF  0.02782     0.02730
+clkinv_16 output, reported                              0.02782     0.02730
+addr0[0], reported                                      0.03709     0.03640
+addr0[0], macro view edited to 20-80 thresholds         0.02782     0.02730
+======================================================  ==========  ==========
+
+The limit is therefore checked on the macro's own scale, and the flow and
+sign-off read the kit's view of the macro as it is.
+
+The detector addresses 32 words of each macro, so synthesis ties addr0[7:5]
+and addr1[7:5] low and wmask0 high. These 60 pins keep a tie cell each and
+never switch. Each of the other 60 pins, addr0[4:0] and addr1[4:0], is
+driven by a clkinv_16 in the nearest free row space outside the 4 um halo. A
+second clkinv_16 beside it feeds it, and a buf_12 feeds that one. Timing
+repair resizes the cell ahead of the outer inverter for area, since these
+paths have nanoseconds of slack. An inv_1 there gave 0.54 ns into the 38 fF
+of the clkinv_16 and left the pin at 0.050 ns, so the buf_12 is part of the
+chain. The three cells and their nets are fixed in place and held from
+repair. ``flow/sram_pins.tcl`` inserts them in the placement stage, ahead of
+the first repair.
+
+The transition at the pin then depends mainly on the wire of the pin net.
+The next table gives it from the ss table of clkinv_16 for 0.06 ns at the
+inner inverter's input.
+
+==============  ===============  =================
+Pin net wire    Kit scale (ns)   Macro scale (ns)
+==============  ===============  =================
+2 fF            0.0283           0.0377
+3 fF            0.0291           0.0387
+4 fF            0.0298           0.0398
+==============  ===============  =================
+
+The rows next to a macro end at the halo. An inverter on a side edge sits
+4.14 um from its pin, and one on the top or bottom edge 5.06 to 5.80 um
+away, in the first row clear of the halo. addr1[7:4] lie on the outer edge
+at a pitch of 0.68 um, but only addr1[4] switches, so its inverter has the
+row to itself and the halo keeps its width.
+
+On the routed layout of commit 0c38035, with the sign-off command's
+extracted parasitics at ss_100C_1v60, the worst of the 60 pins is 0.0374 ns
+on the macro's scale (addr1[4] of the low macro of detector 0). The pin nets
+carry 0.9 to 2.7 fF of wire, and the sign-off electrical check passes at
+every corner with all 120 pins checked (SRAM pin run record).
+
+The macro's default_max_transition of 0.5 ns applies by the Liberty rules to
+output pins only, and both timers read it so. The clock pins clk0 and clk1
+are held by the SDC's clock transition limit of 0.5 ns instead, which the
+timers also compare on the macro's scale, so it is 0.375 ns in the kit's. On
+the same layout the worst clock pin at ss is 0.118 ns on clk0, driven by its
+clock gate, and 0.132 ns on clk1, driven by the tree, both on the macro's
+scale. The data pins din0, csb0, csb1 and web0 have no limit of their own
+either and are held to the SDC's 1.0 ns. At ss din0 reaches 0.66 ns and csb0
+0.49 ns on the macro's scale.
 
 7.4 Power
 ---------
