@@ -66,7 +66,7 @@ proc free_spans {row_bottom left right} {
 # Legal spot for a cell of the given width nearest to a target box, as
 # {distance x y orient}, the distance being the gap between the two boxes
 proc nearest_spot {target width} {
-    global rows pin_reach
+    global rows pin_reach dbu
     lassign $target target_left target_bottom target_right target_top
     set centre [expr {($target_left + $target_right) / 2}]
     set best {}
@@ -100,8 +100,8 @@ proc nearest_spot {target width} {
         }
     }
     if {$best eq ""} {
-        error [format "no free row space within %.1f um of (%.2f, %.2f)" [expr {$pin_reach / 1000.0}] \
-            [expr {$target_left / 1000.0}] [expr {$target_bottom / 1000.0}]]
+        error [format "no free row space within %.1f um of (%.2f, %.2f)" [expr {double($pin_reach) / $dbu}] \
+            [expr {double($target_left) / $dbu}] [expr {double($target_bottom) / $dbu}]]
     }
     return $best
 }
