@@ -150,10 +150,17 @@ and are estimates.
    * - Clock nets breaking the trunk rule
      - **6** of 279
      - **16** of 204
+   * - Signal nets on met5
+     - **1**
+     - **2**
 
-wmask0 is tied high, so no path reaches it. The clock figures are from the
-project's clock report, run as ``make check-clocks`` runs it, on the same
-parasitics.
+wmask0 is tied high, so no path reaches it. The clock and met5 figures are
+from the project's own check scripts, run as ``make checks`` runs them, on
+the same parasitics. For commit a55ff93 the tt and ff clock figures and the
+met5 count are those recorded for commit eb22227, whose layout is the same.
+The two met5 nets of commit 0c38035 (net572, a scan enable into a clock
+gate, and net11990, a buffer in the band driving one at the south edge)
+carry none of the new cells.
 
 5 Open
 ======
@@ -169,5 +176,7 @@ clock gates after routing, the ECO balanced the taps to 4.469 ns against
 4.094 ns. The run with the chains after the placement repair shows the same
 weakness at that tap. The tree and trunk stages were not changed here.
 
-The worst pin keeps 2.6 ps of margin. The sign-off DRC, LVS, antenna and
-clock checks and the early placement run of CI were not run on this layout.
+The worst pin keeps 2.6 ps of margin. On the layout of commit 0c38035 the
+sign-off placement, antenna, routing, clocks, sdc and constrained checks
+pass as well. DRC, LVS and the remaining sign-off checks, and the early
+placement run of CI, were not run on it.
