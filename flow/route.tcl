@@ -1,12 +1,13 @@
 # ============================================================================
 # route.tcl
-# Trunk rule, global route, antenna repair and detailed route
+# Global route, trunk wires, signal route and antenna cure
 # ============================================================================
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] clock_nets.tcl]
+source [file join [file dirname [info script]] antennas.tcl]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -84,7 +85,7 @@ puts [format "after repair: setup WNS %.3f ns, hold WNS %.3f ns slow, %.3f ns fa
 # router found no room for a 3.2 um met5 wire at double spacing in its 6.9 um
 # gcells and left most of the trunk on met3.
 set upper_nets [upper_clock_nets]
-create_ndr -name clock_trunk -width {met4:met5 *2} -spacing {met4:met5 *2}
+create_trunk_rule
 foreach net $upper_nets {
     assign_ndr -ndr clock_trunk -net $net
 }
@@ -94,83 +95,53 @@ puts "trunk rule on [llength $upper_nets] clock nets"
 # Trunk wires
 # ----------------------------------------------------------------------------
 
-# Drawn nets stay under dont_touch from here on, which keeps diodes and
-# repairs off them, so that the router finds them sound and loads them as
-# they are. The drawn wires load the trunk and tree drivers with up to twice
-# the capacitance of the router's, which leaves little of the skew limit in
-# hand, so the trunk is drawn only on request.
-set trunk_drawn [dict create]
-if {$::env(TRUNK_WIRES)} {
-    foreach name [draw_trunk_wires [lmap name $upper_nets { $block findNet $name }]] {
-        [$block findNet $name] setDoNotTouch 1
-        dict set trunk_drawn $name 1
-    }
-    hold_trunk_cells [dict keys $trunk_drawn]
+# Every net above the leaves is drawn, and stays under dont_touch from here
+# on, which keeps repairs off it. The drawn wires load the trunk and tree
+# drivers with up to twice the capacitance of the router's.
+set trunk_drawn [draw_trunk_wires [lmap name $upper_nets { $block findNet $name }]]
+foreach name $trunk_drawn {
+    [$block findNet $name] setDoNotTouch 1
 }
+hold_trunk_cells $trunk_drawn
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Trunk nets that the router draws are under dont_touch, which keeps the
-# antenna repair off them. They are released until the database is written,
-# so that a trunk cell input can get a diode like any other gate. The drawn
-# nets stay held, because a diode would have the router draw the whole net
-# anew, and their risers are kept short enough for the rule.
+# Other nets under dont_touch are released until the database is written, so
+# that an input of a trunk cell can get a diode like any other gate
 set held_nets [lmap net [$block getNets] {
-    expr {[$net isDoNotTouch] && ![dict exists $trunk_drawn [$net getName]] ? $net : [continue]}
+    expr {[$net isDoNotTouch] && [$net getName] ni $trunk_drawn ? $net : [continue]}
 }]
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
 
-# Diodes only, since a bridge adds wire on the layer above. Where the tool
-# options say so, the repair spares the drawn trunk wires, because the later
-# routes would otherwise move them for the antenna cure and break the rule.
+# Diodes only, since a bridge adds wire on the layer above
 set antenna_options {}
 if {[info exists ::env(ANTENNA_OPTIONS)]} {
     set antenna_options $::env(ANTENNA_OPTIONS)
 }
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only {*}$antenna_options
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+repair_antennas $antenna_diode -ratio_margin 30 -diode_only {*}$antenna_options
+legalize
 check_placement -verbose
 global_connect
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Signal route
 # ----------------------------------------------------------------------------
 
-# The router's own antenna cure is left out where the tool options say so,
-# because its bridges climb to met5 over met4 wires. Diodes cure what the
-# route leaves, in rounds while the count falls.
-set route_options {}
-if {[info exists ::env(ROUTE_OPTIONS)]} {
-    set route_options $::env(ROUTE_OPTIONS)
-}
-detailed_route -bottom_routing_layer met1 -top_routing_layer met5 {*}$route_options \
-    -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
+# The signals are routed globally again with the trunk held, so that their
+# guides keep to met1-met4 and clear of the trunk wires
+hold_trunk_wires $trunk_drawn
+set_routing_layers -signal $signal_layers -clock $signal_layers
+global_route -guide_file $::env(OUT_DB).guide \
+    -congestion_report_file $::env(REPORT_DIR)/route_congestion_signals.rpt
+route_signals route
 
+set antennas [cure_antennas route]
+release_trunk_wires
 set antennas [check_antennas -report_file $::env(REPORT_DIR)/route_antenna.rpt]
-set previous [expr {$antennas + 1}]
-while {$antennas > 0 && $antennas < $previous} {
-    set previous $antennas
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only {*}$antenna_options
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
-    global_connect
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 {*}$route_options \
-        -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
-    set antennas [check_antennas -report_file $::env(REPORT_DIR)/route_antenna.rpt]
-}
-
-# A net that runs over an SRAM finds no row for a diode there. The router's
-# own cure bridges what the diodes leave.
-if {$antennas > 0} {
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
-        -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
-    set antennas [check_antennas -report_file $::env(REPORT_DIR)/route_antenna.rpt]
-}
 puts "antenna violations after routing: $antennas"
 
 foreach net $held_nets {
