@@ -23,12 +23,9 @@ SRAM_ANTENNA_LEF := $(KIT)/$(SRAM).lef
 
 PYTHON       ?= python3
 
-# 1 draws the clock nets above the leaves to the trunk rule before routing
-TRUNK_WIRES  ?= 1
-
 export FAST_LIB_FILES = $(abspath $(FAST_LIB) $(SRAM_LIB))
 export REPORT_DIR     = $(abspath $(REPORTS))
-export RCX_MAX RCX_MIN SRAM_GATE_AREA TRUNK_WIRES
+export RCX_MAX RCX_MIN SRAM_GATE_AREA
 
 BACKEND_COMMON := $(OPEN_COMMON) flow/corners.tcl flow/stage_report.tcl tools/backend.mk $(FAST_LIB)
 
@@ -41,17 +38,12 @@ $(SRAM_ANTENNA_LEF): $(SRAM_LEF)
 # ----------------------------------------------------------------------------
 
 $(eval $(call layout_stage,7_cts,cts,$(LAYOUT)/6_place.odb,$(BACKEND_COMMON)))
-# The setting is kept in a file of its own, so that a change of it runs the
-# route and the ECO again
-TRUNK_SETTING := $(LAYOUT)/trunk_wires.txt
 
-$(TRUNK_SETTING): FORCE
-	@mkdir -p $(@D)
-	@echo "TRUNK_WIRES=$(TRUNK_WIRES)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+ROUTE_COMMON := $(BACKEND_COMMON) flow/clock_nets.tcl flow/antennas.tcl scripts/clock_tree.tcl $(ROUTE_HOOK) \
+                $(RCX_MAX) $(RCX_MIN)
 
-$(eval $(call layout_stage,8_route,route,$(LAYOUT)/7_cts.odb,$(BACKEND_COMMON) flow/clock_nets.tcl scripts/clock_tree.tcl $(TRUNK_SETTING) $(ROUTE_HOOK) $(RCX_MAX) $(RCX_MIN)))
-$(eval $(call layout_stage,9_eco,eco,$(LAYOUT)/8_route.odb,$(BACKEND_COMMON) flow/clock_nets.tcl scripts/clock_tree.tcl $(TRUNK_SETTING) $(ROUTE_HOOK) $(RCX_MAX) $(RCX_MIN)))
+$(eval $(call layout_stage,8_route,route,$(LAYOUT)/7_cts.odb,$(ROUTE_COMMON)))
+$(eval $(call layout_stage,9_eco,eco,$(LAYOUT)/8_route.odb,$(ROUTE_COMMON)))
 $(eval $(call layout_stage,10_finish,finish,$(LAYOUT)/9_eco.odb,$(OPEN_COMMON) flow/corners.tcl flow/stage_report.tcl $(FAST_LIB)))
 
 $(LAYOUT)/9_eco.odb: export IN_SPEF_SLOW = $(abspath $(LAYOUT)/8_route_slow.spef)

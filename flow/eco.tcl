@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] clock_nets.tcl]
+source [file join [file dirname [info script]] antennas.tcl]
 
 set block [ord::get_db_block]
 
@@ -14,6 +15,9 @@ read_spef -corner slow $::env(IN_SPEF_SLOW)
 read_spef -corner fast $::env(IN_SPEF_FAST)
 puts [format "routed: setup WNS %.3f ns, hold WNS %.3f ns slow, %.3f ns fast" \
     [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+
+# Trunk wires as they come in, which those that are not drawn again keep
+record_trunk_wires [upper_clock_nets]
 
 # Every change from here on is routed again by the incremental router
 global_route -start_incremental
@@ -170,11 +174,9 @@ set trunk_before [trunk_cell_state]
 
 # The cells held for the drawn wires are let go for the changes below. Nets
 # of every cell that changes master or place are drawn again afterwards.
-if {$::env(TRUNK_WIRES)} {
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
     }
 }
 
@@ -263,6 +265,62 @@ foreach object [get_cells rx_clk_*] {
 }
 puts "trunk cells resized for slew: [lsort -unique $resized]"
 
+# A trunk cell that still misses the transition at the largest size of its
+# family is doubled, as the clock tree stage does for long branches. The copy
+# stands beside it and takes the loads beyond the middle of the longer side
+# of their spread.
+proc split_loads {name} {
+    set block  [ord::get_db_block]
+    set inst   [$block findInst $name]
+    set input  [[$inst findITerm A] getNet]
+    set output [output_net $inst]
+    set loads  [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        set box [$iterm getBBox]
+        lappend xs [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}]]
+        lappend ys [list $iterm [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set width  [expr {[lindex [lsort -integer -index 1 $xs] end 1] - [lindex [lsort -integer -index 1 $xs] 0 1]}]
+    set height [expr {[lindex [lsort -integer -index 1 $ys] end 1] - [lindex [lsort -integer -index 1 $ys] 0 1]}]
+    set sorted [lsort -integer -index 1 [expr {$width > $height ? $xs : $ys}]]
+    set far [lmap item [lrange $sorted [expr {[llength $sorted] / 2}] end] { lindex $item 0 }]
+
+    set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+    set net  [odb::dbNet_create $block ${name}_split_net]
+    $net setSigType CLOCK
+    $input setDoNotTouch 0
+    $output setDoNotTouch 0
+    [$copy findITerm A] connect $input
+    foreach iterm [$copy getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    set_dont_touch [get_cells ${name}_split]
+    foreach held [list $input $output $net] {
+        $held setDoNotTouch 1
+    }
+    list [$input getName] [$output getName] [$net getName]
+}
+
+set split_nets {}
+foreach object [get_cells rx_clk_*] {
+    set cell [get_full_name $object]
+    if {[regexp {_split$} $cell] || [load_slew $cell] <= $clock_slew} {
+        continue
+    }
+    lappend split_nets {*}[split_loads $cell]
+    puts [format "trunk cell %s doubled for slew" $cell]
+}
+
 # ----------------------------------------------------------------------------
 # Layer ranges
 # ----------------------------------------------------------------------------
@@ -287,7 +345,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 25
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.08
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
@@ -298,12 +356,14 @@ global_connect
 # Trunk wires
 # ----------------------------------------------------------------------------
 
-# Where the trunk is drawn, the nets of the trunk cells changed above and
-# trunk nets without wire are drawn again clear of the trunk wires that stay.
-# Nets that the first route left off the rule are not redrawn here, because
-# that comes after the taps are balanced and took the skew at ss to 0.674 ns.
+# The nets of the trunk cells changed above, and trunk nets without wire,
+# are drawn again clear of the trunk wires that stay. Signal wires too close
+# to the new trunk wires are removed for the router to draw again.
 set trunk_after [trunk_cell_state]
 set changed [dict create]
+foreach net $split_nets {
+    dict set changed $net 1
+}
 dict for {name state} $trunk_before {
     if {[dict exists $trunk_after $name] && [dict get $trunk_after $name] eq $state} {
         continue
@@ -330,84 +390,36 @@ foreach name [upper_clock_nets] {
         lappend kept $net
     }
 }
-set trunk_drawn [dict create]
-if {$::env(TRUNK_WIRES)} {
-    set drawn [draw_trunk_wires $redrawn $kept]
-    clear_trunk_wires $drawn
-    foreach name $drawn {
-        [$block findNet $name] setDoNotTouch 1
-        dict set trunk_drawn $name 1
-    }
-    hold_trunk_cells [dict keys $trunk_drawn]
-    foreach net $kept {
-        if {[$net isDoNotTouch]} {
-            dict set trunk_drawn [$net getName] 1
-        }
-    }
+set drawn [draw_trunk_wires $redrawn $kept]
+set kept [lmap net $kept { $net getName }]
+clear_trunk_wires $drawn $kept
+set trunk_drawn [concat $drawn $kept]
+foreach name $trunk_drawn {
+    [$block findNet $name] setDoNotTouch 1
 }
+hold_trunk_cells $trunk_drawn
+hold_trunk_wires $trunk_drawn
 
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
-# Trunk nets that the router draws are released from dont_touch for the
-# antenna repair, as in the first route
+# Other nets under dont_touch are released for the antenna cure, as in the
+# first route
 set held_nets [lmap net [$block getNets] {
-    expr {[$net isDoNotTouch] && ![dict exists $trunk_drawn [$net getName]] ? $net : [continue]}
+    expr {[$net isDoNotTouch] && ![$net isSpecial] ? $net : [continue]}
 }]
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
 
-set route_options {}
-if {[info exists ::env(ROUTE_OPTIONS)]} {
-    set route_options $::env(ROUTE_OPTIONS)
-}
-set antenna_options {}
-if {[info exists ::env(ANTENNA_OPTIONS)]} {
-    set antenna_options $::env(ANTENNA_OPTIONS)
-}
-detailed_route -bottom_routing_layer met1 -top_routing_layer met5 {*}$route_options \
-    -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+set_routing_layers -signal $signal_layers -clock $signal_layers
+route_signals eco
 
 # Rerouted long nets can break the antenna rule again
+set antennas [cure_antennas eco]
+release_trunk_wires
 set antennas [check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.rpt]
-
-# A drawn net whose riser still breaks the antenna rule is released too. Its
-# diode has the router draw the net anew, which costs the trunk rule on that
-# net and keeps the antenna rule.
-set report [open $::env(REPORT_DIR)/eco_antenna.rpt]
-set net ""
-while {[gets $report line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> name]} {
-        set net [string map {\\ ""} $name]
-    } elseif {[string match *VIOLATED* $line] && [dict exists $trunk_drawn $net]} {
-        [$block findNet $net] setDoNotTouch 0
-        lappend held_nets [$block findNet $net]
-        dict unset trunk_drawn $net
-        puts "trunk net released for diodes: $net"
-    }
-}
-close $report
-set previous [expr {$antennas + 1}]
-while {$antennas > 0 && $antennas < $previous} {
-    set previous $antennas
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only {*}$antenna_options
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
-    global_connect
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 {*}$route_options \
-        -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
-    set antennas [check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.rpt]
-}
-
-# A net that runs over an SRAM finds no row for a diode there. The router's
-# own cure bridges what the diodes leave.
-if {$antennas > 0} {
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
-        -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
-    set antennas [check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.rpt]
-}
 puts "antenna violations after the ECO: $antennas"
 
 foreach net $held_nets {
