@@ -311,10 +311,25 @@ proc split_loads {name} {
     list [$input getName] [$output getName] [$net getName]
 }
 
+# Drivers of the nets above the leaves, found by the clock check's query
+proc trunk_drivers {} {
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach name [upper_clock_nets] {
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[$iterm isOutputSignal] && [tree_cell [$iterm getInst]]} {
+                lappend drivers [[$iterm getInst] getName]
+            }
+        }
+    }
+    lsort -unique $drivers
+}
+
+set largest [lmap family $families { lindex $family end }]
 set split_nets {}
-foreach object [get_cells rx_clk_*] {
-    set cell [get_full_name $object]
-    if {[regexp {_split$} $cell] || [load_slew $cell] <= $clock_slew} {
+foreach cell [trunk_drivers] {
+    set master [get_property [get_cells $cell] ref_name]
+    if {$master ni $largest || [load_slew $cell] <= $clock_slew} {
         continue
     }
     lappend split_nets {*}[split_loads $cell]
