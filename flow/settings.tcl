@@ -67,7 +67,7 @@ set met4_offset      13.57
 set met5_width       1.6
 set met5_pitch       27.2
 set met5_offset      13.6
-set trunk_gap        20.0
+set trunk_gap        60.0
 
 # ----------------------------------------------------------------------------
 # Scan
