@@ -39,14 +39,11 @@ proc signal_nets {upper} {
 # Trunk rule
 # ----------------------------------------------------------------------------
 
-# Multiples of the minimum width and spacing on met4 and met5. The drawing
-# below takes its sizes from the rule in the database.
-set trunk_rule {width 2 spacing 2}
-
+# The grade set-up gives the rule as twice the kit's minimum width and
+# spacing on met4 and met5. The drawing below takes its sizes from the rule
+# in the database.
 proc create_trunk_rule {} {
-    global trunk_rule
-    create_ndr -name clock_trunk -width [list met4:met5 *[dict get $trunk_rule width]] \
-        -spacing [list met4:met5 *[dict get $trunk_rule spacing]]
+    create_ndr -name clock_trunk -width [grade::trunk_widths] -spacing [grade::trunk_spacings]
 }
 
 # ----------------------------------------------------------------------------
@@ -1077,6 +1074,18 @@ proc net_span {net} {
     expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
+proc net_width {net} {
+    set xs {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+    }
+    if {![llength $xs]} {
+        return 0
+    }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}
+}
+
 # A net is drawn again where a way into a pin leaves that pin no lane, with
 # that way barred, and where its wire breaks the antenna rule, with shorter
 # risers into its inputs. Diodes are kept off drawn nets, so their wires
@@ -1088,18 +1097,25 @@ proc draw_trunk_wires {nets {kept {}}} {
     set start [list $occupancy $occupied_cells]
     set ::trunk_link_count 0
 
-    # Port nets first, since their lane is the pin's, then the rest from the
-    # smallest, whose pins often share one riser and leave the lanes free
+    # Port nets first, since their lane is the pin's, then the feed and the
+    # spine, which span the core and need lanes in the band at mid-height,
+    # from the widest, then the rest from the smallest, whose pins often
+    # share one riser and leave the lanes free
     set ports {}
+    set wide  {}
     set sized {}
+    set wide_span [expr {1000 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     foreach net $nets {
         if {[llength [$net getBTerms]]} {
             lappend ports $net
+        } elseif {[net_width $net] > $wide_span} {
+            lappend wide [list [net_width $net] $net]
         } else {
             lappend sized [list [net_span $net] $net]
         }
     }
-    set others [lmap item [lsort -integer -index 0 $sized] { lindex $item 1 }]
+    set others [concat [lmap item [lsort -integer -decreasing -index 0 $wide] { lindex $item 1 }] \
+                       [lmap item [lsort -integer -index 0 $sized] { lindex $item 1 }]]
 
     # Nets left without a wire go first in the next pass
     set first {}
