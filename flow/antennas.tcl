@@ -134,8 +134,15 @@ proc buffer_antenna_pins {stage} {
     foreach place $places {
         lassign $place iterm location
         set net [$iterm getNet]
+
+        # A clock gate is held against resizing, which also stops a buffer
+        # ahead of its pins, so the hold is lifted for the insertion
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
         set buffer [insert_buffer -buffer_cell $antenna_buffer -load_pins [sta::db_to_sta_pin $iterm] \
             -location $location -buffer_name antenna_buffer -net_name antenna_buffer_net]
+        $load setDoNotTouch $held
         set_dont_touch $buffer
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

@@ -105,6 +105,83 @@ foreach name $trunk_drawn {
 hold_trunk_cells $trunk_drawn
 
 # ----------------------------------------------------------------------------
+# Room under the long trunk runs
+# ----------------------------------------------------------------------------
+
+# The extraction prices a met5 run about 60% higher over met4 wire than over
+# met3, and the feed and spine runs carry nearly the most that a clkinv_16
+# drives within the clock transition. Signal wire is therefore kept off met4
+# under every met5 trunk run longer than 400 um, except where trunk or supply
+# wire on met4 already crosses it.
+proc met4_spans {boxes y1 y2 margin} {
+    set spans {}
+    foreach box $boxes {
+        lassign $box x_low y_low x_high y_high
+        if {$y_high + $margin > $y1 && $y_low - $margin < $y2} {
+            lappend spans [list [expr {$x_low - $margin}] [expr {$x_high + $margin}]]
+        }
+    }
+    lsort -integer -index 0 $spans
+}
+
+proc clear_under_runs {names min_length} {
+    set block  [ord::get_db_block]
+    set tech   [ord::get_db_tech]
+    set met4   [$tech findLayer met4]
+    set margin [expr {2 * [$met4 getSpacing]}]
+    set length [expr {round($min_length * [$block getDbUnitsPerMicron])}]
+
+    # met4 shapes that stay, vias touching met4 among them
+    set kept {}
+    foreach name $names {
+        foreach shape [wire_shapes [[$block findNet $name] getWire]] {
+            lassign $shape layer x1 y1 x2 y2
+            if {$layer eq "met4" || [string match *M3M4* $layer] || [string match *M4M5* $layer]} {
+                lappend kept [list $x1 $y1 $x2 $y2]
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] || [$net getName] in $names} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [$sbox getTechLayer] eq $met4} {
+                    lappend kept [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                }
+            }
+        }
+    }
+
+    set count 0
+    foreach name $names {
+        foreach shape [wire_shapes [[$block findNet $name] getWire]] {
+            lassign $shape layer x1 y1 x2 y2
+            if {$layer ne "met5" || $x2 - $x1 < $length} {
+                continue
+            }
+            set left $x1
+            foreach span [met4_spans $kept $y1 $y2 $margin] {
+                lassign $span span_left span_right
+                if {$span_left > $left && $span_left < $x2} {
+                    odb::dbObstruction_create $block $met4 $left $y1 [expr {min($span_left, $x2)}] $y2
+                    incr count
+                }
+                set left [expr {max($left, $span_right)}]
+            }
+            if {$left < $x2} {
+                odb::dbObstruction_create $block $met4 $left $y1 $x2 $y2
+                incr count
+            }
+        }
+    }
+    puts "met4 kept clear under the long trunk runs in $count pieces"
+}
+
+clear_under_runs $trunk_drawn 400.0
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
