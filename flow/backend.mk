@@ -43,11 +43,25 @@ ROUTE_COMMON := $(BACKEND_COMMON) flow/clock_nets.tcl flow/antennas.tcl scripts/
                 $(RCX_MAX) $(RCX_MIN)
 
 $(eval $(call layout_stage,8_route,route,$(LAYOUT)/7_cts.odb,$(ROUTE_COMMON)))
-$(eval $(call layout_stage,9_eco,eco,$(LAYOUT)/8_route.odb,$(ROUTE_COMMON)))
+
+# The ECO times the route on OpenROAD's extraction, as sign-off does. The
+# layout tool's own extraction gives the 3.2 um met5 trunk about 0.4 fF per
+# um against 0.26, and would have the ECO resize and double trunk cells for
+# transitions that sign-off does not see.
+ROUTE_SPEF   := $(LAYOUT)/8_route_ss.spef $(LAYOUT)/8_route_ff.spef
+
+$(LAYOUT)/8_route_ss.spef: RCX_RULES = $(RCX_MAX)
+$(LAYOUT)/8_route_ff.spef: RCX_RULES = $(RCX_MIN)
+$(ROUTE_SPEF): $(LAYOUT)/8_route_%.spef: $(LAYOUT)/8_route.odb flow/extract.tcl
+	LEF_FILES="$(LEF_FILES)" IN_DEF=$(abspath $(LAYOUT)/8_route.def) VIEW_CORNER=$* VIEW_RCX=$(RCX_RULES) \
+	    OUT_SPEF=$(abspath $@) openroad -no_splash -no_init -exit flow/extract.tcl \
+	    > $(LOGS)/8_route_extract_$*.log 2>&1 || { tail -20 $(LOGS)/8_route_extract_$*.log; exit 1; }
+
+$(eval $(call layout_stage,9_eco,eco,$(LAYOUT)/8_route.odb,$(ROUTE_COMMON) $(ROUTE_SPEF)))
 $(eval $(call layout_stage,10_finish,finish,$(LAYOUT)/9_eco.odb,$(OPEN_COMMON) flow/corners.tcl flow/stage_report.tcl $(FAST_LIB)))
 
-$(LAYOUT)/9_eco.odb: export IN_SPEF_SLOW = $(abspath $(LAYOUT)/8_route_slow.spef)
-$(LAYOUT)/9_eco.odb: export IN_SPEF_FAST = $(abspath $(LAYOUT)/8_route_fast.spef)
+$(LAYOUT)/9_eco.odb: export IN_SPEF_SLOW = $(abspath $(LAYOUT)/8_route_ss.spef)
+$(LAYOUT)/9_eco.odb: export IN_SPEF_FAST = $(abspath $(LAYOUT)/8_route_ff.spef)
 
 .PHONY: cts route eco finish
 cts:    $(LAYOUT)/7_cts.odb

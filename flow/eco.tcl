@@ -23,55 +23,12 @@ record_trunk_wires [upper_clock_nets]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Tap balance
+# Trunk cells
 # ----------------------------------------------------------------------------
 
-# The taps were balanced on estimated wires, and the routed trunk spreads
-# their mean latencies again by up to 0.3 ns at ss. They are set once more
-# on extracted wires, towards the latest tap without its delay cell. A delay
-# cell is removed where its tap comes closer to that target without it.
-proc tap_sinks {inst} {
-    set pins  {}
-    set queue {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend queue [$iterm getNet]
-        }
-    }
-    while {[llength $queue]} {
-        set net   [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set load [$iterm getInst]
-            if {[string match *sdlclkp* [[$load getMaster] getName]]} {
-                if {[[$iterm getMTerm] getName] eq "CLK"} {
-                    lappend queue [[$load findITerm GCLK] getNet]
-                }
-            } elseif {[tree_cell $load]} {
-                foreach output [$load getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend queue [$output getNet]
-                    }
-                }
-            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$load getMaster] isBlock]} {
-                lappend pins [sta::db_to_sta_pin $iterm]
-            }
-        }
-    }
-    return $pins
-}
-
-proc mean_latency {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    expr {$total / [llength $pins]}
-}
-
+# The taps keep the balance of the clock tree stage. A new size or a delay
+# cell taken out here drops the routed wire of the drawn spine that the tap
+# hangs on, and the spine then times on estimates until it is drawn again.
 proc load_slew {cell} {
     set driver [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
     set worst 0.0
@@ -79,73 +36,6 @@ proc load_slew {cell} {
         set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     }
     return $worst
-}
-
-proc delay_cell {tap} {
-    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $tap/A]] -filter "direction == output"]
-    set cell [get_full_name [get_cells -of_objects $driver]]
-    expr {[string match ${tap}_delay* $cell] ? $cell : ""}
-}
-
-# Best tap size as {miss size}, in the order of growing delay
-proc best_size {tap pins} {
-    global target tolerance tap_sizes tap_slew
-    set best {1e9 ""}
-    foreach size $tap_sizes {
-        replace_cell [get_cells $tap] $size
-        set miss [expr {$target - [mean_latency $pins]}]
-        if {$size ne [lindex $tap_sizes 0] && [load_slew $tap] > $tap_slew} {
-            break
-        }
-        if {abs($miss) < abs([lindex $best 0])} {
-            set best [list $miss $size]
-        }
-        if {$miss < -$tolerance} {
-            break
-        }
-    }
-    return $best
-}
-
-set tap_sizes {
-    sky130_fd_sc_hd__clkinv_16
-    sky130_fd_sc_hd__inv_16
-    sky130_fd_sc_hd__inv_12
-    sky130_fd_sc_hd__clkinv_8
-    sky130_fd_sc_hd__inv_8
-    sky130_fd_sc_hd__inv_6
-    sky130_fd_sc_hd__clkinv_4
-}
-set delay_cells {
-    sky130_fd_sc_hd__clkbuf_16
-    sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkbuf_4
-    sky130_fd_sc_hd__clkbuf_2
-    sky130_fd_sc_hd__clkbuf_1
-}
-set tolerance 0.02
-set tap_slew  0.25
-
-# Taps with their registers, and the latency of each without its delay cell
-set taps   [dict create]
-set floors [dict create]
-foreach inst [$block getInsts] {
-    set tap [$inst getName]
-    if {![regexp {^rx_clk_(gate_)?tap_[0-9]+$} $tap]} {
-        continue
-    }
-    set pins [tap_sinks $inst]
-    if {![llength $pins]} {
-        continue
-    }
-    dict set taps $tap $pins
-    set floor [mean_latency $pins]
-    set delay [delay_cell $tap]
-    if {$delay ne ""} {
-        set floor [expr {$floor - [get_property [get_pins $tap/A] arrival_max_rise] \
-                                + [get_property [get_pins $delay/A] arrival_max_rise]}]
-    }
-    dict set floors $tap $floor
 }
 
 # Masters, nets and places of the cells on the clock nets above the leaves,
@@ -178,58 +68,6 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
     }
-}
-
-set target [tcl::mathfunc::max {*}[dict values $floors]]
-puts [format "tap balance target %.3f ns" $target]
-
-dict for {tap pins} $taps {
-    set delay [delay_cell $tap]
-    set cells [list $tap]
-    if {$delay ne ""} {
-        lappend cells $delay
-    }
-    unset_dont_touch [get_cells $cells]
-    unset_dont_touch [get_nets -of_objects [get_pins [lindex $cells end]/A]]
-    unset_dont_touch [get_nets -of_objects [get_pins $tap/A]]
-
-    set before [mean_latency $pins]
-    set choice [list [expr {$target - $before}] [get_property [get_cells $tap] ref_name] \
-                     [expr {$delay eq "" ? "" : [get_property [get_cells $delay] ref_name]}]]
-    if {$delay ne ""} {
-        set gain [expr {$before - [dict get $floors $tap]}]
-        if {$target - [dict get $floors $tap] < $gain / 2.0} {
-            remove_buffers [get_cells $delay]
-            set delay ""
-            set choice [list [expr {$target - [mean_latency $pins]}] [lindex $choice 1] ""]
-        }
-    }
-    set options $delay_cells
-    if {$delay eq ""} {
-        set options [list ""]
-    }
-    foreach cell $options {
-        if {$cell ne ""} {
-            replace_cell [get_cells $delay] $cell
-            if {[load_slew $delay] > $tap_slew} {
-                continue
-            }
-        }
-        lassign [best_size $tap $pins] miss size
-        if {$size ne "" && abs($miss) < abs([lindex $choice 0])} {
-            set choice [list $miss $size $cell]
-        }
-    }
-    replace_cell [get_cells $tap] [lindex $choice 1]
-    if {$delay ne ""} {
-        replace_cell [get_cells $delay] [lindex $choice 2]
-        set_dont_touch [get_cells $delay]
-    }
-    set_dont_touch [get_cells $tap]
-    set_dont_touch [get_nets -of_objects [get_pins $tap/A]]
-    set_dont_touch [get_nets -of_objects [get_pins [lindex [concat $delay $tap] 0]/A]]
-    puts [format "%-20s %.3f ns, now %.3f ns%s" $tap $before [mean_latency $pins] \
-        [expr {$delay eq "" && [llength $cells] > 1 ? ", delay cell removed" : ""}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -266,51 +104,10 @@ foreach object [get_cells rx_clk_*] {
 puts "trunk cells resized for slew: [lsort -unique $resized]"
 
 # A trunk cell that still misses the transition at the largest size of its
-# family is doubled, as the clock tree stage does for long branches. The copy
-# stands beside it and takes the loads beyond the middle of the longer side
-# of their spread.
-proc split_loads {name} {
-    set block  [ord::get_db_block]
-    set inst   [$block findInst $name]
-    set input  [[$inst findITerm A] getNet]
-    set output [output_net $inst]
-    set loads  [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-        set box [$iterm getBBox]
-        lappend xs [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}]]
-        lappend ys [list $iterm [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    set width  [expr {[lindex [lsort -integer -index 1 $xs] end 1] - [lindex [lsort -integer -index 1 $xs] 0 1]}]
-    set height [expr {[lindex [lsort -integer -index 1 $ys] end 1] - [lindex [lsort -integer -index 1 $ys] 0 1]}]
-    set sorted [lsort -integer -index 1 [expr {$width > $height ? $xs : $ys}]]
-    set far [lmap item [lrange $sorted [expr {[llength $sorted] / 2}] end] { lindex $item 0 }]
-
-    set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
-    set net  [odb::dbNet_create $block ${name}_split_net]
-    $net setSigType CLOCK
-    $input setDoNotTouch 0
-    $output setDoNotTouch 0
-    [$copy findITerm A] connect $input
-    foreach iterm [$copy getITerms] {
-        if {[$iterm isOutputSignal]} {
-            $iterm connect $net
-        }
-    }
-    foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    $copy setLocation {*}[$inst getLocation]
-    $copy setPlacementStatus PLACED
-    set_dont_touch [get_cells ${name}_split]
-    foreach held [list $input $output $net] {
-        $held setDoNotTouch 1
-    }
-    list [$input getName] [$output getName] [$net getName]
-}
-
+# family is reported and left as it is. A copy beside it would need a feed of
+# its own and would load the stage above, and the trunk is balanced by
+# design. Sign-off's electrical check judges the transition on its own
+# extraction.
 # Drivers of the nets above the leaves, found by the clock check's query
 proc trunk_drivers {} {
     set block [ord::get_db_block]
@@ -329,11 +126,9 @@ set largest [lmap family $families { lindex $family end }]
 set split_nets {}
 foreach cell [trunk_drivers] {
     set master [get_property [get_cells $cell] ref_name]
-    if {$master ni $largest || [load_slew $cell] <= $clock_slew} {
-        continue
+    if {$master in $largest && [load_slew $cell] > $clock_slew} {
+        puts [format "trunk cell %s at %.3f ns, over the clock transition" $cell [load_slew $cell]]
     }
-    lappend split_nets {*}[split_loads $cell]
-    puts [format "trunk cell %s doubled for slew" $cell]
 }
 
 # ----------------------------------------------------------------------------
