@@ -112,11 +112,82 @@ foreach pin [get_pins -of_objects [get_nets rx_clk] -filter "direction == input"
     }
 }
 
+# The trunk cells stand in the row at mid-height, held there, so that each
+# input pin lies within a riser's reach of the spine lanes above it. Left to
+# the legalizer, a tap moved 20 um away and its pin needed a lane of its own,
+# which put 0.1 pF more met5 on its spine half.
+set trunk_row ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $trunk_y * $dbu && $trunk_y * $dbu < [$box yMax]} {
+        set trunk_row $row
+        break
+    }
+}
+set site_step [expr {round($site_width * $dbu)}]
+
+# Sizes of the tap buffer and of the delay cells ahead of it, both in order
+# of growing delay. The taps keep to clock buffers, whose inputs load the
+# spine least.
+set tap_sizes {
+    sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_4
+}
+set delay_cells {
+    sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_1
+}
+
+# Spans of the trunk row taken by fixed cells (well taps) and by the trunk
+# cells placed so far, each trunk cell at the width of the largest master it
+# may take in the tap balance
+set row_taken {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED} && [$box yMin] < [[$trunk_row getBBox] yMax]
+        && [$box yMax] > [[$trunk_row getBBox] yMin]} {
+        lappend row_taken [list [$box xMin] [$box xMax]]
+    }
+}
+set widest 0
+foreach master [concat $tap_sizes $delay_cells $driver_cell] {
+    set widest [expr {max($widest, [[[ord::get_db] findMaster $master] getWidth])}]
+}
+
+# Left edge of the free span nearest x on the given side, in database units
+proc trunk_spot {x side} {
+    global row_taken widest site_step trunk_row
+    set row_left [[$trunk_row getBBox] xMin]
+    set step [expr {$side eq "west" ? -$site_step : $site_step}]
+    set left [expr {$side eq "west" ? $x - $widest - $site_step : $x + $site_step}]
+    set left [expr {$row_left + (($left - $row_left) / $site_step) * $site_step}]
+    while 1 {
+        set right [expr {$left + $widest}]
+        set free 1
+        foreach span $row_taken {
+            if {$left < [lindex $span 1] + $site_step && $right + $site_step > [lindex $span 0]} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            lappend row_taken [list $left $right]
+            return $left
+        }
+        incr left $step
+    }
+}
+
 # The cell takes over the loads and is fed from their old net. It is built in
 # the database, because insert_buffer takes no inverters. Its output net
-# carries the suffix _net, so that no net is named like a cell.
-proc trunk_cell {master loads x name} {
-    global block dbu trunk_y trunk_cells trunk_nets
+# carries the suffix _net, so that no net is named like a cell. A side of
+# west puts the cell left of x, east right of it.
+proc trunk_cell {master loads x name {side east}} {
+    global block dbu trunk_row trunk_cells trunk_nets
     set loads  [lmap load $loads { sta::sta_to_db_pin [get_pins $load] }]
     set input  [[lindex $loads 0] getNet]
     set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -131,24 +202,27 @@ proc trunk_cell {master loads x name} {
             $iterm connect $output
         }
     }
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($trunk_y * $dbu)}]
-    $inst setPlacementStatus PLACED
+    $inst setOrient [$trunk_row getOrient]
+    $inst setLocation [trunk_spot [expr {round($x * $dbu)}] $side] [[$trunk_row getBBox] yMin]
+    $inst setPlacementStatus FIRM
     lappend trunk_cells $name
     lappend trunk_nets ${name}_net
     return $name
 }
 
-# Taps
+# Taps, at the inner edge of their slices. The spine then ends 80 um short
+# of the outer slice centres, which keeps its far end under the clock
+# transition.
 set trunk_cells {}
 set trunk_nets  {}
 set tap_nets    {}
 set balance     {}
 set half_pins   {west {} east {}}
 for {set slice 0} {$slice < $taps} {incr slice} {
-    set x [expr {$core_left + ($slice + 0.5) * $slice_width}]
     set half [expr {$slice < $taps_per_half ? "west" : "east"}]
+    set x [expr {$core_left + ($slice + ($half eq "west" ? 1.0 : 0.0)) * $slice_width}]
     if {[dict exists $sinks $slice]} {
-        set tap [trunk_cell $tap_cell [dict get $sinks $slice] $x rx_clk_tap_$slice]
+        set tap [trunk_cell $tap_cell [dict get $sinks $slice] $x rx_clk_tap_$slice west]
         lappend tap_nets ${tap}_net
         lappend balance $tap [dict get $sinks $slice]
         dict lappend half_pins $half $tap/A
@@ -161,10 +235,12 @@ for {set slice 0} {$slice < $taps} {incr slice} {
     }
 }
 
-# Spine drivers at the centre and the root beside the pin
+# Spine drivers at the centre and the root beside the pin. A second root
+# would share the pin's load and leave 0.68 ns at the roots' inputs, where
+# one root sees 0.35 ns.
 set spine_pins {}
 foreach half {west east} {
-    lappend spine_pins [trunk_cell $driver_cell [dict get $half_pins $half] $centre_x rx_clk_spine_$half]/A
+    lappend spine_pins [trunk_cell $driver_cell [dict get $half_pins $half] $centre_x rx_clk_spine_$half $half]/A
 }
 trunk_cell $driver_cell $spine_pins [expr {$core_left + 4.0}] rx_clk_root
 
@@ -214,24 +290,6 @@ proc mean_latency {pins} {
     expr {$total / [llength $pins]}
 }
 
-# Sizes of the tap buffer and delay cells ahead of it, both in order of
-# growing delay
-set tap_sizes {
-    sky130_fd_sc_hd__clkbuf_16
-    sky130_fd_sc_hd__buf_16
-    sky130_fd_sc_hd__buf_12
-    sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__buf_8
-    sky130_fd_sc_hd__buf_6
-    sky130_fd_sc_hd__clkbuf_4
-}
-set delay_cells {
-    sky130_fd_sc_hd__clkbuf_16
-    sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkbuf_4
-    sky130_fd_sc_hd__clkbuf_2
-    sky130_fd_sc_hd__clkbuf_1
-}
 set tolerance 0.02
 set tap_slew  0.25
 
@@ -267,10 +325,14 @@ proc best_size {tap pins} {
 unset_dont_touch [get_cells $trunk_cells]
 unset_dont_touch [get_nets $trunk_nets]
 
+# The aim lies 0.08 ns below the latest tap, which keeps its fastest size.
+# After routing, the delayed taps came out later than their aim by several
+# tens of ps, and the latest of them set the insertion delay.
 set latest 0.0
 foreach {tap pins} $balance {
     set latest [expr {max($latest, [mean_latency $pins])}]
 }
+set latest [expr {$latest - 0.08}]
 
 foreach {tap pins} $balance {
     lassign [best_size $tap $pins] miss size
@@ -282,6 +344,18 @@ foreach {tap pins} $balance {
         set delay [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $tap/A] \
             -location $location -buffer_name ${tap}_delay -net_name ${tap}_delay_net]
         set delay [get_full_name $delay]
+
+        # In the trunk row beside its tap, on the side away from the other
+        # tap of the slice
+        set delay_inst [sta::sta_to_db_inst [get_cells $delay]]
+        if {[string match *gate_tap* $tap]} {
+            set left [trunk_spot [$box xMax] east]
+        } else {
+            set left [trunk_spot [$box xMin] west]
+        }
+        $delay_inst setOrient [$trunk_row getOrient]
+        $delay_inst setLocation $left [[$trunk_row getBBox] yMin]
+        $delay_inst setPlacementStatus FIRM
         foreach cell $delay_cells {
             replace_cell [get_cells $delay] $cell
             lassign [best_size $tap $pins] miss size
