@@ -9,6 +9,7 @@ source [file join $scripts clock_tree.tcl]
 
 set skew_limit      0.6
 set insertion_limit 3.5
+set clock_slew      0.5
 set trunk_layers    {met4 met5}
 
 # Wire below met4 up to this length (um) is taken as the way into a pin, since
@@ -70,6 +71,36 @@ result rx_clk_skew/$corner [expr {$skew <= $skew_limit}] \
         $skew $skew_limit $earliest_pin $latest_pin [llength $sinks] $parasitics]
 result rx_clk_insertion/$corner [expr {$latest <= $insertion_limit}] \
     [format "%.3f ns (limit %.1f) at %s" $latest $insertion_limit $latest_pin]
+
+# ----------------------------------------------------------------------------
+# Clock transition
+# ----------------------------------------------------------------------------
+
+# Every pin on the clock networks of both clocks, trunk, trees, gates and
+# clock pins, against the clock limit. Sign-off holds clock pins to the data
+# limit. At an SRAM clock pin the timer gives the slew on the macro's own
+# 10-90% scale, on which its limit is stated.
+set worst_slew 0.0
+set worst_slew_pin ""
+set clock_pins 0
+dict for {net load} [clock_loads $block] {
+    foreach iterm [$net getITerms] {
+        set pin [sta::db_to_sta_pin $iterm]
+        incr clock_pins
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {![string is double -strict $slew]} {
+                error "no $property at [get_full_name $pin]"
+            }
+            if {$slew > $worst_slew} {
+                set worst_slew $slew
+                set worst_slew_pin [get_full_name $pin]
+            }
+        }
+    }
+}
+result clock_transition/$corner [expr {$worst_slew <= $clock_slew}] \
+    [format "%.3f ns (limit %.1f) at %s over %d clock network pins" $worst_slew $clock_slew $worst_slew_pin $clock_pins]
 
 # ----------------------------------------------------------------------------
 # Stages

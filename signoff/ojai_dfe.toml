@@ -157,6 +157,14 @@ needs   = ["build/final/ojai_dfe.def"]
 release = true
 
 [[fault]]
+name    = "weak_trunk_root"
+build   = "python3 scripts/faults/weak_trunk_root.py build/final/ojai_dfe.def"
+command = "make check-clocks-tt_025C_1v80 CHECK_SPEF_DIR= -o build/final/ojai_dfe.def"
+says    = "FAIL  clock_transition/tt_025C_1v80"
+needs   = ["build/final/ojai_dfe.def"]
+release = true
+
+[[fault]]
 name    = "signal_wire_on_met5"
 build   = "python3 scripts/faults/signal_on_met5.py build/final/ojai_dfe.def"
 command = "make check-met5 -o build/final/ojai_dfe.def"
