@@ -329,3 +329,185 @@ stood. The cases that held are listed in the table below.
        acknowledge under way at the reset is never taken for a later
        request. Requests not yet acknowledged are performed after the reset.
      - Bench runs ack_hold and csr_collide
+
+6 Review of the First Full Pass
+===============================
+
+The landed repository of the first full pass (make signoff of commit
+eb22227, SIGNOFF PASS with three misses in the own checks) was reviewed by
+reading the records, the flow and the constraints against the requirements,
+and the kit's ss_100C_1v60 tables were read for F4. The findings are listed
+in the table below. The run records named in the last column hold the
+figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - rx_clk insertion delay 3.740 ns at ss against 3.5. A western tap
+       beside the pin sat six inverters from it, with up to three tree
+       levels and a gate below, and the three attempts listed as open were
+       variants of that one trunk.
+     - High
+     - Centre-fed spine (G1), budgeted stage by stage from the tables at
+       the loads of the sign-off parasitics (specification 10.1).
+     - ``make check-clocks`` at ss, tt and ff. Run record
+       insertion_delay.rst
+   * - F2
+     - 6 of 279 drawn trunk nets ended with more than 5 um of met3. The
+       router moved them for signal wires that crowded met3 and met4 near
+       their pins, although their wires had no fault of their own.
+     - High
+     - The drawn nets are made special nets for every detailed route, so
+       the router treats them as fixed metal, and the stage stops if one
+       comes back changed.
+     - ``make check-clocks`` trunk count. Run record trunk_rule.rst
+   * - F3
+     - The detailed router had met5 as its top layer for every net, and
+       its antenna cure bridged net673 (a scan enable into a clock gate
+       beside an SRAM) on met5.
+     - Medium
+     - Signals are routed with met4 as the top layer. Antennas are cured
+       by diodes, or by a buffer outside the halo beside an SRAM.
+     - ``make check-met5``, sign-off antenna. Run record met5_signals.rst
+   * - F4
+     - The 120 SRAM address and mask pins were excused from the macro's
+       0.04 ns limit because no kit cell reaches it, which holds for
+       buffers but not for a clkinv_16 fed by a clkinv_16.
+     - Medium
+     - A held chain of buf_12 and two clkinv_16 beside each switching pin.
+       The timer converts the kit's 20-80% slews to the macro's 10-90%
+       scale. The exception and the run-time view with 0.08 ns are gone.
+       The 60 tied pins need no driver.
+     - Sign-off electrical. Run record sram_pins.rst
+   * - F5
+     - 83,445 logic cells against the requirements' estimate of about
+       38,000, with about 22,000 cells between the flat count and the sum
+       of the units alone unexplained.
+     - Low
+     - The planned size is corrected to the measured flat count and given
+       by unit. Kept registers account for most of the difference
+       (specification 3).
+     - Synthesis count in the README and the specification
+   * - F6
+     - Both SDC files sourced the sign-off command's helper by an absolute
+       path and read a variable that the sign-off run sets.
+     - Medium
+     - The grade set-up is a set of scripts that the SDC and the flow
+       source. ``make handoff`` writes a stand-alone SDC for each mode and
+       corner with the mean register arrival written in.
+     - ``make check-handoff``
+   * - G1
+     - A spine cut into segments driven in series makes every tap beyond
+       a cut a stage later and inverted, about 0.5 ns at ss.
+     - High
+     - One inverter at the pin feeds the centre, where two inverters drive
+       the west and east halves, and every tap hangs on the spine.
+     - ``make check-clocks`` skew at ss, tt and ff. Sign-off hold in func
+       and shift
+   * - G2
+     - The first budget priced each stage at 0.30 to 0.35 ns and the gate
+       at 0.5 ns.
+     - Medium
+     - The stages are priced at their real loads (specification 10.1).
+       The gates stay sdlclkp_4 and are kept from timing repair. They drive
+       their flops through a tree where sign-off's 150 ps at tt asks for
+       it, so the deepest path has eight cells.
+     - ``make check-clocks`` at ss
+   * - G3
+     - The macro measures slew from 10% to 90%, the kit from 20% to 80%,
+       so 0.04 ns at the macro is about 0.03 ns in the kit's tables.
+     - Medium
+     - The timers convert between the scales, checked on a small netlist
+       against a hand value (specification 7.3).
+     - Sign-off electrical. Run record sram_pins.rst
+
+7 Review of the rx_clk Trunk
+============================
+
+The centre-fed spine was reviewed by one reviewer who had no part in it,
+given the requirements and the changed specification section 10.1. The
+reviewer worked the cases below from the kit's tables and confirmed them on
+a trial layout of the trunk with sign-off parasitics. The findings were
+fixed before the closing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Case
+     - Verdict
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - Transition of the trunk stages at ss. The root gives 0.474 ns and
+       the east half 0.460 ns at its far tap. The west half had no met5
+       run, so its loads saw 0.57 to 0.77 ns through 2.5 kohm of met1 to
+       met3.
+     - Fault, high
+     - Every net above the leaves is drawn and held (F2), and the flow
+       stops when one is not.
+     - ``make check-clocks`` trunk count, sign-off electrical
+   * - T2
+     - Clock pin transition at tt. 464 flops behind the LMS gates of 16
+       flops saw up to 224 ps against sign-off's 150 ps.
+     - Fault, high
+     - The gates drive their flops through a tree again.
+     - Sign-off clocks check
+   * - T3
+     - Tap balance on placement estimates left 0.46 ns between the tap
+       means after routing.
+     - Fault, medium
+     - The ECO balances the taps on OpenROAD's extraction of the route,
+       as sign-off extracts.
+     - ``make check-clocks`` skew at ss, tt and ff
+   * - T4
+     - Insertion delay at ss. The budget added up to 3.54 ns on the
+       deepest path, against 3.427 ns measured with a west half off met5.
+     - Fault, medium
+     - Held met5 west half (T1). The margin is given in the run record.
+     - ``make check-clocks`` at ss
+   * - T5
+     - Four SRAM write-clock gates had been sized down to sdlclkp_1 by
+       timing repair.
+     - Fault, low
+     - The gates are kept from timing repair.
+     - Sign-off electrical
+   * - T6
+     - Skew at ss, tt and ff, gated against ungated flops, and the scaling
+       of the delay cells across corners. 0.521, 0.331 and 0.232 ns.
+     - Holds
+     - None
+     - ``make check-clocks`` at ss, tt and ff
+   * - T7
+     - Hold at ff in func and shift between scan neighbours on different
+       taps or on a gate and a tap. Worst pair 0.243 ns of skew against at
+       least 0.247 ns of margin on a direct hop, hold slack +0.104 ns.
+     - Holds
+     - None
+     - Sign-off slack, hold in func and shift. ``make check-scan``
+   * - T8
+     - SRAM clocks. clk0 at most 0.281 ns and clk1 0.192 ns on the macro's
+       scale, half-cycle read setup +4.894 ns (estimate).
+     - Holds
+     - None
+     - Sign-off slack and electrical
+   * - T9
+     - reg_clk. 78 sinks in three levels, 0.713 ns at ss, its nets above
+       the leaves on met4 and met5 only.
+     - Holds
+     - None
+     - ``make check-clocks`` trunk count, sign-off slack
+   * - T10
+     - Polarity. Every one of the 10,345 rx_clk clock pins sees an even
+       number of inversions from the pin.
+     - Holds
+     - None
+     - ``make check-clocks`` at ss

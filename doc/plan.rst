@@ -1014,9 +1014,18 @@ and reg_clk on the south edge west of the register port on a met4 pin of
 The rx_clk trunk runs along the middle band at mid-height of the core. A
 clkinv_16 beside the west pin drives a met5 feed to the centre of the core,
 where two clkinv_16 in parallel drive the west and east halves of a met5
-spine. The core width is cut into 16 slices of 177.6 um, and each slice has a
-tap on the spine at its centre. Every tap is therefore the same two inverters
-from the pin, with the same polarity. The taps are clkbuf_16, whose input of
+spine. The core width is cut into 16 slices of 177.6 um, and each slice has
+a tap on the spine at its inner edge, so that each spine half ends 80 um
+short of the outer slice centre. Every tap is therefore the same two
+inverters from the pin, with the same polarity. A second root beside the
+pin was tried to share the feed's load, but the pin's driver then gave the
+two roots 0.68 ns of transition at their inputs. The trunk cells stand in the row at
+mid-height and are held there, so that every input pin lies within a
+riser's reach of the spine lanes. The met5 straps leave a band of about
+72 um free at mid-height, which holds the feed, the spine and the risers of
+the taps. The router keeps signal wire off met4 under every met5 trunk run
+longer than 400 um, where the extraction would price the run about 60%
+higher. The taps are clkbuf_16, whose input of
 7.5 fF keeps the spine light and whose two internal stages keep the clock
 upright. A spine cut into segments driven in series would make every tap
 beyond a cut a stage later and inverted, which the skew limit cannot absorb.
@@ -1025,14 +1034,17 @@ Each slice has two taps. One feeds the flops and SRAM read clocks of the
 slice. The other, the gate tap, feeds the clock gates of the slice, so that
 the delay of a gate (about 0.65 ns at ss) does not make all flops of the
 slice later. Each clock gate is moved to the median of its loads, its flops
-further than 40 um from it are pulled in, and it drives them without a
-buffer. Each tap and reg_clk then get a tree of their own, with cells at
+further than 40 um from it are pulled in. Each tap, each gate output and
+reg_clk then get a tree of their own, since a gate into 16 flops gives 224 ps
+at their clock pins at tt against the 150 ps that sign-off allows, with cells at
 most 800 um apart and clusters of at most 32 sinks, so that a slice 1.4 mm
 tall is covered in two or three levels. The trees may use inverters, which
 cost about 0.1 to 0.4 ns each at ss against 0.5 ns for a buffer. After the
 trees are built, the mean register latency of each tap is brought to that of
 the latest tap, with an aim of 0.02 ns, by the size of the tap buffer and,
-where needed, a delay cell ahead of it.
+where needed, a delay cell ahead of it. The ECO sets the taps once more on
+OpenROAD's extraction of the route, as sign-off extracts, with its aim
+0.08 ns below the latest tap.
 
 The trunk was costed from the ss_100C_1v60 tables at the loads that the
 sign-off parasitics give, with the 1.155 derate, as listed below. On those
@@ -1069,20 +1081,26 @@ skew, because the two extra levels cost more than the lighter loads gain.
 A clock net above the leaves is one that drives a buffer or inverter of a
 tree, or a clock gate with more than 24 loads or a tree of its own. On both
 clocks these nets follow the non-default rule ``clock_trunk``, at twice the
-minimum width and spacing. The router kept that rule poorly near pins and ran
+minimum width and spacing of met4 and met5, which the grade set-up reads
+from the technology LEF. The router kept that rule poorly near pins and ran
 horizontal pieces on met4 with met3 dips under every met4 strap, so the nets
 are drawn before detailed routing. Each gets a met5 run 3.2 um wide in a lane
 clear of the met5 straps, a met4 riser 0.6 um wide to each pin, and a via
-stack into the pin with at most 4.6 um of met3. The router keeps these wires,
-the diode repair spares them, and the ECO draws again the nets of any trunk
-cell that it resizes or moves. Nets into flops, SRAM clock pins and small
-clock gates keep the default rule. reg_clk gets a small tree at the south
-edge under the same rule.
+stack into the pin with at most 4.6 um of met3. The router moves wires in
+its way, held or not, so the drawn nets are made special nets for every
+detailed route, in the route stage and in the ECO, and take their own wires
+back afterwards. The flow stops if a held net comes back changed. Signals
+are routed with met4 as the router's top layer, and antennas are cured by
+diodes, or by a buffer outside the halo where a net ends beside an SRAM,
+never by a bridge to the layer above. Nets into flops, SRAM clock pins and
+small clock gates keep the default rule. reg_clk gets a small tree at the
+south edge under the same rule.
 
 The targets on rx_clk are a skew of 0.6 ns and an insertion delay of at most
-3.5 ns. ``make check-clocks`` measures both at the ss, tt and ff corners and
-counts the clock nets above the leaves that break the trunk rule, which must
-be 0. ``make check-met5`` counts the signal wires and vias on met5, which
+3.5 ns. ``make check-clocks`` measures both at the ss, tt and ff corners,
+holds every pin of both clock networks to the 0.5 ns clock transition (the
+sign-off command holds clock pins to the 1.0 ns data limit), and counts the
+clock nets above the leaves that break the trunk rule, which must be 0. ``make check-met5`` counts the signal wires and vias on met5, which
 must also be 0.
 
 10.2 Power Grid
@@ -1095,11 +1113,11 @@ Layer       Direction    Width (um)   Pitch (um)   Placement
 ==========  ===========  ===========  ===========  =====================================
 met1        horizontal   0.48         row          Rails on every cell row
 met4        vertical     1.6          27.14        First strap 13.57 um from the core edge
-met5        horizontal   1.6          27.2         26 straps from each of the south and north
+met5        horizontal   1.6          27.2         25 straps from each of the south and north
                                                    core edges, first 13.6 um from the edge
 ==========  ===========  ===========  ===========  =====================================
 
-The two sets of met5 straps leave a band of about 31 um without met5 power at
+The two sets of met5 straps leave a band of about 72 um without met5 power at
 mid-height, where the rx_clk trunk runs. met1 joins met4, and met4 joins
 met5. A macro grid joins each macro's met4 supply ring to the met5 straps
 that cross it, with a 4 um halo around the macro. Signals are routed on met1
