@@ -96,3 +96,43 @@ and macros.
      - 0
      - 727,659 (synthesis)
      - signoff_reset.rst
+   * - Sign-off check of the eb22227 layout without the SRAM pin exception
+     - a55ff93
+     - GDS, sign-off parasitics, slack, electrical (60 pins over 0.04 ns)
+     - +0.449
+     - 0
+     - +0.095 (ff)
+     - 0
+     - 0
+     - 727,659 (synthesis)
+     - sram_pins.rst
+   * - Held driver chains at the SRAM address pins
+     - 7e02b03
+     - GDS, sign-off parasitics, slack, electrical, clocks, antenna, routing
+     - +0.405
+     - 0
+     - +0.103 (ff)
+     - 0
+     - 0
+     - 727,659 (synthesis)
+     - sram_pins.rst
+   * - Trunk held as drawn, signals on met1 to met4
+     - b7b4d5b
+     - GDS, sign-off parasitics, slack, antenna, routing, electrical, clocks, DRC
+     - +0.575
+     - 0
+     - +0.121 (ff)
+     - 0
+     - 0
+     - 727,659 (synthesis)
+     - trunk_rule.rst, met5_signals.rst
+   * - Centre-fed spine, trees under the gates
+     - 1505e56
+     - GDS, sign-off parasitics, slack, electrical, clocks
+     - +0.399
+     - 0
+     - +0.093 (ff)
+     - 0
+     - n/a
+     - 727,659 (synthesis)
+     - insertion_delay.rst
