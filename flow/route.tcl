@@ -165,13 +165,14 @@ proc clear_under_runs {names min_length} {
             foreach span [met4_spans $kept $y1 $y2 $margin] {
                 lassign $span span_left span_right
                 if {$span_left > $left && $span_left < $x2} {
-                    odb::dbObstruction_create $block $met4 $left $y1 [expr {min($span_left, $x2)}] $y2
+                    lappend ::trunk_clearances [odb::dbObstruction_create $block $met4 $left $y1 \
+                        [expr {min($span_left, $x2)}] $y2]
                     incr count
                 }
                 set left [expr {max($left, $span_right)}]
             }
             if {$left < $x2} {
-                odb::dbObstruction_create $block $met4 $left $y1 $x2 $y2
+                lappend ::trunk_clearances [odb::dbObstruction_create $block $met4 $left $y1 $x2 $y2]
                 incr count
             }
         }
@@ -179,6 +180,7 @@ proc clear_under_runs {names min_length} {
     puts "met4 kept clear under the long trunk runs in $count pieces"
 }
 
+set trunk_clearances {}
 clear_under_runs $trunk_drawn 400.0
 
 # ----------------------------------------------------------------------------
@@ -223,6 +225,12 @@ puts "antenna violations after routing: $antennas"
 
 foreach net $held_nets {
     $net setDoNotTouch 1
+}
+
+# The clearances served the signal route only. Left in place, they would
+# stand as shorts against trunk nets that the ECO draws again.
+foreach obstruction $trunk_clearances {
+    odb::dbObstruction_destroy $obstruction
 }
 
 # The database and DEF are written ahead of extraction, which drops the
