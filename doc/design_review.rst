@@ -129,7 +129,7 @@ that was made and the runs that cover them.
      - Medium
      - A strong buffer next to each pin, repair against a run-time view
        with a 0.08 ns limit, and the pins listed as macro pin exceptions
-       with that reason.
+       with that reason. Replaced by the fix of F4 (section 6).
      - Sign-off electrical check
    * - R11
      - addr1[7:4] sit on the write edge and addr1[3:1] on the side edge, 314

@@ -306,10 +306,10 @@ Energy per clock edge and port                        9.59 pJ           Block Sp
 Power per SRAM on the workload                        1.99 to 2.01 mW   sign-off power, eb22227
 ====================================================  ================  ======================================
 
-The address and write mask pins are repaired against a run-time view with a
-0.08 ns transition limit in place of the view's 0.04 ns, which no sky130hd
-cell reaches at the slow corner. Sign-off lists these 120 pins as macro pin
-exceptions.
+Each switching address pin is driven by a held chain of a buf_12 and two
+clkinv_16 beside it, and is held to the view's own 0.04 ns on its 10-90%
+scale. The write mask and the upper address bits are tied by synthesis and
+need no driver. No pin is listed as a macro pin exception.
 
 7 Open Items
 ============
