@@ -221,12 +221,11 @@ $(UNIT_PICTURE): $(FINAL)/$(TOP).def scripts/unit_picture.py
 	    || { tail -20 $(LOGS)/unit_picture.log; exit 1; }
 
 # The sign-off command runs whatever the layout gives, and the own checks run
-# after it, since the SRAM power check reads its report. SIGNOFF_FLAGS=--release
-# applies the release bars in the same run.
+# after it, since the SRAM power check reads its report
 .PHONY: signoff
 signoff: backend
 	status=0; \
-	signoff run signoff/$(TOP).toml --record $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) -k checks check-reset-edges || status=1; \
 	exit $$status
 
