@@ -86,15 +86,15 @@ g_detector[2].u_viterbi_detector.u_sram_high      (2205.24, 962.88)     MX
 The block routes on met1 to met5 over its whole area, so the top level must
 treat the outline as blocked on every routing layer. The fixed shapes inside
 it are listed in the table below, as drawn in the final layout of commit
-a55ff93.
+ba9d644.
 
 ===================  =====  ==========================================================
 Shape                Layer  Extent
 ===================  =====  ==========================================================
 Macro halos          all    4 um around each SRAM, free of standard cells
-Trunk lane           met5   y 718.88 to 736.32 over the full core width, free of
-                            straps. The rx_clk trunk is 3.2 um wide at y 725.90
-met5 straps          met5   1.6 um wide, 52 of each supply at a pitch of 27.2 um,
+Trunk band           met5   y 691.68 to 763.52 over the full core width, free of
+                            straps. The rx_clk feed and spine run in it at 3.2 um
+met5 straps          met5   1.6 um wide, 50 of each supply at a pitch of 27.2 um,
                             vssd1 and vccd1 alternating every 13.6 um, from x 10.12
                             to 2852.46
 met4 straps          met4   1.6 um wide at a pitch of 27.14 um, the first 13.57 um
@@ -116,8 +116,8 @@ below.
 =======  ======  ======================  ======================  =====================================
 Clock    Period  Insertion ss / tt / ff  Skew ss / tt / ff       Source
 =======  ======  ======================  ======================  =====================================
-rx_clk   13.333  3.740 / 1.895 / 1.290   0.415 / 0.232 / 0.175   make check-clocks with the parasitics
-                                                                 of the sign-off run, commit eb22227
+rx_clk   13.333  3.452 / 1.720 / 1.146   0.363 / 0.190 / 0.135   make check-clocks with the parasitics
+                                                                 of the sign-off run, commit ba9d644
 reg_clk  40.0    0.828 / n/a / 0.318     0.146 / n/a / 0.057     ECO stage report, router parasitics,
                                                                  commit a55ff93
 =======  ======  ======================  ======================  =====================================
@@ -314,25 +314,40 @@ need no driver. No pin is listed as a macro pin exception.
 7 Open Items
 ============
 
-The targets that the block still misses are given in the table below.
-
-==================================================  ============  ============  =======
-Item                                                Measured      Limit         Run
-==================================================  ============  ============  =======
-rx_clk insertion delay at ss                        3.740 ns      3.5 ns        eb22227
-Clock nets above the leaves that break the trunk    6 of 279      0             eb22227
-rule
-Signal nets on met5                                 1 (net673)    0             eb22227
-Logic cells                                         83,445        about 38,000  eb22227
-==================================================  ============  ============  =======
-
-The insertion delay is set by six inverter stages from the west pin to a tap
-and three tree levels under each tap. The router moved five of the six trunk
-nets that break the rule onto met3 for more than 5 um. net673 is a scan
-enable that the router's antenna cure bridged on met5.
+The make signoff run of commit ba9d644 leaves no target open. The deepest
+rx_clk path holds eight cells from the pin (the root, a spine half, a delay
+cell, the tap and four tree inverters), one more than the stage budget of
+the specification aimed at, within the 3.5 ns insertion limit.
 
 8 Grade Set-up and Constraints
 ==============================
 
-The grade set-up scripts are sourced by the SDC of each mode, so that the
-block and the top level read the same derates, limits and layer rules.
+``make handoff`` writes one SDC for each mode at each corner (for example
+``ojai_dfe_func_ss_100C_1v60.sdc``) and the folder ``grade``, which must sit
+beside them. Each SDC sets ``grade_corner`` and sources
+``grade/timing.tcl`` from its own folder. The scripts read the sky130 kit
+under ``PDK_ROOT``. A top level without that variable sets
+``grade_pdk_root``, or names its own copies of the cell Liberty and the
+technology LEF in ``grade_liberty`` and ``grade_tech_lef``, before it reads
+the SDC. A missing kit file or value stops the read with a message that
+starts with ``grade:``.
+
+The scripts apply the AEC-Q100 Grade 1 set-up: a maximum transition of
+1.0 ns on data and 0.5 ns on clock nets (the tighter of these and the kit's
+default), 5% early and late derates on cells and nets, a late cell derate of
+1.155 at ss, and a further 10% each way on the SRAM's typical-only arcs. A
+top level with its own clocks applies the same set-up by setting
+``grade_corner`` and sourcing ``grade/timing.tcl`` after its clocks.
+``grade/routing.tcl`` gives the layer use (signals on met1 to met4, met5 for
+supply and clock trunks) and the trunk rule (twice the kit's minimum width
+and spacing on met4 and met5) as procedures for the top-level layout.
+
+Port budgets count from the mean arrival of the block's clock at its
+registers, which each SDC gives as a number for its corner. An input budget
+is added to that arrival and an output budget is taken from it, so the
+delays apply at the block's pins against the clock at its clock pin, and
+the block's insertion delay is not charged to a port. For example, data on
+eq_sample must arrive within 5.3 ns of the mean register edge. The project's
+own SDC measures from one reference register instead, so the port slacks of
+the two differ by up to half the spread of register arrivals (about 0.2 ns
+at ss), while register to register slacks agree.

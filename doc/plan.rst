@@ -1069,14 +1069,18 @@ Clock gate (gated flops)   sdlclkp_4   0.07       0.65         0.37
 =========================  ==========  =========  ===========  ============
 
 From the pin to a flop this adds up to 3.3 to 3.5 ns at ss, 1.7 ns at tt
-and 1.2 ns at ff, with 0.5 ns of skew at ss. The deepest path has eight
-cells: the two trunk inverters, a delay cell, the tap and four tree
-inverters. Two other trunks were built and measured on the same sign-off
-parasitics and are kept in the run record. The trunk of the first pass
-(two repeaters to the centre, three binary branch levels back out, then the
-taps) gave 3.740 ns. A feed tree of four inverter levels, which holds every
-trunk net under 0.45 pF at 0.4 fF per um, gave 3.620 ns and 0.651 ns of
-skew, because the two extra levels cost more than the lighter loads gain.
+and 1.2 ns at ff. The make signoff run of commit ba9d644 measured 3.452,
+1.720 and 1.146 ns, with 0.363, 0.190 and 0.135 ns of skew and at most
+0.481 ns of clock transition at ss. The deepest path has eight cells, one
+more than the seven that the first budget allowed: the two trunk inverters,
+a delay cell, the tap and four tree inverters, which together cost less
+than two buffer levels. Other trunks were built and measured on the same
+sign-off parasitics and are kept in the run record. The trunk of the first
+pass (two repeaters to the centre, three binary branch levels back out,
+then the taps) gave 3.740 ns. A feed tree of four inverter levels, which
+holds every trunk net under 0.45 pF at 0.4 fF per um, gave 3.620 ns and
+0.651 ns of skew, because the two extra levels cost more than the lighter
+loads gain.
 
 A clock net above the leaves is one that drives a buffer or inverter of a
 tree, or a clock gate with more than 24 loads or a tree of its own. On both

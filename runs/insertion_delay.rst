@@ -129,4 +129,19 @@ limits.
 4 Result
 ========
 
-(after the closing run)
+The make signoff run of commit ba9d644 (run record release_1_0.rst)
+measured the figures below with ``make check-clocks`` on the sign-off
+parasitics. The latest register sits on the tap of the dfe_loop slice, and
+the worst clock transition is at the input of a delay cell on the west half
+of the spine.
+
+==========  =============  ==========  =================  ===========
+Corner      Insertion      Skew        Clock transition   Trunk rule
+==========  =============  ==========  =================  ===========
+ss          3.452 ns       0.363 ns    0.481 ns           0 of 216
+tt          1.720 ns       0.190 ns    0.267 ns           0 of 216
+ff          1.146 ns       0.135 ns    0.197 ns           0 of 216
+==========  =============  ==========  =================  ===========
+
+The limits are 3.5 ns, 0.6 ns, 0.5 ns and 0. The deepest path holds eight
+cells from the pin, one more than the first budget allowed.

@@ -103,4 +103,6 @@ The line of the check after the fix is::
 Sign-off LVS and the other checks of a whole run were not run on this
 layout, and DRC treats the SRAMs as black boxes. A buffer placed by the
 antenna cure can add delay on its path. None was on a failing path in this
-run, and setup at ss is +0.575 ns.
+run, and setup at ss is +0.575 ns. The make signoff run of commit ba9d644
+(release_1_0.rst) counts 0 signal nets on met5, with antenna, routing, DRC
+and LVS passing.

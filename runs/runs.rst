@@ -136,3 +136,24 @@ and macros.
      - n/a
      - 727,659 (synthesis)
      - insertion_delay.rst
+   * - Trunk cells held in the band, taps at the inner slice edges
+     - e52b264
+     - GDS, sign-off parasitics, slack, electrical, clocks, antenna; routing
+       failed on two met4 clearances, removed in 264c1c0
+     - +0.315
+     - 0
+     - +0.128 (ff)
+     - 0
+     - 2 (sign-off routing)
+     - 727,659 (synthesis)
+     - insertion_delay.rst
+   * - make signoff from a clean clone (release 1.0)
+     - ba9d644
+     - GDS, whole sign-off (SIGNOFF PASS), own checks
+     - +0.315
+     - 0
+     - +0.128 (ff)
+     - 0
+     - 0
+     - 727,659 (synthesis)
+     - release_1_0.rst

@@ -2,16 +2,16 @@ name,figure,value
 ojai_dfe,bench_latency_cycles,58
 ojai_dfe,bench_latency_spread_cycles,0
 ojai_dfe,bench_symbols_per_cycle,10
-ojai_dfe,cell_area_um2,871902
+ojai_dfe,cell_area_um2,891575
 ojai_dfe,core_area_um2,4.03567e+06
 ojai_dfe,die_area_um2,4.1267e+06
-ojai_dfe,excepted_endpoints,5184
+ojai_dfe,excepted_endpoints,5192
 ojai_dfe,exceptions,16
-ojai_dfe,hold_slack_ns,0.095228
+ojai_dfe,hold_slack_ns,0.127655
 ojai_dfe,max_delays_ns,13.3
 ojai_dfe,period_ns,13.333
-ojai_dfe,power_mw,121.669
-ojai_dfe,setup_slack_ns,0.449184
+ojai_dfe,power_mw,123.439
+ojai_dfe,setup_slack_ns,0.315399
 ojai_dfe,synth_cells,84049
-ojai_dfe,timed_endpoints,47289
-ojai_dfe,wire_length_um,4.05643e+06
+ojai_dfe,timed_endpoints,47293
+ojai_dfe,wire_length_um,4.038e+06

@@ -252,6 +252,7 @@ nets with partial parasitics, where a riser began in the middle of another
 riser of the net on one met4 track. Such risers are now drawn as one path.
 
 Sign-off LVS and the other checks of a whole run were not run on this
-layout, and DRC treats the SRAMs as black boxes. doc/plan.rst section 10.1
-still says that the router keeps the drawn wires, which holds now only
-because they are held as special wires during each route.
+layout, and DRC treats the SRAMs as black boxes. With the centre-fed spine
+of commit ba9d644, whose feed and spine are drawn first, the make signoff
+run (release_1_0.rst) counts 0 of 216 nets breaking the rule, and the whole
+sign-off, LVS and DRC among it, passes.
