@@ -30,7 +30,7 @@ Die                             2862.58 x 1441.60 um (4.127 mm2)
 Core                            2842.34 x 1419.84 um (4.036 mm2), 2:1
 Core origin                     (10.12, 10.88)
 Rows                            522 rows of 2.72 um, 6,179 sites of 0.46 um
-Utilization at the floorplan    46.38% (commit eb22227)
+Utilization at the floorplan    46.38% (commit ba9d644)
 ==============================  ===========================================
 
 1.2 Pins
@@ -277,12 +277,12 @@ chip grid that feeds the straps. The figures are given in the table below.
 =====================================  ==================================  ==============
 Figure                                 Value                               Run
 =====================================  ==================================  ==============
-Block's own static drop, vccd1         0.015%                              eb22227
-Block's own static drop, vssd1         0.010%                              eb22227
-Left to the chip grid, vccd1           1.985% (35.7 mV at 1.80 V)          eb22227
-Left to the chip grid, vssd1           1.990% (35.8 mV at 1.80 V)          eb22227
-Power, whole block                     121.7 mW                            eb22227
-Power per SRAM                         1.99 to 2.01 mW (estimate)          eb22227
+Block's own static drop, vccd1         0.027%                              ba9d644
+Block's own static drop, vssd1         0.016%                              ba9d644
+Left to the chip grid, vccd1           1.973% (35.5 mV at 1.80 V)          ba9d644
+Left to the chip grid, vssd1           1.984% (35.7 mV at 1.80 V)          ba9d644
+Power, whole block                     123.4 mW                            ba9d644
+Power per SRAM                         1.99 to 2.01 mW (estimate)          ba9d644
 Power, six SRAMs                       12.0 mW (estimate)                  a55ff93
 =====================================  ==================================  ==============
 
@@ -303,7 +303,7 @@ Figure                                                Value             Source
 clk1 to dout1, typical view at 27.6 fF                0.484 ns          Block Specification, section 7.2
 Half-cycle read, left after derates and 0.6 ns skew   4.684 ns          Block Specification, section 7.2
 Energy per clock edge and port                        9.59 pJ           Block Specification, section 7.4
-Power per SRAM on the workload                        1.99 to 2.01 mW   sign-off power, eb22227
+Power per SRAM on the workload                        1.99 to 2.01 mW   sign-off power, ba9d644
 ====================================================  ================  ======================================
 
 Each switching address pin is driven by a held chain of a buf_12 and two

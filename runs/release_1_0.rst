@@ -34,7 +34,7 @@ Release 1.0 is commit ba9d644. Its runs are listed below in order.
        comparison (section 4)
    * - ``signoff run signoff/ojai_dfe.toml --release``
      - the same build, with the figures that make signoff recorded
-     - @RELEASE@
+     - SIGNOFF PASS, 32 checks passed, among them faults 9 of 9 with the three that only a release plants, and record 18 of 18
 
 The sign-off command took 46 minutes, DRC setting it. Its summary lines of
 the make signoff run are given below::
@@ -140,7 +140,25 @@ The deepest rx_clk path holds eight cells from the pin.
 3 Release Run
 =============
 
-@RELEASE_TEXT@
+``signoff run signoff/ojai_dfe.toml --release`` ran on the build of the
+make signoff run, with the figures that run wrote to runs/signoff.csv, and
+took 47 minutes. The sign-off command refuses the release bars in a run
+that writes the record, so the two are separate runs on one build. Its
+closing lines are given below::
+
+    PASS  drc          3 of 3 items passed, 2706 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 88 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ojai_dfe: 32 passed; not applicable: frozen, levels
+
+Its figures equal those of the make signoff run. Static IR drop is 0.027%
+on vccd1 and 0.016% on vssd1, the block's own share, which leaves 1.973%
+and 1.984% of the supply to the chip's grid. The worst SRAM address pin
+reads 0.0368 ns on the macro's scale against 0.04 ns, and hold is +0.453 ns
+at ss and +0.128 ns at ff in both modes. Nothing is open, and
+signoff/pending is empty.
 
 4 Hand-off
 ==========
