@@ -224,8 +224,8 @@ Chain  Ports         Clock    Flops  scan_in x    scan_out x
 15     [15]          rx_clk   689    2776.33      2784.15
 =====  ============  =======  =====  ===========  ============
 
-The 10,411 flops are those of the placement of commit a55ff93. In the run
-of commit eb22227 all 16 chains shifted a pattern through the final netlist
+The 10,411 flops are those of the placement of commit ba9d644. In the run
+of commit ba9d644 all 16 chains shifted a pattern through the final netlist
 in simulation.
 
 Shift runs both clocks at 40 ns (25 MHz). The test controls take the values
