@@ -150,6 +150,7 @@ Address     Name        Access  Reset      Reset by  Fields
 0x02        STEP        RW      0x0444     reg       [3:0] mu_e, [7:4] mu_d, [11:8] mu_t
 0x03        STATUS      RO      0x0000     rx        [0] a valid block has been released since rx reset
 0x04        SQI_LAST    RO      0x0000     rx        sqi_mse of the last valid block on the ports
+0x05        SQI_WORST   RO      0x0000     rx        Largest sqi_mse since the last read (release 1.1)
 0x08+w      OFFSET[w]   RW      64*w       reg       [8:0] offset of echo window w (w < W)
 0x10        H0          RW      0x2000     rx        Q10.6 accumulator
 0x11        H1          RW      0x0000     rx        Q10.6 accumulator
@@ -172,6 +173,18 @@ cycle c, STATUS[0] is 1 and SQI_LAST equals that cycle's sqi_mse from cycle
 c+1 on. A read that lands in cycle c therefore reflects the valid blocks on
 the ports before cycle c.
 
+SQI_WORST (from release 1.1) gives the largest sqi_mse of the valid blocks
+since the host last read it, so that a burst of bad blocks between two reads
+is seen. Cycles are counted at the output ports as for SQI_LAST. If a read of
+SQI_WORST lands in cycle c, it returns the value held during c, and from
+c+1 the register holds the sqi_mse of cycle c if dec_valid is high during c,
+else 0. If no read of SQI_WORST lands in c and dec_valid is high during c,
+the register holds max(SQI_WORST, sqi_mse) from c+1. Otherwise it keeps its
+value. In traffic without resets every valid block is therefore counted in
+exactly one read window, the block of the read's own cycle included. A
+write to 0x05 changes nothing. In release 1.0 address 0x05 is unmapped and
+reads 0.
+
 The coefficient registers hold the full accumulators. The LMS and the
 datapath use them as defined in the Ojai-DFE Block Specification, section 5.
 
@@ -190,7 +203,8 @@ both clocks running for at least five rx_clk and five reg_clk cycles.
 ------------------
 
 rx_rst_n clears the datapath, the transmit history, every coefficient (H0 to
-0x2000, the others to 0), STATUS, SQI_LAST and the rx side of the handshake.
+0x2000, the others to 0), STATUS, SQI_LAST, SQI_WORST (release 1.1) and the
+rx side of the handshake.
 The outputs are 0 from the assertion through cycle 58 after the release,
 and blocks in flight are lost. FREEZE, STEP and OFFSET keep their values.
 
@@ -218,7 +232,11 @@ keep their values.
 The rx side takes no request while the reg reset is seen there. An access
 that lands in the first three rx_clk cycles after reg_rst_n falls is not
 acknowledged, and the reset values override its write to FREEZE, STEP or
-OFFSET.
+OFFSET. A read of SQI_WORST (release 1.1) that lands in these cycles still
+restarts the register as in section 4.2, although it is not acknowledged.
+The value that it would have returned is lost, and the same request
+performed again after the reset (section 5.3) returns only the blocks since
+the first landing. The reg reset leaves SQI_WORST unchanged otherwise.
 
 5.3 Requests and Resets
 -----------------------
@@ -238,6 +256,13 @@ the reg side sees an rx reset                  with its own data. If it had alre
                                                the second access is acknowledged
 A request is held through a reg reset          It is performed once after both domains are out of reset and
                                                acknowledged once
+A read of SQI_WORST is held through a reg      If it landed in the first three rx_clk cycles after reg_rst_n
+reset (release 1.1)                            fell, the register restarted there and the value it held is
+                                               lost. The read performed after the reset returns the largest
+                                               sqi_mse since that landing
+A read of SQI_WORST is held through an rx      The rx reset clears the register and drops the blocks not yet
+reset (release 1.1)                            read. The read performed after the reset finds it cleared and
+                                               returns the blocks since the rx reset ended
 A request is raised during a reset of either   It waits, and is performed once both resets have ended
 domain
 =============================================  ===============================================================
@@ -286,6 +311,13 @@ eq_valid low for a block                         No LMS update, zero outputs for
 Request during a reset of either domain          Not performed and not acknowledged until both resets
                                                  have ended (section 5.3)
 Access in the first cycle after a reset ends     Performed normally once the request has crossed
+Host read of SQI_WORST in the cycle c of a       Returns the value held during c. The block of cycle c
+valid block (release 1.1)                        starts the next read window and is not lost
+Host reads of SQI_WORST in back-to-back          Each read returns the largest sqi_mse of the valid blocks
+accesses (release 1.1)                           from the cycle of the read before up to the cycle before
+                                                 its own, or 0 if there were none
+Host write to 0x05 in the cycle c of a valid     The write is acknowledged and changes nothing. The block
+block (release 1.1)                              of cycle c is compared as in any cycle without a read
 ===============================================  ==========================================================
 
 Host writes reach the coefficients only through the register port, so two
