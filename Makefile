@@ -207,6 +207,7 @@ clean:
 include flow/backend.mk
 include tools/checks.mk
 include flow/handoff.mk
+include eco/sqi_worst/eco.mk
 
 # Placed cells shaded by RTL unit, with the count by unit beside it
 UNIT_PICTURE := $(FINAL)/$(TOP)_units.png

@@ -1,0 +1,92 @@
+# ============================================================================
+# ojai_dfe_sqi_worst.toml
+# Sign-off of release 1.1, the SQI_WORST change
+# ============================================================================
+
+include = "signoff/ojai_dfe.limits.toml"
+name    = "ojai_dfe_sqi_worst"
+design  = "build/sqi_worst/design.json"
+
+[files]
+synth = "build/sqi_worst/synth/ojai_dfe.v"
+def   = "build/sqi_worst/final/ojai_dfe.def"
+gds   = "build/sqi_worst/final/ojai_dfe.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ojai_dfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ojai_dfe_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The run-time LEF gives every input pin a gate area, which the kit's leaves
+# out, so that the antenna check sees the nets into the macros
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+# ----------------------------------------------------------------------------
+# Timing cases
+# ----------------------------------------------------------------------------
+# Scan ports carry no functional data but keep half a period outside the
+# block in func, so that their first and last flops stay timed
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 6.7]
+output_ns = [0.0, 6.7]
+driver    = "sky130_fd_sc_hd__buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each released through a two-flop reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr_port.port_req", "u_csr_regs.rx_ack"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_port.port_write", "u_csr_port.port_addr", "u_csr_port.port_wdata"]
+reason = "held while the request is high and captured in rx_clk only when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_regs.rx_rdata"]
+reason = "held while the acknowledge is high and loaded into csr_rdata only when the synchronized acknowledge rises"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
