@@ -182,8 +182,10 @@ else 0. If no read of SQI_WORST lands in c and dec_valid is high during c,
 the register holds max(SQI_WORST, sqi_mse) from c+1. Otherwise it keeps its
 value. In traffic without resets every valid block is therefore counted in
 exactly one read window, the block of the read's own cycle included. A
-write to 0x05 changes nothing. In release 1.0 address 0x05 is unmapped and
-reads 0.
+write to 0x05 changes nothing. A window without a valid block reads 0, the
+same value as a window of error-free blocks. In release 1.0 address 0x05 is
+unmapped and reads 0 while ID is the same, so software must tell the two
+releases apart by the chip revision.
 
 The coefficient registers hold the full accumulators. The LMS and the
 datapath use them as defined in the Ojai-DFE Block Specification, section 5.
@@ -197,7 +199,10 @@ configuration registers see each reset only through a further two-flop
 stage, so that they change on clock edges of their own domain. A datapath that keeps
 running through a reset of the other domain therefore never sees an
 asynchronous change. Both resets must be asserted together at power-up, with
-both clocks running for at least five rx_clk and five reg_clk cycles.
+both clocks running for at least five rx_clk and five reg_clk cycles. The
+same holds after scan shift and before functional use, because STATUS,
+SQI_LAST and SQI_WORST keep the shifted state until an rx reset, and
+SQI_WORST keeps it through any traffic until it is read.
 
 5.1 rx Reset Alone
 ------------------
@@ -234,9 +239,13 @@ that lands in the first three rx_clk cycles after reg_rst_n falls is not
 acknowledged, and the reset values override its write to FREEZE, STEP or
 OFFSET. A read of SQI_WORST (release 1.1) that lands in these cycles still
 restarts the register as in section 4.2, although it is not acknowledged.
-The value that it would have returned is lost, and the same request
-performed again after the reset (section 5.3) returns only the blocks since
-the first landing. The reg reset leaves SQI_WORST unchanged otherwise.
+So does a read that landed before reg_rst_n fell but whose csr_ack the host
+had not yet seen, about 13 rx_clk cycles before the fall at the nominal
+clocks. In both cases the value that the read would have returned is lost,
+and the same request performed again after the reset (section 5.3) returns
+only the blocks since the first landing. The reg reset does not clear
+SQI_WORST, which keeps taking the valid blocks on the ports through the
+reset.
 
 5.3 Requests and Resets
 -----------------------
@@ -254,15 +263,17 @@ A request is held, not yet acknowledged, when  The access is performed after the
 the reg side sees an rx reset                  with its own data. If it had already landed before the reset
                                                or in its first three cycles, it is performed again and only
                                                the second access is acknowledged
-A request is held through a reg reset          It is performed once after both domains are out of reset and
-                                               acknowledged once
-A read of SQI_WORST is held through a reg      If it landed in the first three rx_clk cycles after reg_rst_n
-reset (release 1.1)                            fell, the register restarted there and the value it held is
-                                               lost. The read performed after the reset returns the largest
-                                               sqi_mse since that landing
-A read of SQI_WORST is held through an rx      The rx reset clears the register and drops the blocks not yet
-reset (release 1.1)                            read. The read performed after the reset finds it cleared and
-                                               returns the blocks since the rx reset ended
+A request is held through a reg reset          It is performed after both domains are out of reset and
+                                               acknowledged once. A request that had already landed before
+                                               the reset, or in its first three cycles, is performed twice
+A read of SQI_WORST is held through a reg      If it landed before csr_ack was seen or in the first three
+reset (release 1.1)                            rx_clk cycles after reg_rst_n fell, the register restarted
+                                               there and the value it held is lost. The read performed after
+                                               the reset returns the largest sqi_mse since that landing
+A read of SQI_WORST is held through an rx      The rx reset clears the register, and every block from before
+reset (release 1.1)                            the reset is lost, also those that a first landing had read.
+                                               The read performed after the reset lands before any valid
+                                               block can reach the ports, so it returns 0
 A request is raised during a reset of either   It waits, and is performed once both resets have ended
 domain
 =============================================  ===============================================================

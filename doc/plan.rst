@@ -833,7 +833,7 @@ listed in the next table.
 ===============  ===========  =========  ===========================================================
 Reset            From pin     Clock      Clears
 ===============  ===========  =========  ===========================================================
-rx_reset_n       rx_rst_n     rx_clk     Datapath, history, coefficients, STATUS, SQI_LAST
+rx_reset_n       rx_rst_n     rx_clk     Datapath, history, coefficients, STATUS, SQI_LAST, SQI_WORST
 reg_rx_reset_n   rx_rst_n     reg_clk    Nothing directly, see below
 cfg_reset_n      reg_rst_n    rx_clk     Nothing directly, see below
 reg_reset_n      reg_rst_n    reg_clk    Port registers, csr_ack, csr_rdata, reg side of the handshake
