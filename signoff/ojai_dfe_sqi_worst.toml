@@ -90,3 +90,33 @@ reason = "scan flops replace plain flops after the floorplan and the chains are 
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Change on release 1.0
+# ----------------------------------------------------------------------------
+# The start is the final release 1.0 layout, which make signoff builds first.
+# The sixteen SQI_WORST flops are new sinks of four rx_clk leaves. The fill
+# and decap cells that gave way to new cells are not counted as moved or
+# removed, so they need no entry, and the ECO lists them by name in its
+# build folder (4_fill.given_way).
+[frozen]
+start  = "build/final/ojai_dfe.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_csr_regs.sqi_worst*"]
+reason = "release 1.1 adds the SQI_WORST register by a change on the routed release 1.0 database, whose sixteen new flops are clocked from existing rx_clk leaves"
+
+# No release cell moves or goes. In the synthesized netlists csr_regs has
+# 840 cells patched against 722 released, by the unit count of plan section
+# 3.2, so the change may add at most twice 118 cells. The whole netlists
+# differ by -1,428 cells, since every unit is synthesized again.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 236

@@ -47,3 +47,71 @@ $(SQW_SYNTH)/$(TOP).v: $(SQW_SYNTH)/inputs.sum
 
 .PHONY: sqi-worst-synth
 sqi-worst-synth: $(SQW_SYNTH)/$(TOP).v
+
+# ----------------------------------------------------------------------------
+# Layout change on the release 1.0 database
+# ----------------------------------------------------------------------------
+
+SQW_LAYOUT   := $(SQW)/$(TOP)
+SQW_FINAL    := $(SQW)/final
+SQW_LOGS     := $(SQW_LAYOUT)/logs
+START_DB     := $(FINAL)/$(TOP).odb
+START_CHAINS := $(LAYOUT)/5_scan_stitch.chains.tsv
+SQW_COMMON   := $(OPEN_COMMON) eco/sqi_worst/common.tcl
+
+$(SQW)/cones.tcl: $(SQW_SYNTH)/$(TOP).v $(SYNTH)/$(TOP).v eco/sqi_worst/cones.py
+	python3 eco/sqi_worst/cones.py --patched $(SQW_SYNTH)/$(TOP).v --released $(SYNTH)/$(TOP).v \
+	    --term u_csr_regs.worst_read --out $@ > $(SQW)/cones.log || { cat $(SQW)/cones.log; exit 1; }
+	@head -1 $(SQW)/cones.log
+
+# Clock latencies of the start at ss, on OpenROAD's extraction as sign-off
+$(SQW)/start_ss.spef: $(START_DB) flow/extract.tcl
+	LEF_FILES="$(LEF_FILES)" IN_DEF=$(abspath $(FINAL)/$(TOP).def) VIEW_CORNER=ss VIEW_RCX=$(RCX_MAX) \
+	    OUT_SPEF=$(abspath $@) openroad -no_splash -no_init -exit flow/extract.tcl \
+	    > $(SQW)/start_extract.log 2>&1 || { tail -20 $(SQW)/start_extract.log; exit 1; }
+
+# stage, script, inputs; the rest of the environment is set per stage below
+define sqw_stage
+$(SQW_LAYOUT)/$(1).sum: eco/sqi_worst/$(2).tcl $(3) $(SQW_COMMON) FORCE
+	$$(stamp)
+
+$(SQW_LAYOUT)/$(1).odb: $(SQW_LAYOUT)/$(1).sum
+	@mkdir -p $(SQW_LOGS) $(SQW_LAYOUT)/reports
+	OUT_DB=$(abspath $(SQW_LAYOUT)/$(1)) $(PNR_CMD) eco/sqi_worst/$(2).tcl \
+	    > $(SQW_LOGS)/$(1).log 2>&1 || { tail -20 $(SQW_LOGS)/$(1).log; exit 1; }
+	@! grep -E '$(PNR_STOP)' $(SQW_LOGS)/$(1).log
+endef
+
+$(eval $(call sqw_stage,1_netlist,netlist,$(START_DB) $(SQW)/cones.tcl))
+$(eval $(call sqw_stage,2_place,place,$(SQW_LAYOUT)/1_netlist.odb $(SQW)/start_ss.spef $(START_CHAINS) flow/corners.tcl))
+$(eval $(call sqw_stage,3_route,route,$(SQW_LAYOUT)/2_place.odb $(ROUTE_COMMON)))
+$(eval $(call sqw_stage,4_fill,fill,$(SQW_LAYOUT)/3_route.odb))
+
+$(SQW_LAYOUT)/%.odb: export REPORT_DIR = $(abspath $(SQW_LAYOUT)/reports)
+$(SQW_LAYOUT)/1_netlist.odb: export IN_DB = $(abspath $(START_DB))
+$(SQW_LAYOUT)/1_netlist.odb: export CONES = $(abspath $(SQW)/cones.tcl)
+$(SQW_LAYOUT)/2_place.odb: export IN_DB = $(abspath $(SQW_LAYOUT)/1_netlist.odb)
+$(SQW_LAYOUT)/2_place.odb: export ADDED = $(abspath $(SQW_LAYOUT)/1_netlist.added)
+$(SQW_LAYOUT)/2_place.odb: export IN_SPEF_SLOW = $(abspath $(SQW)/start_ss.spef)
+$(SQW_LAYOUT)/2_place.odb: export IN_CHAINS = $(abspath $(START_CHAINS))
+$(SQW_LAYOUT)/3_route.odb: export IN_DB = $(abspath $(SQW_LAYOUT)/2_place.odb)
+$(SQW_LAYOUT)/3_route.odb: export ADDED = $(abspath $(SQW_LAYOUT)/2_place.added)
+$(SQW_LAYOUT)/4_fill.odb: export IN_DB = $(abspath $(SQW_LAYOUT)/3_route.odb)
+$(SQW_LAYOUT)/4_fill.odb: export ADDED = $(abspath $(SQW_LAYOUT)/3_route.added)
+$(SQW_LAYOUT)/4_fill.odb: export FILL = $(abspath $(SQW_LAYOUT)/2_place.fill)
+
+$(SQW_FINAL)/$(TOP).def: $(SQW_LAYOUT)/4_fill.odb
+	@mkdir -p $(@D)
+	cp $(SQW_LAYOUT)/4_fill.odb $(SQW_FINAL)/$(TOP).odb
+	cp $(SQW_LAYOUT)/4_fill.def $@
+	cp $(SQW_LAYOUT)/2_place.chains.tsv $(SQW_FINAL)/$(TOP).chains.tsv
+
+$(SQW_FINAL)/$(TOP).gds: $(SQW_FINAL)/$(TOP).def scripts/stream_gds.py $(CELL_GDS) $(SRAM_GDS)
+	$(PYTHON) scripts/stream_gds.py --tech $(PLATFORM_DIR)/sky130hd.lyt --def $< --top $(TOP) \
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	    --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@ > $(SQW_LOGS)/stream_gds.log 2>&1 \
+	    || { tail -20 $(SQW_LOGS)/stream_gds.log; exit 1; }
+	@tail -1 $(SQW_LOGS)/stream_gds.log
+
+.PHONY: sqi-worst
+sqi-worst: $(SQW_FINAL)/$(TOP).gds
