@@ -106,20 +106,25 @@ $(HANDOFF)/$(TOP).gds: $(FINAL)/$(TOP).gds
 	cp $< $@
 	$(call record_run,$(@F),copy of the merged GDS in $(FINAL))
 
-# One SDC for each mode and corner, with the mean register arrival measured
-# on that corner's SPEF written in as a number
+# One SDC for each mode and corner, with the early and late clock arrival at
+# the reference register of each clock written in as numbers. The SDC is
+# written in OpenROAD, in which sign-off picks that register. The layout
+# tool's timer is a fraction of a picosecond off OpenROAD's at the registers,
+# enough to pick a neighbour of the mean (u_dfe_loop.residual[79] for
+# g_detector[0].u_viterbi_detector.survivor[1][204] at ff on the layout of
+# commit ba9d644).
 cell_lib = $(LIB_DIR)/sky130_fd_sc_hd__$(1).lib
 
 define handoff_sdc
 $(HANDOFF)/$(TOP)_$(1)_$(2).sdc: $(HANDOFF_SDC_SCRIPT) constraints/$(TOP)_$(1).sdc $(GRADE_SCRIPTS) \
-        $(FINAL)/$(TOP).def $(HANDOFF)/$(TOP)_$(2).spef $(call cell_lib,$(2)) $(SRAM_LIB)
+        $(FINAL)/$(TOP).def $(HANDOFF)/$(TOP)_$(2).spef $(call cell_lib,$(2)) $(SRAM_LIB) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
-	IN_DB=$(abspath $(FINAL_DB)) LIB_FILES="$(abspath $(call cell_lib,$(2)) $(SRAM_LIB))" \
+	IN_DEF=$(abspath $(FINAL)/$(TOP).def) LIB_FILES="$(abspath $(call cell_lib,$(2)) $(SRAM_LIB))" \
 	    SPEF=$(abspath $(HANDOFF)/$(TOP)_$(2).spef) CORNER=$(2) MODE=$(1) OUT_SDC=$(abspath $(HANDOFF)/$(TOP)_$(1)_$(2).sdc) \
-	    $(PNR_CMD) $(HANDOFF_SDC_SCRIPT) > $(HANDOFF_LOGS)/sdc_$(1)_$(2).log 2>&1 \
+	    openroad -no_splash -no_init -threads $(THREADS) -exit $(HANDOFF_SDC_SCRIPT) > $(HANDOFF_LOGS)/sdc_$(1)_$(2).log 2>&1 \
 	    || { tail -20 $(HANDOFF_LOGS)/sdc_$(1)_$(2).log; exit 1; }
 	@! grep -E '$(PNR_STOP)' $(HANDOFF_LOGS)/sdc_$(1)_$(2).log
-	@grep -E '^(grade:|.* mean register arrival)' $(HANDOFF_LOGS)/sdc_$(1)_$(2).log
+	@grep -E '^(grade:|.* reference at )' $(HANDOFF_LOGS)/sdc_$(1)_$(2).log
 	$(call record_run,$(TOP)_$(1)_$(2).sdc,$(HANDOFF_SDC_SCRIPT) in mode $(1) at $(2))
 endef
 

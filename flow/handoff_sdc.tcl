@@ -33,11 +33,14 @@ if {[info exists ::env(IN_DB)]} {
 # The corner comes from CORNER alone, never from a sign-off run around this one
 unset -nocomplain ::env(SIGNOFF_ROLE)
 set grade_corner $corner
-read_sdc $source_sdc
+
+# The SPEF goes in ahead of the SDC, whose budget lines pick their reference
+# register from the extracted clock arrivals while it is read
 read_spef $::env(SPEF)
+read_sdc $source_sdc
 
 # ----------------------------------------------------------------------------
-# Mean register arrival
+# Reference registers
 # ----------------------------------------------------------------------------
 
 set file [open $source_sdc]
@@ -58,14 +61,40 @@ if {![dict size $budget_clocks]} {
     error "$source_sdc sets no port budget from at_mean_arrival"
 }
 
-set arrivals [dict create]
-foreach clock [lsort -unique [dict values $budget_clocks]] {
-    set arrival [mean_clock_arrival $clock]
-    if {$arrival == 0.0} {
-        error "$clock has no propagated arrival at its registers, so the layout has no clock tree or the SPEF was not read"
+# The register each clock's budgets count from, as the source SDC chose it
+set reference_pins [dict create]
+dict for {name clock} $budget_clocks {
+    if {![info exists ::$name]} {
+        error "$source_sdc did not set $name"
     }
-    dict set arrivals $clock [format %.3f $arrival]
-    puts [format "%s mean register arrival at %s: %.3f ns" $clock $corner_name $arrival]
+    set words [set ::$name]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+        error "$name is '$words' with no reference register, so the layout has no clock tree or the SPEF was not read"
+    }
+    set pin [lindex $words $at+1]
+    if {[dict exists $reference_pins $clock] && [get_full_name [dict get $reference_pins $clock]] ne [get_full_name $pin]} {
+        error "$clock budgets count from both [get_full_name [dict get $reference_pins $clock]] and [get_full_name $pin]"
+    }
+    dict set reference_pins $clock $pin
+}
+
+# A load that the SDC sets after its budget lines reaches the timer only when
+# the SPEF is read again, so it is read again before timing, as in sign-off
+read_spef $::env(SPEF)
+
+# A -max budget counts from the late arrival and a -min budget from the
+# early one, for inputs and outputs alike
+set references [dict create]
+dict for {clock pin} $reference_pins {
+    set name  [get_full_name $pin]
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || $early <= 0.0 || $late < $early} {
+        error "$name has no rising $clock arrival (early '$early', late '$late')"
+    }
+    dict set references $clock [list $name [format %.3f $early] [format %.3f $late]]
+    puts [format "%s reference at %s: %s, early %.3f ns, late %.3f ns" $clock $corner_name $name $early $late]
 }
 
 # ----------------------------------------------------------------------------
@@ -76,7 +105,7 @@ foreach clock [lsort -unique [dict values $budget_clocks]] {
 set rule "# [string repeat - 76]"
 set banner "# [string repeat = 76]"
 set name [file tail $::env(OUT_SDC)]
-set width [tcl::mathfunc::max {*}[lmap clock [dict keys $arrivals] { string length ${clock}_arrival }]]
+set width [tcl::mathfunc::max {*}[lmap clock [dict keys $references] { string length ${clock}_early }]]
 
 set grade_block [list \
     "# The grade scripts are handed off in grade/ beside this file. They find" \
@@ -85,15 +114,21 @@ set grade_block [list \
     {source [file join [file dirname [info script]] grade timing.tcl]} \
     ""]
 
-set arrival_block [list \
-    "# Budgets count from the mean register clock arrival at $corner_name on the" \
-    "# final layout. Input budgets are added to it and output budgets taken from" \
-    "# it, so the clock insertion delay of the block is not charged to a port." \
-    "# Sign-off counts them from the early and late arrival at one reference" \
-    "# register instead, so port slacks read with this file differ from its" \
-    "# figures. Register-to-register slack is the same."]
-dict for {clock arrival} $arrivals {
-    lappend arrival_block [format "set %-*s %s" $width ${clock}_arrival $arrival]
+set reference_block [list \
+    "# Budgets count from the clock arrival at one reference register of each" \
+    "# clock, the one nearest the mean register arrival at $corner_name on the" \
+    "# final layout. Input budgets are added to it and output budgets taken" \
+    "# from it, the late arrival for -max and the early one for -min, so the" \
+    "# clock insertion delay of the block is not charged to a port. Sign-off" \
+    "# counts from the same register and arrivals."]
+set label_width [tcl::mathfunc::max {*}[lmap clock [dict keys $references] { string length "$clock reference:" }]]
+dict for {clock reference} $references {
+    lappend reference_block [format "# %-*s %s" $label_width "$clock reference:" [lindex $reference 0]]
+}
+dict for {clock reference} $references {
+    lassign $reference pin early late
+    lappend reference_block [format "set %-*s %s" $width ${clock}_early $early]
+    lappend reference_block [format "set %-*s %s" $width ${clock}_late $late]
 }
 
 set out [list $banner "# $name" "# Hand-off constraints, $mode mode at $corner_name" $banner "" \
@@ -102,7 +137,7 @@ set out [list $banner "# $name" "# Hand-off constraints, $mode mode at $corner_n
     "# and generate again."]
 
 # The source banner is replaced, the grade section is written for the hand-off
-# folder, and the helper lines give way to the measured arrivals
+# folder, and the helper lines give way to the reference arrivals
 set section ""
 set previous ""
 foreach line [lrange $lines 4 end] {
@@ -125,7 +160,7 @@ foreach line [lrange $lines 4 end] {
         while {[string match "#*" [lindex $out end]] && [lindex $out end] ne $rule} {
             set out [lrange $out 0 end-1]
         }
-        lappend out {*}$arrival_block
+        lappend out {*}$reference_block
         continue
     }
     if {[regexp {^\s*set\s+\w+\s+\[at_mean_arrival\s+\w+\]\s*$} $line]} {
@@ -141,8 +176,10 @@ foreach line [lrange $lines 4 end] {
         set clock [dict get $budget_clocks $variable]
         set sign [expr {$direction eq "input" ? "+" : "-"}]
         set pad  [expr {$direction eq "input" ? " " : ""}]
-        lappend out [format "%sset_%s_delay %s-clock %-7s -%s \[expr {%-4s %s \$%s_arrival}\] %s" \
-            $indent $direction $pad $clock $side $budget $sign $clock $objects]
+        set edge [expr {$side eq "max" ? "late" : "early"}]
+        set value [format "\[expr {%-4s %s \$%s_%s}\]" $budget $sign $clock $edge]
+        lappend out [format "%sset_%s_delay %s-clock %-7s -%s %-*s %s" \
+            $indent $direction $pad $clock $side [expr {[string length $value] + ($edge eq "late")}] $value $objects]
         continue
     }
     lappend out $line
