@@ -217,9 +217,12 @@ $(addprefix check-handoff-flat-,$(FLAT_RUNS)): check-handoff-flat-%: $(HANDOFF)/
 	    $(PNR_CMD) flow/handoff_flat.tcl,$(HANDOFF_CHECKS)/flat_$*.log)
 	@! grep -E '$(PNR_STOP)' $(HANDOFF_CHECKS)/flat_$*.log
 
-# Worst slack of the flat runs against the figures of the last sign-off run
+# Slack of each flat run against the sign-off run of its mode and corner, and
+# the worst of them against the recorded figures of the last sign-off run
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+
 check-handoff-timing: $(addprefix check-handoff-flat-,$(FLAT_RUNS)) flow/handoff_timing.py runs/signoff.csv
-	$(call run_check,$(PYTHON) flow/handoff_timing.py --figures runs/signoff.csv \
+	$(call run_check,$(PYTHON) flow/handoff_timing.py --figures runs/signoff.csv --report $(HANDOFF_SIGNOFF_REPORT) \
 	    $(foreach run,$(FLAT_RUNS),--log $(run)=$(HANDOFF_CHECKS)/flat_$(run).log),$(HANDOFF_CHECKS)/timing.log)
 	@sed -n '/^run /,/^$$/p' $(HANDOFF_CHECKS)/timing.log
 

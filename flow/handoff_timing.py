@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import json
 import re
 import sys
 
@@ -12,6 +13,7 @@ TIMING = re.compile(r"^PASS  timing/(\S+)  worst setup slack (-?[0-9.]+) ns, wor
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--figures", required=True)
+parser.add_argument("--report", required=True, help="report.json of the sign-off run, for the figures of each run")
 parser.add_argument("--log", action="append", required=True, metavar="RUN=PATH")
 parser.add_argument("--tolerance", type=float, default=0.010)
 args = parser.parse_args()
@@ -49,12 +51,38 @@ for entry in args.log:
         continue
     slacks[run] = (float(found[0].group(2)), float(found[0].group(3)))
 
+# Sign-off figures of each mode and corner
+try:
+    with open(args.report) as file:
+        report_figures = json.load(file)["figures"]
+except (OSError, ValueError, KeyError) as error:
+    sys.exit(f"{args.report}: no sign-off figures ({error})")
+
+run_figures = {}
+for run in slacks:
+    corner, _, mode = run.partition(".")
+    names = (f"setup_slack_{mode}_{corner}_ns", f"hold_slack_{mode}_{corner}_ns")
+    missing = [name for name in names if name not in report_figures]
+    if missing:
+        result(f"figures/{run}", False, f"{args.report} has no {', '.join(missing)}")
+        continue
+    run_figures[run] = tuple(float(report_figures[name]) for name in names)
+
 # Table
-print(f"{'run':<22}  {'setup (ns)':>10}  {'hold (ns)':>10}")
+print(f"{'run':<22}  {'setup (ns)':>10}  {'sign-off':>8}  {'hold (ns)':>10}  {'sign-off':>8}")
 for run, (setup, hold) in slacks.items():
-    print(f"{run:<22}  {setup:10.3f}  {hold:10.3f}")
-print(f"{'sign-off figure':<22}  {figures['setup_slack_ns']:10.3f}  {figures['hold_slack_ns']:10.3f}")
+    setup_figure, hold_figure = (f"{value:8.3f}" for value in run_figures.get(run, (float("nan"),) * 2))
+    print(f"{run:<22}  {setup:10.3f}  {setup_figure}  {hold:10.3f}  {hold_figure}")
+print(f"{'sign-off figure':<22}  {figures['setup_slack_ns']:10.3f}  {'':8}  {figures['hold_slack_ns']:10.3f}")
 print()
+
+# Each run against the sign-off run of its mode and corner
+for run, (setup, hold) in slacks.items():
+    if run not in run_figures:
+        continue
+    for side, slack, figure in zip(("setup", "hold"), (setup, hold), run_figures[run]):
+        result(f"{side}/{run}", abs(slack - figure) <= args.tolerance,
+               f"{slack:.3f} ns, sign-off {figure:.3f} ns, tolerance {args.tolerance:.3f} ns")
 
 # Worst of the runs against the figures
 if slacks:
