@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_report.tcl
-# rx_clk skew, insertion delay and clock trunk rule
+# Clock skew, insertion delay and trunk rule
 # ============================================================================
 
 set scripts [file dirname [info script]]
@@ -43,32 +43,43 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # ----------------------------------------------------------------------------
 
 # Skew is the spread of the latest rising arrival over every register and
-# macro clock pin of rx_clk, with the derates of the corner
-set sinks  [all_registers -clock rx_clk -clock_pins]
-set latest   -1e9
-set earliest 1e9
-foreach pin $sinks {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
-        error "no rx_clk arrival at [get_full_name $pin]"
+# macro clock pin of a clock, with the derates of the corner. The result is
+# {pins earliest earliest_pin latest latest_pin}.
+proc clock_spread {clock} {
+    set sinks [all_registers -clock $clock -clock_pins]
+    if {![llength $sinks]} {
+        error "$clock reaches no register"
     }
-    if {$arrival > $latest} {
-        set latest     $arrival
-        set latest_pin [get_full_name $pin]
+    set latest   -1e9
+    set earliest 1e9
+    foreach pin $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
+            error "no $clock arrival at [get_full_name $pin]"
+        }
+        if {$arrival > $latest} {
+            set latest     $arrival
+            set latest_pin [get_full_name $pin]
+        }
+        if {$arrival < $earliest} {
+            set earliest     $arrival
+            set earliest_pin [get_full_name $pin]
+        }
     }
-    if {$arrival < $earliest} {
-        set earliest     $arrival
-        set earliest_pin [get_full_name $pin]
-    }
-}
-if {![llength $sinks]} {
-    error "rx_clk reaches no register"
+    list [llength $sinks] $earliest $earliest_pin $latest $latest_pin
 }
 
+set spreads [dict create]
+foreach clock $clock_ports {
+    dict set spreads $clock [clock_spread $clock]
+}
+
+# reg_clk has no limit of its own, so only rx_clk is held to them
+lassign [dict get $spreads rx_clk] pin_count earliest earliest_pin latest latest_pin
 set skew [expr {$latest - $earliest}]
 result rx_clk_skew/$corner [expr {$skew <= $skew_limit}] \
     [format "%.3f ns (limit %.1f) from %s to %s over %d pins, parasitics %s" \
-        $skew $skew_limit $earliest_pin $latest_pin [llength $sinks] $parasitics]
+        $skew $skew_limit $earliest_pin $latest_pin $pin_count $parasitics]
 result rx_clk_insertion/$corner [expr {$latest <= $insertion_limit}] \
     [format "%.3f ns (limit %.1f) at %s" $latest $insertion_limit $latest_pin]
 
@@ -79,28 +90,48 @@ result rx_clk_insertion/$corner [expr {$latest <= $insertion_limit}] \
 # Every pin on the clock networks of both clocks, trunk, trees, gates and
 # clock pins, against the clock limit. Sign-off holds clock pins to the data
 # limit. At an SRAM clock pin the timer gives the slew on the macro's own
-# 10-90% scale, on which its limit is stated.
-set worst_slew 0.0
-set worst_slew_pin ""
-set clock_pins 0
-dict for {net load} [clock_loads $block] {
-    foreach iterm [$net getITerms] {
-        set pin [sta::db_to_sta_pin $iterm]
-        incr clock_pins
-        foreach property {slew_max_rise slew_max_fall} {
-            set slew [get_property $pin $property]
-            if {![string is double -strict $slew]} {
-                error "no $property at [get_full_name $pin]"
-            }
-            if {$slew > $worst_slew} {
-                set worst_slew $slew
-                set worst_slew_pin [get_full_name $pin]
+# 10-90% scale, on which its limit is stated. clock_loads walks from every
+# port in clock_ports, so it is given one port at a time.
+set all_ports $clock_ports
+set slews [dict create]
+foreach clock $all_ports {
+    set clock_ports [list $clock]
+    set worst_slew 0.0
+    set worst_slew_pin ""
+    set clock_pins 0
+    dict for {net load} [clock_loads $block] {
+        foreach iterm [$net getITerms] {
+            set pin [sta::db_to_sta_pin $iterm]
+            incr clock_pins
+            foreach property {slew_max_rise slew_max_fall} {
+                set slew [get_property $pin $property]
+                if {![string is double -strict $slew]} {
+                    error "no $property at [get_full_name $pin]"
+                }
+                if {$slew > $worst_slew} {
+                    set worst_slew $slew
+                    set worst_slew_pin [get_full_name $pin]
+                }
             }
         }
     }
+    dict set slews $clock [list $clock_pins $worst_slew $worst_slew_pin]
 }
+set clock_ports $all_ports
+
+set clock_pins [tcl::mathop::+ {*}[lmap clock $clock_ports { lindex [dict get $slews $clock] 0 }]]
+set worst [lindex [lsort -real -decreasing -index 1 [dict values $slews]] 0]
+lassign $worst network_pins worst_slew worst_slew_pin
 result clock_transition/$corner [expr {$worst_slew <= $clock_slew}] \
     [format "%.3f ns (limit %.1f) at %s over %d clock network pins" $worst_slew $clock_slew $worst_slew_pin $clock_pins]
+
+# Figures of each clock
+foreach clock $clock_ports {
+    lassign [dict get $spreads $clock] pin_count earliest earliest_pin latest latest_pin
+    lassign [dict get $slews $clock] network_pins slew slew_pin
+    puts [format "%s at %s: insertion %.3f ns at %s, skew %.3f ns over %d pins, clock transition %.3f ns at %s over %d pins" \
+        $clock $corner $latest $latest_pin [expr {$latest - $earliest}] $pin_count $slew $slew_pin $network_pins]
+}
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -149,7 +180,7 @@ proc stages_to {net} {
 }
 
 set most_stages 0
-foreach pin $sinks {
+foreach pin [all_registers -clock rx_clk -clock_pins] {
     set count [stages_to [[sta::sta_to_db_pin $pin] getNet]]
     if {$count > $most_stages} {
         set most_stages $count
