@@ -5,9 +5,9 @@
 
 CHECKS         ?= $(BUILD)/checks
 CHECK_TIMEOUT  ?= 1800
-CHECK_LAYOUT   ?= $(BUILD)/final/$(TOP).def
+CHECK_LAYOUT   ?= $(FINAL)/$(TOP).def
 # Extracted parasitics of the sign-off run; empty for a placement estimate
-CHECK_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+CHECK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 SCAN_CHAINS    ?= $(LAYOUT)/5_scan_stitch.chains.tsv
 SCAN_NETLIST   ?= $(CHECKS)/scan/$(TOP).v
 RESET_NETLIST  ?= $(SYNTH)/$(TOP).v
@@ -92,6 +92,7 @@ $(addprefix check-clocks-,$(CLOCK_CORNERS)): check-clocks-%: $(CHECK_LAYOUT) $(S
 	    LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(abspath $(SRAM_LIB))" \
 	    SPEF=$(if $(CHECK_SPEF_DIR),$(CHECK_SPEF_DIR)/$*.spef) \
 	    $(PNR_CMD) scripts/clock_report.tcl,$(CHECKS)/clocks_$*.log)
+	@grep -E '^(rx_clk|reg_clk) at ' $(CHECKS)/clocks_$*.log
 
 check-met5: $(CHECK_LAYOUT)
 	$(call run_check,LAYOUT_DB=$(CHECK_LAYOUT) $(PNR_CMD) scripts/count_met5_signals.tcl,$(CHECKS)/met5.log)
