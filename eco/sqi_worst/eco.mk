@@ -55,7 +55,8 @@ sqi-worst-synth: $(SQW_SYNTH)/$(TOP).v
 SQW_LAYOUT   := $(SQW)/$(TOP)
 SQW_FINAL    := $(SQW)/final
 SQW_LOGS     := $(SQW_LAYOUT)/logs
-START_DB     := $(FINAL)/$(TOP).odb
+RELEASE_DEF  := $(BUILD)/final/$(TOP).def
+START_DB     := $(BUILD)/final/$(TOP).odb
 START_CHAINS := $(LAYOUT)/5_scan_stitch.chains.tsv
 SQW_COMMON   := $(OPEN_COMMON) eco/sqi_worst/common.tcl
 
@@ -64,9 +65,11 @@ $(SQW)/cones.tcl: $(SQW_SYNTH)/$(TOP).v $(SYNTH)/$(TOP).v eco/sqi_worst/cones.py
 	    --term u_csr_regs.worst_read --out $@ > $(SQW)/cones.log || { cat $(SQW)/cones.log; exit 1; }
 	@head -1 $(SQW)/cones.log
 
-# Clock latencies of the start at ss, on OpenROAD's extraction as sign-off
+# Clock latencies of the start at ss, on OpenROAD's extraction as sign-off.
+# The start is named apart from FINAL, which the hand-off rules of release
+# 1.1 set to the change's own folder.
 $(SQW)/start_ss.spef: $(START_DB) flow/extract.tcl
-	LEF_FILES="$(LEF_FILES)" IN_DEF=$(abspath $(FINAL)/$(TOP).def) VIEW_CORNER=ss VIEW_RCX=$(RCX_MAX) \
+	LEF_FILES="$(LEF_FILES)" IN_DEF=$(abspath $(RELEASE_DEF)) VIEW_CORNER=ss VIEW_RCX=$(RCX_MAX) \
 	    OUT_SPEF=$(abspath $@) openroad -no_splash -no_init -exit flow/extract.tcl \
 	    > $(SQW)/start_extract.log 2>&1 || { tail -20 $(SQW)/start_extract.log; exit 1; }
 
@@ -115,3 +118,48 @@ $(SQW_FINAL)/$(TOP).gds: $(SQW_FINAL)/$(TOP).def scripts/stream_gds.py $(CELL_GD
 
 .PHONY: sqi-worst
 sqi-worst: $(SQW_FINAL)/$(TOP).gds
+
+# ----------------------------------------------------------------------------
+# Own checks of release 1.1
+# ----------------------------------------------------------------------------
+
+SQW_SIGNOFF  := $(BUILD)/signoff/$(TOP)_sqi_worst
+SQW_CHECKS   := $(SQW)/checks
+
+# The rules of release 1.0 run on the release 1.1 layout, sign-off run and
+# patched netlist, with outputs in the change's own folders
+SQW_CHECK_VARS := CHECKS=$(SQW_CHECKS) CHECK_LAYOUT=$(SQW_FINAL)/$(TOP).def SIGNOFF_OUT=$(SQW_SIGNOFF) \
+                  CHECK_SPEF_DIR=$(SQW_SIGNOFF)/parasitics SCAN_CHAINS=$(SQW_FINAL)/$(TOP).chains.tsv \
+                  RESET_NETLIST=$(SQW_SYNTH)/$(TOP).v
+SQW_HANDOFF_VARS := $(SQW_CHECK_VARS) FINAL=$(SQW_FINAL) HANDOFF=$(SQW)/handoff HANDOFF_LOGS=$(SQW_LOGS)/handoff
+
+.PHONY: sqi-worst-checks sqi-worst-check-utilization sqi-worst-check-reset-edges
+sqi-worst-checks: sqi-worst-check-utilization sqi-worst-check-reset-edges
+	$(MAKE) -k check-reset check-scan check-clocks check-met5 check-macro-power $(SQW_CHECK_VARS)
+
+sqi-worst-check-utilization: $(SQW_SYNTH)/$(TOP).v $(FLOORPLAN_DEF)
+	$(call run_check,NETLIST=$(SQW_SYNTH)/$(TOP).v FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	    $(PNR_CMD) scripts/utilization.tcl,$(SQW_CHECKS)/utilization.log)
+
+# Reset edges on the patched RTL and bench
+sqi-worst-check-reset-edges: $(SQW)/design.json
+	$(MAKE) check-reset-edges RESET_EDGES=$(SQW)/reset_edges \
+	    RESET_EDGES_SRC="$(addprefix $(SQW_SRC)/,$(RESET_EDGES_SRC))"
+
+# ----------------------------------------------------------------------------
+# Hand-off of release 1.1
+# ----------------------------------------------------------------------------
+
+.PHONY: sqi-worst-views sqi-worst-update-views sqi-worst-handoff sqi-worst-check-handoff
+sqi-worst-views: $(SQW_FINAL)/$(TOP).gds
+	$(MAKE) views $(SQW_HANDOFF_VARS)
+
+sqi-worst-update-views: sqi-worst-views
+	mkdir -p views/sqi_worst
+	cp $(addprefix $(SQW)/handoff/,$(COMMITTED_VIEWS)) views/sqi_worst/
+
+sqi-worst-handoff: $(SQW_FINAL)/$(TOP).gds
+	$(MAKE) handoff $(SQW_HANDOFF_VARS)
+
+sqi-worst-check-handoff: sqi-worst-handoff
+	$(MAKE) -k check-handoff $(SQW_HANDOFF_VARS)
