@@ -86,6 +86,19 @@ stage  = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The abstract and the timing models of release 1.1, made from the changed
+# layout by make sqi-worst-views and kept with make sqi-worst-update-views
+[[rebuilt]]
+committed = "views/sqi_worst/ojai_dfe.lef"
+built     = "build/sqi_worst/handoff/ojai_dfe.lef"
+
+[[rebuilt]]
+committed = "views/sqi_worst/ojai_dfe_*.lib"
+built     = "build/sqi_worst/handoff/ojai_dfe_*.lib"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]
