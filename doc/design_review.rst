@@ -511,3 +511,154 @@ fixed before the closing run.
      - Holds
      - None
      - ``make check-clocks`` at ss
+
+8 Review of Release 1.0
+=======================
+
+Release 1.0 (commit ba9d644) was reviewed after its sign-off. The findings
+are given in the table below. H1 to H3 are fixed in release 1.1, and H4 is
+kept for the next base release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Case
+     - Verdict
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - The integration notes said in one section that rx_clk missed the
+       insertion limit and that the register arrivals were not recorded,
+       and in others that no target was open and that each hand-off SDC
+       gives the arrival. The reg_clk row came from an older layout on the
+       router's parasitics, with no typical figure.
+     - Fault, medium
+     - The integration notes describe release 1.1, with every figure from
+       its own sign-off parasitics at each corner, reg_clk at ss, tt and
+       ff, and the arrival that each hand-off SDC writes.
+     - Integration notes of release 1.1, each figure naming its run
+   * - H2
+     - The hand-off SDC counted the port budgets from the mean register
+       arrival, while the signed-off SDC counts from the register nearest
+       the mean, so flat hold at ff read 0.141 ns against 0.128 ns.
+     - Fault, low
+     - Each hand-off SDC writes the early and late arrival of the reference
+       register that sign-off measures from, per clock and corner, and
+       names it. Each flat run is compared with the sign-off run of its own
+       mode and corner.
+     - ``make check-handoff`` on release 1.1, no listed miss
+   * - H3
+     - The release record gave the worst slacks but not the paths.
+     - Fault, low
+     - The release record names the worst setup path at ss and the worst
+       hold paths at ss and ff in each mode, with the stage that dominates.
+     - Run record of release 1.1
+   * - H4
+     - The layout carries no spare cells, so every functional change needs
+       new cells in the base layers.
+     - Open, medium
+     - None in release 1.1, whose change is all-layer by plan. The next
+       base release places spare cells.
+     - Not yet
+
+9 Review of the Release 1.1 Change
+==================================
+
+The SQI_WORST change was reviewed before its RTL by one reviewer who had no
+part in the patch, given the requirements, the plan of the change and the
+changed sections 4.1, 4.2, 5 and 6 of the interface specification. The
+reviewer worked the cases cycle by cycle at the nominal clocks. J1 to J3
+came from the review of the plan, K1 to K6 from this review. The
+specification was corrected for every fault before the tests were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Case
+     - Verdict
+     - Fix or reason for none
+     - Covered by
+   * - J1
+     - A read of SQI_WORST that lands in the first three rx_clk cycles
+       after reg_rst_n falls is not acknowledged but restarts the register.
+       The read performed again after the reset returns only the blocks
+       since the first landing, so the value is lost.
+     - Fault, high
+     - The one-window rule is stated for traffic without resets, and the
+       case is stated in interface sections 5.2 and 5.3.
+     - reg_reset run, reads landing in each of the three cycles
+   * - J2
+     - Copying the whole cone of the read data register adds about 300
+       cells and leaves the old multiplexer dead.
+     - Fault, high
+     - One OR term per bit ahead of the register, and only the cones of
+       the sixteen flops and the sixteen terms are copied.
+     - Sign-off frozen and goals of release 1.1, equivalence with the
+       patched netlist
+   * - J3
+     - Sixteen new sinks on one leaf can take the insertion delay over
+       3.5 ns.
+     - Fault, medium
+     - At most four new flops to a leaf, chosen by their latest sink at ss
+       (plan section 14.3).
+     - ``make sqi-worst-checks`` clocks at ss, tt and ff, sign-off clocks
+   * - K1
+     - A reg reset that falls after a read of SQI_WORST has landed but
+       before csr_ack is seen also loses the value, and the held request
+       is performed twice.
+     - Fault, medium
+     - Interface sections 5.2 and 5.3 give the whole window and say that
+       such a request is performed twice.
+     - reg_reset run, reset falling from the rise of port_req
+   * - K2
+     - "Unchanged" by a reg reset read as frozen, while the register keeps
+       taking valid blocks through the reset.
+     - Fault, low
+     - Interface section 5.2 says that it is not cleared and keeps taking
+       blocks.
+     - reg_reset run
+   * - K3
+     - A read held through an rx reset is performed again before any valid
+       block reaches the ports, so it always returns 0, which the text did
+       not give.
+     - Fault, low
+     - Interface section 5.3 gives the value 0 and says that every block
+       from before the reset is lost.
+     - rx_reset run
+   * - K4
+     - After scan shift without an rx reset, SQI_WORST keeps the shifted
+       value through any traffic until it is read.
+     - Fault, low
+     - Interface section 5 requires both resets after shift, as at
+       power-up.
+     - None, a rule for the user
+   * - K5
+     - A window without a valid block reads 0, as does a window of
+       error-free blocks and address 0x05 of release 1.0.
+     - Fault, low
+     - Interface section 4.2 says so, and that software tells the releases
+       apart by the chip revision.
+     - workload run, a window with no block
+   * - K6
+     - The reset tables of the plan and of the integration notes did not
+       list SQI_WORST.
+     - Fault, low
+     - Both tables list it.
+     - None, documents
+   * - K7
+     - Traffic with gaps, a read in the cycle of a valid block,
+       back-to-back reads, the first access after each reset, writes to
+       0x05, the latency and the port budgets.
+     - Holds
+     - None
+     - workload, registers, rx_reset and reg_reset runs
+   * - K8
+     - Chain balance. Sixteen flops in two chains give 1.2%, so they need
+       at least three chains.
+     - Holds, with the condition met
+     - The change spreads them over four chains (0.87%).
+     - ``make sqi-worst-checks`` scan, plan section 14.3

@@ -1355,3 +1355,111 @@ raises csr_ack. Such a change would break the setup of the capturing flops,
 which RTL simulation cannot show. Both crossings must hold their data through a reset of the sending
 domain, because the receiving side still captures for two or three of its
 cycles after that reset falls. Build and run take about 45 s.
+
+14 Release 1.1
+==============
+
+Release 1.1 adds the SQI_WORST register (Ojai-DFE Interface Specification,
+section 4.2) as a functional change on the routed database of release 1.0
+(commit ba9d644). The RTL, testbench, model, constraints and layout scripts
+of release 1.0 are unchanged, so ``make signoff`` still builds and signs off
+that database. The change is held in ``eco/sqi_worst``. Its patches are
+applied by make to a copy of rtl/, tb/ and model/ in the build folder, and
+its layout scripts work on a copy of the final release 1.0 database.
+
+14.1 Logic
+----------
+
+The RTL patch adds sixteen flops in csr_regs, reset by the rx reset like
+SQI_LAST, and one OR term per bit ahead of the read data register. Address
+0x05 reads 0 through the release 1.0 read multiplexer, so the existing read
+value ORed with SQI_WORST, taken only in a read access of 0x05, gives the new
+read value without a change to the multiplexer. The read term is a kept net
+(worst_read) in the patched netlist, so that its cone can be found there.
+
+The patched copy is synthesized with the flow's script and settings. The
+change copies the fan-in cones of the sixteen new flops and of the sixteen
+read terms from that netlist into the database, back to registers and ports
+that match by name. A cone gate whose inputs are all release nets and which
+equals a release gate on the same nets, up to buffers, is not copied. Two
+gates are found so, the reset select of the rx reset and one buffer, which
+keeps the new flops on the release reset tree. The copy holds 95 gates, the
+sixteen flops as scan flops and sixteen or2 cells, 127 cells in all.
+
+The budget for added cells follows from the two synthesized netlists. The
+unit count of section 3.2 gives csr_regs 840 cells in the patched netlist
+against 722 in the released one, a difference of 118. The whole netlists
+differ by -1,428 cells, because every unit is synthesized again and the
+flat optimization moves by more than the change. The change may add at most
+twice the unit difference, 236 cells.
+
+14.2 Placement
+--------------
+
+No release cell moves. Every fill and decap cell is taken out and recorded,
+and the release cells are locked for each legalization. The release wires
+stay in place, so a new cell under a met1 wire or via of another net would
+leave the router no way into its pins. The free sites under such shapes are
+blocked for placement, over the whole core, until the fill goes back.
+
+Each new cell starts at the mean of the pins that it connects to, with the
+pins of other new cells weighted six times so that the 16-stage comparator
+chain stays together. Each new flop then takes a clock leaf (section 14.3)
+and starts at its nearest sink, the other cells are spread again, and all
+are legalized. A new input on a buffered release net is joined to the branch
+whose driver is nearest.
+
+The new logic is repaired with every release cell and unchanged net under
+dont_touch, on placement estimates. The comparator paths came out 1.9 ns
+short on the extracted route when repaired to 0.2 ns, because the new nets
+route round the held release wiring, so setup is repaired to 1.0 ns. The
+repair adds 100 cells and rebuilds 23 copied gates away.
+
+After the route the fill cells of release 1.0 go back with their names and
+places, except those that a new cell or diode covers. Those are listed by
+name in the change's build folder (``4_fill.given_way``), and the gaps that
+they leave take new fill, decaps first, as in the base flow.
+
+14.3 Clock and Scan
+-------------------
+
+The release has 48 ps of insertion margin at ss (3.452 ns against 3.5 ns),
+and sixteen flops on one leaf would cost about 60 ps. The leaves that reach
+the rx_clk pin through buffers and inverters alone, and so never through a
+clock gate, are timed at ss on OpenROAD's extraction of the release layout.
+Each new flop takes, among the leaves with a sink within 250 um of its
+starting place, the one with the earliest latest sink, counting 4 ps for
+each flop that the leaf has already taken and 2 ps for each 10 um of
+distance. No leaf takes more than four flops and none has a sink slew above
+0.40 ns. The flops go onto five leaves of slice tap 4, whose latest
+sinks are at 3.206 to 3.210 ns, 0.24 ns inside the latest sink of the tree.
+
+Each new flop is stitched into the rx_clk chain whose link is nearest, after
+the member there, as long as every chain stays within 1% of the shortest.
+The fifteen rx_clk chains hold 688 to 694 flops after the change (0.87%).
+
+14.4 Route
+----------
+
+Only the new and changed nets are routed. Every other routed net is made
+special for the route, with its shapes as special wires, so the trunk nets,
+met5, the power grid and the release wiring stay as signed off, and each
+held wire must come back unchanged. The router holds special wires to a
+simpler spacing rule than ordinary ones, so the layout is checked again
+with every wire ordinary. A new or changed net in a violation is routed
+anew with the release nets beside it, which then are routed again too, and
+every other net is held as before. Antenna violations are cured by diodes
+in rounds, as in the base flow, with the release cells locked.
+
+14.5 Sign-off
+-------------
+
+``signoff/ojai_dfe_sqi_worst.toml`` includes the same locked limits as
+release 1.0. Its [frozen] table starts from the final release 1.0 layout and
+keeps the ports, pin shapes, pin order, outline, placement and clock tree,
+with the sixteen new flops excepted from the clock tree as new sinks. The
+fill and decap cells that give way are not counted as moved or removed.
+Its goals hold the change to no moved cell, no removed cell and at most 236
+added cells. files.synth is the patched netlist, so the equivalence check
+proves the changed layout against the patched RTL. The own checks of
+release 1.0 run on the changed layout as well (``make sqi-worst-checks``).
