@@ -220,9 +220,11 @@ $(addprefix check-handoff-flat-,$(FLAT_RUNS)): check-handoff-flat-%: $(HANDOFF)/
 # Slack of each flat run against the sign-off run of its mode and corner, and
 # the worst of them against the recorded figures of the last sign-off run
 HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+HANDOFF_SIGNOFF_NAME   ?= $(TOP)
 
 check-handoff-timing: $(addprefix check-handoff-flat-,$(FLAT_RUNS)) flow/handoff_timing.py runs/signoff.csv
-	$(call run_check,$(PYTHON) flow/handoff_timing.py --figures runs/signoff.csv --report $(HANDOFF_SIGNOFF_REPORT) \
+	$(call run_check,$(PYTHON) flow/handoff_timing.py --figures runs/signoff.csv --name $(HANDOFF_SIGNOFF_NAME) \
+	    --report $(HANDOFF_SIGNOFF_REPORT) \
 	    $(foreach run,$(FLAT_RUNS),--log $(run)=$(HANDOFF_CHECKS)/flat_$(run).log),$(HANDOFF_CHECKS)/timing.log)
 	@sed -n '/^run /,/^$$/p' $(HANDOFF_CHECKS)/timing.log
 

@@ -13,6 +13,7 @@ TIMING = re.compile(r"^PASS  timing/(\S+)  worst setup slack (-?[0-9.]+) ns, wor
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--figures", required=True)
+parser.add_argument("--name", required=True, help="configuration whose rows of the figures are read")
 parser.add_argument("--report", required=True, help="report.json of the sign-off run, for the figures of each run")
 parser.add_argument("--log", action="append", required=True, metavar="RUN=PATH")
 parser.add_argument("--tolerance", type=float, default=0.010)
@@ -30,10 +31,11 @@ def result(name, ok, text):
 figures = {}
 with open(args.figures, newline="") as file:
     for row in csv.DictReader(file):
-        figures[row["figure"]] = float(row["value"])
+        if row["name"] == args.name:
+            figures[row["figure"]] = float(row["value"])
 for name in ("setup_slack_ns", "hold_slack_ns"):
     if name not in figures:
-        sys.exit(f"{args.figures} has no {name}")
+        sys.exit(f"{args.figures} has no {name} of {args.name}")
 
 # Flat runs
 slacks = {}

@@ -131,7 +131,8 @@ SQW_CHECKS   := $(SQW)/checks
 SQW_CHECK_VARS := CHECKS=$(SQW_CHECKS) CHECK_LAYOUT=$(SQW_FINAL)/$(TOP).def SIGNOFF_OUT=$(SQW_SIGNOFF) \
                   CHECK_SPEF_DIR=$(SQW_SIGNOFF)/parasitics SCAN_CHAINS=$(SQW_FINAL)/$(TOP).chains.tsv \
                   RESET_NETLIST=$(SQW_SYNTH)/$(TOP).v
-SQW_HANDOFF_VARS := $(SQW_CHECK_VARS) FINAL=$(SQW_FINAL) HANDOFF=$(SQW)/handoff HANDOFF_LOGS=$(SQW_LOGS)/handoff
+SQW_HANDOFF_VARS := $(SQW_CHECK_VARS) FINAL=$(SQW_FINAL) HANDOFF=$(SQW)/handoff HANDOFF_LOGS=$(SQW_LOGS)/handoff \
+                    HANDOFF_SIGNOFF_NAME=$(TOP)_sqi_worst
 
 .PHONY: sqi-worst-checks sqi-worst-check-utilization sqi-worst-check-reset-edges
 sqi-worst-checks: sqi-worst-check-utilization sqi-worst-check-reset-edges
