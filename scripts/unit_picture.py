@@ -352,6 +352,11 @@ BACKGROUND = "#ffffff"
 MACRO_COLOUR = "#e6e6e6"
 INK = "#000000"
 
+# Cells of a change are drawn grown by a few um so that single gates show
+CHANGED_COLOUR = "#ffd400"
+CHANGED_GROWTH = 3.0
+CHANGED_LABEL = "Release 1.1 change"
+
 
 def macro_label(name):
     """Two-line label of an SRAM, such as ("detector 1", "high")."""
@@ -359,7 +364,7 @@ def macro_label(name):
     return (f"detector {match.group(1)}", match.group(2)) if match else (name, "")
 
 
-def draw(design, masters, units, path, width):
+def draw(design, masters, units, path, width, changed=frozenset()):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -384,8 +389,9 @@ def draw(design, masters, units, path, width):
     macro_layer = layout.layer(100, 0)
     outline_layer = layout.layer(101, 0)
     ink_layer = layout.layer(102, 0)
+    changed_layer = layout.layer(103, 0)
     fill = {layers[name]: colour for name, colour in colours}
-    fill.update({macro_layer: MACRO_COLOUR, outline_layer: INK, ink_layer: INK})
+    fill.update({macro_layer: MACRO_COLOUR, outline_layer: INK, ink_layer: INK, changed_layer: CHANGED_COLOUR})
 
     # Cells and macros
     macros = {name for name, view in masters.items() if view["class"].startswith("BLOCK")}
@@ -408,6 +414,8 @@ def draw(design, masters, units, path, width):
                      box.center().y / scale + (0.3 - 1.4 * line) * MACRO_TEXT_HEIGHT, MACRO_TEXT_HEIGHT, True)
         else:
             top.shapes(layers[units[name].split()[0]]).insert(box)
+            if name.replace("\\", "") in changed:
+                top.shapes(changed_layer).insert(box.enlarged(micron(CHANGED_GROWTH), micron(CHANGED_GROWTH)))
 
     # Die outline
     x0, y0, x1, y1 = design["die"]
@@ -418,6 +426,8 @@ def draw(design, masters, units, path, width):
     present = {label.split()[0] for label in units.values()}
     entries = [(name, layers[name]) for name, _ in colours if name in present]
     entries.append(("SRAM macro", macro_layer))
+    if changed:
+        entries.append((CHANGED_LABEL, changed_layer))
     columns = -(-len(entries) // LEGEND_ROWS)
     column_width = (x1 - x0) / scale / columns
     row_pitch = TEXT_HEIGHT * 1.6
@@ -461,6 +471,7 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--table")
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--changed", help="names of the cells that a change added, drawn on top")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -474,7 +485,11 @@ def main():
     if args.out:
         if design["die"] is None:
             sys.exit("unit_picture: a picture needs a DEF")
-        draw(design, masters, units, args.out, args.width)
+        changed = frozenset()
+        if args.changed:
+            with open(args.changed) as file:
+                changed = frozenset(line.strip().replace("\\", "") for line in file if line.strip())
+        draw(design, masters, units, args.out, args.width, changed)
 
 
 if __name__ == "__main__":

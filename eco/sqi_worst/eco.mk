@@ -164,3 +164,12 @@ sqi-worst-handoff: $(SQW_FINAL)/$(TOP).gds
 
 sqi-worst-check-handoff: sqi-worst-handoff
 	$(MAKE) -k check-handoff $(SQW_HANDOFF_VARS)
+
+# Layout picture by unit with the cells of the change on top
+.PHONY: sqi-worst-unit-picture
+sqi-worst-unit-picture: $(SQW_FINAL)/$(TOP)_units.png
+
+$(SQW_FINAL)/$(TOP)_units.png: $(SQW_FINAL)/$(TOP).def scripts/unit_picture.py
+	$(PYTHON) scripts/unit_picture.py --def $< --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	    --changed $(SQW_LAYOUT)/3_route.added --out $@ --table $(SQW_FINAL)/$(TOP)_units.txt \
+	    > $(SQW_LOGS)/unit_picture.log 2>&1 || { tail -20 $(SQW_LOGS)/unit_picture.log; exit 1; }
