@@ -613,7 +613,8 @@ specification was corrected for every fault before the tests were written.
      - Fault, medium
      - Interface sections 5.2 and 5.3 give the whole window and say that
        such a request is performed twice.
-     - reg_reset run, reset falling from the rise of port_req
+     - reg_reset run, reset falling 4 to 12 rx_clk cycles after port_req
+       rises, 18 reads
    * - K2
      - "Unchanged" by a reg reset read as frozen, while the register keeps
        taking valid blocks through the reset.

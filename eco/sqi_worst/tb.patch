@@ -112,7 +112,7 @@
      endtask
  
      // ------------------------------------------------------------------------
-@@ -1383,6 +1405,509 @@
+@@ -1383,6 +1405,554 @@
          u_host.write(ADDR_OFFSET, 16'h0155);
          u_host.check(ADDR_OFFSET, 16'h0155 > largest ? 16'(largest) : 16'h0155, "OFFSET");
          u_host.check(ADDR_ID, id_value(), "ID");
@@ -491,6 +491,8 @@
 +    // first, second or third cycle after it, after the reset, not resolved
 +    int reset_landings [0:5];
 +
++    localparam int EARLY_TRIALS = 18;
++
 +    initial begin
 +        foreach (reset_landings[index]) reset_landings[index] = 0;
 +    end
@@ -505,6 +507,12 @@
 +    endtask
 +
 +    task automatic worst_over_reg_reset();
++        int outcome;
++        int landing;
++        bit shown;
++        int early_shown [0:2];
++        int early_unclear;
++
 +        start_plan();
 +        check_worst("before the reg resets");
 +
@@ -517,9 +525,9 @@
 +
 +        // Read of SQI_WORST at a reg reset
 +        for (int trial = 0; trial < 8; trial++) begin
-+            read_at_reg_reset(trial % 4);
++            read_at_reg_reset(trial % 4, outcome, landing, shown);
++            reset_landings[outcome]++;
 +        end
-+        stop_plan();
 +        $display("SQI_WORST reads at a reg reset: %0d before the fall, %0d, %0d and %0d in the first three rx_clk cycles after it, %0d after the reset, %0d not resolved",
 +                 reset_landings[0], reset_landings[1], reset_landings[2], reset_landings[3], reset_landings[4],
 +                 reset_landings[5]);
@@ -527,6 +535,22 @@
 +            if (reset_landings[index] == 0) begin
 +                fail($sformatf("no read of SQI_WORST landed in rx_clk cycle %0d after reg_rst_n fell", index));
 +            end
++        end
++
++        // Read landed before the fall, not yet acknowledged
++        foreach (early_shown[index]) early_shown[index] = 0;
++        early_unclear = 0;
++        for (int trial = 0; trial < EARLY_TRIALS; trial++) begin
++            read_at_reg_reset(4 + trial % 9, outcome, landing, shown);
++            if (!shown) early_unclear++;
++            else        early_shown[(outcome == 0) ? landing : 2]++;
++        end
++        stop_plan();
++        $display("SQI_WORST reads landed before a reg reset that fell 4 to 12 rx_clk cycles after port_req: %0d trials, %0d restarted at the landing (%0d from the second rx_clk edge after port_req, %0d from the third, %0d either), %0d not told apart from a read that kept the register",
++                 EARLY_TRIALS, early_shown[0] + early_shown[1] + early_shown[2], early_shown[0], early_shown[1],
++                 early_shown[2], early_unclear);
++        if (early_shown[0] + early_shown[1] + early_shown[2] == 0) begin
++            fail("no read of SQI_WORST was seen to land before reg_rst_n fell");
 +        end
 +    endtask
 +
@@ -545,35 +569,46 @@
 +        return start + period_ns / 2.0;
 +    endfunction
 +
-+    // reg_rst_n falls in one of the four rx_clk cycles from the one in which
-+    // port_req rises. The read then lands before the fall or in one of the
-+    // first three cycles after it, or, if it was due in the fourth, only
-+    // after the reset. Ten valid blocks come just ahead of the earlier
-+    // landing cycle, which carries one more, and the ports stay quiet from
-+    // the later one until the read is acknowledged, so the value shows which
-+    // of these took place.
-+    task automatic read_at_reg_reset(input int placement);
++    // reg_rst_n falls in the rx_clk cycle that comes placement cycles after
++    // the one in which port_req rises. Up to the third, the read lands before
++    // the fall or in one of the first three cycles after it, or, if it was
++    // due in the fourth, only after the reset. From the fourth on, it has
++    // landed before the fall while csr_ack has not yet risen, so the request
++    // is performed twice. Ten valid blocks come just ahead of the earlier
++    // landing cycle, which carries one more, so the value shows which of
++    // these took place. For a fall from the fourth cycle, one block follows
++    // the landing and one comes while the rx side sees the reset, and the
++    // repeated read must count both. The ports are quiet otherwise until the
++    // read is acknowledged.
++    task automatic read_at_reg_reset(input int placement, output int outcome, output int landed_at,
++                                     output bit restart_shown);
 +        logic [15:0] value;
 +        real         port_edge;
 +        real         fall;
 +        real         release_time;
 +        int          first;
 +        int          last;
++        int          fall_in;
 +        int          fall_cycle;
 +        int          final_first;
 +        int          final_last;
 +        int          previous [$];
 +        int          feasible [$];
++        int          kept [$];
 +        int          found;
-+        int          outcome;
 +
 +        // Blocks and fall time
 +        u_host.align();
 +        port_edge = $realtime - 1.0 + 40.0 * (PLAN_AHEAD + 2);
 +        landing_range(port_edge - 40.0, first, last);
++        fall_in = cycle_after(port_edge) - 1 + placement;
 +        plan_blocks(first - 12, first - 3);
 +        plan_blocks(first, first);
-+        fall = pick_fall(cycle_after(port_edge) - 1 + placement, port_edge);
++        if (placement >= 4) begin
++            plan_blocks(last + 2, last + 2);
++            plan_blocks(fall_in + 4, fall_in + 4);
++        end
++        fall = pick_fall(fall_in, port_edge);
 +        u_host.wait_cycles(PLAN_AHEAD);
 +
 +        fork
@@ -588,15 +623,20 @@
 +            end
 +        join
 +        shadow_reg_reset();
++        if (u_host.ack_time < fall) begin
++            fail($sformatf("read of SQI_WORST acknowledged at %0.1f ns, before reg_rst_n fell at %0.1f ns",
++                           u_host.ack_time, fall));
++        end
 +
-+        // A landing up to the third cycle after the fall restarts the window
-+        // there, and a later one waits for the reset to end
++        // A landing before the fall or in its first three cycles restarts the
++        // window there, and a later one waits for the reset to end
 +        fall_cycle = cycle_after(fall);
 +        cycles_between(release_time, u_host.ack_time - 39.0, final_first, final_last);
 +        previous = worst_from;
 +        feasible.delete();
-+        found    = 0;
-+        outcome  = 5;
++        found     = 0;
++        outcome   = 5;
++        landed_at = -1;
 +        for (int landing = first; landing <= last; landing++) begin
 +            int starts [$];
 +            int landings [$];
@@ -605,7 +645,8 @@
 +            worst_landings(starts, final_first, final_last, int'(value), landings);
 +            if (landings.size() > 0) begin
 +                found++;
-+                outcome = (landing > fall_cycle + 1) ? 4 : (landing < fall_cycle - 1) ? 0 : landing - fall_cycle + 2;
++                outcome   = (landing > fall_cycle + 1) ? 4 : (landing < fall_cycle - 1) ? 0 : landing - fall_cycle + 2;
++                landed_at = landing - first;
 +                foreach (landings[index]) feasible.push_back(landings[index]);
 +            end
 +        end
@@ -616,13 +657,17 @@
 +            for (int landing = final_first; landing <= final_last; landing++) feasible.push_back(landing);
 +        end
 +        if (found != 1) outcome = 5;
-+        reset_landings[outcome]++;
++
++        // Shown only when a register left as it was could not give the value
++        worst_landings(previous, final_first, final_last, int'(value), kept);
++        restart_shown = found > 0 && kept.size() == 0;
++
 +        worst_from = feasible;
 +        u_host.wait_cycles(4);
      endtask
  
      // ------------------------------------------------------------------------
-@@ -1416,6 +1941,10 @@
+@@ -1416,6 +1986,10 @@
          end
          $display("csr_ack after the request edge: rise %0d to %0d, fall %0d to %0d reg_clk edges, %0d accesses timed",
                   u_host.rise_min, u_host.rise_max, u_host.fall_min, u_host.fall_max, u_host.timed_accesses);
