@@ -133,3 +133,16 @@ max    = 0
 [[goal]]
 figure = "cells_added"
 max    = 236
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+# The scan input of the first SQI_WORST flop in chain 4 is tied, so that the
+# shift check of release 1.1 is seen to follow the chains through the new
+# flops. The plant edits the netlist that the check writes from the layout.
+[[fault]]
+name    = "scan_link_of_new_flop_cut"
+build   = "make build/sqi_worst/checks/scan/ojai_dfe.v CHECKS=build/sqi_worst/checks CHECK_LAYOUT=build/sqi_worst/final/ojai_dfe.def -o build/sqi_worst/final/ojai_dfe.def && python3 scripts/faults/break_scan_link.py build/sqi_worst/checks/scan/ojai_dfe.v build/sqi_worst/final/ojai_dfe.chains.tsv 4 sqi_worst"
+command = "make check-scan CHECKS=build/sqi_worst/checks CHECK_LAYOUT=build/sqi_worst/final/ojai_dfe.def SCAN_CHAINS=build/sqi_worst/final/ojai_dfe.chains.tsv -o build/sqi_worst/final/ojai_dfe.def"
+says    = "FAIL  chain_4"
+needs   = ["build/sqi_worst/final/ojai_dfe.def", "build/sqi_worst/final/ojai_dfe.chains.tsv"]

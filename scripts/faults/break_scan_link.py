@@ -17,7 +17,12 @@ with chains.open(newline="") as stream:
     flops = [row["instance"] for row in csv.DictReader(stream, delimiter="\t") if row["chain"] == chain]
 if not flops:
     sys.exit(f"chain {chain} is not in {chains}")
-flop = flops[len(flops) // 2]
+# A name part picks the first flop of the chain that holds it, else the middle one
+part = sys.argv[4] if len(sys.argv) > 4 else None
+picked = [name for name in flops if part in name] if part else []
+if part and not picked:
+    sys.exit(f"chain {chain} holds no flop named like {part}")
+flop = picked[0] if picked else flops[len(flops) // 2]
 
 # The flop in the middle takes a constant on its scan input
 text = netlist.read_text()
@@ -27,4 +32,4 @@ if count != 1:
     sys.exit(f"{flop} has no scan input in {netlist}")
 
 netlist.write_text(text)
-print(f"{netlist}: chain {chain} cut at {flop}, position {len(flops) // 2} of {len(flops)}")
+print(f"{netlist}: chain {chain} cut at {flop}, position {flops.index(flop)} of {len(flops)}")
