@@ -173,3 +173,27 @@ $(SQW_FINAL)/$(TOP)_units.png: $(SQW_FINAL)/$(TOP).def scripts/unit_picture.py
 	$(PYTHON) scripts/unit_picture.py --def $< --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
 	    --changed $(SQW_LAYOUT)/3_route.added --out $@ --table $(SQW_FINAL)/$(TOP)_units.txt \
 	    > $(SQW_LOGS)/unit_picture.log 2>&1 || { tail -20 $(SQW_LOGS)/unit_picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Equivalence of the release 1.1 layout with the patched RTL
+# ----------------------------------------------------------------------------
+
+SQW_EQUIV := $(SQW)/equiv
+
+# As make equiv, on the final layout of the change and the patched copy
+$(SQW_EQUIV)/report.json: $(SQW_FINAL)/$(TOP).def $(SQW_SYNTH)/$(TOP).v $(EQUIV_JOB) flow/equiv_netlist.tcl
+	rm -rf $(SQW_EQUIV)
+	mkdir -p $(SQW_EQUIV)/in
+	IN_DB=$(abspath $(SQW_FINAL)/$(TOP).odb) OUT_NETLIST=$(abspath $(SQW_EQUIV)/in/net.v) \
+	    $(PNR_CMD) flow/equiv_netlist.tcl > $(SQW_EQUIV)/netlist.log 2>&1 || { tail -20 $(SQW_EQUIV)/netlist.log; exit 1; }
+	$(EQUIV_REF) --findings $(SQW_EQUIV)/in/findings.txt -o $(SQW_EQUIV)/in/ref.v $(SQW_RTL) > $(SQW_EQUIV)/ref.log 2>&1 \
+	    || { tail -20 $(SQW_EQUIV)/ref.log; exit 1; }
+	cp -r $(SQW_SYNTH)/stages $(SQW_EQUIV)/in/stages
+	cp $(SLOW_LIB) $(SQW_EQUIV)/in/cells.lib
+	cp $(SRAM_LIB) $(SQW_EQUIV)/in/sram.lib
+	cp $(EQUIV_JOB) $(SQW_EQUIV)/job.yaml
+	cd $(SQW_EQUIV) && cd -P . && $(EQUIV_CMD) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	@tail -1 $(SQW_EQUIV)/run.log
+
+.PHONY: sqi-worst-equiv
+sqi-worst-equiv: $(SQW_EQUIV)/report.json
