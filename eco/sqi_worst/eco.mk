@@ -135,7 +135,9 @@ SQW_HANDOFF_VARS := $(SQW_CHECK_VARS) FINAL=$(SQW_FINAL) HANDOFF=$(SQW)/handoff 
                     HANDOFF_SIGNOFF_NAME=$(TOP)_sqi_worst
 
 .PHONY: sqi-worst-checks sqi-worst-check-utilization sqi-worst-check-reset-edges
-sqi-worst-checks: sqi-worst-check-utilization sqi-worst-check-reset-edges
+# The equivalence of the final netlist with the patched RTL stands in for the
+# sign-off RTL comparison while that is pending
+sqi-worst-checks: sqi-worst-check-utilization sqi-worst-check-reset-edges sqi-worst-equiv
 	$(MAKE) -k check-reset check-scan check-clocks check-met5 check-macro-power $(SQW_CHECK_VARS)
 
 sqi-worst-check-utilization: $(SQW_SYNTH)/$(TOP).v $(FLOORPLAN_DEF)
