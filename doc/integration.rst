@@ -12,8 +12,12 @@ Ojai-DFE is a flat hard block, ``ojai_dfe``, in sky130hd with six
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. It runs on two asynchronous
 clocks, rx_clk at 75 MHz and reg_clk at 25 MHz, and on one supply pair,
 vccd1 and vssd1. Port functions and the register map are given in the
-Ojai-DFE Interface Specification. Every figure below names the run that made
-it. Coordinates are in um from the lower left corner of the die.
+Ojai-DFE Interface Specification. This datasheet describes release 1.1, the
+release 1.0 layout with the SQI_WORST register added by a functional change
+(section 9). Every figure below names the run that made it, and "run cb96728" stands
+for the closing ``make signoff`` run of release 1.1 in a clean clone of
+commit cb96728. Coordinates are in um from the lower left corner of the
+die.
 
 1 Outline, Pins and Blockages
 =============================
@@ -30,7 +34,8 @@ Die                             2862.58 x 1441.60 um (4.127 mm2)
 Core                            2842.34 x 1419.84 um (4.036 mm2), 2:1
 Core origin                     (10.12, 10.88)
 Rows                            522 rows of 2.72 um, 6,179 sites of 0.46 um
-Utilization at the floorplan    46.38% (commit ba9d644)
+Utilization at the floorplan    46.38% of release 1.0 (commit ba9d644), 46.19%
+                                with the release 1.1 netlist (run cb96728)
 ==============================  ===========================================
 
 1.2 Pins
@@ -39,8 +44,9 @@ Utilization at the floorplan    46.38% (commit ba9d644)
 Signal pins sit on the die edge in bus order, at a nominal pitch of 8 um
 that is snapped to the routing tracks. The groups are listed in the table
 below, with the span of pin centres along the edge in the final layout of
-commit a55ff93. Bits run south to
-north on the west and east edges and west to east on the south edge.
+release 1.1, whose pins are those of release 1.0 as the [frozen] check of
+run cb96728 confirms. Bits run south to north on the west and east edges and
+west to east on the south edge.
 
 ================  =============================================  =====  =====  ============  ===================
 Interface         Pins, in order                                 Side   Layer  Pitch (um)    Span (um)
@@ -85,8 +91,8 @@ g_detector[2].u_viterbi_detector.u_sram_high      (2205.24, 962.88)     MX
 
 The block routes on met1 to met5 over its whole area, so the top level must
 treat the outline as blocked on every routing layer. The fixed shapes inside
-it are listed in the table below, as drawn in the final layout of commit
-ba9d644.
+it are listed in the table below, as drawn in the final layout of release
+1.1 (run cb96728), which keeps those of release 1.0.
 
 ===================  =====  ==========================================================
 Shape                Layer  Extent
@@ -109,33 +115,50 @@ width with twice the minimum spacing.
 ========
 
 Both clocks are propagated through trees built inside the block. Insertion
-delay is the latest rising arrival at a register or macro clock pin, and
-skew is the spread of those arrivals. The figures are given in the table
-below.
+delay is the latest rising arrival at a register or macro clock pin, skew is
+the spread of those arrivals, and clock transition is the worst slew on any
+pin of the clock's network. The figures are given in the table below, from
+``make sqi-worst-checks`` on the parasitics of the sign-off run cb96728.
 
-=======  ======  ======================  ======================  =====================================
-Clock    Period  Insertion ss / tt / ff  Skew ss / tt / ff       Source
-=======  ======  ======================  ======================  =====================================
-rx_clk   13.333  3.452 / 1.720 / 1.146   0.363 / 0.190 / 0.135   make check-clocks with the parasitics
-                                                                 of the sign-off run, commit ba9d644
-reg_clk  40.0    0.828 / n/a / 0.318     0.146 / n/a / 0.057     ECO stage report, router parasitics,
-                                                                 commit a55ff93
-=======  ======  ======================  ======================  =====================================
+=======  ========  =========  =====  ================
+Clock    Corner    Insertion  Skew   Clock transition
+=======  ========  =========  =====  ================
+rx_clk   ss        3.452      0.362  0.480
+rx_clk   tt        1.720      0.191  0.267
+rx_clk   ff        1.146      0.135  0.197
+reg_clk  ss        0.790      0.009  0.271
+reg_clk  tt        0.415      0.007  0.168
+reg_clk  ff        0.285      0.006  0.125
+=======  ========  =========  =====  ================
 
 All times are in ns, and the slow corner carries the 1.155 late cell derate.
-rx_clk is held to 3.5 ns of insertion delay and 0.6 ns of skew, and misses
-the insertion limit at ss (section 7). reg_clk has no limit of its own and
-was reported only at the slow and fast corners.
+rx_clk is held to 3.5 ns of insertion delay and 0.6 ns of skew at every
+corner, and every clock pin to 0.5 ns of transition. reg_clk has no limit of
+its own.
 
-Port budgets count from the mean register arrival of each clock, so the
-block's insertion delay is not charged to the ports. The top level must
-therefore deliver rx_clk to the block's pin earlier than to its own flops on
-eq_valid, eq_sample, tx_symbol, dec_valid, dec_symbol and sqi_mse, by the
-block's mean rx_clk arrival, and reg_clk earlier than to its flops on csr_*
-by the mean reg_clk arrival. The mean arrivals are not recorded yet. Each
-lies below the insertion delay of the table by less than the skew. The two
-clocks need no balance between them, because every crossing inside the
-block is synchronized.
+The port budgets count from one reference register of each clock and
+corner, the rising-edge register whose arrival is nearest the mean of the
+clock's registers. A maximum budget counts from its late arrival and a
+minimum budget from its early one, so the block's insertion delay is not
+charged to the ports. The top level must therefore deliver each clock to the
+block's pin earlier than to its own flops on that clock's ports, by the
+reference arrival. Each hand-off SDC writes the arrivals of its corner and
+names the register, as given in the table below for run cb96728. Both modes
+use the same registers.
+
+=======  ======  ==============================================================  =====  =====
+Clock    Corner  Reference register                                              Early  Late
+=======  ======  ==============================================================  =====  =====
+rx_clk   ss      u_lms_adapt.g_coef[24].value[13]$_DFF_PP0_                      2.695  3.244
+rx_clk   tt      g_window[2].u_echo_window.window_symbols[13]$_DFF_PP0_          1.485  1.641
+rx_clk   ff      u_lms_adapt.g_coef[5].value[6]$_DFF_PP0_                        1.003  1.108
+reg_clk  ss      u_csr_port.csr_rdata[9]$_DFFE_PP0P_                             0.654  0.785
+reg_clk  tt      u_csr_port.csr_rdata[9]$_DFFE_PP0P_                             0.372  0.411
+reg_clk  ff      u_csr_port.port_addr[1]$_DFFE_PP_                               0.255  0.282
+=======  ======  ==============================================================  =====  =====
+
+The two clocks need no balance between them, because every crossing inside
+the block is synchronized.
 
 3 Port Budgets and Resets
 =========================
@@ -180,17 +203,18 @@ below.
 Pin        Clears                                               Keeps
 =========  ===================================================  ==============================
 rx_rst_n   Datapath, transmit history, every coefficient (H0    FREEZE, STEP and OFFSET
-           to 0x2000), STATUS, SQI_LAST and the rx side of the
-           handshake. The outputs are 0 from the assertion
-           through cycle 58 after the release
+           to 0x2000), STATUS, SQI_LAST, SQI_WORST and the rx
+           side of the handshake. The outputs are 0 from the
+           assertion through cycle 58 after the release
 reg_rst_n  Port registers, csr_ack, csr_rdata and the reg side  Datapath, output latency, H0
            of the handshake. FREEZE, STEP, OFFSET and every     to H2 and T[12] to T[19]
            E[w] take their reset values on the third rx_clk
            edge after the pin falls
 =========  ===================================================  ==============================
 
-At power-up both resets must be asserted together, with both clocks running
-for at least five rx_clk and five reg_clk cycles. A host that has seen
+At power-up, and after scan shift before functional use, both resets must be
+asserted together, with both clocks running for at least five rx_clk and
+five reg_clk cycles. A host that has seen
 csr_ack high must drop csr_req while reg_rst_n is asserted, because a request
 still high after the reset is taken as a new one.
 
@@ -210,10 +234,10 @@ Chain  Ports         Clock    Flops  scan_in x    scan_out x
 1      [1]           rx_clk   688    752.33       760.15
 2      [2]           rx_clk   689    896.77       904.59
 3      [3]           rx_clk   689    1041.21      1049.49
-4      [4]           rx_clk   689    1185.65      1193.93
-5      [5]           rx_clk   689    1330.55      1338.37
-6      [6]           rx_clk   689    1474.99      1482.81
-7      [7]           rx_clk   689    1619.43      1627.71
+4      [4]           rx_clk   694    1185.65      1193.93
+5      [5]           rx_clk   694    1330.55      1338.37
+6      [6]           rx_clk   694    1474.99      1482.81
+7      [7]           rx_clk   690    1619.43      1627.71
 8      [8]           rx_clk   688    1764.33      1772.15
 9      [9]           rx_clk   689    1908.77      1916.59
 10     [10]          rx_clk   689    2053.21      2061.49
@@ -224,9 +248,10 @@ Chain  Ports         Clock    Flops  scan_in x    scan_out x
 15     [15]          rx_clk   689    2776.33      2784.15
 =====  ============  =======  =====  ===========  ============
 
-The 10,411 flops are those of the placement of commit ba9d644. In the run
-of commit ba9d644 all 16 chains shifted a pattern through the final netlist
-in simulation.
+The 10,427 flops are the 10,411 of release 1.0 and the sixteen SQI_WORST
+flops, which went into chains 4 to 7 beside their nearest links (chains of
+688 to 694 rx_clk flops, 0.87% apart). In run cb96728 all 16 chains shifted a
+pattern through the final netlist in simulation.
 
 Shift runs both clocks at 40 ns (25 MHz). The test controls take the values
 in the table below.
@@ -277,17 +302,20 @@ chip grid that feeds the straps. The figures are given in the table below.
 =====================================  ==================================  ==============
 Figure                                 Value                               Run
 =====================================  ==================================  ==============
-Block's own static drop, vccd1         0.027%                              ba9d644
-Block's own static drop, vssd1         0.016%                              ba9d644
-Left to the chip grid, vccd1           1.973% (35.5 mV at 1.80 V)          ba9d644
-Left to the chip grid, vssd1           1.984% (35.7 mV at 1.80 V)          ba9d644
-Power, whole block                     123.4 mW                            ba9d644
-Power per SRAM                         1.99 to 2.01 mW (estimate)          ba9d644
-Power, six SRAMs                       12.0 mW (estimate)                  a55ff93
+Block's own static drop, vccd1         0.027%                              cb96728
+Block's own static drop, vssd1         0.016%                              cb96728
+Left to the chip grid, vccd1           1.973% (35.5 mV at 1.80 V)          cb96728
+Left to the chip grid, vssd1           1.984% (35.7 mV at 1.80 V)          cb96728
+Power, whole block                     119.2 mW                            cb96728
+Power per SRAM                         1.99 to 2.01 mW (estimate)          cb96728
+Power, six SRAMs                       12.0 mW (estimate)                  cb96728
 =====================================  ==================================  ==============
 
 Power is that of the sign-off power check on the workload run of the
 testbench at the typical corner, with the parasitics of the final layout.
+The workload run of release 1.1 also reads SQI_WORST in traffic and plans
+its valid blocks, so its activity differs from that of release 1.0, which
+gave 123.4 mW (commit ba9d644).
 Glitch power is left out. The limit per SRAM is 5 mW and 30 mW for the six.
 
 6 SRAM Estimates
@@ -303,7 +331,7 @@ Figure                                                Value             Source
 clk1 to dout1, typical view at 27.6 fF                0.484 ns          Block Specification, section 7.2
 Half-cycle read, left after derates and 0.6 ns skew   4.684 ns          Block Specification, section 7.2
 Energy per clock edge and port                        9.59 pJ           Block Specification, section 7.4
-Power per SRAM on the workload                        1.99 to 2.01 mW   sign-off power, ba9d644
+Power per SRAM on the workload                        1.99 to 2.01 mW   sign-off power, cb96728
 ====================================================  ================  ======================================
 
 Each switching address pin is driven by a held chain of a buf_12 and two
@@ -314,10 +342,19 @@ need no driver. No pin is listed as a macro pin exception.
 7 Open Items
 ============
 
-The make signoff run of commit ba9d644 leaves no target open. The deepest
-rx_clk path holds eight cells from the pin (the root, a spine half, a delay
-cell, the tap and four tree inverters), one more than the stage budget of
-the specification aimed at, within the 3.5 ns insertion limit.
+The make signoff run of commit cb96728 gave SIGNOFF PASS for release 1.0
+and passed every own check on both layouts. Release 1.1 is not signed off.
+The sign-off command failed one of its checks, the comparison of the final
+netlist with the RTL, in that run and in the release run, because the proof
+re-reads the patched RTL in optimized form and loses the partners of 310
+registers of detector 2, whose logic is that of release 1.0. The item is
+listed as a fault of the command, and the equivalence tool proves the final
+netlist equal to the patched RTL in its place (``make sqi-worst-equiv``).
+The deepest rx_clk path holds eight cells from the pin (the root,
+a spine half, a delay cell, the tap and four tree inverters), one more than
+the stage budget of the specification aimed at, within the 3.5 ns insertion
+limit. The layout carries no spare cells, so a later functional change again
+needs new cells in the base layers (Design Review, finding H4).
 
 8 Grade Set-up and Constraints
 ==============================
@@ -342,12 +379,28 @@ top level with its own clocks applies the same set-up by setting
 supply and clock trunks) and the trunk rule (twice the kit's minimum width
 and spacing on met4 and met5) as procedures for the top-level layout.
 
-Port budgets count from the mean arrival of the block's clock at its
-registers, which each SDC gives as a number for its corner. An input budget
-is added to that arrival and an output budget is taken from it, so the
-delays apply at the block's pins against the clock at its clock pin, and
-the block's insertion delay is not charged to a port. For example, data on
-eq_sample must arrive within 5.3 ns of the mean register edge. The project's
-own SDC measures from one reference register instead, so the port slacks of
-the two differ by up to half the spread of register arrivals (about 0.2 ns
-at ss), while register to register slacks agree.
+Port budgets count from the arrival of the block's clock at the reference
+register of section 2, which each SDC gives as an early and a late number
+for its corner and names in a comment. A maximum input budget is added to
+the late arrival and a maximum output budget is taken from it, and the
+minimum budgets use the early arrival, so the delays apply at the block's
+pins against the clock at its clock pin. For example, data on eq_sample must
+arrive within 5.3 ns of the reference register's edge. These are the
+registers and arrivals that sign-off measured from, so the hand-off SDCs
+give the signed-off port slacks, which ``make sqi-worst-check-handoff``
+confirms within 0.010 ns.
+
+9 Changes from Release 1.0
+==========================
+
+Release 1.1 adds SQI_WORST at register address 0x05 (Ojai-DFE Interface
+Specification, section 4.2), by a functional change on the routed database
+of release 1.0. The outline, pins, pin order, placement of every release
+cell and the clock tree are those of release 1.0, and the port budgets and
+the 58-cycle latency are unchanged. The change adds 204 cells (the
+register, its comparator, the read terms, repair buffers) and
+43 antenna diodes, routes 265 nets anew and puts the sixteen new
+flops on four rx_clk leaves and into four scan chains. The hand-off views
+(abstract, timing models, SPEF, SDC) are rebuilt from the changed layout. In
+release 1.0 address 0x05 reads 0, and the ID register is the same in both
+releases.

@@ -157,3 +157,66 @@ and macros.
      - 0
      - 727,659 (synthesis)
      - release_1_0.rst
+   * - SQI_WORST change, trial 2: leaves through buffers alone
+     - a91587a + working tree
+     - route stopped on 58 pins without access
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - release_1_1.rst
+   * - SQI_WORST change, trial 3: sites under release met1 blocked
+     - a91587a + working tree
+     - GDS, layout tool's extraction
+     - -23.844
+     - -362.751
+     - +0.108 (fast)
+     - 0
+     - 5 (router check with ordinary wires, repaired)
+     - n/a
+     - release_1_1.rst
+   * - SQI_WORST change, trial 4: repair of the new logic to 0.2 ns
+     - a91587a + working tree
+     - GDS, layout tool's extraction
+     - -1.856
+     - -24.990
+     - +0.108 (fast)
+     - 0
+     - 0 after repair
+     - n/a
+     - release_1_1.rst
+   * - SQI_WORST change, trial 5: repair to 1.0 ns, partial sign-off
+     - 60f2dcf
+     - GDS, every sign-off check in parts
+     - +0.321
+     - 0
+     - +0.128 (ff)
+     - 0
+     - 0
+     - 893,260 (placed cells)
+     - release_1_1.rst
+   * - make signoff from a clean clone (release 1.0 and release 1.1)
+     - cb96728
+     - GDS of both releases, whole sign-off of each, own checks of each;
+       release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF FAIL on the RTL
+       comparison alone
+     - +0.321 (1.1), +0.315 (1.0)
+     - 0
+     - +0.128 (ff)
+     - 0
+     - 0
+     - 893,255 (1.1), 891,575 (1.0)
+     - release_1_1.rst
+   * - Release run of release 1.1, and its hand-off
+     - cb96728
+     - whole sign-off with the release bars (SIGNOFF FAIL on the RTL
+       comparison alone, record 18 of 18); hand-off read back in full
+     - +0.321
+     - 0
+     - +0.128 (ff)
+     - 0
+     - 0
+     - 893,255
+     - release_1_1.rst
