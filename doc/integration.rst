@@ -398,9 +398,9 @@ Specification, section 4.2), by a functional change on the routed database
 of release 1.0. The outline, pins, pin order, placement of every release
 cell and the clock tree are those of release 1.0, and the port budgets and
 the 58-cycle latency are unchanged. The change adds 204 cells (the
-register, its comparator, the read terms, repair buffers) and
-43 antenna diodes, routes 265 nets anew and puts the sixteen new
-flops on four rx_clk leaves and into four scan chains. The hand-off views
+register, its comparator, the read terms and repair buffers) and 43
+antenna diodes, routes 265 nets anew and puts the sixteen new flops on five
+rx_clk leaves and into four scan chains. The hand-off views
 (abstract, timing models, SPEF, SDC) are rebuilt from the changed layout. In
 release 1.0 address 0x05 reads 0, and the ID register is the same in both
 releases.

@@ -1462,4 +1462,8 @@ fill and decap cells that give way are not counted as moved or removed.
 Its goals hold the change to no moved cell, no removed cell and at most 236
 added cells. files.synth is the patched netlist, so the equivalence check
 proves the changed layout against the patched RTL. The own checks of
-release 1.0 run on the changed layout as well (``make sqi-worst-checks``).
+release 1.0 run on the changed layout as well (``make sqi-worst-checks``),
+together with the equivalence of the final netlist with the patched RTL
+(``make sqi-worst-equiv``), which stands in for the sign-off RTL comparison
+while that is listed as a fault of the command (run record of release 1.1,
+section 4.1).
