@@ -150,7 +150,8 @@ Address     Name        Access  Reset      Reset by  Fields
 0x02        STEP        RW      0x0444     reg       [3:0] mu_e, [7:4] mu_d, [11:8] mu_t
 0x03        STATUS      RO      0x0000     rx        [0] a valid block has been released since rx reset
 0x04        SQI_LAST    RO      0x0000     rx        sqi_mse of the last valid block on the ports
-0x05        SQI_WORST   RO      0x0000     rx        Largest sqi_mse since the last read (release 1.1)
+0x05        SQI_WORST   RO      0x0000     rx        Largest sqi_mse since the last read (from release 1.1)
+0x06        REVISION    RO      constant   none      [7:4] base revision, [3:0] metal revision (from release 2.0)
 0x08+w      OFFSET[w]   RW      64*w       reg       [8:0] offset of echo window w (w < W)
 0x10        H0          RW      0x2000     rx        Q10.6 accumulator
 0x11        H1          RW      0x0000     rx        Q10.6 accumulator
@@ -183,9 +184,21 @@ the register holds max(SQI_WORST, sqi_mse) from c+1. Otherwise it keeps its
 value. In traffic without resets every valid block is therefore counted in
 exactly one read window, the block of the read's own cycle included. A
 write to 0x05 changes nothing. A window without a valid block reads 0, the
-same value as a window of error-free blocks. In release 1.0 address 0x05 is
-unmapped and reads 0 while ID is the same, so software must tell the two
-releases apart by the chip revision.
+same value as a window of error-free blocks.
+
+REVISION (from release 2.0) gives the base revision of the layers in bits 7:4
+and the metal revision in bits 3:0. Release 2.0 reads 0x0020. The base
+revision counts new base layers, and the metal revision counts the
+metal-only changes made on one base and starts at 0 with every base. A write
+to 0x06 changes nothing. Bits 15:8 read 0.
+
+Releases 1.0 and 1.1 have the same ID, and both read 0 at 0x06, where the
+address is unmapped. A read of SQI_LAST that returns a nonzero value,
+followed by the first read of SQI_WORST since the rx reset, tells them apart
+in traffic. Release 1.1 then returns at least the SQI_LAST value, and
+release 1.0, where 0x05 is unmapped, returns 0. Both reads return 0 on
+both releases before the first valid block with a nonzero squared error, so
+a part cannot be identified before the link carries such a block.
 
 The coefficient registers hold the full accumulators. The LMS and the
 datapath use them as defined in the Ojai-DFE Block Specification, section 5.
@@ -202,13 +215,14 @@ asynchronous change. Both resets must be asserted together at power-up, with
 both clocks running for at least five rx_clk and five reg_clk cycles. The
 same holds after scan shift and before functional use, because STATUS,
 SQI_LAST and SQI_WORST keep the shifted state until an rx reset, and
-SQI_WORST keeps it through any traffic until it is read.
+SQI_WORST keeps it through any traffic until it is read. REVISION holds no
+state, so neither a reset nor scan shift changes it.
 
 5.1 rx Reset Alone
 ------------------
 
 rx_rst_n clears the datapath, the transmit history, every coefficient (H0 to
-0x2000, the others to 0), STATUS, SQI_LAST, SQI_WORST (release 1.1) and the
+0x2000, the others to 0), STATUS, SQI_LAST, SQI_WORST and the
 rx side of the handshake.
 The outputs are 0 from the assertion through cycle 58 after the release,
 and blocks in flight are lost. FREEZE, STEP and OFFSET keep their values.
@@ -237,7 +251,7 @@ keep their values.
 The rx side takes no request while the reg reset is seen there. An access
 that lands in the first three rx_clk cycles after reg_rst_n falls is not
 acknowledged, and the reset values override its write to FREEZE, STEP or
-OFFSET. A read of SQI_WORST (release 1.1) that lands in these cycles still
+OFFSET. A read of SQI_WORST that lands in these cycles still
 restarts the register as in section 4.2, although it is not acknowledged.
 So does a read that landed before reg_rst_n fell but whose csr_ack the host
 had not yet seen, about 13 rx_clk cycles before the fall at the nominal
@@ -267,11 +281,11 @@ A request is held through a reg reset          It is performed after both domain
                                                acknowledged once. A request that had already landed before
                                                the reset, or in its first three cycles, is performed twice
 A read of SQI_WORST is held through a reg      If it landed before csr_ack was seen or in the first three
-reset (release 1.1)                            rx_clk cycles after reg_rst_n fell, the register restarted
+reset                                          rx_clk cycles after reg_rst_n fell, the register restarted
                                                there and the value it held is lost. The read performed after
                                                the reset returns the largest sqi_mse since that landing
 A read of SQI_WORST is held through an rx      The rx reset clears the register, and every block from before
-reset (release 1.1)                            the reset is lost, also those that a first landing had read.
+reset                                          the reset is lost, also those that a first landing had read.
                                                The read performed after the reset lands before any valid
                                                block can reach the ports, so it returns 0
 A request is raised during a reset of either   It waits, and is performed once both resets have ended
@@ -323,12 +337,15 @@ Request during a reset of either domain          Not performed and not acknowled
                                                  have ended (section 5.3)
 Access in the first cycle after a reset ends     Performed normally once the request has crossed
 Host read of SQI_WORST in the cycle c of a       Returns the value held during c. The block of cycle c
-valid block (release 1.1)                        starts the next read window and is not lost
+valid block                                      starts the next read window and is not lost
 Host reads of SQI_WORST in back-to-back          Each read returns the largest sqi_mse of the valid blocks
-accesses (release 1.1)                           from the cycle of the read before up to the cycle before
+accesses                                         from the cycle of the read before up to the cycle before
                                                  its own, or 0 if there were none
 Host write to 0x05 in the cycle c of a valid     The write is acknowledged and changes nothing. The block
-block (release 1.1)                              of cycle c is compared as in any cycle without a read
+block                                            of cycle c is compared as in any cycle without a read
+Host read of REVISION in any cycle, in traffic   Returns the constant of the release. SQI_WORST and every
+or in the first access after a reset             other register keep their values
+Host write to 0x06                               The write is acknowledged and changes nothing
 ===============================================  ==========================================================
 
 Host writes reach the coefficients only through the register port, so two

@@ -80,6 +80,7 @@ lms_adapt                  Sign-sign LMS, coefficient accumulators, host access
 csr_port, csr_regs         reg_clk port registers, handshake, register file
 sram_256x32                Wrapper of the SRAM macro
 clock_gate                 Wrapper of sky130_fd_sc_hd__sdlclkp_4, test enable on scan_en
+revision_ties              One sky130_fd_sc_hd__conb_1 per metal revision bit
 sync_2ff, reset_sync       Two-flop synchronizer and reset synchronizer
 =========================  ==============================================================
 
@@ -1467,3 +1468,96 @@ together with the equivalence of the final netlist with the patched RTL
 (``make sqi-worst-equiv``), which stands in for the sign-off RTL comparison
 while that is listed as a fault of the command (run record of release 1.1,
 section 4.1).
+
+15 Release 2.0
+==============
+
+Release 2.0 is a new base. It takes the SQI_WORST function of release 1.1
+into the RTL, adds the REVISION register (Ojai-DFE Interface Specification,
+section 4.2) and places spare cells, so that a later functional change can
+be made on the metal layers alone. Release 1.1 carried SQI_WORST as a change
+on the routed release 1.0 database, and neither layout had spare cells, so
+any further change would have needed new base layers. The ports, port
+budgets, clocks, modes, constraints, latency, outline, macro places and the
+trunk of sections 2 to 11 stay as they are, and the whole block is closed
+again from synthesis. Releases 1.0 and 1.1 are rebuilt from their own
+commits (section 14).
+
+15.1 Logic
+----------
+
+SQI_WORST is an ordinary register of csr_regs. Its read goes through the read
+multiplexer beside STATUS and SQI_LAST, with the rule of the interface
+specification unchanged, and the OR term and kept net of release 1.1 are
+gone. REVISION is decoded in the same multiplexer. Its base revision (2) is a
+constant in the RTL. Its metal revision comes from ``revision_ties``, which
+holds one sky130_fd_sc_hd__conb_1 per bit and takes each bit from the HI or
+LO output of its own cell. Synthesis keeps the four cells and does not
+propagate their outputs, so the read logic behind them is the same for any
+value of the bits. A metal-only change moves a bit by reconnecting one net
+from LO to HI or back, and raises the metal revision with every such change.
+The cells are placed beside csr_regs.
+
+15.2 Spare Cells
+----------------
+
+Spare clusters are added after global placement on a grid of 200 um over the
+core. The grid is derived from the core box, and a point inside a macro or its
+halo, or too close to the core edge for a cluster, is skipped. Two more
+clusters are placed beside csr_regs on rx_clk and beside csr_port on
+reg_clk, where control fixes are likeliest. Every cell is named by its
+cluster, as ``spare_<column>_<row>_<cell>``, with ``regs`` and ``port`` as the
+column of the two extra clusters. A cluster holds the cells in the table
+below.
+
+======================  ======  =====================================================
+Cell                    Count   Use
+======================  ======  =====================================================
+sdlclkp_4               1       Clock gate, a sink of its region's clock tree
+sdfrtp_1                2       Scan flops with reset, clocked by the gate
+nand2_1, nor2_1         2, 3    Logic
+inv_1, inv_4            2, 1    Logic and small fan-out
+buf_2, buf_4            1, 1    Buffers
+mux2_1, xor2_1          2, 2    Selects and compares
+a21oi_1, o21ai_1        2, 2    Complex gates
+and2_1, or2_1           1, 1    Logic
+diode_2                 2       Antenna diodes, since a metal-only change adds none
+conb_1                  1       Ties of every other spare input
+======================  ======  =====================================================
+
+The gate sizes are those that the design uses most. A metal-only change can
+neither add nor resize a clock cell, nor draw a new clock net under the trunk
+rule of section 10.1 through routed signals and straps, so the clock of a
+cluster is complete in the base layers. The spare clock gate is a sink of its
+region's clock like the design's own gates (section 15.3), with GATE and SCE
+tied low, and both spare flops hang on its GCLK, which therefore stays low.
+Every other spare input is tied low through the cluster's tie cell, except
+the flops' RESET_B, which is tied high, and every output is left open. A
+later change reconnects only GATE, SCE, D, SCD, RESET_B and Q of the clock
+and the flops and the pins of the gates it uses, and touches no clock net.
+
+The spare logic gates, diodes and ties are kept from repair and removal. The
+spare flops and gates are left free for the tree builder, which cannot
+connect a kept flop. The spares are an ECO facility, laid out apart from the
+RTL and not counted in the design's size (section 3.1). They take about 1.5
+to 2% of the standard-cell area. The utilization of section 9.1 counts them
+and stays within one point of 46%.
+
+15.3 Clock and Scan
+-------------------
+
+A spare gate on rx_clk joins the gate tap of its slice (section 10.1), as a
+design gate there does, so that the tree builder balances it with the
+slice's gates and flops and the trunk script draws the nets above it under
+the trunk rule. Slices that have no design gate get a gate tap for their
+spare gates, in the same place and of the same kind as the others, so every
+tap stays two stages from the pin. The gate of the csr_port cluster is a
+sink of the reg_clk tree.
+
+A spare flop is behind a gate whose SCE is tied low, so it is not clocked in
+shift either, and it is left out of the chains. The chains of section 8.3
+keep the design's flops alone. The clock report lists every spare gate with
+its latency beside the design's sinks and every spare flop with the gate it
+hangs on, and fails a spare flop whose gate has GATE or SCE untied. The scan
+check lists the spare flops apart.
+
