@@ -114,7 +114,8 @@ $(eval $(call layout_stage,2_scan_swap,scan_swap,$(LAYOUT)/1_floorplan.odb,$(OPE
 $(eval $(call layout_stage,3_pdn,pdn,$(LAYOUT)/2_scan_swap.odb,$(OPEN_COMMON)))
 $(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT)/3_pdn.odb,$(OPEN_COMMON)))
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT)/4_global_place.odb,$(OPEN_COMMON)))
-$(eval $(call layout_stage,6_place,place,$(LAYOUT)/5_scan_stitch.odb,$(OPEN_COMMON) flow/sram_pins.tcl))
+$(eval $(call layout_stage,5_spares,spares,$(LAYOUT)/5_scan_stitch.odb,$(OPEN_COMMON)))
+$(eval $(call layout_stage,6_place,place,$(LAYOUT)/5_spares.odb,$(OPEN_COMMON) flow/sram_pins.tcl))
 
 .PHONY: floorplan place
 floorplan: $(LAYOUT)/3_pdn.odb

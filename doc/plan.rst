@@ -1546,13 +1546,19 @@ and stays within one point of 46%.
 15.3 Clock and Scan
 -------------------
 
-A spare gate on rx_clk joins the gate tap of its slice (section 10.1), as a
-design gate there does, so that the tree builder balances it with the
-slice's gates and flops and the trunk script draws the nets above it under
-the trunk rule. Slices that have no design gate get a gate tap for their
-spare gates, in the same place and of the same kind as the others, so every
-tap stays two stages from the pin. The gate of the csr_port cluster is a
-sink of the reg_clk tree.
+The spare gates of each slice that holds clusters hang on a spare tap of
+their own, a clkbuf_4 on the spine beside the slice's other taps, so every
+spare gate is two trunk stages from the pin like the design's gates, the tree
+builder balances it with the other spare gates of its slice, and the trunk
+script draws the nets above it under the trunk rule. On the gate tap, the
+clusters in the far corners of a slice made its tree and the gated flops of
+the slice about 0.2 ns later in a trial on the release 1.0 netlist. The timer
+stops the clock at a gate whose GATE is tied low, so the tap balance of
+section 10.1 counts a spare gate at its clock pin plus the mean delay of the
+design's gates (0.41 ns at ss on placement estimates), and brings the spare
+taps to the aim that the design's taps set. Delay cells of the clkdlybuf4
+family may stand ahead of a spare tap, whose tree is much shallower than the
+others. The gate of the csr_port cluster is a sink of the reg_clk tree.
 
 A spare flop is behind a gate whose SCE is tied low, so it is not clocked in
 shift either, and it is left out of the chains. The chains of section 8.3

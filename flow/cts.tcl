@@ -95,14 +95,19 @@ proc slice_of {inst} {
 # Sinks by slice. Each slice has a tap for its flops and SRAM read clocks,
 # and a gate tap beside it that feeds the slice's clock gates. Hung on the
 # flops' tree, a gate would push every flop of the slice later by its own
-# delay of about 0.6 ns.
-set sinks      {}
-set gate_sinks {}
-set gate_flops {}
+# delay of about 0.6 ns. The spare gates of a slice get a small tap of their
+# own, since on the gate tap the clusters in the far corners of the slice made
+# its tree and its gated flops 0.2 ns later.
+set sinks       {}
+set gate_sinks  {}
+set gate_flops  {}
+set spare_sinks {}
 foreach pin [get_pins -of_objects [get_nets rx_clk] -filter "direction == input"] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     set slice [slice_of $inst]
-    if {$inst in $gates} {
+    if {[string match spare_*_gate [$inst getName]]} {
+        dict lappend spare_sinks $slice [get_full_name $pin]
+    } elseif {$inst in $gates} {
         dict lappend gate_sinks $slice [get_full_name $pin]
         foreach iterm [gate_loads $inst] {
             dict lappend gate_flops $slice [get_full_name [sta::db_to_sta_pin $iterm]]
@@ -134,12 +139,21 @@ set tap_sizes {
     sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_4
 }
+set spare_tap_cell sky130_fd_sc_hd__clkbuf_4
+set spare_sizes {
+    sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_1
+}
 set delay_cells {
     sky130_fd_sc_hd__clkbuf_16
     sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__clkbuf_2
     sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__clkdlybuf4s50_1
 }
 
 # Spans of the trunk row taken by fixed cells (well taps) and by the trunk
@@ -233,6 +247,12 @@ for {set slice 0} {$slice < $taps} {incr slice} {
         lappend balance $gate_tap [dict get $gate_flops $slice]
         dict lappend half_pins $half $gate_tap/A
     }
+    if {[dict exists $spare_sinks $slice]} {
+        set spare_tap [trunk_cell $spare_tap_cell [dict get $spare_sinks $slice] $x rx_clk_spare_tap_$slice]
+        lappend tap_nets ${spare_tap}_net
+        lappend balance $spare_tap [dict get $spare_sinks $slice]
+        dict lappend half_pins $half $spare_tap/A
+    }
 }
 
 # Spine drivers at the centre and the root beside the pin. A second root
@@ -282,13 +302,35 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# A spare gate's GATE and SCE are tied low, so the timer stops its clock
+# there. Its flops are counted at the gate's clock pin plus the mean delay of
+# the design's own gates, so that they line up with the gated flops.
 proc mean_latency {pins} {
+    global gate_delay
     set total 0.0
     foreach name $pins {
-        set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        if {[string match spare_*_gate/CLK $name]} {
+            set arrival [expr {$arrival + $gate_delay}]
+        }
+        set total [expr {$total + $arrival}]
     }
     expr {$total / [llength $pins]}
 }
+
+set rx_gate_pins [concat {*}[dict values $gate_sinks]]
+set gate_delay 0.0
+set delays {}
+foreach gate $gates {
+    set clock_pin [sta::db_to_sta_pin [$gate findITerm CLK]]
+    if {[string match spare_*_gate [$gate getName]] || [get_full_name $clock_pin] ni $rx_gate_pins} {
+        continue
+    }
+    set loads [lmap iterm [gate_loads $gate] { get_full_name [sta::db_to_sta_pin $iterm] }]
+    lappend delays [expr {[mean_latency $loads] - [get_property $clock_pin arrival_max_rise]}]
+}
+set gate_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+puts [format "clock gates: %d on rx_clk, mean delay %.3f ns" [llength $delays] $gate_delay]
 
 set tolerance 0.02
 set tap_slew  0.25
@@ -303,16 +345,17 @@ proc load_slew {driver} {
 
 # Best tap size with the delay cell in place, as {miss size}
 proc best_size {tap pins} {
-    global latest tolerance tap_sizes tap_slew
+    global latest tolerance tap_sizes spare_sizes tap_slew
     set best {1e9 ""}
-    foreach size $tap_sizes {
+    set sizes [expr {[string match *spare_tap* $tap] ? $spare_sizes : $tap_sizes}]
+    foreach size $sizes {
         replace_cell [get_cells $tap] $size
         estimate_parasitics -placement
         set miss [expr {$latest - [mean_latency $pins]}]
         if {$miss < -$tolerance} {
             break
         }
-        if {$size ne [lindex $tap_sizes 0] && [load_slew $tap/X] > $tap_slew} {
+        if {$size ne [lindex $sizes 0] && [load_slew $tap/X] > $tap_slew} {
             break
         }
         if {abs($miss) < abs([lindex $best 0])} {
@@ -328,9 +371,16 @@ unset_dont_touch [get_nets $trunk_nets]
 # The aim lies 0.08 ns below the latest tap, which keeps its fastest size.
 # After routing, the delayed taps came out later than their aim by several
 # tens of ps, and the latest of them set the insertion delay.
+# The spare taps follow the aim that the design's own taps set
 set latest 0.0
 foreach {tap pins} $balance {
-    set latest [expr {max($latest, [mean_latency $pins])}]
+    set design_pins [lsearch -all -inline -not $pins spare_*_gate/CLK]
+    set spare_pins  [lsearch -all -inline $pins spare_*_gate/CLK]
+    set design_mean [expr {[llength $design_pins] ? [mean_latency $design_pins] : 0.0}]
+    set spare_mean  [expr {[llength $spare_pins] ? [mean_latency $spare_pins] : 0.0}]
+    puts [format "%-20s design %3d at %.3f ns, spare %2d at %.3f ns" $tap [llength $design_pins] $design_mean \
+        [llength $spare_pins] $spare_mean]
+    set latest [expr {max($latest, $design_mean)}]
 }
 set latest [expr {$latest - 0.08}]
 
@@ -348,7 +398,7 @@ foreach {tap pins} $balance {
         # In the trunk row beside its tap, on the side away from the other
         # tap of the slice
         set delay_inst [sta::sta_to_db_inst [get_cells $delay]]
-        if {[string match *gate_tap* $tap]} {
+        if {[string match *gate_tap* $tap] || [string match *spare_tap* $tap]} {
             set left [trunk_spot [$box xMax] east]
         } else {
             set left [trunk_spot [$box xMin] west]

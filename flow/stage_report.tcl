@@ -37,12 +37,14 @@ proc stage_report {stage} {
     }
 
     # Latest arrival at the registers of each clock, clock gates aside, with
-    # the late derate on both ends of the spread
+    # the late derate on both ends of the spread. The spare flops stand behind
+    # tied-off gates and get no clock.
     set arrivals {}
     foreach clock [all_clocks] {
         set name [get_name $clock]
         foreach pin [all_registers -clock $clock -clock_pins] {
-            if {![string match *sdlclkp* [get_property [$pin instance] ref_name]]} {
+            if {![string match *sdlclkp* [get_property [$pin instance] ref_name]]
+                && ![string match spare_* [get_full_name [$pin instance]]]} {
                 dict lappend arrivals $name [get_property $pin arrival_max_rise]
             }
         }
