@@ -43,30 +43,63 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # ----------------------------------------------------------------------------
 
 # Skew is the spread of the latest rising arrival over every register and
-# macro clock pin of a clock, with the derates of the corner. The result is
-# {pins earliest earliest_pin latest latest_pin}.
+# macro clock pin of a clock, with the derates of the corner. A spare flop
+# that the timer gives no arrival is counted apart, and any other pin without
+# one stops the check. The result is {pins earliest earliest_pin latest
+# latest_pin spares_in spares_out}.
+proc spare_pin {name} {
+    regexp {^spare_[^/]+_flop_[0-9]+/} $name
+}
+
+proc ns {value} {
+    if {$value eq ""} {
+        return "none"
+    }
+    format %.3f $value
+}
+
+proc arrival_of {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
+        return ""
+    }
+    return $arrival
+}
+
 proc clock_spread {clock} {
     set sinks [all_registers -clock $clock -clock_pins]
     if {![llength $sinks]} {
         error "$clock reaches no register"
     }
-    set latest   -1e9
-    set earliest 1e9
+    set latest     -1e9
+    set earliest   1e9
+    set pins       0
+    set spares_in  0
+    set spares_out 0
     foreach pin $sinks {
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
-            error "no $clock arrival at [get_full_name $pin]"
+        set name    [get_full_name $pin]
+        set arrival [arrival_of $pin]
+        if {$arrival eq ""} {
+            if {![spare_pin $name]} {
+                error "no $clock arrival at $name"
+            }
+            incr spares_out
+            continue
         }
+        if {[spare_pin $name]} {
+            incr spares_in
+        }
+        incr pins
         if {$arrival > $latest} {
             set latest     $arrival
-            set latest_pin [get_full_name $pin]
+            set latest_pin $name
         }
         if {$arrival < $earliest} {
             set earliest     $arrival
-            set earliest_pin [get_full_name $pin]
+            set earliest_pin $name
         }
     }
-    list [llength $sinks] $earliest $earliest_pin $latest $latest_pin
+    list $pins $earliest $earliest_pin $latest $latest_pin $spares_in $spares_out
 }
 
 set spreads [dict create]
@@ -74,14 +107,218 @@ foreach clock $clock_ports {
     dict set spreads $clock [clock_spread $clock]
 }
 
+proc spare_note {spares_in spares_out} {
+    if {$spares_out} {
+        return ", $spares_out spare flops left out, which the timer gives no clock behind their tied-off gates"
+    }
+    if {$spares_in} {
+        return ", $spares_in spare flops included"
+    }
+    return ""
+}
+
 # reg_clk has no limit of its own, so only rx_clk is held to them
-lassign [dict get $spreads rx_clk] pin_count earliest earliest_pin latest latest_pin
+lassign [dict get $spreads rx_clk] pin_count earliest earliest_pin latest latest_pin spares_in spares_out
 set skew [expr {$latest - $earliest}]
 result rx_clk_skew/$corner [expr {$skew <= $skew_limit}] \
-    [format "%.3f ns (limit %.1f) from %s to %s over %d pins, parasitics %s" \
-        $skew $skew_limit $earliest_pin $latest_pin $pin_count $parasitics]
+    [format "%.3f ns (limit %.1f) from %s to %s over %d pins, parasitics %s%s" \
+        $skew $skew_limit $earliest_pin $latest_pin $pin_count $parasitics [spare_note $spares_in $spares_out]]
 result rx_clk_insertion/$corner [expr {$latest <= $insertion_limit}] \
     [format "%.3f ns (limit %.1f) at %s" $latest $insertion_limit $latest_pin]
+
+# ----------------------------------------------------------------------------
+# Spare clock gates
+# ----------------------------------------------------------------------------
+
+# The gate of the port cluster is on reg_clk, every other one on rx_clk
+proc spare_clock {gate_name} {
+    expr {[string match spare_port_* $gate_name] ? "reg_clk" : "rx_clk"}
+}
+
+proc pin_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return "NULL"
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return $other
+        }
+    }
+    return "NULL"
+}
+
+proc driver_text {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return "unconnected"
+    }
+    set driver [pin_driver $iterm]
+    if {$driver eq "NULL"} {
+        return "on [plain [$net getName]] without a cell driver"
+    }
+    format "on %s from %s/%s (%s)" [plain [$net getName]] [plain [[$driver getInst] getName]] \
+        [[$driver getMTerm] getName] [[[$driver getInst] getMaster] getName]
+}
+
+set spare_gates {}
+set spare_flops {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^spare_.*_gate$} $name]} {
+        lappend spare_gates $inst
+    } elseif {[regexp {^spare_.*_flop_[0-9]+$} $name]} {
+        lappend spare_flops $inst
+    }
+}
+
+# GATE and SCE from a tie cell's LO, CLK on the cluster's clock
+set gate_faults {}
+foreach gate $spare_gates {
+    set name [$gate getName]
+    if {[cell_kind $gate] ne "gate"} {
+        lappend gate_faults "$name is a [[$gate getMaster] getName]"
+        continue
+    }
+    foreach pin_name {GATE SCE} {
+        set iterm  [$gate findITerm $pin_name]
+        set driver [pin_driver $iterm]
+        if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "LO"
+            || ![string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
+            lappend gate_faults "$name/$pin_name [driver_text $iterm], not a tie cell's LO"
+        }
+    }
+    set clocks [lmap clock [get_property [get_pins $name/CLK] clocks] { get_name $clock }]
+    if {$clocks ne [spare_clock $name]} {
+        lappend gate_faults "$name/CLK on clock [expr {[llength $clocks] ? [join $clocks ,] : {none}}], not [spare_clock $name]"
+    }
+}
+if {![llength $spare_gates]} {
+    result spare_gate_ties 0 "no spare clock gate in the layout"
+} else {
+    result spare_gate_ties [expr {![llength $gate_faults]}] \
+        [format "%d of %d spare gates with GATE or SCE off a tie cell's LO or on the wrong clock (limit 0)%s" \
+            [llength $gate_faults] [llength $spare_gates] \
+            [expr {[llength $gate_faults] ? ": [join [lrange $gate_faults 0 4] {; }]" : ""}]]
+}
+
+# Each spare flop on the GCLK of a spare gate
+set flop_faults {}
+set gate_flops  [dict create]
+foreach flop $spare_flops {
+    set name   [$flop getName]
+    set iterm  [$flop findITerm CLK]
+    set driver [expr {$iterm eq "NULL" ? "NULL" : [pin_driver $iterm]}]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "GCLK"
+        || [[$driver getInst] getName] ni [lmap gate $spare_gates { $gate getName }]} {
+        lappend flop_faults "$name/CLK [expr {$iterm eq "NULL" ? "missing" : [driver_text $iterm]}]"
+        continue
+    }
+    dict lappend gate_flops [[$driver getInst] getName] $name
+}
+result spare_flop_clocks [expr {[llength $spare_flops] && ![llength $flop_faults]}] \
+    [format "%d of %d spare flops not on a spare gate's GCLK (limit 0)%s" \
+        [llength $flop_faults] [llength $spare_flops] \
+        [expr {[llength $flop_faults] ? ": [join [lrange $flop_faults 0 4] {; }]" : ""}]]
+
+# Ranges of the design's own sinks, registers and macros from the spreads
+# above, clock gates by their CLK pins
+proc design_gate_range {clock} {
+    global block
+    set low  1e9
+    set high -1e9
+    foreach inst [$block getInsts] {
+        if {[cell_kind $inst] ne "gate" || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/CLK]
+        if {$clock ni [lmap item [get_property $pin clocks] { get_name $item }]} {
+            continue
+        }
+        set arrival [arrival_of $pin]
+        if {$arrival ne ""} {
+            set low  [expr {min($low, $arrival)}]
+            set high [expr {max($high, $arrival)}]
+        }
+    }
+    list $low $high
+}
+
+# The timer takes GCLK of a gate with GATE and SCE tied low as constant 0, so
+# a spare flop gets no clock. Case analysis then sets GATE to 1 on every spare
+# gate, as a change that uses the cluster would, to time the flops.
+set unclocked 0
+foreach flop $spare_flops {
+    if {[arrival_of [get_pins [$flop getName]/CLK]] eq ""} {
+        incr unclocked
+    }
+}
+if {$unclocked} {
+    puts "spare flops: $unclocked of [llength $spare_flops] without a clock arrival, since the timer holds GCLK of a tied-off gate at 0;\
+          their arrivals below are taken with GATE set to 1 by case analysis and stay out of the skew and insertion figures"
+    set_case_analysis 1 [get_pins -quiet [lmap gate $spare_gates { expr {"[$gate getName]/GATE"} }]]
+} elseif {[llength $spare_flops]} {
+    puts "spare flops: the timer clocks all [llength $spare_flops] through their tied-off gates, so the skew and insertion figures include them"
+}
+
+# A spare arrival inside the design's own range passes, since the skew and
+# insertion results above already judge that range
+proc widens {low high arrival} {
+    global skew_limit insertion_limit
+    if {$arrival >= $low && $arrival <= $high} {
+        return 0
+    }
+    set low  [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+    expr {$high - $low > $skew_limit || $high > $insertion_limit}
+}
+
+set balance_faults {}
+set gate_ranges [dict create]
+foreach clock $clock_ports {
+    dict set gate_ranges $clock [design_gate_range $clock]
+}
+foreach gate $spare_gates {
+    set name  [$gate getName]
+    set clock [spare_clock $name]
+    lassign [dict get $spreads $clock] pin_count earliest earliest_pin latest latest_pin
+    lassign [dict get $gate_ranges $clock] gate_low gate_high
+    set gate_arrival [arrival_of [get_pins $name/CLK]]
+
+    set flop_arrivals {}
+    foreach flop [expr {[dict exists $gate_flops $name] ? [dict get $gate_flops $name] : {}}] {
+        set arrival [arrival_of [get_pins $flop/CLK]]
+        lappend flop_arrivals [ns $arrival]
+
+        # reg_clk has no limits, so its spare is listed only
+        if {$clock ne "rx_clk"} {
+            continue
+        }
+        if {$arrival eq ""} {
+            lappend balance_faults "$flop/CLK has no arrival"
+        } elseif {[widens $earliest $latest $arrival]} {
+            lappend balance_faults [format "%s/CLK at %.3f ns against %.3f to %.3f ns" $flop $arrival $earliest $latest]
+        }
+    }
+
+    # A gate is held with the design's own gates, which come a gate delay
+    # ahead of the registers
+    if {$clock eq "rx_clk"} {
+        if {$gate_arrival eq ""} {
+            lappend balance_faults "$name/CLK has no arrival"
+        } elseif {$gate_low <= $gate_high && [widens $gate_low $gate_high $gate_arrival]} {
+            lappend balance_faults [format "%s/CLK at %.3f ns against %.3f to %.3f ns" $name $gate_arrival $gate_low $gate_high]
+        }
+    }
+    puts [format "spare %-18s %-7s CLK %s ns (design gates %s), flops %s ns (design sinks %.3f to %.3f)" \
+        $name $clock [ns $gate_arrival] \
+        [expr {$gate_low <= $gate_high ? "[ns $gate_low] to [ns $gate_high]" : "none"}] \
+        [expr {[llength $flop_arrivals] ? [join $flop_arrivals " "] : "none"}] $earliest $latest]
+}
+result spare_balance/$corner [expr {[llength $spare_gates] && ![llength $balance_faults]}] \
+    [format "%d spare gates and flops on rx_clk take the design's sinks past the skew (%.1f) or insertion (%.1f) limit (limit 0)%s" \
+        [llength $balance_faults] $skew_limit $insertion_limit \
+        [expr {[llength $balance_faults] ? ": [join [lrange $balance_faults 0 4] {; }]" : ""}]]
 
 # ----------------------------------------------------------------------------
 # Clock transition
@@ -90,8 +327,10 @@ result rx_clk_insertion/$corner [expr {$latest <= $insertion_limit}] \
 # Every pin on the clock networks of both clocks, trunk, trees, gates and
 # clock pins, against the clock limit. Sign-off holds clock pins to the data
 # limit. At an SRAM clock pin the timer gives the slew on the macro's own
-# 10-90% scale, on which its limit is stated. clock_loads walks from every
-# port in clock_ports, so it is given one port at a time.
+# 10-90% scale, on which its limit is stated. The spare gates are enabled by
+# the case analysis above, so their flops' pins count with a live clock.
+# clock_loads walks from every port in clock_ports, so it is given one port
+# at a time.
 set all_ports $clock_ports
 set slews [dict create]
 foreach clock $all_ports {
@@ -127,10 +366,11 @@ result clock_transition/$corner [expr {$worst_slew <= $clock_slew}] \
 
 # Figures of each clock
 foreach clock $clock_ports {
-    lassign [dict get $spreads $clock] pin_count earliest earliest_pin latest latest_pin
+    lassign [dict get $spreads $clock] pin_count earliest earliest_pin latest latest_pin spares_in spares_out
     lassign [dict get $slews $clock] network_pins slew slew_pin
-    puts [format "%s at %s: insertion %.3f ns at %s, skew %.3f ns over %d pins, clock transition %.3f ns at %s over %d pins" \
-        $clock $corner $latest $latest_pin [expr {$latest - $earliest}] $pin_count $slew $slew_pin $network_pins]
+    puts [format "%s at %s: insertion %.3f ns at %s, skew %.3f ns over %d pins%s, clock transition %.3f ns at %s over %d pins" \
+        $clock $corner $latest $latest_pin [expr {$latest - $earliest}] $pin_count [spare_note $spares_in $spares_out] \
+        $slew $slew_pin $network_pins]
 }
 
 # ----------------------------------------------------------------------------

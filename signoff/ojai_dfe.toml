@@ -164,6 +164,24 @@ says    = "FAIL  clock_transition/tt_025C_1v80"
 needs   = ["build/final/ojai_dfe.def"]
 release = true
 
+# A spare gate enabled from a signal net, and a spare flop taken off its gate
+# onto the leaf that clocks the gate
+[[fault]]
+name    = "spare_gate_untied"
+build   = "python3 scripts/faults/move_spare_pin.py build/final/ojai_dfe.def spare_regs_0_gate GATE scan_en"
+command = "make check-clocks-tt_025C_1v80 CHECK_SPEF_DIR= -o build/final/ojai_dfe.def"
+says    = "FAIL  spare_gate_ties"
+needs   = ["build/final/ojai_dfe.def"]
+release = true
+
+[[fault]]
+name    = "spare_flop_off_gate"
+build   = "python3 scripts/faults/move_spare_pin.py build/final/ojai_dfe.def spare_regs_0_flop_0 CLK spare_regs_0_gate/CLK"
+command = "make check-clocks-tt_025C_1v80 CHECK_SPEF_DIR= -o build/final/ojai_dfe.def"
+says    = "FAIL  spare_flop_clocks"
+needs   = ["build/final/ojai_dfe.def"]
+release = true
+
 [[fault]]
 name    = "signal_wire_on_met5"
 build   = "python3 scripts/faults/signal_on_met5.py build/final/ojai_dfe.def"
