@@ -12,6 +12,7 @@ SCAN_CHAINS    ?= $(LAYOUT)/5_scan_stitch.chains.tsv
 SCAN_NETLIST   ?= $(CHECKS)/scan/$(TOP).v
 RESET_NETLIST  ?= $(SYNTH)/$(TOP).v
 FLOORPLAN_DEF  ?= $(LAYOUT)/1_floorplan.def
+SPARES_LAYOUT  ?= $(LAYOUT)/5_spares.odb
 SIGNOFF_OUT    ?= $(BUILD)/signoff/$(TOP)
 
 CELL_LIB_DIR    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -55,8 +56,8 @@ checks: check-utilization check-reset check-scan check-clocks check-met5 check-m
 # Floorplan
 # ----------------------------------------------------------------------------
 
-check-utilization: $(SYNTH)/$(TOP).v $(FLOORPLAN_DEF)
-	$(call run_check,NETLIST=$(SYNTH)/$(TOP).v FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+check-utilization: $(SYNTH)/$(TOP).v $(SPARES_LAYOUT)
+	$(call run_check,NETLIST=$(SYNTH)/$(TOP).v SPARES_LAYOUT=$(SPARES_LAYOUT) \
 	    $(PNR_CMD) scripts/utilization.tcl,$(CHECKS)/utilization.log)
 
 # ----------------------------------------------------------------------------
