@@ -122,12 +122,21 @@ command = "make check-reset -o build/synth/ojai_dfe.v"
 says    = "FAIL  dec_valid  unknown"
 needs   = ["build/synth/ojai_dfe.v"]
 
+# The utilization check reads the core and the spare cells from the spare
+# stage, whose DEF the plants edit
 [[fault]]
 name    = "core_without_north_rows"
-build   = "python3 scripts/faults/drop_north_rows.py build/ojai_dfe/1_floorplan.def"
-command = "make check-utilization -o build/synth/ojai_dfe.v"
+build   = "python3 scripts/faults/drop_north_rows.py build/ojai_dfe/5_spares.def"
+command = "make check-utilization SPARES_LAYOUT=build/ojai_dfe/5_spares.def -o build/synth/ojai_dfe.v"
 says    = "FAIL  utilization"
-needs   = ["build/synth/ojai_dfe.v", "build/ojai_dfe/1_floorplan.def"]
+needs   = ["build/synth/ojai_dfe.v", "build/ojai_dfe/5_spares.def"]
+
+[[fault]]
+name    = "spare_cell_misnamed"
+build   = "python3 scripts/faults/rename_spare_cell.py build/ojai_dfe/5_spares.def"
+command = "make check-utilization SPARES_LAYOUT=build/ojai_dfe/5_spares.def -o build/synth/ojai_dfe.v"
+says    = "FAIL  spare_cells"
+needs   = ["build/synth/ojai_dfe.v", "build/ojai_dfe/5_spares.def"]
 
 [[fault]]
 name    = "north_macro_turned"
