@@ -73,6 +73,8 @@ $(CHECKS)/scan/$(TOP).v: $(CHECK_LAYOUT) scripts/write_netlist.tcl scripts/commo
 	    > $(CHECKS)/scan/netlist.log 2>&1 || { tail -5 $(CHECKS)/scan/netlist.log; exit 1; }
 
 check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(call run_check,python3 scripts/scan_flops.py $(SCAN_NETLIST) $(SCAN_CHAINS),$(CHECKS)/scan_flops.log)
+	@grep -E '^(chain [0-9]+ |spare flops: )' $(CHECKS)/scan_flops.log
 	$(call run_check,$(GATE_SIM) $(SCAN_NETLIST) tb/scan_shift_tb.sv --top scan_shift_tb \
 	    +chains=$(SCAN_CHAINS),$(CHECKS)/scan.log)
 
