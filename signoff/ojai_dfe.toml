@@ -154,6 +154,13 @@ command = "make check-scan CHECKS=build/checks/placed CHECK_LAYOUT=build/ojai_df
 says    = "FAIL  chain_7"
 needs   = ["build/ojai_dfe/6_place.odb", "build/ojai_dfe/5_scan_stitch.chains.tsv"]
 
+[[fault]]
+name    = "flop_outside_chains"
+build   = "make build/checks/placed/scan/ojai_dfe.v CHECKS=build/checks/placed CHECK_LAYOUT=build/ojai_dfe/6_place.odb -o build/ojai_dfe/6_place.odb && python3 scripts/faults/add_unchained_flop.py build/checks/placed/scan/ojai_dfe.v"
+command = "make check-scan CHECKS=build/checks/placed CHECK_LAYOUT=build/ojai_dfe/6_place.odb -o build/ojai_dfe/6_place.odb"
+says    = "FAIL  scan_flops"
+needs   = ["build/ojai_dfe/6_place.odb", "build/ojai_dfe/5_scan_stitch.chains.tsv"]
+
 # The typical corner and the placement estimate keep the clean run free of
 # the slow corner's insertion delay and of the sign-off parasitics, neither
 # of which the trunk rule reads
