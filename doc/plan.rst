@@ -1567,3 +1567,14 @@ its latency beside the design's sinks and every spare flop with the gate it
 hangs on, and fails a spare flop whose gate has GATE or SCE untied. The scan
 check lists the spare flops apart.
 
+The timer takes GCLK of a gate whose GATE and SCE come from a tie cell as a
+constant 0, so a spare flop gets no clock arrival, although
+``all_registers -clock`` still lists it. The clock report therefore leaves the
+spare flops out of the skew and insertion figures and says so, and times them
+with GATE set to 1 by case analysis. It fails a spare gate whose CLK arrival,
+or a spare flop whose arrival, lies outside the range of the design's own
+gates or registers and takes that range past the skew or insertion limit.
+The scan check fails any flop of the layout netlist that is neither in a
+chain nor a spare flop, and utilization fails a spare stage without spare
+cells or with a spare cell named out of the pattern above.
+
