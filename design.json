@@ -16,6 +16,7 @@
     "rtl/sqi_mse.sv",
     "rtl/lms_adapt.sv",
     "rtl/csr_port.sv",
+    "rtl/revision_ties.sv",
     "rtl/csr_regs.sv",
     "rtl/ojai_dfe.sv"
   ],

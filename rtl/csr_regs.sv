@@ -33,12 +33,16 @@ module csr_regs #(
     // ------------------------------------------------------------------------
     // Address map
     // ------------------------------------------------------------------------
-    localparam logic [7:0] ADDR_ID       = 8'h00;
-    localparam logic [7:0] ADDR_FREEZE   = 8'h01;
-    localparam logic [7:0] ADDR_STEP     = 8'h02;
-    localparam logic [7:0] ADDR_STATUS   = 8'h03;
-    localparam logic [7:0] ADDR_SQI_LAST = 8'h04;
-    localparam logic [7:0] ADDR_OFFSET   = 8'h08;
+    localparam logic [7:0] ADDR_ID        = 8'h00;
+    localparam logic [7:0] ADDR_FREEZE    = 8'h01;
+    localparam logic [7:0] ADDR_STEP      = 8'h02;
+    localparam logic [7:0] ADDR_STATUS    = 8'h03;
+    localparam logic [7:0] ADDR_SQI_LAST  = 8'h04;
+    localparam logic [7:0] ADDR_SQI_WORST = 8'h05;
+    localparam logic [7:0] ADDR_REVISION  = 8'h06;
+    localparam logic [7:0] ADDR_OFFSET    = 8'h08;
+
+    localparam logic [3:0] BASE_REVISION  = 4'd2;
 
     // ------------------------------------------------------------------------
     // Synchronous clears
@@ -247,6 +251,35 @@ module csr_regs #(
     end
 
     // ------------------------------------------------------------------------
+    // Worst squared error since the last read
+    // ------------------------------------------------------------------------
+    // A read restarts the register with the block of its own cycle, so that
+    // every valid block falls in exactly one read window
+    logic        worst_taken;
+    logic [15:0] sqi_worst;
+
+    assign worst_taken = access & ~access_write & (access_addr == ADDR_SQI_WORST);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sqi_worst <= 16'd0;
+        end else if (worst_taken) begin
+            sqi_worst <= dec_valid ? sqi_mse : 16'd0;
+        end else if (dec_valid && sqi_mse > sqi_worst) begin
+            sqi_worst <= sqi_mse;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Revision
+    // ------------------------------------------------------------------------
+    logic [3:0] metal_revision;
+
+    revision_ties u_revision_ties (
+        .metal_revision (metal_revision)
+    );
+
+    // ------------------------------------------------------------------------
     // Read multiplexer
     // ------------------------------------------------------------------------
     always_comb begin
@@ -264,6 +297,10 @@ module csr_regs #(
             read_value = {15'd0, status};
         end else if (access_addr == ADDR_SQI_LAST) begin
             read_value = sqi_last;
+        end else if (access_addr == ADDR_SQI_WORST) begin
+            read_value = sqi_worst;
+        end else if (access_addr == ADDR_REVISION) begin
+            read_value = {8'd0, BASE_REVISION, metal_revision};
         end
 
         for (int w = 0; w < ECHO_WINDOWS; w++) begin
