@@ -44,6 +44,10 @@ read_sdc -read_dir $::env(SIGNOFF_HOME) -read_dir $::env(PDK_ROOT) $::env(SDC_FI
 # Gates that are held open would otherwise be folded into their clock
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
+# A metal-only change moves a revision bit by reconnecting its tie cell, so
+# the cells stay and the read logic behind them keeps both values
+set_dont_touch [get_cells -hierarchical *.u_revision_ties.*]
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
