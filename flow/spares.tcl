@@ -226,6 +226,11 @@ set revision_ties 0
 foreach inst [$block getInsts] {
     if {[string match *u_revision_ties.* [$inst getName]]} {
         $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
         incr revision_ties
     }
 }
