@@ -186,19 +186,24 @@ exactly one read window, the block of the read's own cycle included. A
 write to 0x05 changes nothing. A window without a valid block reads 0, the
 same value as a window of error-free blocks.
 
-REVISION (from release 2.0) gives the base revision of the layers in bits 7:4
-and the metal revision in bits 3:0. Release 2.0 reads 0x0020. The base
-revision counts new base layers, and the metal revision counts the
-metal-only changes made on one base and starts at 0 with every base. A write
-to 0x06 changes nothing. Bits 15:8 read 0.
+REVISION (from release 2.0) gives the major release number in bits 7:4 and
+the metal revision in bits 3:0, and reads 0x0020 on release 2.0. The metal
+revision counts the metal-only changes made on one set of base layers and
+starts at 0 with each major release. A metal-only change moves one net for
+every bit that changes. A write to 0x06 changes nothing, and bits 15:8
+read 0.
 
 Releases 1.0 and 1.1 have the same ID, and both read 0 at 0x06, where the
-address is unmapped. A read of SQI_LAST that returns a nonzero value,
-followed by the first read of SQI_WORST since the rx reset, tells them apart
-in traffic. Release 1.1 then returns at least the SQI_LAST value, and
-release 1.0, where 0x05 is unmapped, returns 0. Both reads return 0 on
-both releases before the first valid block with a nonzero squared error, so
-a part cannot be identified before the link carries such a block.
+address is unmapped, so they read as major release 0. A probe in traffic
+tells them apart. The host reads SQI_WORST, then reads SQI_LAST until two
+successive reads differ and the later one, L, is nonzero, and then reads
+SQI_WORST again. A block with the squared error L has then reached the ports
+after the first read of SQI_WORST landed. If neither domain is reset from
+the first landing to the last acknowledge, release 1.1 returns at least L
+and release 1.0, where 0x05 is unmapped, returns 0. A result of 0 with a
+reset inside the probe does not identify the part, and the probe is
+repeated. A link whose blocks all have a squared error of 0 cannot be
+probed.
 
 The coefficient registers hold the full accumulators. The LMS and the
 datapath use them as defined in the Ojai-DFE Block Specification, section 5.
@@ -286,8 +291,9 @@ reset                                          rx_clk cycles after reg_rst_n fel
                                                the reset returns the largest sqi_mse since that landing
 A read of SQI_WORST is held through an rx      The rx reset clears the register, and every block from before
 reset                                          the reset is lost, also those that a first landing had read.
-                                               The read performed after the reset lands before any valid
-                                               block can reach the ports, so it returns 0
+                                               At the nominal clocks the read performed after the reset
+                                               lands before any valid block can reach the ports, so it
+                                               returns 0
 A request is raised during a reset of either   It waits, and is performed once both resets have ended
 domain
 =============================================  ===============================================================
@@ -343,8 +349,9 @@ accesses                                         from the cycle of the read befo
                                                  its own, or 0 if there were none
 Host write to 0x05 in the cycle c of a valid     The write is acknowledged and changes nothing. The block
 block                                            of cycle c is compared as in any cycle without a read
-Host read of REVISION in any cycle, in traffic   Returns the constant of the release. SQI_WORST and every
-or in the first access after a reset             other register keep their values
+Host read of REVISION in any cycle, in traffic   Returns the constant of the release and changes no
+or in the first access after a reset             register. SQI_WORST takes the block of that cycle as in
+                                                 any cycle without a read of 0x05
 Host write to 0x06                               The write is acknowledged and changes nothing
 ===============================================  ==========================================================
 

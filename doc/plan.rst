@@ -886,6 +886,9 @@ Chain    Clock     Flops          Content
 1 to 15  rx_clk    688 or 689     rx_clk flops in 15 strips of equal count, ordered west to east
 =======  ========  =============  ================================================================
 
+The spare flops of section 15.2 are left out of the chains, since their clock
+is held off in both modes.
+
 An rx_clk chain runs north through the west half of its strip and back south
 through the east half, so that it starts and ends near its pins on the south
 edge. The last flop of each chain has an asynchronous reset and is not the
@@ -901,8 +904,10 @@ csb1 are held at 1 in scan_mode to keep the macros idle.
 8.4 Clock Gating
 ----------------
 
-Every clock gate is a ``clock_gate`` wrapper around sky130_fd_sc_hd__sdlclkp_4
-with scan_en on its test enable, so every gate is transparent in shift. The
+Every clock gate of the design is a ``clock_gate`` wrapper around
+sky130_fd_sc_hd__sdlclkp_4 with scan_en on its test enable, so every such
+gate is transparent in shift. The spare gates of section 15.2 have both
+enables tied low. The
 gated groups are listed in the next table.
 
 =================================  ==============================================  ===============
@@ -926,7 +931,9 @@ of wire is about 4 fF.
 -----------
 
 Utilization is the standard-cell area of the synthesized netlist plus the
-macro area, over the core area. The outline is a 2:1 rectangle with its long
+macro area, over the core area. From release 2.0 the spare cells of section
+15.2 are counted with the synthesized cells, because they are laid out from
+the start. The outline is a 2:1 rectangle with its long
 side east-west, and it was fixed at RTL freeze from the netlist at W = 3 as
 derived in the table below.
 
@@ -1501,8 +1508,8 @@ The cells are placed beside csr_regs.
 15.2 Spare Cells
 ----------------
 
-Spare clusters are added after global placement on a grid of 200 um over the
-core. The grid is derived from the core box, and a point inside a macro or its
+Spare clusters are added after global placement and the scan stitch, on a
+grid of 200 um over the core, so the chains hold the design's flops alone. The grid is derived from the core box, and a point inside a macro or its
 halo, or too close to the core edge for a cluster, is skipped. Two more
 clusters are placed beside csr_regs on rx_clk and beside csr_port on
 reg_clk, where control fixes are likeliest. Every cell is named by its
@@ -1535,6 +1542,16 @@ Every other spare input is tied low through the cluster's tie cell, except
 the flops' RESET_B, which is tied high, and every output is left open. A
 later change reconnects only GATE, SCE, D, SCD, RESET_B and Q of the clock
 and the flops and the pins of the gates it uses, and touches no clock net.
+
+A metal-only change may alter the contacts from li1 to met1 and every layer
+from met1 to met5 with its vias, and leaves the cells, li1 and every layer
+below as they are. A spare that such a change uses is renamed out of the
+spare pattern in the netlist, so the checks then hold it to the design's
+rules (chained, clocked and balanced). The spare flops reset to 0 through
+RESET_B. A bit that must reset to 1 stores its inverse, and a bit that must
+follow a configuration clear (section 8.2) takes cfg_clear through its GATE
+and D logic with RESET_B tied high. Such a change is signed off with the same
+limits and a [frozen] table that keeps every base layer.
 
 The spare logic gates, diodes and ties are kept from repair and removal. The
 spare flops and gates are left free for the tree builder, which cannot

@@ -73,6 +73,7 @@ foreach line [split [string trim $reference] \n] {
     set earliest  1e9
     set latest   -1e9
     set pins [all_registers -clock $clock -clock_pins]
+    set pins [lmap pin $pins { if {[string match spare_* [get_full_name $pin]]} continue; set pin }]
     foreach pin $pins {
         set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
         set latest   [expr {max($latest, [get_property $pin arrival_max_rise])}]

@@ -38,12 +38,14 @@ report_checks -path_delay min_max -digits 3 > $report_dir/views_${corner}_checks
 
 # Earliest early and latest late arrival at the clock pins of the registers
 # and SRAMs of each clock, with the SDC's derates, against which the model
-# session judges its clock tree arcs
+# session judges its clock tree arcs. The spare flops stand behind tied-off
+# gates and get no clock.
 set file [open $report_dir/views_${corner}_arrivals.txt w]
 foreach clock {rx_clk reg_clk} {
     set earliest  1e9
     set latest   -1e9
     set pins [all_registers -clock $clock -clock_pins]
+    set pins [lmap pin $pins { if {[string match spare_* [get_full_name $pin]]} continue; set pin }]
     foreach pin $pins {
         set early [get_property $pin arrival_min_rise]
         set late  [get_property $pin arrival_max_rise]
