@@ -663,3 +663,194 @@ specification was corrected for every fault before the tests were written.
      - Holds, with the condition met
      - The change spreads them over four chains (0.87%).
      - ``make sqi-worst-checks`` scan, plan section 14.3
+
+10 Review of Release 1.1
+========================
+
+Release 1.1 (layout of commit cb96728) was reviewed after its sign-off. Its
+findings are given in the table below and are answered in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Case
+     - Verdict
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - The RTL comparison of release 1.1 fails 60 path metric registers of
+       an unchanged detector after the sign-off command re-reads the
+       patched RTL in optimized form. The record did not give the conflict
+       limits of the two proofs or the merge of the detector's registers.
+     - Fault of the record, low
+     - None for release 1.1. Release 2.0 carries SQI_WORST in its RTL, is
+       synthesized anew and must pass the comparison as release 1.0 did.
+     - Sign-off rtl check of release 2.0
+   * - M2
+     - Two control mutants (read_enable_high of a detector's high macro
+       stuck at 1, survivor_source after best_state stuck at 0) survived
+       the sign-off draw since release 1.0 without a test.
+     - Fault, medium
+     - Each gets a test that kills it or a written proof that it changes
+       no output.
+     - Mutant run record of release 2.0
+   * - M3
+     - The power of releases 1.0 and 1.1 was compared on two workloads.
+     - Fault of the record, low
+     - The run record of release 2.0 gives the power of both layouts on
+       one workload, or states the difference.
+     - Run record of release 2.0
+   * - M4
+     - The worst shift-mode setup path ended at an antenna diode, since
+       the bound on the reset inputs has no end point.
+     - Fault of the record, low
+     - The record names the worst register endpoint as well.
+     - Run record of release 2.0
+   * - M5
+     - Every landing that the bench resolved fell in the later of the two
+       rx_clk cycles that interface section 4.1 allows.
+     - Fault, low
+     - A run with another reg_clk phase lands requests in both cycles and
+       prints the count of each. The survivors of mutant draws with other
+       seeds get better tests.
+     - Bench, mutant run record of release 2.0
+   * - M6
+     - Release 1.1's utilization was measured on a netlist that was not
+       laid out.
+     - Fault, low
+     - Utilization counts the synthesized netlist with the spare cells of
+       the layout (plan section 9.1).
+     - ``make check-utilization`` on release 2.0
+
+11 Review of the Release 2.0 Change
+===================================
+
+The plan of release 2.0 was reviewed first, which gave N1 to N3. The change
+was then reviewed before its RTL by one reviewer who had no part in it,
+given the requirements, the plan and the changed sections 4 to 6 of the
+interface specification and sections 8, 10.1 and 15 of this specification.
+The reviewer worked reads of SQI_WORST and REVISION among other accesses,
+each reset alone in traffic, scan shift and capture with the spare and tie
+cells present, the return from shift, a later metal-only change that uses a
+spare flop, its gate and a few gates beside csr_regs, and a metal change of
+one revision bit. P1 to P9 came from that review. The specification was
+corrected for each of them before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Case
+     - Verdict
+     - Fix or reason for none
+     - Covered by
+   * - N1
+     - Spare flops whose clocks are tied low leave all clock work to a
+       later change, which can neither add a clock cell nor draw a trunk
+       net through routed signals.
+     - Fault, high
+     - Each spare gate is a sink of its region's clock in the base layers,
+       balanced and drawn under the trunk rule, with GATE and SCE tied low
+       and both spare flops on its GCLK (section 15.3).
+     - ``make check-clocks``, trunk rule, spare listing of the run record
+   * - N2
+     - REVISION does not tell release 1.0 from release 1.1, which both read
+       0 at 0x06.
+     - Fault, medium
+     - Interface section 4.2 gives a probe with SQI_WORST and SQI_LAST
+       (see P4).
+     - Registers run, probe in traffic
+   * - N3
+     - Editing rtl/ after release was read as failing the lock check.
+     - Rejected
+     - The lock holds only the limits. Release 2.0 is a new base, not an
+       ECO.
+     - CI lock check on the changed RTL
+   * - P1
+     - New gate taps for the spare gates of slices without a design gate
+       load the spine halves, whose worst clock transition was 0.481 ns
+       with 48 ps of insertion in hand.
+     - Fault, high
+     - The spare gates of a slice hang on a small spare tap (clkbuf_4,
+       2.1 fF input against 7.5 fF for a gate tap), or on a delay cell of
+       the clkdlybuf4 family ahead of it. On the gate tap of the slice
+       they made its gated flops 0.2 ns later in a trial. The spine loads,
+       transition and insertion are costed from the release 2.0 layout
+       (section 15.3).
+     - ``make check-clocks`` at ss, sign-off clocks and electrical
+   * - P2
+     - A spare flop's clock latency was neither defined nor measured, and
+       a spare gate balanced as a flop would make its flops a gate delay
+       late.
+     - Fault, medium
+     - A spare gate is balanced as a design gate, at its clock pin plus
+       the mean gate delay. The clock report times the spare flops with
+       GATE set to 1 by case analysis and holds them to the design's
+       range and limits.
+     - ``make check-clocks`` at ss, tt and ff, spare listing
+   * - P3
+     - Nothing kept the layout from folding the revision ties into the
+       read logic, and no netlist test moved a bit.
+     - Fault, medium
+     - The tie cells and their nets are kept in synthesis and in every
+       layout stage, and revision_ties takes the metal revision as a
+       parameter that a metal change updates. A netlist test moves each
+       bit from LO to HI in a copy of the final netlist and reads 0x06.
+     - Netlist revision test on the final netlist
+   * - P4
+     - The read that told release 1.0 from 1.1 failed around resets and
+       after an earlier read of SQI_WORST by other software.
+     - Fault, medium
+     - Interface section 4.2 gives a probe that reads SQI_WORST, then
+       SQI_LAST until it changes to a nonzero L, then SQI_WORST again, and
+       states that a reset inside the probe voids it.
+     - Registers run, probe in traffic
+   * - P5
+     - The sign-off configuration lists nothing for the spare cells, whose
+       outputs are constant and whose flops have no RTL partner.
+     - Open until the first run, medium
+     - The sign-off run of the first layout with spares shows whether any
+       check needs an entry.
+     - Sign-off run of release 2.0
+   * - P6
+     - A later metal-only change had no rules of its own and would fail
+       the base checks once it uses a spare.
+     - Fault, medium
+     - Section 15.2 gives the layers that such a change may alter, the
+       renaming of a used spare, the reset of a spare flop and the
+       sign-off of the change. No trial change was made.
+     - None yet, a rule for a later change
+   * - P7
+     - The wording of the base revision, of the REVISION row of the
+       concurrent-request table and of a held SQI_WORST read after an rx
+       reset was inexact.
+     - Fault, low
+     - Bits 7:4 hold the major release number, a metal change moves one
+       net for every changed bit, the REVISION row says that the read
+       changes no register, and the rx reset row holds at the nominal
+       clocks.
+     - Registers run
+   * - P8
+     - Sections 8.3, 8.4 and 9.1 described a design without spares.
+     - Fault, low
+     - They state the spare flops, the spare gates and the utilization
+       with the spare cells.
+     - ``make check-utilization``, ``make check-scan``
+   * - P9
+     - The order of spare insertion and chain stitching was not fixed.
+     - Fault, low
+     - The spares are created after the scan stitch (section 15.2).
+     - ``make check-scan``, the spare flops listed apart
+   * - P10
+     - Reads of SQI_WORST and REVISION among other accesses, writes to
+       0x05 and 0x06, each reset alone with a read held through it, the
+       first access after each reset, scan shift and capture with the
+       spare and tie cells, the return from shift, a spare flop and gate
+       used by a later change, a metal change of one revision bit,
+       utilization and power.
+     - Holds
+     - None
+     - Bench runs, ``make checks``
