@@ -208,7 +208,6 @@ clean:
 include flow/backend.mk
 include tools/checks.mk
 include flow/handoff.mk
-include eco/sqi_worst/eco.mk
 
 # Placed cells shaded by RTL unit, with the count by unit beside it
 UNIT_PICTURE := $(FINAL)/$(TOP)_units.png
@@ -223,14 +222,10 @@ $(UNIT_PICTURE): $(FINAL)/$(TOP).def scripts/unit_picture.py
 	    || { tail -20 $(LOGS)/unit_picture.log; exit 1; }
 
 # The sign-off command runs whatever the layout gives, and the own checks run
-# after it, since the SRAM power check reads its report. Release 1.0 is
-# signed off first, and then the SQI_WORST change on its final database.
+# after it, since the SRAM power check reads its report
 .PHONY: signoff
-signoff: backend sqi-worst sqi-worst-views
+signoff: backend
 	status=0; \
 	signoff run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) -k checks check-reset-edges || status=1; \
-	signoff run signoff/$(TOP)_sqi_worst.toml --record || status=1; \
-	$(MAKE) -k sqi-worst-checks || status=1; \
 	exit $$status
-

@@ -1367,6 +1367,11 @@ cycles after that reset falls. Build and run take about 45 s.
 14 Release 1.1
 ==============
 
+This section describes commit cb96728, whose ``make signoff`` builds releases
+1.0 and 1.1. Release 2.0 takes the change into the RTL (section 15), and the
+change's scripts in ``eco/sqi_worst``, its sign-off configuration and its
+pending item are not part of later commits.
+
 Release 1.1 adds the SQI_WORST register (Ojai-DFE Interface Specification,
 section 4.2) as a functional change on the routed database of release 1.0
 (commit ba9d644). The RTL, testbench, model, constraints and layout scripts
