@@ -221,6 +221,19 @@ $(UNIT_PICTURE): $(FINAL)/$(TOP).def scripts/unit_picture.py
 	    --out $@ --table $(FINAL)/$(TOP)_units.txt > $(LOGS)/unit_picture.log 2>&1 \
 	    || { tail -20 $(LOGS)/unit_picture.log; exit 1; }
 
+# The same picture with the spare cells drawn on top
+SPARE_PICTURE := $(FINAL)/$(TOP)_spares.png
+
+.PHONY: spare-picture
+spare-picture: $(SPARE_PICTURE)
+
+$(SPARE_PICTURE): $(FINAL)/$(TOP).def scripts/unit_picture.py
+	@mkdir -p $(LOGS)
+	awk '/^COMPONENTS/,/^END COMPONENTS/' $< | grep -oE '^ *- spare_[A-Za-z0-9_]+' | sed 's/^ *- //' > $(FINAL)/$(TOP)_spares.txt
+	$(PYTHON) scripts/unit_picture.py --def $< --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	    --out $@ --changed $(FINAL)/$(TOP)_spares.txt --changed-label "Spare cells" \
+	    > $(LOGS)/spare_picture.log 2>&1 || { tail -20 $(LOGS)/spare_picture.log; exit 1; }
+
 # The sign-off command runs whatever the layout gives, and the own checks run
 # after it, since the SRAM power check reads its report
 .PHONY: signoff

@@ -355,7 +355,6 @@ INK = "#000000"
 # Cells of a change are drawn grown by a few um so that single gates show
 CHANGED_COLOUR = "#ffd400"
 CHANGED_GROWTH = 3.0
-CHANGED_LABEL = "Release 1.1 change"
 
 
 def macro_label(name):
@@ -364,7 +363,7 @@ def macro_label(name):
     return (f"detector {match.group(1)}", match.group(2)) if match else (name, "")
 
 
-def draw(design, masters, units, path, width, changed=frozenset()):
+def draw(design, masters, units, path, width, changed=frozenset(), changed_label=""):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -427,7 +426,7 @@ def draw(design, masters, units, path, width, changed=frozenset()):
     entries = [(name, layers[name]) for name, _ in colours if name in present]
     entries.append(("SRAM macro", macro_layer))
     if changed:
-        entries.append((CHANGED_LABEL, changed_layer))
+        entries.append((changed_label, changed_layer))
     columns = -(-len(entries) // LEGEND_ROWS)
     column_width = (x1 - x0) / scale / columns
     row_pitch = TEXT_HEIGHT * 1.6
@@ -471,7 +470,8 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--table")
     parser.add_argument("--width", type=int, default=1200)
-    parser.add_argument("--changed", help="names of the cells that a change added, drawn on top")
+    parser.add_argument("--changed", help="names of cells drawn on top, such as those a change added")
+    parser.add_argument("--changed-label", default="Changed cells", help="legend entry of those cells")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -489,7 +489,7 @@ def main():
         if args.changed:
             with open(args.changed) as file:
                 changed = frozenset(line.strip().replace("\\", "") for line in file if line.strip())
-        draw(design, masters, units, args.out, args.width, changed)
+        draw(design, masters, units, args.out, args.width, changed, args.changed_label)
 
 
 if __name__ == "__main__":
