@@ -291,6 +291,16 @@ clock_tree_synthesis -clk_nets [concat $tap_nets $gate_nets reg_clk] -distance_b
     -apply_ndr none -sink_clustering_size 32 {*}$tree_options
 report_cts -out_file $::env(REPORT_DIR)/cts_trees.txt
 
+# The trunk script found no way into both pins of an inv_1 that the tree
+# builder chose for a small spare tree, so no tree cell stays at size 1
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_* [$inst getName]] && [regexp {^(sky130_fd_sc_hd__(clk)?(inv|buf))_1$} $master -> family]} {
+        replace_cell [sta::db_to_sta_inst $inst] ${family}_2
+        puts "tree cell [$inst getName] from $master to ${family}_2"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Tap balance
 # ----------------------------------------------------------------------------
@@ -429,6 +439,33 @@ foreach {tap pins} $balance {
 
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
+
+# A tree cell that the tree builder puts beside a tap leaves the trunk script
+# no met4 track for its own risers, as happened to the root of a spare tap's
+# tree. Such cells move six rows off the trunk row.
+set tap_reach [expr {round(15.0 * $dbu)}]
+set row_reach [expr {round(3 * $row_height * $dbu)}]
+set trunk_boxes [lmap name $trunk_cells { [sta::sta_to_db_inst [get_cells $name]] getBBox }]
+set trunk_mid [expr {round($trunk_y * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {abs(([$box yMin] + [$box yMax]) / 2 - $trunk_mid) > $row_reach} {
+        continue
+    }
+    foreach trunk_box $trunk_boxes {
+        if {[$box xMax] > [$trunk_box xMin] - $tap_reach && [$box xMin] < [$trunk_box xMax] + $tap_reach} {
+            set side [expr {([$box yMin] + [$box yMax]) / 2 >= $trunk_mid ? 1 : -1}]
+            $inst setLocation [$box xMin] [expr {[$box yMin] + $side * round(6 * $row_height * $dbu)}]
+            incr moved
+            break
+        }
+    }
+}
+puts "tree cells moved off the taps: $moved"
 
 # ----------------------------------------------------------------------------
 # SRAM read selects
