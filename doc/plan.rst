@@ -882,8 +882,8 @@ a first global placement. The chains are listed in the table below.
 =======  ========  =============  ================================================================
 Chain    Clock     Flops          Content
 =======  ========  =============  ================================================================
-0        reg_clk   76             Every reg_clk flop
-1 to 15  rx_clk    688 or 689     rx_clk flops in 15 strips of equal count, ordered west to east
+0        reg_clk   78             Every reg_clk flop of the design
+1 to 15  rx_clk    689 or 690     rx_clk flops in 15 strips of equal count, ordered west to east
 =======  ========  =============  ================================================================
 
 The spare flops of section 15.2 are left out of the chains, since their clock
