@@ -35,6 +35,7 @@ module csr_host (
     int  last_latency;
     int  max_latency;
     real ack_time;
+    real request_edge;
     bit  monitor_on;
     bit  sample_ack;
     real last_edge;
@@ -46,6 +47,7 @@ module csr_host (
         last_latency = 0;
         max_latency  = 0;
         ack_time     = 0.0;
+        request_edge = 0.0;
         monitor_on   = 0;
         sample_ack   = 0;
         last_edge    = 0.0;
@@ -233,8 +235,10 @@ module csr_host (
         end
     endtask
 
+    // request_edge is the edge that first samples csr_req high
     task automatic request(input bit write, input logic [7:0] addr, input logic [15:0] wdata);
         align();
+        request_edge = last_edge + 40.0;
         csr_write = write;
         csr_addr  = addr;
         csr_wdata = wdata;

@@ -14,7 +14,8 @@ module port_monitor (
     input  logic [15:0]  sqi_mse
 );
 
-    localparam int SQI_MAX = 40322;
+    localparam int SQI_MAX       = 40322;
+    localparam int RECORD_CYCLES = 32768;
 
     real period_ns;
     bit  enabled;
@@ -25,15 +26,27 @@ module port_monitor (
     real reg_edge;
     real closest;
 
+    // Cycle record. Cycle n starts on the nth rising edge of rx_clk, and is
+    // marked in reset when rx_rst_n was low at any time up to its sample, so
+    // that pulses shorter than a cycle count too.
+    int  cycle;
+    real edge_time [0:RECORD_CYCLES-1];
+    bit  valid_at  [0:RECORD_CYCLES-1];
+    int  sqi_at    [0:RECORD_CYCLES-1];
+    bit  reset_at  [0:RECORD_CYCLES-1];
+    bit  rx_low_since;
+
     initial begin
-        period_ns = 13.333;
-        enabled   = 0;
-        errors    = 0;
-        released  = 0;
-        last_sqi  = 0;
-        rx_edge   = -100.0;
-        reg_edge  = -100.0;
-        closest   = 100.0;
+        period_ns    = 13.333;
+        enabled      = 0;
+        errors       = 0;
+        released     = 0;
+        last_sqi     = 0;
+        rx_edge      = -100.0;
+        reg_edge     = -100.0;
+        closest      = 100.0;
+        cycle        = -1;
+        rx_low_since = 0;
     end
 
     function automatic void fail(input string text);
@@ -51,11 +64,21 @@ module port_monitor (
     initial begin
         forever begin
             @(posedge rx_clk);
+            cycle++;
+            if (cycle >= RECORD_CYCLES) begin
+                fail("cycle record full");
+                cycle = RECORD_CYCLES - 1;
+            end
+            edge_time[cycle] = $realtime;
             #((period_ns - 1.0) * 1ns);
             if (!rx_rst_n) begin
                 released = 0;
                 last_sqi = 0;
             end
+            reset_at[cycle] = rx_low_since || !rx_rst_n;
+            valid_at[cycle] = rx_rst_n && dec_valid === 1'b1;
+            sqi_at[cycle]   = valid_at[cycle] ? int'(sqi_mse) : 0;
+            rx_low_since    = 0;
             if (enabled) begin
                 if (!rx_rst_n && (dec_valid !== 1'b0 || dec_symbol !== '0 || sqi_mse !== '0)) begin
                     fail("outputs not quiet during rx reset");
@@ -80,6 +103,10 @@ module port_monitor (
                 last_sqi = int'(sqi_mse);
             end
         end
+    end
+
+    always @(negedge rx_rst_n) begin
+        rx_low_since = 1;
     end
 
     // ------------------------------------------------------------------------
