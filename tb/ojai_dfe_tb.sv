@@ -16,6 +16,7 @@ module ojai_dfe_tb;
     localparam logic [7:0] ADDR_STATUS    = 8'h03;
     localparam logic [7:0] ADDR_SQI_LAST  = 8'h04;
     localparam logic [7:0] ADDR_SQI_WORST = 8'h05;
+    localparam logic [7:0] ADDR_REVISION  = 8'h06;
     localparam logic [7:0] ADDR_OFFSET    = 8'h08;
     localparam logic [7:0] ADDR_H0        = 8'h10;
     localparam logic [7:0] ADDR_H1        = 8'h11;
@@ -171,6 +172,7 @@ module ojai_dfe_tb;
     int    cases_run;
     int    compared;
 
+    logic [15:0] revision;
     logic [15:0] config_freeze;
     logic [15:0] config_step;
     logic [15:0] config_offset [0:7];
@@ -180,6 +182,7 @@ module ojai_dfe_tb;
     initial begin
         errors        = 0;
         windows       = 4;
+        revision      = 16'h0020;
         cases_run     = 0;
         compared      = 0;
         rx_rst_n      = 1;
@@ -219,7 +222,7 @@ module ojai_dfe_tb;
     endfunction
 
     function automatic bit is_mapped(input logic [7:0] addr);
-        return addr <= ADDR_SQI_WORST || is_writable(addr);
+        return addr <= ADDR_REVISION || is_writable(addr);
     endfunction
 
     function automatic logic [15:0] id_value();
@@ -227,11 +230,12 @@ module ojai_dfe_tb;
     endfunction
 
     function automatic logic [15:0] reset_value(input logic [7:0] addr);
-        if (addr == ADDR_ID)     return id_value();
-        if (addr == ADDR_FREEZE) return FREEZE_RESET;
-        if (addr == ADDR_STEP)   return STEP_RESET;
-        if (is_offset(addr))     return 16'(64 * (addr - ADDR_OFFSET));
-        if (addr == ADDR_H0)     return H0_RESET;
+        if (addr == ADDR_ID)       return id_value();
+        if (addr == ADDR_REVISION) return revision;
+        if (addr == ADDR_FREEZE)   return FREEZE_RESET;
+        if (addr == ADDR_STEP)     return STEP_RESET;
+        if (is_offset(addr))       return 16'(64 * (addr - ADDR_OFFSET));
+        if (addr == ADDR_H0)       return H0_RESET;
         return 16'h0000;
     endfunction
 
@@ -369,6 +373,7 @@ module ojai_dfe_tb;
         u_host.monitor_on = 1;
         u_monitor.enabled = 1;
         full_reset();
+        u_host.check(ADDR_REVISION, revision, "REVISION as the first access after reset");
         u_host.read(ADDR_ID, id);
         if (id[15:8] != 8'hDF || id[7:0] < 3 || id[7:0] > 6) begin
             fail($sformatf("ID reads 0x%04h", id));
@@ -1584,7 +1589,7 @@ module ojai_dfe_tb;
     // One access of the mix that runs with traffic
     task automatic traffic_access(input string label);
         int choice;
-        choice = $urandom_range(0, 19);
+        choice = $urandom_range(0, 21);
         if (choice < 12) begin
             check_worst(label);
         end else if (choice < 14) begin
@@ -1593,8 +1598,12 @@ module ojai_dfe_tb;
             check_port_register(ADDR_SQI_LAST, label);
         end else if (choice < 18) begin
             check_port_register(ADDR_STATUS, label);
+        end else if (choice < 20) begin
+            u_host.check(ADDR_REVISION, revision, {label, ", REVISION"});
+        end else if (choice < 21) begin
+            u_host.write(ADDR_REVISION, 16'($urandom()));
         end else begin
-            u_host.check(8'($urandom_range(ADDR_SQI_WORST + 1, ADDR_OFFSET - 1)), 16'h0000, {label, ", unmapped address"});
+            u_host.check(8'($urandom_range(ADDR_REVISION + 1, ADDR_OFFSET - 1)), 16'h0000, {label, ", unmapped address"});
         end
     endtask
 
@@ -1696,7 +1705,9 @@ module ojai_dfe_tb;
         for (int addr = ADDR_STATUS; addr < ADDR_OFFSET; addr++) begin
             if (addr == ADDR_SQI_WORST) begin
                 check_worst("SQI_WORST in the register map");
-            end else if (addr > ADDR_SQI_WORST) begin
+            end else if (addr == ADDR_REVISION) begin
+                u_host.check(ADDR_REVISION, revision, "REVISION in the register map");
+            end else if (addr > ADDR_REVISION) begin
                 u_host.check(8'(addr), 16'h0000, "unmapped address in traffic");
             end else begin
                 check_port_register(8'(addr), "register map in traffic");
@@ -1706,6 +1717,14 @@ module ojai_dfe_tb;
         u_host.write(ADDR_SQI_WORST, {8'hFF, ~ADDR_SQI_WORST});
         pass_blocks(20, 20);
         check_worst("SQI_WORST after a write");
+
+        // A write to 0x06 leaves REVISION and the SQI_WORST window as they were
+        pass_blocks(20, 10);
+        u_host.write(ADDR_REVISION, 16'hFFFF);
+        u_host.check(ADDR_REVISION, revision, "REVISION after a write");
+        pass_blocks(20, 20);
+        check_worst("SQI_WORST after a write to 0x06");
+        check_port_register(ADDR_SQI_LAST, "SQI_LAST after a write to 0x06");
         stop_plan();
     endtask
 
@@ -1742,6 +1761,13 @@ module ojai_dfe_tb;
         if (held_repeated == 0) begin
             fail("no read of SQI_WORST was performed again after an rx reset");
         end
+
+        // REVISION as the first access after an rx reset, with SQI_WORST kept
+        pass_blocks(40, 20);
+        rx_reset_pulse(RX_RESET_REG_CYCLES);
+        u_host.check(ADDR_REVISION, revision, "REVISION as the first access after an rx reset");
+        pass_blocks(20, 20);
+        check_worst("SQI_WORST after a read of REVISION after an rx reset");
 
         // Write to 0x05 in the first reg_clk cycle after an rx reset
         pass_blocks(40, 20);
@@ -1811,6 +1837,15 @@ module ojai_dfe_tb;
         reg_reset_in_traffic();
         u_host.write(ADDR_SQI_WORST, 16'hFFFF);
         check_worst("read after a write to 0x05 after a reg reset");
+
+        // REVISION, then a write to 0x06, as the first access after a reg reset
+        reg_reset_in_traffic();
+        u_host.check(ADDR_REVISION, revision, "REVISION as the first access after a reg reset");
+        check_worst("SQI_WORST after a read of REVISION after a reg reset");
+        reg_reset_in_traffic();
+        u_host.write(ADDR_REVISION, 16'h0000);
+        u_host.check(ADDR_REVISION, revision, "REVISION after a write to 0x06 after a reg reset");
+        check_worst("SQI_WORST after a write to 0x06 after a reg reset");
 
         // Read of SQI_WORST at a reg reset
         for (int trial = 0; trial < 8; trial++) begin
@@ -1961,6 +1996,7 @@ module ojai_dfe_tb;
     initial begin
         test = "workload";
         void'($value$plusargs("test=%s", test));
+        void'($value$plusargs("revision=%h", revision));
         watchdog_us = 400.0;
 
         learn_windows();
