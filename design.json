@@ -48,7 +48,7 @@
       "+test=echo_ends",
       "+test=offset_change",
       "+test=adapt",
-      "+test=registers"
+      "+test=registers +landings"
     ]
   },
   "spec": "doc/plan.rst",

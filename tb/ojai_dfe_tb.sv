@@ -45,6 +45,7 @@ module ojai_dfe_tb;
     logic [19:0]  dec_symbol;
     logic [15:0]  sqi_mse;
     logic         reg_clk;
+    logic         reg_clk_port;
     logic         reg_rst_n;
     logic         csr_req;
     logic         csr_write;
@@ -66,7 +67,7 @@ module ojai_dfe_tb;
         .dec_valid  (dec_valid),
         .dec_symbol (dec_symbol),
         .sqi_mse    (sqi_mse),
-        .reg_clk    (reg_clk),
+        .reg_clk    (reg_clk_port),
         .reg_rst_n  (reg_rst_n),
         .csr_req    (csr_req),
         .csr_write  (csr_write),
@@ -104,7 +105,7 @@ module ojai_dfe_tb;
 
     port_monitor u_monitor (
         .rx_clk     (rx_clk),
-        .reg_clk    (reg_clk),
+        .reg_clk    (reg_clk_port),
         .rx_rst_n   (rx_rst_n),
         .dec_valid  (dec_valid),
         .dec_symbol (dec_symbol),
@@ -116,6 +117,8 @@ module ojai_dfe_tb;
     // ------------------------------------------------------------------------
     real period_ns;
     real reg_start_ns;
+    real reg_lead_ns;
+    bit  landings;
     real watchdog_us;
 
     // Three rx_clk periods differ from one reg_clk period by a few picoseconds,
@@ -131,14 +134,34 @@ module ojai_dfe_tb;
     endfunction
 
     // +reg_phase_ns=X puts the reg_clk edges X ns after an rx_clk rising
-    // edge instead, for sweeps of the handshake over the clock phase
+    // edge instead, for sweeps of the handshake over the clock phase.
+    //
+    // +landings holds three rx_clk periods to exactly one reg_clk period, so
+    // the phase stays put, and sets the bench's reg_clk edges LANDING_PHASE
+    // after an rx_clk edge. The design's reg_clk then leads them by
+    // reg_lead_ns, as a shorter reg_clk tree would, which puts its edges
+    // either side of that rx_clk edge and lands a request in either of the
+    // two cycles that the bench allows. Its edges stay 0.4 ns from every
+    // rx_clk edge, so the edge monitor's limit is lowered to match.
+    localparam real LANDING_PHASE   = 0.3;
+    localparam real LEAD_EARLY      = 0.7;
+    localparam real LEAD_LATE       = -0.1;
+    localparam real LANDING_SPACING = 0.35;
+
     initial begin
         real phase;
-        period_ns = 13.333;
+        period_ns   = 13.333;
+        reg_lead_ns = 0.0;
+        landings    = $test$plusargs("landings");
         void'($value$plusargs("period_ns=%f", period_ns));
         reg_start_ns = reg_phase(period_ns);
         if ($value$plusargs("reg_phase_ns=%f", phase)) begin
             reg_start_ns = period_ns / 2.0 + phase;
+        end
+        if (landings) begin
+            period_ns    = 40.0 / 3.0;
+            reg_start_ns = period_ns / 2.0 + LANDING_PHASE;
+            reg_lead_ns  = LEAD_LATE;
         end
         u_player.period_ns  = period_ns;
         u_monitor.period_ns = period_ns;
@@ -160,6 +183,20 @@ module ojai_dfe_tb;
         for (longint toggle = 0; ; toggle++) begin
             #((reg_start_ns + real'(toggle) * 20.0 - $realtime) * 1ns);
             reg_clk = (toggle % 2 == 0);
+        end
+    end
+
+    // The lead is read 1 ns ahead of each edge, so a change takes effect on
+    // the next one
+    initial begin
+        reg_clk_port = 0;
+        #0.001ns;
+        for (longint toggle = 0; ; toggle++) begin
+            real edge_ns;
+            edge_ns = reg_start_ns + real'(toggle) * 20.0;
+            #((edge_ns - 1.0 - $realtime) * 1ns);
+            #((edge_ns - reg_lead_ns - $realtime) * 1ns);
+            reg_clk_port = (toggle % 2 == 0);
         end
     end
 
@@ -372,6 +409,9 @@ module ojai_dfe_tb;
         u_host.wait_cycles(3);
         u_host.monitor_on = 1;
         u_monitor.enabled = 1;
+        if (landings) begin
+            u_monitor.spacing_limit = LANDING_SPACING;
+        end
         full_reset();
         u_host.check(ADDR_REVISION, revision, "REVISION as the first access after reset");
         u_host.read(ADDR_ID, id);
@@ -1411,6 +1451,9 @@ module ojai_dfe_tb;
         u_host.check(ADDR_OFFSET, 16'h0155 > largest ? 16'(largest) : 16'h0155, "OFFSET");
         u_host.check(ADDR_ID, id_value(), "ID");
         check_map_in_traffic();
+        if (landings) begin
+            check_landings();
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -1692,6 +1735,57 @@ module ojai_dfe_tb;
         $display("SQI_WORST reads resolved onto a valid block: %0d of 6", on_block);
         if (on_block == 0) begin
             fail("no read of SQI_WORST was seen to land on a valid block");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Landings in both allowed cycles
+    // ------------------------------------------------------------------------
+    // Each trial sets the lead of the design's reg_clk and then plans a valid
+    // block in both cycles where the read may land, so the value read shows
+    // the landing. It must be the cycle that the lead gives. Two reads back
+    // to back then close the window of the block that a landing in the
+    // earlier cycle leaves behind.
+    localparam int LANDING_TRIALS = 12;
+
+    task automatic check_landings();
+        int counts [0:1];
+        counts = '{0, 0};
+        start_plan();
+        u_host.wait_cycles(PLAN_AHEAD);
+        check_worst("before the landing trials");
+        for (int trial = 0; trial < LANDING_TRIALS; trial++) begin
+            logic [15:0] value;
+            int          first;
+            int          last;
+            int          expected;
+            expected    = trial % 2;
+            reg_lead_ns = (expected == 0) ? LEAD_EARLY : LEAD_LATE;
+            u_host.align();
+            landing_range($realtime - 1.0 + 40.0 * (PLAN_AHEAD + 1), first, last);
+            plan_blocks(first, last);
+            u_host.wait_cycles(PLAN_AHEAD);
+            read_worst($sformatf("landing trial %0d", trial), value);
+            if (worst_from.size() != 1) begin
+                fail($sformatf("landing trial %0d: read of %0d not resolved to one cycle", trial, value));
+            end else begin
+                counts[worst_from[0] - first]++;
+                if (worst_from[0] - first != expected) begin
+                    fail($sformatf("landing trial %0d: landed in cycle %0d, expected %0d with a lead of %0.1f ns",
+                                   trial, worst_from[0], first + expected, reg_lead_ns));
+                end
+            end
+            check_worst("back-to-back read after a landing trial");
+            check_worst("back-to-back read with no valid block");
+        end
+        reg_lead_ns = LEAD_LATE;
+        stop_plan();
+
+        $display("FIGURE landing_early %0d", counts[0]);
+        $display("FIGURE landing_late %0d", counts[1]);
+        if (counts[0] == 0 || counts[1] == 0) begin
+            fail($sformatf("landings %0d in the earlier cycle and %0d in the later, both must be seen",
+                           counts[0], counts[1]));
         end
     endtask
 

@@ -18,6 +18,7 @@ module port_monitor (
     localparam int RECORD_CYCLES = 32768;
 
     real period_ns;
+    real spacing_limit;
     bit  enabled;
     int  errors;
     bit  released;
@@ -37,16 +38,17 @@ module port_monitor (
     bit  rx_low_since;
 
     initial begin
-        period_ns    = 13.333;
-        enabled      = 0;
-        errors       = 0;
-        released     = 0;
-        last_sqi     = 0;
-        rx_edge      = -100.0;
-        reg_edge     = -100.0;
-        closest      = 100.0;
-        cycle        = -1;
-        rx_low_since = 0;
+        period_ns     = 13.333;
+        spacing_limit = 0.999;
+        enabled       = 0;
+        errors        = 0;
+        released      = 0;
+        last_sqi      = 0;
+        rx_edge       = -100.0;
+        reg_edge      = -100.0;
+        closest       = 100.0;
+        cycle         = -1;
+        rx_low_since  = 0;
     end
 
     function automatic void fail(input string text);
@@ -126,7 +128,7 @@ module port_monitor (
         if (enabled && spacing < closest) begin
             closest = spacing;
         end
-        if (enabled && spacing < 0.999) begin
+        if (enabled && spacing < spacing_limit) begin
             fail($sformatf("reg_clk edge %0.3f ns from an rx_clk edge", spacing));
         end
     endfunction
