@@ -630,7 +630,9 @@ module ojai_dfe_tb;
     task automatic run_echo_ends();
         run_case("echo_low", 0);
         run_case("echo_high", 0);
-        make_echo_stress(400);
+        make_echo_stress(400, 0);
+        run_loaded(0);
+        make_echo_stress(120, 1);
         run_loaded(0);
     endtask
 
@@ -658,7 +660,9 @@ module ojai_dfe_tb;
         return ((square > 1023) ? 1023 : square) >> 2;
     endfunction
 
-    task automatic make_echo_stress(input int valid_cycles);
+    // From reset, the case writes nothing and its valid blocks start with
+    // block 1, the first that the ports can carry
+    task automatic make_echo_stress(input int valid_cycles, input bit from_reset);
         int          write_count;
         int          valid_from;
         int          cycles;
@@ -673,27 +677,28 @@ module ojai_dfe_tb;
         for (int window = 0; window < windows; window++) begin
             offsets[window] = (window == 0) ? 0 : (window == windows - 1) ? 64 * windows - 6
                               : $urandom_range(0, 64 * windows - 6);
-            u_player.writes[write_count++] = {8'(ADDR_OFFSET + window), 16'(offsets[window])};
+            if (from_reset) offsets[window] = 64 * window;
+            else            u_player.writes[write_count++] = {8'(ADDR_OFFSET + window), 16'(offsets[window])};
         end
         for (int window = 0; window < windows; window++) begin
             for (int tap = 0; tap < 6; tap++) begin
-                value = 16'($urandom());
+                value = from_reset ? 16'h0000 : 16'($urandom());
                 echo[window][tap] = floor_shift(int'($signed(value)), 6);
-                u_player.writes[write_count++] = {echo_addr(window, tap), value};
+                if (!from_reset) u_player.writes[write_count++] = {echo_addr(window, tap), value};
             end
         end
         h0 = floor_shift(int'($signed(H0_RESET)), 6);
         target = floor_shift(h0 + 4, 3);
 
-        u_player.name        = "echo_stress";
+        u_player.name        = from_reset ? "reset_start" : "echo_stress";
         u_player.write_count = write_count;
         u_player.event_count = 0;
-        u_player.write_done  = 48 * write_count + 40;
-        valid_from           = u_player.write_done + 32;
+        u_player.write_done  = from_reset ? 0 : 48 * write_count + 40;
+        valid_from           = from_reset ? 1 : u_player.write_done + 32;
         cycles               = valid_from + valid_cycles + LATENCY + 2;
         u_player.cycles      = cycles;
 
-        // Stimulus, one block in eight left invalid
+        // Stimulus, the first four blocks valid and one in eight of the rest not
         for (int cycle = 0; cycle < cycles; cycle++) begin
             logic [123:0] block;
             block = '0;
@@ -703,7 +708,8 @@ module ojai_dfe_tb;
                     block[2 * lane +: 2]        = 2'($urandom());
                 end
             end
-            block[120] = (cycle >= valid_from && cycle < valid_from + valid_cycles && $urandom_range(0, 7) != 0);
+            block[120] = (cycle >= valid_from && cycle < valid_from + valid_cycles
+                          && (cycle < valid_from + 4 || $urandom_range(0, 7) != 0));
             u_player.stimulus[cycle] = block;
             u_player.expected[cycle] = {2'b00, 1'b1, 37'd0};
         end
@@ -752,7 +758,8 @@ module ojai_dfe_tb;
             end
             u_player.expected[block_index + LATENCY] = {2'b00, 1'b1, 1'b1, symbols, 16'(sqi >> 2)};
         end
-        $display("case echo_stress: %0d cycles, offsets %0d and %0d at the ends", cycles, offsets[0], offsets[windows - 1]);
+        $display("case %s: %0d cycles, offsets %0d and %0d at the ends", u_player.name, cycles, offsets[0],
+                 offsets[windows - 1]);
     endtask
 
     task automatic run_offset_change();
@@ -850,6 +857,34 @@ module ojai_dfe_tb;
     task automatic run_reg_reset();
         run_case("reg_reset", 0);
         worst_over_reg_reset();
+        access_at_reg_release();
+    endtask
+
+    // The reg side leaves reset on the second reg_clk edge after reg_rst_n
+    // rises, and its view of the rx reset, which starts from reset as well,
+    // clears two edges later. A request raised with the rise thus goes to the
+    // rx side on the fifth edge, and csr_ack rises on the tenth.
+    localparam int RELEASE_ACK_EDGES = 10;
+
+    task automatic access_at_reg_release();
+        logic [15:0] data;
+        int          edges;
+        for (int trial = 0; trial < 2; trial++) begin
+            u_host.align();
+            reg_rst_n = 0;
+            u_host.wait_cycles(3);
+            reg_rst_n = 1;
+            shadow_reg_reset();
+            u_host.read(trial == 0 ? ADDR_STEP : ADDR_REVISION, data);
+            edges = int'($floor((u_host.ack_time - 39.0 - u_host.request_edge) / 40.0 + 0.5)) + 1;
+            if (edges != RELEASE_ACK_EDGES) begin
+                fail($sformatf("request raised with the rise of reg_rst_n: csr_ack rose %0d edges after it, expected %0d",
+                               edges, RELEASE_ACK_EDGES));
+            end
+            if (data !== reset_value(trial == 0 ? ADDR_STEP : ADDR_REVISION)) begin
+                fail($sformatf("request raised with the rise of reg_rst_n read 0x%04h", data));
+            end
+        end
     endtask
 
     // ------------------------------------------------------------------------
