@@ -35,7 +35,8 @@ LANDING_EARLY = -1
 LANDING_LATE = 40
 EVENT_SPACING = 240
 
-CASE_NAMES = ("workload", "gaps", "survivor_paths", "path_ties", "tail12", "tail19", "echo_low", "echo_high",
+CASE_NAMES = ("workload", "gaps", "survivor_paths", "path_ties", "rail_pairs", "tail12", "tail19", "echo_low",
+              "echo_high",
               "offset_change", "adapt", "rx_reset_a", "rx_reset_b", "reg_reset", "stress")
 
 
@@ -70,6 +71,7 @@ class Case:
         self.entry_sample = 0
         self.correct_from = None
         self.runs = []
+        self.pairs = []
         self.forced = {}
         self.near_ties = None
 
@@ -108,6 +110,9 @@ def make_stimulus(case):
     for first, end in case.runs:
         sign = int(rng.choice([-1, 1]))
         remote[first:end] = sign * (-1) ** np.arange(end - first)
+    for first, pair, end in case.pairs:
+        remote[first:pair] = -(-1) ** np.arange(pair - first)[::-1]
+        remote[pair:end] = -(-1) ** np.arange(end - pair)
     samples = case.channel.receive(remote, local, rng)
     for symbol, sign in entries:
         samples[symbol] = sign * case.entry_sample
@@ -347,6 +352,22 @@ def path_ties(windows):
     return case
 
 
+def rail_pairs(windows):
+    # An alternating 1+D run with one repeated -1, on the third position of a
+    # step, has the opposite run as its rival, which differs only there. That
+    # rival predicts +1 +1 against a sample at the rail, an error of -64,
+    # which the branch metric must clip to its largest value. The rival ends
+    # on state -1, so it wins the segment if that metric is ever smaller.
+    case = Case("rail_pairs", windows, 115, Channel(h1=128, noise_rms=6.0))
+    case.write(ADDR_H1, coef(128))
+    for segment in range(12, 36, 2):
+        pair = segment_symbol(segment, 82)
+        case.pairs.append((segment_symbol(segment, -12), pair, segment_symbol(segment, 172)))
+        case.forced[pair] = -320
+    case.cycles = SEGMENT_STRIDE * 36 + LATENCY + 4 * SEGMENT_STRIDE
+    return case
+
+
 def tail_tap(windows, delay, seed):
     case = Case(f"tail{delay}", windows, seed, Channel(tail={delay: 40}, noise_rms=6.0))
     case.write(tail_addr(delay), coef(40))
@@ -524,6 +545,7 @@ BUILDERS = {
     "gaps": gaps,
     "survivor_paths": survivor_paths,
     "path_ties": path_ties,
+    "rail_pairs": rail_pairs,
     "tail12": lambda windows: tail_tap(windows, 12, 110),
     "tail19": lambda windows: tail_tap(windows, 19, 111),
     "echo_low": echo_low,
