@@ -208,6 +208,8 @@ clean:
 include flow/backend.mk
 include tools/checks.mk
 include flow/handoff.mk
+include tb/bench.mk
+include tb/revision.mk
 
 # Placed cells shaded by RTL unit, with the count by unit beside it
 UNIT_PICTURE := $(FINAL)/$(TOP)_units.png
