@@ -35,8 +35,8 @@ LANDING_EARLY = -1
 LANDING_LATE = 40
 EVENT_SPACING = 240
 
-CASE_NAMES = ("workload", "gaps", "survivor_paths", "path_ties", "rail_pairs", "tail12", "tail19", "echo_low",
-              "echo_high",
+CASE_NAMES = ("workload", "gaps", "survivor_paths", "path_ties", "rail_pairs", "rail_steps", "tail12", "tail19",
+              "echo_low", "echo_high",
               "offset_change", "adapt", "rx_reset_a", "rx_reset_b", "reg_reset", "stress")
 
 
@@ -72,6 +72,7 @@ class Case:
         self.correct_from = None
         self.runs = []
         self.pairs = []
+        self.steps = []
         self.forced = {}
         self.near_ties = None
 
@@ -113,6 +114,9 @@ def make_stimulus(case):
     for first, pair, end in case.pairs:
         remote[first:pair] = -(-1) ** np.arange(pair - first)[::-1]
         remote[pair:end] = -(-1) ** np.arange(end - pair)
+    for first, step in case.steps:
+        remote[first:step] = 1
+        remote[step] = 0
     samples = case.channel.receive(remote, local, rng)
     for symbol, sign in entries:
         samples[symbol] = sign * case.entry_sample
@@ -368,6 +372,25 @@ def rail_pairs(windows):
     return case
 
 
+def rail_steps(windows):
+    # At a 1-D target a run of +1 and a run of -1 give the same samples, so a
+    # segment that starts inside a run of +1 has the run of -1 as its rival
+    # until the run steps to 0. There the sample sits at the rail and the
+    # rival, coming from -1, predicts +32 and misses by 64. Both then go on
+    # as one path, and the rival wins on a tie, so every branch metric of
+    # that step must clip the miss to 255. The step falls on each of the four
+    # positions of a step in turn in the segments of each detector.
+    case = Case("rail_steps", windows, 116, Channel(h0=256, h1=-256, noise_rms=6.0))
+    case.write(ADDR_H0, coef(256))
+    case.write(ADDR_H1, coef(-256))
+    for segment in range(12, 36, 2):
+        step = segment_symbol(segment, 80 + (segment - 12) // 6 % 4)
+        case.steps.append((segment_symbol(segment, -12), step))
+        case.forced[step] = -300
+    case.cycles = SEGMENT_STRIDE * 36 + LATENCY + 4 * SEGMENT_STRIDE
+    return case
+
+
 def tail_tap(windows, delay, seed):
     case = Case(f"tail{delay}", windows, seed, Channel(tail={delay: 40}, noise_rms=6.0))
     case.write(tail_addr(delay), coef(40))
@@ -546,6 +569,7 @@ BUILDERS = {
     "survivor_paths": survivor_paths,
     "path_ties": path_ties,
     "rail_pairs": rail_pairs,
+    "rail_steps": rail_steps,
     "tail12": lambda windows: tail_tap(windows, 12, 110),
     "tail19": lambda windows: tail_tap(windows, 19, 111),
     "echo_low": echo_low,

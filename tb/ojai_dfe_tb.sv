@@ -621,6 +621,7 @@ module ojai_dfe_tb;
         run_case("survivor_paths", 0);
         run_case("path_ties", 0);
         run_case("rail_pairs", 0);
+        run_case("rail_steps", 0);
     endtask
 
     task automatic run_tail_taps();
