@@ -1238,22 +1238,76 @@ given in the table below.
      - Target sum of detector 2 loaded in every cycle
      - H0 write after segment 71
 
-The mutant numbers are those of the seed 2 draw. The sign-off mutation
-figures with path_ties in the gaps run are given in the table below. The
-seed 2 draw held 26 of 30 and 14 of 20 before the case was added. Mutant 105
-of the seed 1 draw (the target of detector 0 loaded in every cycle) still
-survives, because no run segment of detector 0 ends on a sample that a
-changed G0 reads differently.
+The mutant numbers of this table are those of the seed 2 draw of release
+1.0.
 
-=====  ==============  ==============  ==========================
-Seed   All mutants     Control         Survivors
-=====  ==============  ==============  ==========================
-1      29 of 30        16 of 20        21, 92, 97, 102, 105
-2      28 of 30        16 of 20        1, 12, 91, 93, 102, 109
-=====  ==============  ==============  ==========================
+A branch metric is clipped to 255 when the error of its hypothesis reaches
+32, and no link case gives an error of 64 or more, where a wrong magnitude
+bit would slip under the clip. Two more cases of the gaps run reach it, with
+the soft sample at the rail (-32) and a rival path that differs from the
+true one only in that hypothesis and wins every tie.
+
+* rail_pairs (1+D target): alternating runs in which one -1 repeats on the
+  third position of a step. The opposite run predicts +1, +1 there.
+* rail_steps (1-D target, H1 = -H0): segments that start in a run of +1,
+  which steps to 0 on each position of a step in turn for each detector.
+  The run of -1 predicts +32 from state -1 there.
+
+Any metric below 255 for that miss changes at least 70 released decisions of
+the segment.
+
+The register map runs read REVISION (0x06) with the expected value
+``+revision=`` (0x0020 by default). It is the first access after the power-up
+reset of every run, after an rx reset and after a reg reset in traffic, one
+of the workload's random accesses, and part of both sweeps of the registers
+run. Writes to 0x06 in traffic and after a reg reset must leave REVISION,
+SQI_WORST and SQI_LAST as they were. ``make check-revision`` moves one metal
+revision bit of revision_ties from LO to HI in a copy of a netlist
+(NETLIST, the hand-off netlist by default, REVISION_BIT 0) and reads 0x06 in
+the simulator with the kit's cell models, which must return the changed
+value (0x0021 for bit 0). With REVISION_EDIT=no the copy is left unchanged
+and the check fails.
+
+The ports do not show the cycle in which an access lands, so the bench
+checks a read of STATUS, SQI_LAST or SQI_WORST against both cycles that it
+may land in, the cycles from the second and from the third rx_clk edge
+after port_req rises. In zero-delay simulation a request always lands in the
+later one, because the first synchronizer flop samples port_req on the
+first rx_clk edge after it. With ``+landings`` the registers run holds three
+rx_clk periods to exactly one reg_clk period and puts the bench's reg_clk
+edges 0.3 ns after an rx_clk edge. The design's reg_clk leads them by 0.7 ns
+or lags by 0.1 ns, as an rx_clk tree longer or shorter than the reg_clk tree
+would, so its edge falls 0.4 ns before or after that rx_clk edge. Twelve
+trials alternate the two, each with a valid block in both cycles, and each
+landing must be the one that its lead gives. The run prints FIGURE
+landing_early and landing_late (6 and 6) and fails if either is 0.
+
+Two runs start requests and blocks right at a reset. In echo_ends a case
+from a reset of both domains carries valid random blocks from block 1 on,
+whose ports the bench works out itself (no echo, H1 and tail at 0), so the
+first released block must carry its squared error. In reg_reset a request
+raised with the rise of reg_rst_n must be acknowledged on the tenth reg_clk
+edge, because the reg side leaves reset on the second edge and its view of
+the rx reset clears two edges later.
+
+The sign-off mutation figures of release 2.0 are given in the table below,
+for the default draw and two other seeds (run record ``runs/mutants_2_0.rst``).
+Before is the bench as taken over from release 1.1, run on the release 1.1
+RTL, and after is the bench with the cases and runs of this section, run on
+the release 2.0 RTL.
+
+=======  ==========  ==========  ==========  ==========  =====================
+Draw     All         All         Control     Control     Survivors after
+         before      after       before      after
+=======  ==========  ==========  ==========  ==========  =====================
+Default  30 of 30    30 of 30    18 of 20    18 of 20    93, 96
+Seed 3   23 of 30    26 of 30    20 of 20    20 of 20    2, 13, 14, 25
+Seed 4   26 of 30    26 of 30    18 of 20    18 of 20    4, 8, 25, 29, 90, 102
+=======  ==========  ==========  ==========  ==========  =====================
 
 Some mutants of the sign-off mutation runs survive because no output can
-change with them. They are listed in the table below with the reason.
+change with them. They are listed in the table below with the reason, and
+with their numbers in the draws of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -1261,30 +1315,56 @@ change with them. They are listed in the table below with the reason.
 
    * - Mutant
      - Reason
-   * - Read enable of a detector's high macro held at 1
+   * - Read enable of a detector's high macro held at 1 (default 93)
      - The added reads fall between segments and in the steps whose four
-       samples all come from the low macro, and no output uses their data.
+       samples all come from the low macro. The word read in such a step is
+       captured with capture_phase 0, whose window takes lanes 0 to 3 of the
+       low word alone, and between segments the path metrics are cleared
+       and survivor_step is 0, so no slot takes survivor symbols. No output
+       uses their data.
    * - Survivor source kept between segments instead of being set back to
-       its own state
-     - After the last step all three survivors hold the same decisions, and
-       the next segment sets every source before its first use.
+       its own state (default 96)
+     - After the last step all three survivors hold the same decisions, so
+       copying any of them changes none, and the first ACS step of the next
+       segment sets every source before its first survivor update. Every
+       released slot is written at its own step and copied only from
+       sources set in the segment.
    * - Survivor source of state 0 or +1 not set to the best end state
      - Only the survivor of state -1 goes to the hold buffer.
-   * - seg_done of a detector held at 1
+   * - seg_done of a detector held at 1, or raised in the middle of a
+       segment by a last-step flag set early (seed 3 25, seed 4 25 and 102)
      - The hold buffer then reloads in every cycle, but the next segment
        writes each position only after that position has been released.
+       The positions not yet written still hold the decisions of the
+       segment being released, which all three survivors share.
    * - Last-step flag of a detector without its reset
      - rx_clk runs during a reset, so the flag is cleared on the first edge
        while the stages after it are still held in reset.
-   * - DFE decisions enabled during the warm-up after a reset
-     - The reset clears the samples and the coefficients, and the first
-       edge fills the stages ahead of the loop with zeros, so every warm-up
-       decision is 0, as in the model.
+   * - DFE decisions enabled during the warm-up after a reset (seed 3 2)
+     - Warm-up decisions reach the outputs only through the DFE and tail
+       coefficients. The rx reset clears every one of them, and no host
+       write lands before the seventh cycle after the reset, when the loop
+       is live.
+   * - Input sample register without its reset (seed 3 14)
+     - Block 0 is never valid, so the register loads 0 on every edge of the
+       internal rx reset, which lasts at least two rx_clk edges, and holds 0
+       at its release as the reset would.
    * - Held port address and data reloaded in every reg_clk cycle
      - The rx side takes them only at capture, and the host holds them
        until csr_ack rises.
-   * - SRAM write select that ignores scan_mode
-     - It changes the macro pins in shift only.
+   * - End of an access taken without port_req low (seed 4 8)
+     - rx_ack stays high while the request is seen high after the access,
+       and also through an rx reset, which clears ack_taken on the reg side
+       in any case. The synchronized acknowledge therefore falls with
+       ack_taken set only after port_req has fallen.
+   * - Write region of a detector held or not toggled (seed 4 29 and 90)
+     - A detector reads segment k from 14k+9 to 14k+48 and writes its next
+       segment from 14k+50, so reads and writes never overlap and one
+       region serves every segment. The read region is taken from the
+       write region in the first write cycle of each segment.
+   * - SRAM write select that ignores scan_mode (seed 3 13, seed 4 4)
+     - It changes the macro pins in scan mode only, which every run holds
+       at 0.
 
 Three runs check the register port and the configuration around resets of
 a single domain. They use the ports only, so they also run on netlists. The

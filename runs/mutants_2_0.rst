@@ -1,0 +1,126 @@
+..
+   ==========================================================================
+   mutants_2_0.rst
+   Mutant draws of release 2.0
+   ==========================================================================
+
+=======================================
+Run record: mutant draws of release 2.0
+=======================================
+
+1 Draws
+=======
+
+The mutant check of the sign-off command was run three times on the
+release 2.0 bench, with the default draw and with seeds 3 and 4, each with
+``signoff run signoff/ojai_dfe.toml --only mutants [--seed N]``. The default
+draw had left two control mutants alive since release 1.0 (design review,
+finding M2), and the review asked for draws with other seeds (finding M5).
+The figures before and after the new tests are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Draw
+     - Before
+     - After
+     - Survivors, before / after
+   * - Default
+     - 30 of 30, 18 of 20 (PASS)
+     - 30 of 30, 18 of 20
+     - 93, 96 / 93, 96
+   * - Seed 3
+     - 23 of 30, 20 of 20 (FAIL)
+     - 26 of 30, 20 of 20
+     - 2, 10, 11, 13, 14, 25, 26 / 2, 13, 14, 25
+   * - Seed 4
+     - 26 of 30, 18 of 20 (PASS)
+     - 26 of 30, 18 of 20
+     - 4, 8, 25, 29, 90, 102 / 4, 8, 25, 29, 90, 102
+
+The draws before ran on the bench that first took over the SQI_WORST tests
+(commit 0e6975c) with the release 1.1 RTL, the SQI_WORST patch applied to
+rtl/ and not committed, because the release 2.0 RTL had not landed then. The
+draws after ran on the release 2.0 RTL (commit 55c3e69) with the bench of
+commit 00510ec. In between, seed 3 was drawn once more with case
+rail_pairs alone (commit 42acdae) and gave 25 of 30, with mutant 26 still
+alive. rail_pairs reaches the hypothesis (+1, +1), and mutant 26 sits in
+(-1, 0), which case rail_steps reaches. A draw takes each expression from
+its own text, so the numbers outside csr_regs are the same with both RTL
+versions.
+
+2 Survivors
+===========
+
+Each survivor got a test that kills it or a reason why no output can change,
+as given in the table below. A test was shown to kill its mutant by running
+the bench on a copy of the RTL with the mutation made by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Mutant
+     - Change
+     - Answer
+   * - Default 93
+     - Read enable of detector 1's high macro held at 1
+     - Reason (plan section 13). The bench cannot see it at the ports, and
+       the sign-off command runs the mutants on one flat netlist and does
+       not let the bench reach inside dut, so no assertion on the read
+       enables can count there. All twelve runs pass with the mutation made
+       by hand.
+   * - Default 96
+     - Survivor source of state 0 of detector 0 kept between segments
+     - Reason (plan section 13). All twelve runs pass with the mutation
+       made by hand.
+   * - Seed 3 10
+     - sqi_mse warm-up counter with bit 1 inverted, so the port opens two
+       cycles late after a reset
+     - Killed by case reset_start (echo_ends run): block 1 read 0 for an
+       expected squared error of 28,503.
+   * - Seed 3 11
+     - reg reset synchronizer bypassed in func
+     - Killed by the request raised with the rise of reg_rst_n (reg_reset
+       run): csr_ack rose on the eighth edge, not the tenth.
+   * - Seed 3 26
+     - Bit 6 of the negated error stuck at 0 in the branch metric of
+       hypothesis (-1, 0) at the third position of detector 0
+     - Killed by case rail_steps (gaps run): 29 blocks of decisions differ.
+       Case rail_pairs kills the same fault in hypothesis (+1, +1).
+   * - Seed 3 2, 13, 14, 25
+     - DFE warm-up decisions enabled, SRAM write select without scan_mode,
+       input sample register without reset, last-step counter jumping
+     - Reasons (plan section 13)
+   * - Seed 4 4, 8, 25, 29, 90, 102
+     - SRAM write select without scan_mode, end of an access without
+       port_req low, last-step flag held or set early, write region held
+     - Reasons (plan section 13)
+
+The hand-made mutations and their first errors are listed below. m10, m11,
+m93 and m96 ran with the bench of commit af1bfca on the release 1.1 RTL, and
+m26 with the bench of commit 00510ec on the release 2.0 RTL.
+
+::
+
+    m10  sqi_mse.sv:85 (warmup ^ 2) + 1
+         ERROR 100163.2 ns reset_start cycle 59: expected valid 1 symbol 74fdd sqi 28503,
+         seen valid 1 symbol 74fdd sqi 0
+    m11  ojai_dfe.sv u_reg_reset_sync .scan_mode (~scan_mode)
+         ERROR 91609.7 ns reg_reset: request raised with the rise of reg_rst_n: csr_ack
+         rose 8 edges after it, expected 10
+    m26  viterbi_detector.sv branch_third[0][1] of INDEX 0 with (-error) & 8'hBF
+         ERROR 94896.6 ns rail_steps cycle 276: expected valid 1 symbol 51410 sqi 100,
+         seen valid 1 symbol 11410 sqi 100
+    m93  viterbi_detector.sv:199 read_enable_high = 1 for INDEX 1      12 of 12 runs pass
+    m96  viterbi_detector.sv:499 survivor_source[1] of INDEX 0 kept    12 of 12 runs pass
+
+3 Not Run
+=========
+
+The gate-level runs of the bench (sign-off gatesim) were not run on the new
+bench, because no final netlist of release 2.0 existed. The new runs use
+the ports only. The reasons of section 2 are arguments on the RTL, not proofs
+by a tool, and the proof step of the sign-off command did not finish on them
+within its time limit.
