@@ -119,8 +119,10 @@ m26 with the bench of commit 00510ec on the release 2.0 RTL.
 3 Not Run
 =========
 
-The gate-level runs of the bench (sign-off gatesim) were not run on the new
-bench, because no final netlist of release 2.0 existed. The new runs use
-the ports only. The reasons of section 2 are arguments on the RTL, not proofs
-by a tool, and the proof step of the sign-off command did not finish on them
-within its time limit.
+The gate-level runs of sign-off (``--only gatesim``) passed all twelve runs
+of the bench of commit 734c16c on the synthesized netlist of the release 2.0
+RTL, from three random starts and from all ones. The final netlist was not
+simulated, because no release 2.0 layout existed in this work, and for the
+same reason ``make check-revision`` ran on the synthesized netlist only. The
+reasons of section 2 are arguments on the RTL, not proofs by a tool. The
+proof step of the sign-off command left these mutants undecided.
