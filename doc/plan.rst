@@ -1648,19 +1648,29 @@ and stays within one point of 46%.
 15.3 Clock and Scan
 -------------------
 
-The spare gates of each slice that holds clusters hang on a spare tap of
-their own, a clkbuf_4 on the spine beside the slice's other taps, so every
-spare gate is two trunk stages from the pin like the design's gates, the tree
-builder balances it with the other spare gates of its slice, and the trunk
-script draws the nets above it under the trunk rule. On the gate tap, the
-clusters in the far corners of a slice made its tree and the gated flops of
-the slice about 0.2 ns later in a trial on the release 1.0 netlist. The timer
-stops the clock at a gate whose GATE is tied low, so the tap balance of
-section 10.1 counts a spare gate at its clock pin plus the mean delay of the
-design's gates (0.41 ns at ss on placement estimates), and brings the spare
-taps to the aim that the design's taps set. Delay cells of the clkdlybuf4
-family may stand ahead of a spare tap, whose tree is much shallower than the
-others. The gate of the csr_port cluster is a sink of the reg_clk tree.
+The spare gates of each slice that holds clusters hang on a spare tap, a
+clkbuf_16 in the trunk row beside the slice's taps. Its input is the output
+net of the slice's flop tap, which the trunk script draws under the trunk
+rule, and it drives its spare gates without a tree, so the net into the gates
+is a leaf net. The spare tap is connected after the trees are built, so the
+tree builder does not take it for a sink of the flop tree. The timer stops
+the clock at a gate whose GATE is tied low, so the tap balance of section
+10.1 counts a spare gate at its clock pin plus the mean delay of the design's
+gates (0.41 ns at ss on placement estimates) and brings each spare tap to the
+aim that the design's taps set, with a delay cell ahead of it where needed.
+The delay cells ahead of any tap are held to clkbuf_4 and smaller and to the
+clkdlybuf4 family, because a delay cell stands on the spine or a tap net in
+place of its tap. The gate of the csr_port cluster is a sink of the reg_clk
+tree.
+
+Two other ways were built on the release 2.0 netlist and given up. On the
+gate tap of its slice, the spare gates in the far corners made the tree and
+the gated flops of slice 2 about 0.2 ns later. A small spare tap on the spine
+for each slice, with a tree of its own, took the far end of the west spine
+half to 0.543 ns of transition at ss against 0.481 ns in release 1.0, since
+each tap adds a riser and its tree adds runs in the band, and sharing one
+tap between two slices made the shared trees up to 0.47 ns later than the
+aim.
 
 A spare flop is behind a gate whose SCE is tied low, so it is not clocked in
 shift either, and it is left out of the chains. The chains of section 8.3

@@ -95,9 +95,8 @@ proc slice_of {inst} {
 # Sinks by slice. Each slice has a tap for its flops and SRAM read clocks,
 # and a gate tap beside it that feeds the slice's clock gates. Hung on the
 # flops' tree, a gate would push every flop of the slice later by its own
-# delay of about 0.6 ns. The spare gates of a slice get a small tap of their
-# own, since on the gate tap the clusters in the far corners of the slice made
-# its tree and its gated flops 0.2 ns later.
+# delay of about 0.6 ns. The spare gates of a slice are placed on a tap of
+# their own after the trees are built (below).
 set sinks       {}
 set gate_sinks  {}
 set gate_flops  {}
@@ -133,21 +132,17 @@ set site_step [expr {round($site_width * $dbu)}]
 
 # Sizes of the tap buffer and of the delay cells ahead of it, both in order
 # of growing delay. The taps keep to clock buffers, whose inputs load the
-# spine least.
+# spine least. A delay cell stands on the spine in place of its tap, so only
+# small inputs are taken: with clkbuf_16 and clkbuf_8 among them the far end
+# of the west half reached 0.54 ns of transition.
 set tap_sizes {
     sky130_fd_sc_hd__clkbuf_16
     sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_4
 }
-set spare_tap_cell sky130_fd_sc_hd__clkbuf_4
-set spare_sizes {
-    sky130_fd_sc_hd__clkbuf_4
-    sky130_fd_sc_hd__clkbuf_2
-    sky130_fd_sc_hd__clkbuf_1
-}
+set spare_tap_cell sky130_fd_sc_hd__clkbuf_16
+set spare_sizes $tap_sizes
 set delay_cells {
-    sky130_fd_sc_hd__clkbuf_16
-    sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__clkbuf_2
     sky130_fd_sc_hd__clkbuf_1
@@ -200,7 +195,7 @@ proc trunk_spot {x side} {
 # the database, because insert_buffer takes no inverters. Its output net
 # carries the suffix _net, so that no net is named like a cell. A side of
 # west puts the cell left of x, east right of it.
-proc trunk_cell {master loads x name {side east}} {
+proc trunk_cell {master loads x name {side east} {left ""}} {
     global block dbu trunk_row trunk_cells trunk_nets
     set loads  [lmap load $loads { sta::sta_to_db_pin [get_pins $load] }]
     set input  [[lindex $loads 0] getNet]
@@ -217,7 +212,10 @@ proc trunk_cell {master loads x name {side east}} {
         }
     }
     $inst setOrient [$trunk_row getOrient]
-    $inst setLocation [trunk_spot [expr {round($x * $dbu)}] $side] [[$trunk_row getBBox] yMin]
+    if {$left eq ""} {
+        set left [trunk_spot [expr {round($x * $dbu)}] $side]
+    }
+    $inst setLocation $left [[$trunk_row getBBox] yMin]
     $inst setPlacementStatus FIRM
     lappend trunk_cells $name
     lappend trunk_nets ${name}_net
@@ -231,6 +229,13 @@ set trunk_cells {}
 set trunk_nets  {}
 set tap_nets    {}
 set balance     {}
+
+# The spine drivers keep the two spans beside the centre, which the taps of
+# the middle slices would otherwise take
+set spine_spots [dict create]
+foreach half {west east} {
+    dict set spine_spots $half [trunk_spot [expr {round($centre_x * $dbu)}] $half]
+}
 set half_pins   {west {} east {}}
 for {set slice 0} {$slice < $taps} {incr slice} {
     set half [expr {$slice < $taps_per_half ? "west" : "east"}]
@@ -247,12 +252,6 @@ for {set slice 0} {$slice < $taps} {incr slice} {
         lappend balance $gate_tap [dict get $gate_flops $slice]
         dict lappend half_pins $half $gate_tap/A
     }
-    if {[dict exists $spare_sinks $slice]} {
-        set spare_tap [trunk_cell $spare_tap_cell [dict get $spare_sinks $slice] $x rx_clk_spare_tap_$slice]
-        lappend tap_nets ${spare_tap}_net
-        lappend balance $spare_tap [dict get $spare_sinks $slice]
-        dict lappend half_pins $half $spare_tap/A
-    }
 }
 
 # Spine drivers at the centre and the root beside the pin. A second root
@@ -260,7 +259,8 @@ for {set slice 0} {$slice < $taps} {incr slice} {
 # one root sees 0.35 ns.
 set spine_pins {}
 foreach half {west east} {
-    lappend spine_pins [trunk_cell $driver_cell [dict get $half_pins $half] $centre_x rx_clk_spine_$half $half]/A
+    lappend spine_pins [trunk_cell $driver_cell [dict get $half_pins $half] $centre_x rx_clk_spine_$half $half \
+        [dict get $spine_spots $half]]/A
 }
 trunk_cell $driver_cell $spine_pins [expr {$core_left + 4.0}] rx_clk_root
 
@@ -300,6 +300,29 @@ foreach inst [$block getInsts] {
         puts "tree cell [$inst getName] from $master to ${family}_2"
     }
 }
+
+# ----------------------------------------------------------------------------
+# Spare taps
+# ----------------------------------------------------------------------------
+
+# The spare gates of a slice hang on a spare tap that drives them without a
+# tree, fed from the output of the slice's flop tap. On the gate tap, the
+# clusters in the far corners of a slice made its tree and gated flops 0.2 ns
+# later, and a spare tap on the spine took the far end of the west half to
+# 0.54 ns of transition with its riser and its tree's runs in the band. The
+# tap is connected after the trees are built, so that the tree builder does
+# not take it for a sink of the flop tree.
+unset_dont_touch [get_nets rx_clk]
+dict for {slice pins} $spare_sinks {
+    set half [expr {$slice < $taps_per_half ? "west" : "east"}]
+    set x [expr {$core_left + ($slice + ($half eq "west" ? 1.0 : 0.0)) * $slice_width}]
+    set spare_tap [trunk_cell $spare_tap_cell $pins $x rx_clk_spare_tap_$slice]
+    set input [[sta::sta_to_db_inst [get_cells $spare_tap]] findITerm A]
+    $input disconnect
+    $input connect [$block findNet rx_clk_tap_${slice}_net]
+    lappend balance $spare_tap $pins
+}
+set_dont_touch [get_nets rx_clk]
 
 # ----------------------------------------------------------------------------
 # Tap balance
