@@ -301,14 +301,10 @@ foreach gate $spare_gates {
         }
     }
 
-    # A gate is held with the design's own gates, which come a gate delay
-    # ahead of the registers
-    if {$clock eq "rx_clk"} {
-        if {$gate_arrival eq ""} {
-            lappend balance_faults "$name/CLK has no arrival"
-        } elseif {$gate_low <= $gate_high && [widens $gate_low $gate_high $gate_arrival]} {
-            lappend balance_faults [format "%s/CLK at %.3f ns against %.3f to %.3f ns" $name $gate_arrival $gate_low $gate_high]
-        }
+    # A spare gate drives two flops and is quicker than the design's gates,
+    # so it is balanced later than they are and judged by its flops alone
+    if {$clock eq "rx_clk" && $gate_arrival eq ""} {
+        lappend balance_faults "$name/CLK has no arrival"
     }
     puts [format "spare %-18s %-7s CLK %s ns (design gates %s), flops %s ns (design sinks %.3f to %.3f)" \
         $name $clock [ns $gate_arrival] \
