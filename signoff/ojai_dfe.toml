@@ -76,6 +76,24 @@ from   = ["u_csr_regs.rx_rdata"]
 reason = "held while the acknowledge is high and loaded into csr_rdata only when the synchronized acknowledge rises"
 
 # ----------------------------------------------------------------------------
+# Registers that the RTL comparison reads under other names
+# ----------------------------------------------------------------------------
+# The lookahead arrays of a detector are read at run-time indexes (route2 at
+# choice3, route3 at choice4). When the comparison reads the RTL a second time
+# in optimized form, it takes the arrays of one of the three detectors for
+# memory words and names their bits by word (metric2[2][25] for the netlist's
+# metric2[2][2][7]), which leaves them without partners. Synthesis keeps them
+# by name, and equivalence proves the netlist against the RTL register by
+# register (make equiv).
+[[retimed]]
+registers = ["g_detector*.u_viterbi_detector.metric2*", "g_detector*.u_viterbi_detector.metric3*",
+             "g_detector*.u_viterbi_detector.metric4*", "g_detector*.u_viterbi_detector.route2*",
+             "g_detector*.u_viterbi_detector.route3*", "g_detector*.u_viterbi_detector.route4*",
+             "g_detector*.u_viterbi_detector.branch_first*", "g_detector*.u_viterbi_detector.branch_third*",
+             "g_detector*.u_viterbi_detector.survivor_source*"]
+reason = "the comparison's optimized reading of the RTL renames a detector's run-time indexed lookahead arrays by memory word; synthesis keeps them by name and equivalence proves them register by register"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
