@@ -92,59 +92,102 @@ is a Verilog keyword.
 
 The requirements give the size as about 38,000 cells, which was an estimate.
 W is at its smallest accepted value, so the planned size is the measured one,
-83,445 logic cells in the flat synthesized netlist at W = 3 (make synth,
-commit a55ff93). The netlist holds 84,049 standard cells with 10,411
-registers and 727,659 um2 of cell area beside the six macros. Logic cells are
-all standard cells except buffers and tie cells, and they include inverters,
-registers and clock gates. Nothing was added to the design or removed from it
-to move the count.
+82,419 logic cells in the flat synthesized netlist of release 2.0 at W = 3
+(make synth, commit 14f29d0). The netlist holds 83,077 standard cells with
+10,427 registers and 719,723 um2 of cell area beside the six macros. Logic
+cells are all standard cells except buffers and tie cells, and they include
+inverters, registers and clock gates. Nothing was added to the design or
+removed from it to move the count.
+
+Release 2.0 adds SQI_WORST and REVISION to csr_regs (section 15.1). The
+sixteen SQI_WORST flops with their compare and read logic take csr_regs from
+716 to 807 logic cells, and REVISION adds the four tie cells of
+revision_ties, which are not logic cells. The whole flat netlist is
+synthesized again, so it moves by more than the change. The units outside
+csr_regs come out 1,117 logic cells smaller than in release 1.0, and the
+totals fall as given in the table below.
+
+=====================  =====================  =====================  ========
+Figure                 Release 1.0, a55ff93   Release 2.0, 14f29d0   Change
+=====================  =====================  =====================  ========
+Logic cells                           83,445                 82,419    -1,026
+Standard cells                        84,049                 83,077      -972
+Registers                             10,411                 10,427       +16
+Buffers                                  602                    652       +50
+Tie cells                                  2                      6        +4
+Cell area (um2)                      727,659                719,723    -7,936
+=====================  =====================  =====================  ========
+
+The spare cells of section 15.2 are not part of the size. They are added in
+the layout after global placement, apart from the RTL, and no synthesized
+netlist holds them.
 
 3.2 Cells by Unit
 -----------------
 
-Only registers, clock gates and SRAM macros keep their hierarchy path in the
-flat netlist (10,451 of the 84,049 standard cells). Every other cell has a
-generated name and is counted with the unit whose named cells it drives,
-through other such cells. A cell that drives several units goes to the one
-among them that also feeds it, and the remaining ones are counted as shared.
-``scripts/unit_picture.py`` makes this count with ``--table`` and shades the
-layout picture by the same rule. A synthesis of the same design that keeps
-each unit's border but optimizes across it gives the same number of cells of
-every type, and the same count for every unit except dfe_loop, lms_adapt and
-csr_regs, whose 512 border cells it leaves at the top level with the shared
-ones.
+Only registers, clock gates, SRAM macros and the four revision tie cells keep
+their hierarchy path in the flat netlist (10,471 of the 83,077 standard
+cells). Every other cell has a generated name and is counted with the unit
+whose named cells it drives, through other such cells. A cell that drives
+several units goes to the one among them that also feeds it, and the
+remaining ones are counted as shared. ``scripts/unit_picture.py`` makes this
+count with ``--table`` and shades the layout picture by the same rule. At
+commit a55ff93 a synthesis of the same design that kept each unit's border
+but optimized across it gave the same number of cells of every type, and the
+same count for every unit except dfe_loop, lms_adapt and csr_regs, whose 512
+border cells it left at the top level with the shared ones.
 
-The count by unit is given in the table below. Logic cells include the
-registers, clock gates and inverters of their row. The Alone column is the
-unit synthesized by itself at W = 3 with the settings of the flow (section
-3.3), and the Layout column gives the logic cells of the unit in the routed
-layout of the same commit (section 3.4).
+The count by unit of commit 14f29d0 is given in the table below. The
+synthesized columns come from ``--netlist`` on the synthesized netlist, and
+the Layout column gives the logic cells of the unit from ``--def`` on the
+final DEF of the same commit (section 3.4). Logic cells include the
+registers, clock gates and inverters of their row. The revision tie cells lie
+inside csr_regs, so the script counts them there as tie cells, which no
+column lists. The csr_regs row thus stands for 817 cells, namely 807 logic
+cells, 6 buffers and the 4 ties.
 
-======================  ===========  =========  ===========  =======  =========  ========  ========
-Unit                    Logic cells  Registers  Clock gates  Buffers  Inverters  Alone     Layout
-======================  ===========  =========  ===========  =======  =========  ========  ========
-rx_input                        224        122            0        3          1       223       226
-tx_history                      402        402            0        0          0       420       439
-echo_window (x 3)            18,185        528            0      207      1,161    15,078    19,398
-echo_subtract                 1,325        464            0        0        291     1,214     1,348
-dfe_loop                     13,144        802            0      137      1,446    12,007    14,608
-viterbi_prepare               2,563        279            0        4        224     2,144     2,667
-viterbi_detector (x 3)       38,199      5,229            6      128      4,932    35,380    39,444
-decision_release              2,406        916            0       23         25     2,236     2,494
-sqi_mse                       1,805        861            0        0        107     1,844     1,858
-lms_adapt                     4,160        618           29       76        438     4,168     4,538
-csr_port                        133         74            0        0          4       128       140
-csr_regs                        716        108            5        6         73       292       853
-reset_sync (x 4)                  8          8            0        0          0        12         8
-Shared                          175          0            0       18         87         -     1,096
-Total                        83,445     10,411           40      602      8,789    75,146    89,117
-======================  ===========  =========  ===========  =======  =========  ========  ========
+The Alone column is the unit synthesized by itself at W = 3 with the
+settings of the flow (section 3.3). It was measured for release 1.0 at commit
+a55ff93 and was not run again for release 2.0. Its csr_regs figure is
+therefore the logic of release 1.0, without SQI_WORST and REVISION, and its
+total is that of release 1.0.
 
-The detectors hold 46% of the logic cells, the echo windows 22% and dfe_loop
-16%. The three windows have 6,028 to 6,084 cells each and the three detectors
-12,596 to 12,812. Each detector keeps 27 three-way compare-selects of
-lookahead, 36 branch metrics, about 650 pipeline flops and 840 survivor flops
-behind 3:1 multiplexers, and its two macros are not counted.
+======================  ===========  =========  ===========  =======  =========  =========  ========
+Unit                    Logic cells  Registers  Clock gates  Buffers  Inverters  Alone      Layout
+======================  ===========  =========  ===========  =======  =========  =========  ========
+rx_input                        224        122            0        2          1        223       225
+tx_history                      402        402            0        0          0        420       411
+echo_window (x 3)            18,015        528            0      276      1,308     15,078    18,540
+echo_subtract                 1,253        464            0        0        235      1,214     1,265
+dfe_loop                     12,862        802            0      144      1,338     12,007    13,627
+viterbi_prepare               2,505        279            0       10        201      2,144     2,649
+viterbi_detector (x 3)       37,644      5,229            6       63      4,509     35,380    38,912
+decision_release              2,394        916            0       24         20      2,236     2,500
+sqi_mse                       1,807        861            0        1        106      1,844     1,909
+lms_adapt                     4,176        618           29      108        456      4,168     4,594
+csr_port                        132         74            0        0          4        128       136
+csr_regs                        807        124            5        6         84  292 (1.0)       899
+reset_sync (x 4)                  8          8            0        0          0         12         8
+Shared                          190          0            0       18         94          -       877
+Spare cells                       -          -            -        -          -          -     1,134
+Total                        82,419     10,427           40      652      8,356     75,146    87,686
+======================  ===========  =========  ===========  =======  =========  =========  ========
+
+The spare cells are not design cells and appear only in the layout. Each of
+them drives nothing and is fed only by its cluster's tie cell or, for the
+spare clock gate, by a spare tap above the units (section 15.3), so the rule
+finds no unit for it and the script counts it as shared. The table takes
+them out of Shared by their ``spare_`` names. Their row holds the 1,134 logic
+cells of the 54 clusters (108 flops, 54 clock gates, 162 inverters and 810
+other gates), and the clusters also hold 108 buffers and 54 tie cells. The
+design itself has 86,552 logic cells in the layout.
+
+The detectors hold 46% of the logic cells of the synthesized netlist, the
+echo windows 22% and dfe_loop 16%. The three windows have 5,902 to 6,088
+cells each and the three detectors 12,540 to 12,562. Each detector keeps 27
+three-way compare-selects of lookahead, 36 branch metrics, about 650
+pipeline flops and 840 survivor flops behind 3:1 multiplexers, and its two
+macros are not counted.
 
 3.3 Unit Runs and the Flat Count
 --------------------------------
@@ -216,31 +259,44 @@ registers.
 3.4 Cells Added by the Layout
 -----------------------------
 
-The routed layout of commit a55ff93 holds 94,798 standard cells beside 37,920
-taps, 2,278 antenna diodes, filler and decap cells, and 89,117 of them are
-logic cells.
-Repair and the clock tree add the cells in the table below, grouped by the
-names that the layout flow gives them. Timing repair also replaces 5,853
-synthesized cells with remapped logic. The shares in the last column come
-from the rule of section 3.2, because the names do not tell the unit.
+The routed layout of commit 14f29d0 holds 94,675 standard cells beside
+37,920 taps, 2,078 antenna diodes and 203,475 filler and decap cells, and
+87,686 of them are logic cells. The standard cells include the 1,296 spare
+cells of section 15.2 with 1,134 logic cells, and the 108 diodes of the
+spare clusters are among the antenna diodes. Without the spare cells the
+layout holds 93,379 standard cells and 86,552 logic cells. Its 10,535
+registers are the 10,427 of the synthesized netlist and the 108 spare flops.
 
-===============================  ======  =========================================================
+Repair, the clock tree and the spare stage add the cells in the table below,
+grouped by the names that the layout flow gives them. The groups are counted
+in the final DEF by name prefix, over the cells whose names the synthesized
+netlist does not hold. The shares in the last column come from the rule of
+section 3.2, because the names do not tell the unit.
+
+===============================  ======  ===================================================================
 Added by                         Cells   Largest shares
-===============================  ======  =========================================================
-Timing repair, rebuffering        8,016  viterbi_detector 2,714, dfe_loop 1,409, shared 769
-Timing repair, remapped logic     6,277  echo_window 3,141, dfe_loop 2,309, viterbi_detector 647
-Clock tree                          792  shared 448 above the leaves, the rest at unit leaves
-Hold repair                         634  viterbi_detector 407, rx_input 88, sqi_mse 76
-Slew repair                         551  viterbi_detector 274, shared 162, csr_regs 39
-Port buffers                        233  rx_input 122, csr_port 45, decision_release 25
-Tie cells and SRAM read selects      99  viterbi_detector 96
-Total                            16,602
-===============================  ======  =========================================================
+===============================  ======  ===================================================================
+Timing repair, rebuffering        8,802  viterbi_detector 2,865, dfe_loop 1,554, echo_window 1,514
+Spare cells                       1,296  54 clusters, all shared by the rule of section 3.2
+Hold repair                         967  viterbi_detector 494, sqi_mse 142, dfe_loop 97
+Clock tree                          677  shared 368 above the leaves and 14 spare taps, the rest at unit leaves
+Slew and capacitance repair         520  shared 219, viterbi_detector 136, echo_window 36
+Port buffers                        233  rx_input 123, csr_port 45, decision_release 28
+SRAM address pin drivers            180  viterbi_detector 180
+Tie cells and SRAM read selects      96  viterbi_detector 93
+Antenna repair buffers                4  viterbi_detector 4
+Total                            12,775
+===============================  ======  ===================================================================
 
-The rebuffering cells are 3,925 buffers and 4,091 inverters, and the clock
-tree has 216 buffers and 576 inverters. The layout thus adds 10,749 cells to
-the synthesized netlist, of which 5,672 are logic cells, most of them in
-dfe_loop (1,464), the echo windows (1,213) and the detectors (1,245).
+The rebuffering cells are 4,475 buffers and 4,327 inverters, and the clock
+tree has 444 buffers and 233 inverters. Timing repair remaps no logic in
+this layout, where that of commit a55ff93 replaced 5,853 synthesized cells
+with 6,277 cells of remapped logic. It removes 1,177 cells of the
+synthesized netlist, 635 buffers and 542 inverters, most of them in the echo
+windows (517) and dfe_loop (309). The layout thus adds 11,598 cells to the
+synthesized netlist. Without the spare cells it adds 10,302, of which 4,133
+are logic cells, most of them in the detectors (1,268), dfe_loop (765),
+shared (687) and the echo windows (525).
 
 4 Pipeline and Latency
 ======================
@@ -1641,9 +1697,11 @@ limits and a [frozen] table that keeps every base layer.
 The spare logic gates, diodes and ties are kept from repair and removal. The
 spare flops and gates are left free for the tree builder, which cannot
 connect a kept flop. The spares are an ECO facility, laid out apart from the
-RTL and not counted in the design's size (section 3.1). They take about 1.5
-to 2% of the standard-cell area. The utilization of section 9.1 counts them
-and stays within one point of 46%.
+RTL and not counted in the design's size (section 3.1). The spare stage of
+commit 14f29d0 places 54 clusters, 52 on the grid and the two extra ones,
+with 1,404 cells of 11,418.5 um2 (211.5 um2 a cluster). They take 1.56% of
+the standard-cell area with the spares. The utilization of section 9.1 counts
+them and comes to 46.47%, within one point of 46%.
 
 15.3 Clock and Scan
 -------------------
