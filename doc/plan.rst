@@ -253,8 +253,9 @@ and the repeat of the unit runs for 1,404. The smaller window count takes
 cells.
 
 Scan flops are not part of these counts. The flops are swapped one for one
-for their scan twins after the floorplan, and the layout has the same 10,411
-registers.
+for their scan twins after the floorplan, so the layout holds the same
+registers as its synthesized netlist (10,411 in release 1.0 and 10,427 in
+release 2.0), beside the 108 spare flops of section 15.2.
 
 3.4 Cells Added by the Layout
 -----------------------------
