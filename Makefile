@@ -242,5 +242,5 @@ $(SPARE_PICTURE): $(FINAL)/$(TOP).def scripts/unit_picture.py
 signoff: backend
 	status=0; \
 	signoff run signoff/$(TOP).toml --record || status=1; \
-	$(MAKE) -k checks check-reset-edges || status=1; \
+	$(MAKE) -k checks check-reset-edges check-revision || status=1; \
 	exit $$status
