@@ -74,7 +74,9 @@ the bench on a copy of the RTL with the mutation made by hand.
    * - Default 96
      - Survivor source of state 0 of detector 0 kept between segments
      - Reason (plan section 13). All twelve runs pass with the mutation
-       made by hand.
+       made by hand. The variant that forces the final-step source to -1
+       in detector 0 is killed by cases survivor_paths, rail_pairs and
+       rail_steps (gaps run).
    * - Seed 3 10
      - sqi_mse warm-up counter with bit 1 inverted, so the port opens two
        cycles late after a reset
@@ -116,7 +118,53 @@ m26 with the bench of commit 00510ec on the release 2.0 RTL.
     m93  viterbi_detector.sv:199 read_enable_high = 1 for INDEX 1      12 of 12 runs pass
     m96  viterbi_detector.sv:499 survivor_source[1] of INDEX 0 kept    12 of 12 runs pass
 
-3 Not Run
+3 Mutant 96
+===========
+
+The draw names mutant 96 after the statement at line 497 of
+viterbi_detector.sv, which sets every survivor source of detector 0 to the
+best end state after the last step. In the mutated netlist of the draw,
+the select bit of mutant 96 clears the enable of the write that follows it
+for state 0, ``survivor_source[1] <= 2'd1`` at line 499. The mutant
+therefore keeps the source of state 0 in detector 0 at its last value from
+the end of a segment to the first ACS step of the next one. Plan section 13
+gives the reason why no output can change.
+
+Both readings were made by hand in copies of the RTL of commit 7f9c929 and
+run on its bench with ``make bench-all``. The results are given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Mutation in detector 0 (INDEX 0)
+     - Runs passing
+     - First error
+   * - None
+     - 12 of 12
+     -
+   * - Line 499 write of ``survivor_source[1]`` disabled (mutant 96)
+     - 12 of 12
+     -
+   * - Line 497 value forced to ``2'd0`` for every state
+     - 11 of 12
+     - gaps, 101 errors, survivor_paths cycle 240
+
+With the final-step value forced to 0, seg_decisions keeps the survivor of
+end state -1. The first error is in segment 12 of survivor_paths, whose best
+end state is +1 and whose survivors differ from position 142 on::
+
+    ERROR 37018.1 ns survivor_paths cycle 240: expected valid 1 symbol 77771 sqi 856,
+    seen valid 1 symbol 00001 sqi 856
+    BENCH FAIL gaps: 101 errors
+
+The bench prints only the first 20 errors of a run. The model, traced back
+from end state -1 in the segments of detector 0, gives 62 differing blocks
+in survivor_paths, 24 in rail_pairs and 15 in rail_steps, which add up to
+the 101 of the bench. In all of them the best end state is 0 or +1.
+
+4 Not Run
 =========
 
 The gate-level runs of sign-off (``--only gatesim``) passed all twelve runs
