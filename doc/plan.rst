@@ -1380,12 +1380,20 @@ with their numbers in the draws of release 2.0.
        and survivor_step is 0, so no slot takes survivor symbols. No output
        uses their data.
    * - Survivor source kept between segments instead of being set back to
-       its own state (default 96)
-     - After the last step all three survivors hold the same decisions, so
-       copying any of them changes none, and the first ACS step of the next
-       segment sets every source before its first survivor update. Every
-       released slot is written at its own step and copied only from
-       sources set in the segment.
+       its own state (default 96, state 0 of detector 0)
+     - The kept value is used only from seg_done to the first survivor
+       update of the next segment. survivor_step is 0 in those cycles, so
+       no slot takes survivor symbols, and all three survivors hold the
+       decisions of the best end state, so copying any of them changes
+       none. The source of state -1 is not affected, so seg_decisions holds
+       through the hold buffer load. The first ACS step of the next segment
+       sets every source before its first survivor update, and every
+       released slot is then written in all three states at its own step,
+       so nothing held before the segment reaches its decisions. The
+       final-step value of the same sources forced to 0 is not equivalent.
+       Cases survivor_paths, rail_pairs and rail_steps end segments of
+       detector 0 on a best state of 0 or +1 with survivors apart in
+       released positions, and the gaps run fails on it with 101 errors.
    * - Survivor source of state 0 or +1 not set to the best end state
      - Only the survivor of state -1 goes to the hold buffer.
    * - seg_done of a detector held at 1, or raised in the middle of a
