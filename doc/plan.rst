@@ -1390,10 +1390,11 @@ with their numbers in the draws of release 2.0.
        sets every source before its first survivor update, and every
        released slot is then written in all three states at its own step,
        so nothing held before the segment reaches its decisions. The
-       final-step value of the same sources forced to 0 is not equivalent.
-       Cases survivor_paths, rail_pairs and rail_steps end segments of
-       detector 0 on a best state of 0 or +1 with survivors apart in
-       released positions, and the gaps run fails on it with 101 errors.
+       final-step value of the same sources forced to state -1 (index 0) is
+       not equivalent. Cases survivor_paths, rail_pairs and rail_steps end
+       segments of detector 0 on a best state of 0 or +1 with survivors
+       apart in released positions, and the gaps run fails on it with 101
+       errors.
    * - Survivor source of state 0 or +1 not set to the best end state
      - Only the survivor of state -1 goes to the hold buffer.
    * - seg_done of a detector held at 1, or raised in the middle of a

@@ -74,9 +74,9 @@ the bench on a copy of the RTL with the mutation made by hand.
    * - Default 96
      - Survivor source of state 0 of detector 0 kept between segments
      - Reason (plan section 13). All twelve runs pass with the mutation
-       made by hand. The variant that forces the final-step source to -1
-       in detector 0 is killed by cases survivor_paths, rail_pairs and
-       rail_steps (gaps run).
+       made by hand. The variant that forces the final-step source to
+       state -1 in detector 0 is killed by cases survivor_paths, rail_pairs
+       and rail_steps (gaps run).
    * - Seed 3 10
      - sqi_mse warm-up counter with bit 1 inverted, so the port opens two
        cycles late after a reset
@@ -151,9 +151,10 @@ table below.
      - 11 of 12
      - gaps, 101 errors, survivor_paths cycle 240
 
-With the final-step value forced to 0, seg_decisions keeps the survivor of
-end state -1. The first error is in segment 12 of survivor_paths, whose best
-end state is +1 and whose survivors differ from position 142 on::
+With the final-step value forced to index 0, seg_decisions keeps the
+survivor of end state -1. The first error is in segment 12 of
+survivor_paths, whose best end state is +1 and whose survivors differ from
+position 142 on::
 
     ERROR 37018.1 ns survivor_paths cycle 240: expected valid 1 symbol 77771 sqi 856,
     seen valid 1 symbol 00001 sqi 856
