@@ -130,6 +130,19 @@ therefore keeps the source of state 0 in detector 0 at its last value from
 the end of a segment to the first ACS step of the next one. Plan section 13
 gives the reason why no output can change.
 
+The default draw was run again on commit 7f9c929 with
+``signoff run signoff/ojai_dfe.toml --only mutants -j 6``. It gave the same
+figures as the draw after in section 1, and its netlist gates the same
+write with mutant 96::
+
+    PASS  mutants      2 of 2 items passed, 349 s
+    all      100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+    control  90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+    note: survivor 93 (control): rtl/viterbi_detector.sv:199: ...
+    note: survivor 96 (control): rtl/viterbi_detector.sv:497: the value after
+          'survivor_source[e] <= best_state;' stuck at 0, in the logic of
+          g_detector[0].u_viterbi_detector.survivor_source
+
 Both readings were made by hand in copies of the RTL of commit 7f9c929 and
 run on its bench with ``make bench-all``. The results are given in the
 table below.
