@@ -1491,6 +1491,7 @@ module ojai_dfe_tb;
         if (landings) begin
             check_landings();
         end
+        check_release_probe();
     endtask
 
     // ------------------------------------------------------------------------
@@ -1648,6 +1649,10 @@ module ojai_dfe_tb;
     // STATUS or SQI_LAST read in traffic
     task automatic check_port_register(input logic [7:0] addr, input string label);
         logic [15:0] value;
+        read_port_register(addr, label, value);
+    endtask
+
+    task automatic read_port_register(input logic [7:0] addr, input string label, output logic [15:0] value);
         int          first;
         int          last;
         bit          matched;
@@ -1880,12 +1885,13 @@ module ojai_dfe_tb;
 
         // Read held through an rx reset, from the request to the acknowledge
         for (int trial = 0; trial < 6; trial++) begin
-            real offset;
-            real length;
+            real         offset;
+            real         length;
+            logic [15:0] value;
             offset = 45.0 * real'(trial) + real'($urandom_range(0, 400)) / 10.0;
             length = (trial % 2 == 0) ? 2.0 : 120.0;
             pass_blocks(30, 20);
-            held_worst_read(offset, length);
+            held_worst_read(offset, length, value);
         end
         $display("SQI_WORST reads held through an rx reset: %0d performed again after it, %0d acknowledged before it",
                  held_repeated, held_first);
@@ -1909,8 +1915,7 @@ module ojai_dfe_tb;
         stop_plan();
     endtask
 
-    task automatic held_worst_read(input real offset_ns, input real length_ns);
-        logic [15:0] value;
+    task automatic held_worst_read(input real offset_ns, input real length_ns, output logic [15:0] value);
         int          first;
         int          last;
         string       label;
@@ -2119,6 +2124,146 @@ module ojai_dfe_tb;
 
         worst_from = feasible;
         u_host.wait_cycles(4);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Release probe
+    // ------------------------------------------------------------------------
+    // The host reads SQI_WORST, polls SQI_LAST until two reads in a row differ
+    // and the later one, L, is nonzero, and reads SQI_WORST again, which must
+    // return at least L when no reset falls inside. A burst of valid blocks
+    // reaches the ports while SQI_LAST is polled, with the ports quiet before
+    // and after it. A reset at the second read of SQI_WORST then leaves no
+    // block to count, and the voided probe reads 0 as release 1.0 would.
+    localparam int  PROBE_NO_RESET   = 0;
+    localparam int  PROBE_RX_RESET   = 1;
+    localparam int  PROBE_REG_RESET  = 2;
+    localparam int  PROBE_LEAD       = 40;
+    localparam int  PROBE_BURST      = 30;
+    localparam int  PROBE_POLLS      = 12;
+
+    // Both resets fall after the second read has landed and before its
+    // csr_ack, the rx reset this long after the request and the reg reset
+    // this many rx_clk cycles after port_req rises
+    localparam real PROBE_RX_FALL_NS = 150.0;
+    localparam int  PROBE_REG_FALL   = 6;
+
+    task automatic release_probe(input int reset, input string label, output int last_value,
+                                 output int second_worst);
+        logic [15:0] first_worst;
+        logic [15:0] previous;
+        logic [15:0] current;
+        logic [15:0] value;
+        int          polls;
+        int          start;
+        int          burst;
+        int          scored;
+        string       verdict;
+
+        start = u_monitor.cycle;
+        burst = start + LATENCY + PROBE_LEAD;
+        plan_blocks(burst, burst + PROBE_BURST - 1);
+        read_worst({"release probe ", label, ", first SQI_WORST read"}, first_worst);
+
+        // SQI_LAST polled
+        read_port_register(ADDR_SQI_LAST, {"release probe ", label, ", SQI_LAST"}, current);
+        polls = 1;
+        do begin
+            previous = current;
+            read_port_register(ADDR_SQI_LAST, {"release probe ", label, ", SQI_LAST"}, current);
+            polls++;
+        end while ((current == previous || current == 0) && polls < PROBE_POLLS);
+        if (current == previous || current == 0) begin
+            fail($sformatf("release probe %s: SQI_LAST did not change to a nonzero value in %0d reads", label, polls));
+        end
+        last_value = int'(current);
+
+        // Second SQI_WORST read
+        if (reset == PROBE_RX_RESET) begin
+            held_worst_read(PROBE_RX_FALL_NS, 120.0, value);
+        end else if (reset == PROBE_REG_RESET) begin
+            worst_read_lost(PROBE_REG_FALL, {"release probe ", label}, value);
+        end else begin
+            read_worst({"release probe ", label, ", second SQI_WORST read"}, value);
+        end
+        second_worst = int'(value);
+
+        scored = 0;
+        for (int cycle = start; cycle <= u_monitor.cycle; cycle++) begin
+            if (u_monitor.valid_at[cycle] && u_monitor.sqi_at[cycle] != 0) scored++;
+        end
+        verdict = (reset == PROBE_NO_RESET) ? "" : ", voided";
+        $display("release probe %s: SQI_WORST %0d, SQI_LAST read %0d times to L = %0d, SQI_WORST %0d, %0d blocks with nonzero sqi_mse%s",
+                 label, first_worst, polls, last_value, second_worst, scored, verdict);
+        if (scored == 0) begin
+            fail($sformatf("release probe %s: no block with a nonzero squared error reached the ports", label));
+        end
+        if (reset == PROBE_NO_RESET && (second_worst == 0 || second_worst < last_value)) begin
+            fail($sformatf("release probe %s: second SQI_WORST read %0d, expected at least L = %0d",
+                           label, second_worst, last_value));
+        end
+    endtask
+
+    // reg_rst_n falls placement rx_clk cycles after port_req rises, which is
+    // after the read has landed and before csr_ack. The register restarts at
+    // the landing and its value is lost, and the read performed after the
+    // reset returns only the blocks since that landing.
+    task automatic worst_read_lost(input int placement, input string label, output logic [15:0] value);
+        real port_edge;
+        real fall;
+        real release_time;
+        int  first;
+        int  last;
+        int  final_first;
+        int  final_last;
+        int  starts [$];
+        int  landings [$];
+
+        u_host.align();
+        port_edge = $realtime - 1.0 + 80.0;
+        landing_range(port_edge - 40.0, first, last);
+        fall = pick_fall(cycle_after(port_edge) - 1 + placement, port_edge);
+        fork
+            u_host.read(ADDR_SQI_WORST, value);
+            begin
+                #((fall - $realtime) * 1ns);
+                reg_rst_n = 0;
+                repeat (3) @(posedge reg_clk);
+                #1ns;
+                reg_rst_n = 1;
+                release_time = $realtime;
+            end
+        join
+        shadow_reg_reset();
+        if (u_host.ack_time < fall) begin
+            fail($sformatf("%s: read of SQI_WORST acknowledged before reg_rst_n fell", label));
+        end
+
+        cycles_between(release_time, u_host.ack_time - 39.0, final_first, final_last);
+        for (int landing = first; landing <= last; landing++) starts.push_back(landing);
+        worst_landings(starts, final_first, final_last, int'(value), landings);
+        worst_reads++;
+        if (landings.size() == 0) begin
+            fail($sformatf("%s: SQI_WORST read %0d after a reg reset, expected %s for a restart in cycles %0d to %0d",
+                           label, value, worst_choices(starts, final_first, final_last), first, last));
+            for (int landing = final_first; landing <= final_last; landing++) landings.push_back(landing);
+        end
+        worst_from = landings;
+        u_host.wait_cycles(4);
+    endtask
+
+    // A probe with a reset inside is voided and made again without one
+    task automatic check_release_probe();
+        int last_value;
+        int second_worst;
+        start_plan();
+        pass_blocks(10, 10);
+        release_probe(PROBE_NO_RESET, "in traffic", last_value, second_worst);
+        release_probe(PROBE_RX_RESET, "with an rx reset at the second SQI_WORST read", last_value, second_worst);
+        release_probe(PROBE_NO_RESET, "repeated after the rx reset", last_value, second_worst);
+        release_probe(PROBE_REG_RESET, "with a reg reset at the second SQI_WORST read", last_value, second_worst);
+        release_probe(PROBE_NO_RESET, "repeated after the reg reset", last_value, second_worst);
+        stop_plan();
     endtask
 
     // ------------------------------------------------------------------------
