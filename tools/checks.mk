@@ -78,8 +78,9 @@ check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(call run_check,$(GATE_SIM) $(SCAN_NETLIST) tb/scan_shift_tb.sv --top scan_shift_tb \
 	    +chains=$(SCAN_CHAINS),$(CHECKS)/scan.log)
 
-# The metal revision copy of tb/revision.mk, read back through the register port
-REVISION_SIM = $(GATE_SIM) $(REVISION_COPY) tb/revision_tb.sv --top revision_tb
+# A metal revision copy of tb/revision.mk, given as the argument, read back
+# through the register port
+REVISION_SIM = $(GATE_SIM) $(1) tb/revision_tb.sv --top revision_tb
 
 # ----------------------------------------------------------------------------
 # Clocks and routing layers
