@@ -1,21 +1,29 @@
 # ============================================================================
 # revision.mk
-# Metal revision change on a netlist copy, read back
+# Metal revision changes on netlist copies, read back
 # ============================================================================
 
 NETLIST        ?= $(HANDOFF)/$(TOP).v
 REVISION_DIR   ?= $(BUILD)/revision
-REVISION_BIT   ?= 0
-REVISION_COPY   = $(REVISION_DIR)/$(TOP).v
+REVISION_BITS  ?= 0 1 2 3
 
-# REVISION_EDIT=no writes the copy unchanged, on which the check must fail
+# REVISION_EDIT=no writes every copy unchanged, on which the check must fail
 REVISION_EDIT  ?= yes
 
-.PHONY: check-revision
-check-revision: $(NETLIST) scripts/revision_netlist.py tb/revision_tb.sv
-	@mkdir -p $(REVISION_DIR)
-	python3 scripts/revision_netlist.py $(NETLIST) $(REVISION_COPY) --bit $(REVISION_BIT) \
-	    $(if $(filter no,$(REVISION_EDIT)),--unchanged) > $(REVISION_DIR)/edit.log 2>&1 \
-	    || { cat $(REVISION_DIR)/edit.log; exit 1; }
-	@cat $(REVISION_DIR)/edit.log
-	$(call run_check,$(REVISION_SIM) +bit=$(REVISION_BIT),$(REVISION_DIR)/check.log)
+# One copy per bit, with that bit alone moved to HI
+revision_copy   = $(REVISION_DIR)/bit_$(1)/$(TOP).v
+REVISION_RUNS   = $(addprefix check-revision-bit-,$(REVISION_BITS))
+
+# Every bit runs, and the check fails if any read keeps its old value
+.PHONY: check-revision $(REVISION_RUNS)
+check-revision:
+	@$(MAKE) --no-print-directory -k $(REVISION_RUNS) || { echo "check-revision failed"; exit 1; }
+	@echo "check-revision passed for bits $(REVISION_BITS)"
+
+$(REVISION_RUNS): check-revision-bit-%: $(NETLIST) scripts/revision_netlist.py tb/revision_tb.sv
+	@mkdir -p $(REVISION_DIR)/bit_$*
+	@python3 scripts/revision_netlist.py $(NETLIST) $(call revision_copy,$*) --bit $* \
+	    $(if $(filter no,$(REVISION_EDIT)),--unchanged) > $(REVISION_DIR)/bit_$*/edit.log 2>&1 \
+	    || { cat $(REVISION_DIR)/bit_$*/edit.log; exit 1; }
+	@cat $(REVISION_DIR)/bit_$*/edit.log
+	$(call run_check,$(call REVISION_SIM,$(call revision_copy,$*)) +bit=$*,$(REVISION_DIR)/bit_$*/check.log)
