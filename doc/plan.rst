@@ -1318,12 +1318,53 @@ The register map runs read REVISION (0x06) with the expected value
 reset of every run, after an rx reset and after a reg reset in traffic, one
 of the workload's random accesses, and part of both sweeps of the registers
 run. Writes to 0x06 in traffic and after a reg reset must leave REVISION,
-SQI_WORST and SQI_LAST as they were. ``make check-revision`` moves one metal
-revision bit of revision_ties from LO to HI in a copy of a netlist
-(NETLIST, the hand-off netlist by default, REVISION_BIT 0) and reads 0x06 in
-the simulator with the kit's cell models, which must return the changed
-value (0x0021 for bit 0). With REVISION_EDIT=no the copy is left unchanged
-and the check fails.
+SQI_WORST and SQI_LAST as they were. ``make check-revision`` makes one copy
+of a netlist (NETLIST, the hand-off netlist by default) for each metal
+revision bit k, with that bit of revision_ties moved from LO to HI, and
+reads 0x06 from each copy in the simulator with the kit's cell models. Each
+read must return 0x0020 | 1 << k (0x0021, 0x0022, 0x0024 and 0x0028). All
+four copies are run, and the check fails if any of them reads the old
+value. With REVISION_EDIT=no every copy is left unchanged and all four
+fail. On the synthesized netlist of commit 86b8a43 the four runs pass and
+take about 4 s together.
+
+The registers run ends with the release probe of the Ojai-DFE Interface
+Specification, section 4.2. Each probe plans a burst of 30 valid random
+blocks, all with a nonzero squared error, which reaches the ports while
+SQI_LAST is polled, with the ports quiet before and after it. A reset at the
+second read of SQI_WORST therefore leaves no block to count, and the voided
+probe reads 0 as release 1.0 would. The five probes of the run are given in
+the table below. The run prints a line for each with both SQI_WORST reads
+and L, and every read of a probe is also checked against the cycles in
+which it may land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Probe
+     - Reset at the second SQI_WORST read
+     - Check
+   * - In traffic
+     - None
+     - At least L and nonzero
+   * - rx reset
+     - rx_rst_n falls 150 ns after the request, after the landing and
+       before csr_ack, for 120 ns
+     - Voided, 0 because the reset cleared the register
+   * - Repeated after it
+     - None
+     - At least L and nonzero
+   * - reg reset
+     - reg_rst_n falls six rx_clk cycles after port_req rises, after the
+       landing and before csr_ack
+     - Voided, 0 because the register restarted at the landing
+   * - Repeated after it
+     - None
+     - At least L and nonzero
+
+A copy of the RTL whose read of 0x05 returns 0, as release 1.0 does, fails
+all three probes without a reset.
 
 The ports do not show the cycle in which an access lands, so the bench
 checks a read of STATUS, SQI_LAST or SQI_WORST against both cycles that it
@@ -1361,6 +1402,9 @@ Default  30 of 30    30 of 30    18 of 20    18 of 20    93, 96
 Seed 3   23 of 30    26 of 30    20 of 20    20 of 20    2, 13, 14, 25
 Seed 4   26 of 30    26 of 30    18 of 20    18 of 20    4, 8, 25, 29, 90, 102
 =======  ==========  ==========  ==========  ==========  =====================
+
+The default draw was run again on the bench with the release probe (commit
+86b8a43) and gave the same figures and survivors.
 
 Some mutants of the sign-off mutation runs survive because no output can
 change with them. They are listed in the table below with the reason, and
