@@ -693,9 +693,13 @@ findings are given in the table below and are answered in release 2.0.
        stuck at 1, survivor_source after best_state stuck at 0) survived
        the sign-off draw since release 1.0 without a test.
      - Fault, medium
-     - Each gets a test that kills it or a written proof that it changes
-       no output.
-     - Mutant run record of release 2.0
+     - Neither can change an output, and section 13 of the specification
+       gives the written proof of each. The variant of the second that
+       forces the final-step source to state -1 does change the decisions,
+       and the gaps run kills it. Draws with seeds 3 and 4 left survivors
+       that got three new tests (reset_start, the reg release timing and
+       rail_steps) or a written reason.
+     - Mutant run record of release 2.0 (``runs/mutants_2_0.rst``)
    * - M3
      - The power of releases 1.0 and 1.1 was compared on two workloads.
      - Fault of the record, low
@@ -712,10 +716,11 @@ findings are given in the table below and are answered in release 2.0.
      - Every landing that the bench resolved fell in the later of the two
        rx_clk cycles that interface section 4.1 allows.
      - Fault, low
-     - A run with another reg_clk phase lands requests in both cycles and
-       prints the count of each. The survivors of mutant draws with other
-       seeds get better tests.
-     - Bench, mutant run record of release 2.0
+     - The registers run shifts the design's reg_clk 0.7 ns ahead of or
+       0.1 ns behind the bench's, so that reads land in both cycles, and
+       prints the count of each (6 and 6). The survivors of mutant draws
+       with other seeds get better tests.
+     - Registers run (+landings), mutant run record of release 2.0
    * - M6
      - Release 1.1's utilization was measured on a netlist that was not
        laid out.
@@ -799,7 +804,8 @@ corrected for each of them before the RTL was written.
        layout stage, and revision_ties takes the metal revision as a
        parameter that a metal change updates. A netlist test moves each
        bit from LO to HI in a copy of the final netlist and reads 0x06.
-     - Netlist revision test on the final netlist
+     - ``make check-revision`` on the final netlist, one copy per bit
+       (0x0021 to 0x0028), and on unchanged copies, where it fails
    * - P4
      - The read that told release 1.0 from 1.1 failed around resets and
        after an earlier read of SQI_WORST by other software.
@@ -807,7 +813,8 @@ corrected for each of them before the RTL was written.
      - Interface section 4.2 gives a probe that reads SQI_WORST, then
        SQI_LAST until it changes to a nonzero L, then SQI_WORST again, and
        states that a reset inside the probe voids it.
-     - Registers run, probe in traffic
+     - Registers run: the probe in traffic, and voided by an rx reset and
+       by a reg reset, each repeated
    * - P5
      - The sign-off configuration lists nothing for the spare cells, whose
        outputs are constant and whose flops have no RTL partner.
