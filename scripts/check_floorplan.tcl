@@ -283,10 +283,16 @@ proc clock_source {net} {
     return unknown
 }
 
+# The spare flops stay out of the chains, since their gates hold the clock
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[is_scan_flop $inst]} {
-        lappend flops $inst
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            lappend flops $inst
+        }
     }
 }
 
@@ -343,7 +349,7 @@ if {$longest - $shortest > max(1, 0.01 * $longest)} {
     lappend problems "rx_clk chains from $shortest to $longest flops"
 }
 result scan_chains [expr {![llength $problems]}] \
-    [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : "$scan_chains chains, [llength $flops] flops, rx_clk chains $shortest to $longest, reg_clk chain [dict get $lengths $reg_chain]"}]
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : "$scan_chains chains, [llength $flops] flops, rx_clk chains $shortest to $longest, reg_clk chain [dict get $lengths $reg_chain], $spare_flops spare flops apart"}]
 
 puts "$passed passed, $failed failed"
 if {$failed} {

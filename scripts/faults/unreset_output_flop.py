@@ -12,9 +12,17 @@ netlist = Path(sys.argv[1])
 port = sys.argv[2] if len(sys.argv) > 2 else "dec_valid"
 text = netlist.read_text()
 
-# Flop that drives the port
-pattern = re.compile(r"(sky130_fd_sc_hd__dfrtp_\d+\s+\S+\s*\()([^;]*?\.Q\(" + re.escape(port) + r"\)[^;]*?)(\);)")
-found = pattern.search(text)
+# Flop that drives the port, directly or through one buffer
+def flop_on(net):
+    return re.compile(r"(sky130_fd_sc_hd__dfrtp_\d+\s+\S+\s*\()([^;]*?\.Q\(" + re.escape(net) + r"\s*\)[^;]*?)(\);)").search(text)
+
+
+found = flop_on(port)
+if not found:
+    buffer = re.search(r"sky130_fd_sc_hd__(?:clk)?buf_\d+\s+\S+\s*\(\s*\.A\(([^)]*?)\s*\),\s*\.X\(" + re.escape(port) + r"\)",
+                       text)
+    if buffer:
+        found = flop_on(buffer[1].strip())
 if not found:
     sys.exit(f"no flop with a reset drives {port} in {netlist}")
 
