@@ -1136,7 +1136,11 @@ Clock gate (gated flops)   sdlclkp_4   0.07       0.65         0.37
 From the pin to a flop this adds up to 3.3 to 3.5 ns at ss, 1.7 ns at tt
 and 1.2 ns at ff. The make signoff run of commit ba9d644 measured 3.452,
 1.720 and 1.146 ns, with 0.363, 0.190 and 0.135 ns of skew and at most
-0.481 ns of clock transition at ss. The deepest path has eight cells, one
+0.481 ns of clock transition at ss. Release 2.0, with the spare taps of
+section 15.3, measured 3.387, 1.686 and 1.145 ns, with 0.526, 0.262 and
+0.191 ns of skew and at most 0.483 ns of clock transition at ss (run
+2d3151b of its run record). Its earliest sink is the read clock of an SRAM
+of detector 2. The deepest path has eight cells, one
 more than the seven that the first budget allowed: the two trunk inverters,
 a delay cell, the tap and four tree inverters, which together cost less
 than two buffer levels. Other trunks were built and measured on the same
