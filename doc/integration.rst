@@ -12,11 +12,16 @@ Ojai-DFE is a flat hard block, ``ojai_dfe``, in sky130hd with six
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. It runs on two asynchronous
 clocks, rx_clk at 75 MHz and reg_clk at 25 MHz, and on one supply pair,
 vccd1 and vssd1. Port functions and the register map are given in the
-Ojai-DFE Interface Specification. This datasheet describes release 1.1, the
-release 1.0 layout with the SQI_WORST register added by a functional change
-(section 9). Every figure below names the run that made it, and "run cb96728" stands
-for the closing ``make signoff`` run of release 1.1 in a clean clone of
-commit cb96728. Coordinates are in um from the lower left corner of the
+Ojai-DFE Interface Specification. This datasheet describes release 2.0, a
+new base closed again from synthesis, with SQI_WORST and REVISION in the RTL
+and spare cells for later metal-only changes (section 9).
+
+Every figure below names the run that made it. "Run 2d3151b" stands for the
+closing ``make signoff`` run of release 2.0 in a clean clone. Its layout
+stages ran at commit 7f9c929, whose layout inputs are unchanged at commit
+2d3151b, where the sign-off command and the project's own checks ran. The
+hand-off package was written by ``make handoff`` on the same build at
+commit 2d3151b. Coordinates are in um from the lower left corner of the
 die.
 
 1 Outline, Pins and Blockages
@@ -34,19 +39,21 @@ Die                             2862.58 x 1441.60 um (4.127 mm2)
 Core                            2842.34 x 1419.84 um (4.036 mm2), 2:1
 Core origin                     (10.12, 10.88)
 Rows                            522 rows of 2.72 um, 6,179 sites of 0.46 um
-Utilization at the floorplan    46.38% of release 1.0 (commit ba9d644), 46.19%
-                                with the release 1.1 netlist (run cb96728)
+Utilization at the floorplan    46.47% with the spare cells (run 2d3151b)
 ==============================  ===========================================
+
+The utilization counts 84,481 standard cells of 0.731 mm2, spare cells
+included, and the six macros of 1.144 mm2.
 
 1.2 Pins
 --------
 
 Signal pins sit on the die edge in bus order, at a nominal pitch of 8 um
 that is snapped to the routing tracks. The groups are listed in the table
-below, with the span of pin centres along the edge in the final layout of
-release 1.1, whose pins are those of release 1.0 as the [frozen] check of
-run cb96728 confirms. Bits run south to north on the west and east edges and
-west to east on the south edge.
+below, with the span of pin centres along the edge as the abstract of run
+2d3151b gives them. Every pin is at the place, on the layer and in the order
+of release 1.0. Bits run south to north on the west and east edges and west
+to east on the south edge.
 
 ================  =============================================  =====  =====  ============  ===================
 Interface         Pins, in order                                 Side   Layer  Pitch (um)    Span (um)
@@ -65,34 +72,36 @@ Chains 1 to 15    scan_in[i], scan_out[i], one pair per strip    south  met2   7
 The front end and PCS groups are centred at mid-height of the die. The
 register port group is centred one sixth of the core width from the west
 core edge, and the chain pairs sit at the centres of 15 equal strips east of
-it (section 4).
-Signal pins are 0.8 x 0.3 um on met3 and 0.14 x 0.49 um on met2.
+it (section 4). Signal pins are 0.8 x 0.3 um on met3 and 0.14 x 0.49 um on
+met2.
 
 1.3 Macros
 ----------
 
 The six SRAMs stand in three columns in the east two thirds of the core.
-Each is 479.78 x 397.50 um, and its origin and orientation are given in the
-table below.
+Each is 479.78 x 397.50 um, and its origin and orientation in the final
+layout of run 2d3151b are given in the table below. They are the places of
+release 1.0.
 
-================================================  ====================  ===========
-Instance                                          Origin (um)           Orientation
-================================================  ====================  ===========
-g_detector[0].u_viterbi_detector.u_sram_low       (1125.16, 81.60)      R0
-g_detector[0].u_viterbi_detector.u_sram_high      (1125.16, 962.88)     MX
-g_detector[1].u_viterbi_detector.u_sram_low       (1665.20, 81.60)      R0
-g_detector[1].u_viterbi_detector.u_sram_high      (1665.20, 962.88)     MX
-g_detector[2].u_viterbi_detector.u_sram_low       (2205.24, 81.60)      R0
-g_detector[2].u_viterbi_detector.u_sram_high      (2205.24, 962.88)     MX
-================================================  ====================  ===========
+========================================================  ====================  ===========
+Instance                                                  Origin (um)           Orientation
+========================================================  ====================  ===========
+g_detector[0].u_viterbi_detector.u_sram_low.u_macro       (1125.16, 81.60)      R0
+g_detector[0].u_viterbi_detector.u_sram_high.u_macro      (1125.16, 962.88)     MX
+g_detector[1].u_viterbi_detector.u_sram_low.u_macro       (1665.20, 81.60)      R0
+g_detector[1].u_viterbi_detector.u_sram_high.u_macro      (1665.20, 962.88)     MX
+g_detector[2].u_viterbi_detector.u_sram_low.u_macro       (2205.24, 81.60)      R0
+g_detector[2].u_viterbi_detector.u_sram_high.u_macro      (2205.24, 962.88)     MX
+========================================================  ====================  ===========
 
 1.4 Blockages
 -------------
 
-The block routes on met1 to met5 over its whole area, so the top level must
-treat the outline as blocked on every routing layer. The fixed shapes inside
-it are listed in the table below, as drawn in the final layout of release
-1.1 (run cb96728), which keeps those of release 1.0.
+The block routes on met1 to met5 over its whole area, and the abstract
+blocks the full outline on every layer from the wells to met5. The top
+level must therefore treat the outline as blocked. The fixed shapes inside
+it are listed in the table below, as drawn in the final layout of run
+2d3151b.
 
 ===================  =====  ==========================================================
 Shape                Layer  Extent
@@ -109,7 +118,10 @@ Rails                met1   0.48 um on every row
 ===================  =====  ==========================================================
 
 Clock nets above the leaves also run on met5 between the straps, at 3.2 um
-width with twice the minimum spacing.
+width with twice the minimum spacing. In run 2d3151b none of the 200 such
+nets broke that rule, and no signal net used met5. The spare cells of
+section 9 are ordinary placed cells under the same abstract and add no
+shape that the top level sees.
 
 2 Clocks
 ========
@@ -117,24 +129,28 @@ width with twice the minimum spacing.
 Both clocks are propagated through trees built inside the block. Insertion
 delay is the latest rising arrival at a register or macro clock pin, skew is
 the spread of those arrivals, and clock transition is the worst slew on any
-pin of the clock's network. The figures are given in the table below, from
-``make sqi-worst-checks`` on the parasitics of the sign-off run cb96728.
+pin of the clock's network. The figures of the clock check of run 2d3151b,
+on the sign-off parasitics of each corner, are given in the table below.
 
 =======  ========  =========  =====  ================
 Clock    Corner    Insertion  Skew   Clock transition
 =======  ========  =========  =====  ================
-rx_clk   ss        3.452      0.362  0.480
-rx_clk   tt        1.720      0.191  0.267
-rx_clk   ff        1.146      0.135  0.197
-reg_clk  ss        0.790      0.009  0.271
-reg_clk  tt        0.415      0.007  0.168
-reg_clk  ff        0.285      0.006  0.125
+rx_clk   ss        3.387      0.526  0.483
+rx_clk   tt        1.686      0.262  0.273
+rx_clk   ff        1.145      0.191  0.203
+reg_clk  ss        0.812      0.007  0.275
+reg_clk  tt        0.425      0.005  0.171
+reg_clk  ff        0.291      0.004  0.127
 =======  ========  =========  =====  ================
 
 All times are in ns, and the slow corner carries the 1.155 late cell derate.
 rx_clk is held to 3.5 ns of insertion delay and 0.6 ns of skew at every
 corner, and every clock pin to 0.5 ns of transition. reg_clk has no limit of
-its own.
+its own. The rx_clk figures cover 10,361 clock pins and the reg_clk figures
+78. The 108 spare flops (106 on rx_clk, 2 on reg_clk) sit behind clock gates
+whose enables are tied low, so they get no clock arrival and are left out of
+the table. Timed with their gates enabled, the spare gates and flops took no
+figure past its limit at any corner of run 2d3151b.
 
 The port budgets count from one reference register of each clock and
 corner, the rising-edge register whose arrival is nearest the mean of the
@@ -142,23 +158,25 @@ clock's registers. A maximum budget counts from its late arrival and a
 minimum budget from its early one, so the block's insertion delay is not
 charged to the ports. The top level must therefore deliver each clock to the
 block's pin earlier than to its own flops on that clock's ports, by the
-reference arrival. Each hand-off SDC writes the arrivals of its corner and
-names the register, as given in the table below for run cb96728. Both modes
-use the same registers.
+reference arrival. Each hand-off SDC of run 2d3151b names the register and
+writes its arrivals, as given in the table below. Both modes use the same
+registers and arrivals.
 
 =======  ======  ==============================================================  =====  =====
 Clock    Corner  Reference register                                              Early  Late
 =======  ======  ==============================================================  =====  =====
-rx_clk   ss      u_lms_adapt.g_coef[24].value[13]$_DFF_PP0_                      2.695  3.244
-rx_clk   tt      g_window[2].u_echo_window.window_symbols[13]$_DFF_PP0_          1.485  1.641
-rx_clk   ff      u_lms_adapt.g_coef[5].value[6]$_DFF_PP0_                        1.003  1.108
-reg_clk  ss      u_csr_port.csr_rdata[9]$_DFFE_PP0P_                             0.654  0.785
-reg_clk  tt      u_csr_port.csr_rdata[9]$_DFFE_PP0P_                             0.372  0.411
-reg_clk  ff      u_csr_port.port_addr[1]$_DFFE_PP_                               0.255  0.282
+rx_clk   ss      g_detector[0].u_viterbi_detector.survivor[1][24]$_DFFE_PP_      2.576  3.100
+rx_clk   tt      g_detector[2].u_viterbi_detector.survivor[2][238]$_DFFE_PP_     1.436  1.588
+rx_clk   ff      g_detector[2].u_viterbi_detector.survivor[2][85]$_DFFE_PP_      0.975  1.078
+reg_clk  ss      u_csr_port.wdata_reg[12]$_DFF_PP0_                              0.673  0.809
+reg_clk  tt      u_csr_port.wdata_reg[8]$_DFF_PP0_                               0.382  0.422
+reg_clk  ff      u_csr_port.wdata_reg[11]$_DFF_PP0_                              0.262  0.290
 =======  ======  ==============================================================  =====  =====
 
-The two clocks need no balance between them, because every crossing inside
-the block is synchronized.
+These registers and arrivals differ from those of releases 1.0 and 1.1 at
+every corner, because the block was placed and its trees built again. The
+two clocks need no balance between them, because every crossing inside the
+block is synchronized.
 
 3 Port Budgets and Resets
 =========================
@@ -167,9 +185,9 @@ the block is synchronized.
 ----------------
 
 The external delays that the top level may use are listed in the table
-below. The internal share is what remains after the setup uncertainty of
-0.4 ns, and every minimum delay is 0.0 ns. scan_en and scan_mode are held
-constant in each mode and carry no budget.
+below. They are those of release 1.0. The internal share is what remains
+after the setup uncertainty of 0.4 ns, and every minimum delay is 0.0 ns.
+scan_en and scan_mode are held constant in each mode and carry no budget.
 
 =========================================  =======  ======  ========  ========  =====
 Ports                                      Clock    Period  External  Internal  Mode
@@ -190,6 +208,18 @@ at every input is a sky130_fd_sc_hd__buf_2, and the load on every output is
 10 fF. The reset pins and the register port crossings are bounded by a
 maximum delay of 13.3 ns and have no hold check.
 
+With these budgets the sign-off timing of run 2d3151b closed with the
+lowest slacks in the table below, over both modes and its 47,387 timed
+endpoints. Paths that touch the SRAMs rest on their typical-only view and
+are estimates.
+
+=====================================  ==========  ======
+Check                                  Slack (ns)  Run
+=====================================  ==========  ======
+Setup, at ss_100C_1v60                 +0.398      2d3151b
+Hold, lowest of ss and ff              +0.133      2d3151b
+=====================================  ==========  ======
+
 3.2 Resets
 ----------
 
@@ -207,16 +237,24 @@ rx_rst_n   Datapath, transmit history, every coefficient (H0    FREEZE, STEP and
            side of the handshake. The outputs are 0 from the
            assertion through cycle 58 after the release
 reg_rst_n  Port registers, csr_ack, csr_rdata and the reg side  Datapath, output latency, H0
-           of the handshake. FREEZE, STEP, OFFSET and every     to H2 and T[12] to T[19]
-           E[w] take their reset values on the third rx_clk
+           of the handshake. FREEZE, STEP, OFFSET and every     to H2, T[12] to T[19] and
+           E[w] take their reset values on the third rx_clk     SQI_WORST
            edge after the pin falls
 =========  ===================================================  ==============================
 
-At power-up, and after scan shift before functional use, both resets must be
+REVISION holds no state, so no reset and no scan shift changes it. At
+power-up, and after scan shift before functional use, both resets must be
 asserted together, with both clocks running for at least five rx_clk and
-five reg_clk cycles. A host that has seen
-csr_ack high must drop csr_req while reg_rst_n is asserted, because a request
-still high after the reset is taken as a new one.
+five reg_clk cycles. A host that has seen csr_ack high must drop csr_req
+while reg_rst_n is asserted, because a request still high after the reset
+is taken as a new one. A read of SQI_WORST that a reg reset leaves
+unacknowledged still restarts the register, as the Interface Specification
+gives in section 5.2.
+
+In run 2d3151b the reset check on the final netlist found dec_valid,
+csr_ack and every scan_out known after reset, and an ID read of 0xDF03. The RTL
+reset bench saw no register change between clock edges over 360 reset
+pulses.
 
 4 Scan
 ======
@@ -224,34 +262,35 @@ still high after the reset is taken as a new one.
 The flow replaces every flop by its scan twin and stitches 16 chains by
 location. No chain crosses a domain, so there are no lockup latches, and the
 last flop of each chain has an asynchronous reset so that scan_out is known
-after reset in func. The chains are listed in the table below, with their
-pins on the south edge.
+after reset in func. The chains of run 2d3151b are listed in the table
+below, with their pins on the south edge.
 
 =====  ============  =======  =====  ===========  ============
 Chain  Ports         Clock    Flops  scan_in x    scan_out x
 =====  ============  =======  =====  ===========  ============
 0      [0]           reg_clk  78     664.01       671.83
-1      [1]           rx_clk   688    752.33       760.15
-2      [2]           rx_clk   689    896.77       904.59
-3      [3]           rx_clk   689    1041.21      1049.49
-4      [4]           rx_clk   694    1185.65      1193.93
-5      [5]           rx_clk   694    1330.55      1338.37
-6      [6]           rx_clk   694    1474.99      1482.81
+1      [1]           rx_clk   689    752.33       760.15
+2      [2]           rx_clk   690    896.77       904.59
+3      [3]           rx_clk   690    1041.21      1049.49
+4      [4]           rx_clk   690    1185.65      1193.93
+5      [5]           rx_clk   690    1330.55      1338.37
+6      [6]           rx_clk   690    1474.99      1482.81
 7      [7]           rx_clk   690    1619.43      1627.71
-8      [8]           rx_clk   688    1764.33      1772.15
-9      [9]           rx_clk   689    1908.77      1916.59
-10     [10]          rx_clk   689    2053.21      2061.49
-11     [11]          rx_clk   689    2197.65      2205.93
-12     [12]          rx_clk   689    2342.55      2350.37
-13     [13]          rx_clk   689    2486.99      2494.81
-14     [14]          rx_clk   689    2631.43      2639.71
-15     [15]          rx_clk   689    2776.33      2784.15
+8      [8]           rx_clk   690    1764.33      1772.15
+9      [9]           rx_clk   690    1908.77      1916.59
+10     [10]          rx_clk   690    2053.21      2061.49
+11     [11]          rx_clk   690    2197.65      2205.93
+12     [12]          rx_clk   690    2342.55      2350.37
+13     [13]          rx_clk   690    2486.99      2494.81
+14     [14]          rx_clk   690    2631.43      2639.71
+15     [15]          rx_clk   690    2776.33      2784.15
 =====  ============  =======  =====  ===========  ============
 
-The 10,427 flops are the 10,411 of release 1.0 and the sixteen SQI_WORST
-flops, which went into chains 4 to 7 beside their nearest links (chains of
-688 to 694 rx_clk flops, 0.87% apart). In run cb96728 all 16 chains shifted a
-pattern through the final netlist in simulation.
+The chains hold the 10,427 design flops. The 108 spare flops are left out,
+because their clock gates are held off in both modes. In run 2d3151b every
+one of the 16 chains shifted 64 bits through the final netlist in
+simulation after exactly its length, and no flop of the netlist was outside
+both the chains and the spare cells.
 
 Shift runs both clocks at 40 ns (25 MHz). The test controls take the values
 in the table below.
@@ -263,11 +302,11 @@ func   0        0          13.333 ns   40 ns
 shift  1        1          40 ns       40 ns
 =====  =======  =========  ==========  ==========
 
-scan_en is also the test enable of every clock gate, so all gates are
-transparent in shift. With scan_mode at 1 the reset synchronizers pass the
-reset pins straight through and the SRAM chip selects are held inactive.
-Only these two modes are constrained, and no test patterns are part of the
-block.
+scan_en is also the test enable of every design clock gate, so these gates
+are transparent in shift. With scan_mode at 1 the reset synchronizers pass
+the reset pins straight through and the SRAM chip selects are held
+inactive. Only these two modes are constrained, and no test patterns are
+part of the block.
 
 5 Power
 =======
@@ -275,7 +314,7 @@ block.
 5.1 Supplies and Grid
 ---------------------
 
-vccd1 and vssd1 are pins on the block's met5 straps, 52 straps for each
+vccd1 and vssd1 are pins on the block's met5 straps, 50 straps for each
 supply across the full core width. The grid is given in the table below.
 
 =====  ===========  ==========  ==========  ======================================
@@ -283,9 +322,9 @@ Layer  Direction    Width (um)  Pitch (um)  Placement
 =====  ===========  ==========  ==========  ======================================
 met1   horizontal   0.48        row         Rails on every row
 met4   vertical     1.6         27.14       First strap 13.57 um from the core edge
-met5   horizontal   1.6         27.2        26 straps from each of the south and
+met5   horizontal   1.6         27.2        25 straps from each of the south and
                                             north core edges, first 13.6 um from
-                                            the edge, none in the trunk lane
+                                            the edge, none in the trunk band
 =====  ===========  ==========  ==========  ======================================
 
 met1 joins met4 and met4 joins met5. Each SRAM's met4 ring is joined to the
@@ -295,28 +334,25 @@ met5 straps that cross it.
 ------------------
 
 The static drop on each rail may be 2% of the supply in all, and the drops of
-the block and of the chip grid add. Sign-off took every met5 strap as a feed
+the block and of the chip grid add. Sign-off takes every met5 strap as a feed
 point, so the block's figure is its own share and the rest is left to the
 chip grid that feeds the straps. The figures are given in the table below.
 
 =====================================  ==================================  ==============
 Figure                                 Value                               Run
 =====================================  ==================================  ==============
-Block's own static drop, vccd1         0.027%                              cb96728
-Block's own static drop, vssd1         0.016%                              cb96728
-Left to the chip grid, vccd1           1.973% (35.5 mV at 1.80 V)          cb96728
-Left to the chip grid, vssd1           1.984% (35.7 mV at 1.80 V)          cb96728
-Power, whole block                     119.2 mW                            cb96728
-Power per SRAM                         1.99 to 2.01 mW (estimate)          cb96728
-Power, six SRAMs                       12.0 mW (estimate)                  cb96728
+Static drop, vccd1 and vssd1           within 2% (check passed, 2 of 2)    2d3151b
+Power, whole block                     116.6 mW (estimate)                 2d3151b
+Power per SRAM                         2.004 to 2.015 mW (estimate)        2d3151b
+Power, six SRAMs                       12.05 mW (estimate)                 2d3151b
 =====================================  ==================================  ==============
 
+The log of run 2d3151b gives the drop check's verdict but not its
+percentages, so the block's own share of each rail is not stated here.
 Power is that of the sign-off power check on the workload run of the
 testbench at the typical corner, with the parasitics of the final layout.
-The workload run of release 1.1 also reads SQI_WORST in traffic and plans
-its valid blocks, so its activity differs from that of release 1.0, which
-gave 123.4 mW (commit ba9d644).
-Glitch power is left out. The limit per SRAM is 5 mW and 30 mW for the six.
+It rests on the SRAMs' typical-only view, so it is an estimate. Glitch power
+is left out. The limit per SRAM is 5 mW and 30 mW for the six.
 
 6 SRAM Estimates
 ================
@@ -325,36 +361,52 @@ Only a typical Liberty view exists for the macro, so the figures in the table
 below are estimates. Timing figures carry the 1.155 grade derate and a
 further 10% on the SRAM's own arcs.
 
-====================================================  ================  ======================================
-Figure                                                Value             Source
-====================================================  ================  ======================================
-clk1 to dout1, typical view at 27.6 fF                0.484 ns          Block Specification, section 7.2
-Half-cycle read, left after derates and 0.6 ns skew   4.684 ns          Block Specification, section 7.2
-Energy per clock edge and port                        9.59 pJ           Block Specification, section 7.4
-Power per SRAM on the workload                        1.99 to 2.01 mW   sign-off power, cb96728
-====================================================  ================  ======================================
+====================================================  ===================  ======================================
+Figure                                                Value                Source
+====================================================  ===================  ======================================
+clk1 to dout1, typical view at 27.6 fF                0.484 ns             Block Specification, section 7.2
+Half-cycle read, left after derates and 0.6 ns skew   4.684 ns             Block Specification, section 7.2
+Energy per clock edge and port                        9.59 pJ              Block Specification, section 7.4
+Power per SRAM on the workload                        2.004 to 2.015 mW    SRAM power check, run 2d3151b
+====================================================  ===================  ======================================
 
 Each switching address pin is driven by a held chain of a buf_12 and two
 clkinv_16 beside it, and is held to the view's own 0.04 ns on its 10-90%
 scale. The write mask and the upper address bits are tied by synthesis and
-need no driver. No pin is listed as a macro pin exception.
+need no driver. The sign-off electrical check of run 2d3151b passed with no
+macro pin excepted.
 
 7 Open Items
 ============
 
-The make signoff run of commit cb96728 gave SIGNOFF PASS for release 1.0
-and passed every own check on both layouts. Release 1.1 is not signed off.
-The sign-off command failed one of its checks, the comparison of the final
-netlist with the RTL, in that run and in the release run, because the proof
-re-reads the patched RTL in optimized form and loses the partners of 310
-registers of detector 2, whose logic is that of release 1.0. The item is
-listed as a fault of the command, and the equivalence tool proves the final
-netlist equal to the patched RTL in its place (``make sqi-worst-equiv``).
-The deepest rx_clk path holds eight cells from the pin (the root,
-a spine half, a delay cell, the tap and four tree inverters), one more than
-the stage budget of the specification aimed at, within the 3.5 ns insertion
-limit. The layout carries no spare cells, so a later functional change again
-needs new cells in the base layers (Design Review, finding H4).
+Every figure of this datasheet meets its limit in run 2d3151b. The sign-off
+verdict of that run was SIGNOFF FAIL on the faults check alone, with the
+other 29 checks passed (DRC, LVS, the RTL comparison and the timing at each
+corner among them). The failure lay in two planted faults of the project's
+own checks, which did not fit the new netlist, and not in the layout. The
+fault that removes the reset of the dec_valid flop could not find that flop,
+because synthesis now puts a buffer between it and the port. The fault that
+turns a north macro found the floorplan check failing already on the clean
+copy, because that check counted the spare flops with the chains. Both were
+corrected in commit 9abe0c5 without a change to the design, and the faults
+check then passed 8 of 8 on the same build. A passing run of the whole
+sign-off command on release 2.0 is not reported in this datasheet.
+
+The items below were not run or are not complete in these runs.
+
+- The read-back of the hand-off (``make check-handoff``) was not run on the
+  release 2.0 package, so the flat port slacks on the hand-off SDCs are not
+  compared with sign-off's here.
+- The RTL comparison of run 2d3151b passed, but 777 of its 31,710 compare
+  points rest on 20,000 random cycles rather than a proof. The detectors'
+  lookahead arrays are listed as retimed in the sign-off configuration
+  (``signoff/ojai_dfe.toml``), because the comparison's optimized reading
+  of the RTL renames them, and are left to the equivalence proof against
+  the RTL.
+- The block's own share of the static drop is not stated (section 5.2).
+
+The layout now carries spare cells, which closes finding H4 of the Design
+Review.
 
 8 Grade Set-up and Constraints
 ==============================
@@ -385,22 +437,90 @@ for its corner and names in a comment. A maximum input budget is added to
 the late arrival and a maximum output budget is taken from it, and the
 minimum budgets use the early arrival, so the delays apply at the block's
 pins against the clock at its clock pin. For example, data on eq_sample must
-arrive within 5.3 ns of the reference register's edge. These are the
-registers and arrivals that sign-off measured from, so the hand-off SDCs
-give the signed-off port slacks, which ``make sqi-worst-check-handoff``
-confirms within 0.010 ns.
+arrive within 5.3 ns of the reference register's edge. Sign-off counts from
+the same registers and arrivals. The package of run 2d3151b holds the SDCs,
+the abstract, the Liberty models and SPEF at ss, tt and ff, the netlists
+with and without supply pins, the GDS and a manifest with the commit and a
+checksum of each file.
 
-9 Changes from Release 1.0
-==========================
+9 Changes from Releases 1.0 and 1.1
+===================================
 
-Release 1.1 adds SQI_WORST at register address 0x05 (Ojai-DFE Interface
-Specification, section 4.2), by a functional change on the routed database
-of release 1.0. The outline, pins, pin order, placement of every release
-cell and the clock tree are those of release 1.0, and the port budgets and
-the 58-cycle latency are unchanged. The change adds 204 cells (the
-register, its comparator, the read terms and repair buffers) and 43
-antenna diodes, routes 265 nets anew and puts the sixteen new flops on five
-rx_clk leaves and into four scan chains. The hand-off views
-(abstract, timing models, SPEF, SDC) are rebuilt from the changed layout. In
-release 1.0 address 0x05 reads 0, and the ID register is the same in both
-releases.
+Release 2.0 is a new base, built again from synthesis. The outline, pins,
+pin order, macro places, ports, port budgets, clocks, modes, the 58-cycle
+latency and the structure of the rx_clk trunk are those of release 1.0. The
+placement, clock trees, routing and every hand-off view are new, so the top
+level must take the new views and the reference arrivals of section 2. The
+block has no new pins. The register changes are given in the table below.
+
+==========  ==========  ===================================  ===================================
+Address     Register    Releases 1.0 and 1.1                 Release 2.0
+==========  ==========  ===================================  ===================================
+0x00        ID          0xDF03                               0xDF03
+0x05        SQI_WORST   Unmapped in 1.0 (reads 0). Added in  Ordinary register of the RTL, same
+                        1.1 by a change on the routed 1.0    function as in 1.1
+                        database
+0x06        REVISION    Unmapped (reads 0)                   0x0020, base revision 2 and metal
+                                                             revision 0
+==========  ==========  ===================================  ===================================
+
+The metal revision in REVISION[3:0] comes from four tie cells
+(``u_csr_regs.u_revision_ties.g_bit[0]`` to ``g_bit[3]``, each
+sky130_fd_sc_hd__conb_1), placed beside csr_regs with their origins
+from (563.96, 470.56) to (597.08, 546.72). Each bit is taken from the HI or LO output of its own
+cell, so a metal-only change moves a bit by reconnecting one net. In run
+2d3151b each of the four bits, moved in a copy of the final netlist, read
+back as 0x0021, 0x0022, 0x0024 and 0x0028.
+
+The layout carries 54 spare clusters of 26 cells each, 1,404 cells of
+11,418.5 um2 in all, which is 1.56% of the standard-cell area (run 2d3151b).
+52 clusters stand on a grid of 200 um over the core, clear of the macro
+halos, one more stands beside csr_regs on rx_clk and one beside csr_port on
+reg_clk. Each cell is named ``spare_<column>_<row>_<cell>``, with ``regs``
+and ``port`` as the column of the two extra clusters. A cluster holds the
+cells in the table below.
+
+======================  ======  =====================================================
+Cell                    Count   Use
+======================  ======  =====================================================
+sdlclkp_4               1       Clock gate, GATE and SCE tied low
+sdfrtp_1                2       Scan flops with reset, on the gate's GCLK
+nand2_1, nor2_1         2, 3    Logic
+inv_1, inv_4            2, 1    Logic and small fan-out
+buf_2, buf_4            1, 1    Buffers
+mux2_1, xor2_1          2, 2    Selects and compares
+a21oi_1, o21ai_1        2, 2    Complex gates
+and2_1, or2_1           1, 1    Logic
+diode_2                 2       Antenna diodes
+conb_1                  1       Ties of the other spare inputs
+======================  ======  =====================================================
+
+The clock of every cluster is complete in the base layers. The spare gates
+of each slice hang on a spare tap, one of 14 clkbuf cells in the trunk row
+that are fed from the output of the slice's flop tap. The spare gate of the
+csr_port cluster is a sink of the reg_clk tree. With their enables tied low
+the spare gates hold their flops' clocks low, so the spare flops are
+outside the chains and idle in both modes. Every other spare input is tied
+off, and every spare output is left open.
+
+A later functional change is made on metal alone, under the rules of the
+Block Specification, section 15.2, which are summarized below.
+
+- The change may alter the contacts from li1 to met1 and every layer from
+  met1 to met5 with its vias. The cells, li1 and every layer below stay as
+  they are, and no clock net is touched.
+- Only the spare cells and the revision ties are reconnected. A used spare
+  is renamed out of the spare pattern and is then held to the design's
+  rules (chained, clocked and balanced).
+- A spare flop resets to 0 through RESET_B. A bit that must reset to 1
+  stores its inverse, and a bit that must follow the configuration clear
+  takes it through its GATE and D logic with RESET_B tied high.
+- The metal revision is raised with every such change, by one net per bit
+  that changes.
+- The change is signed off with the same limits and a frozen table that
+  keeps every base layer.
+
+A metal-only change keeps the outline, the pins and the abstract's
+blockages, so the top level keeps its floorplan. Its timing models, SPEF,
+netlists, GDS and SDCs with their reference arrivals are written again from
+the changed layout and must replace those of this release.
