@@ -558,10 +558,10 @@ kept for the next base release.
    * - H4
      - The layout carries no spare cells, so every functional change needs
        new cells in the base layers.
-     - Open, medium
-     - None in release 1.1, whose change is all-layer by plan. The next
-       base release places spare cells.
-     - Not yet
+     - Closed in release 2.0, medium
+     - None in release 1.1, whose change is all-layer by plan. Release 2.0
+       places 54 spare clusters (specification section 15).
+     - ``make checks`` and the run record of release 2.0
 
 9 Review of the Release 1.1 Change
 ==================================
@@ -685,8 +685,12 @@ findings are given in the table below and are answered in release 2.0.
        patched RTL in optimized form. The record did not give the conflict
        limits of the two proofs or the merge of the detector's registers.
      - Fault of the record, low
-     - None for release 1.1. Release 2.0 carries SQI_WORST in its RTL, is
-       synthesized anew and must pass the comparison as release 1.0 did.
+     - None for release 1.1. Release 2.0 carries SQI_WORST in its RTL and
+       is synthesized anew. Its first comparison failed the same way in
+       another detector, because the comparison's optimized reading of the
+       RTL names a detector's run-time indexed lookahead arrays by memory
+       word. Those arrays stand under [[retimed]] with that reason, and the
+       comparison passes (run record of release 2.0, section 2.3).
      - Sign-off rtl check of release 2.0
    * - M2
      - Two control mutants (read_enable_high of a detector's high macro
@@ -818,10 +822,10 @@ corrected for each of them before the RTL was written.
    * - P5
      - The sign-off configuration lists nothing for the spare cells, whose
        outputs are constant and whose flops have no RTL partner.
-     - Open until the first run, medium
-     - The sign-off run of the first layout with spares shows whether any
-       check needs an entry.
-     - Sign-off run of release 2.0
+     - Holds, checked
+     - The sign-off runs of the release 2.0 layout passed every check with
+       no entry for the spare cells.
+     - Release run of release 2.0
    * - P6
      - A later metal-only change had no rules of its own and would fail
        the base checks once it uses a spare.

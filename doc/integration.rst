@@ -208,17 +208,20 @@ at every input is a sky130_fd_sc_hd__buf_2, and the load on every output is
 10 fF. The reset pins and the register port crossings are bounded by a
 maximum delay of 13.3 ns and have no hold check.
 
-With these budgets the sign-off timing of run 2d3151b closed with the
-lowest slacks in the table below, over both modes and its 47,387 timed
-endpoints. Paths that touch the SRAMs rest on their typical-only view and
-are estimates.
+With these budgets the sign-off timing of the release run c478465 closed
+with the lowest slacks in the table below, over its 47,387 timed endpoints.
+The flat runs on the hand-off SDCs gave the same slacks within 0.001 ns.
+Paths that touch the SRAMs rest on their typical-only view and are
+estimates.
 
-=====================================  ==========  ======
-Check                                  Slack (ns)  Run
-=====================================  ==========  ======
-Setup, at ss_100C_1v60                 +0.398      2d3151b
-Hold, lowest of ss and ff              +0.133      2d3151b
-=====================================  ==========  ======
+========================  ==========  ==========  ==========  ========
+Mode and check            ss (ns)     tt (ns)     ff (ns)     Run
+========================  ==========  ==========  ==========  ========
+func, setup               +0.398      +4.893      +5.367      c478465
+func, hold                +0.419      +0.240      +0.133      c478465
+shift, setup              +6.819      +10.092     +11.179     c478465
+shift, hold               +0.419      +0.240      +0.133      c478465
+========================  ==========  ==========  ==========  ========
 
 3.2 Resets
 ----------
@@ -341,14 +344,13 @@ chip grid that feeds the straps. The figures are given in the table below.
 =====================================  ==================================  ==============
 Figure                                 Value                               Run
 =====================================  ==================================  ==============
-Static drop, vccd1 and vssd1           within 2% (check passed, 2 of 2)    2d3151b
+Block's own static drop, vccd1         0.024% (0.438 mV)                   c478465
+Block's own static drop, vssd1         0.018% (0.331 mV)                   c478465
 Power, whole block                     116.6 mW (estimate)                 2d3151b
 Power per SRAM                         2.004 to 2.015 mW (estimate)        2d3151b
 Power, six SRAMs                       12.05 mW (estimate)                 2d3151b
 =====================================  ==================================  ==============
 
-The log of run 2d3151b gives the drop check's verdict but not its
-percentages, so the block's own share of each rail is not stated here.
 Power is that of the sign-off power check on the workload run of the
 testbench at the typical corner, with the parasitics of the final layout.
 It rests on the SRAMs' typical-only view, so it is an estimate. Glitch power
@@ -389,21 +391,20 @@ because synthesis now puts a buffer between it and the port. The fault that
 turns a north macro found the floorplan check failing already on the clean
 copy, because that check counted the spare flops with the chains. Both were
 corrected in commit 9abe0c5 without a change to the design, and the faults
-check then passed 8 of 8 on the same build. A passing run of the whole
-sign-off command on release 2.0 is not reported in this datasheet.
+check then passed 8 of 8 on the same build. The release run of the sign-off
+command on the same build at commit c478465 gave SIGNOFF PASS with 31
+checks passed, faults 13 of 13 among them, so release 2.0 is signed off.
 
-The items below were not run or are not complete in these runs.
+The hand-off read-back (``make check-handoff``) passed 99 of 99 items on the
+release 2.0 package, with no listed miss. Two items are not complete proofs:
 
-- The read-back of the hand-off (``make check-handoff``) was not run on the
-  release 2.0 package, so the flat port slacks on the hand-off SDCs are not
-  compared with sign-off's here.
-- The RTL comparison of run 2d3151b passed, but 777 of its 31,710 compare
-  points rest on 20,000 random cycles rather than a proof. The detectors'
-  lookahead arrays are listed as retimed in the sign-off configuration
+- The RTL comparison passed, but 777 of its 31,710 compare points rest on
+  20,000 random cycles rather than a proof. The detectors' lookahead arrays
+  are listed as retimed in the sign-off configuration
   (``signoff/ojai_dfe.toml``), because the comparison's optimized reading
   of the RTL renames them, and are left to the equivalence proof against
   the RTL.
-- The block's own share of the static drop is not stated (section 5.2).
+- No trial metal-only change has used the spare cells yet (section 9).
 
 The layout now carries spare cells, which closes finding H4 of the Design
 Review.

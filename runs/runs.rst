@@ -220,3 +220,48 @@ and macros.
      - 0
      - 893,255
      - release_1_1.rst
+   * - Release 2.0, trial 2: spare tap per slice on the spine, partial
+       sign-off
+     - 85f52cc
+     - GDS; structure, equivalence, electrical, slack, clocks and constraints
+       passed, RTL comparison failed (section 2.3 of the record)
+     - +0.511
+     - 0
+     - +0.128 (ff)
+     - 0
+     - 0
+     - n/a
+     - release_2_0.rst
+   * - Release 2.0, trial 4: spare taps on the flop taps
+     - a713de3
+     - route; clocks at ss on the route's extraction (transition 0.483 ns,
+       insertion 3.387 ns)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - release_2_0.rst
+   * - make signoff from a clean clone (release 2.0)
+     - 2d3151b
+     - GDS, whole sign-off, own checks; SIGNOFF FAIL on the faults check
+       alone, every own check passed
+     - +0.398
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 873,548
+     - release_2_0.rst
+   * - Release run of release 2.0, and its hand-off
+     - c478465
+     - whole sign-off with the release bars, SIGNOFF PASS (31 checks, faults
+       13 of 13, record 20 of 20); hand-off read back in full
+     - +0.398
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 873,548
+     - release_2_0.rst
