@@ -148,7 +148,8 @@ Address     Name        Access  Reset      Reset by  Fields
 0x00        ID          RO      constant   none      [15:8] 0xDF, [7:0] ECHO_WINDOWS
 0x01        FREEZE      RW      0x0007     reg       [0] echo, [1] dfe, [2] target, 1 = frozen
 0x02        STEP        RW      0x0444     reg       [3:0] mu_e, [7:4] mu_d, [11:8] mu_t
-0x03        STATUS      RO      0x0000     rx        [0] a valid block has been released since rx reset
+0x03        STATUS      RO      0x0000     rx        [0] a valid block has been released since rx reset,
+                                                     [1] SQI_ALARM (from release 2.1)
 0x04        SQI_LAST    RO      0x0000     rx        sqi_mse of the last valid block on the ports
 0x05        SQI_WORST   RO      0x0000     rx        Largest sqi_mse since the last read (from release 1.1)
 0x06        REVISION    RO      constant   none      [7:4] base revision, [3:0] metal revision (from release 2.0)
@@ -174,6 +175,22 @@ cycle c, STATUS[0] is 1 and SQI_LAST equals that cycle's sqi_mse from cycle
 c+1 on. A read that lands in cycle c therefore reflects the valid blocks on
 the ports before cycle c.
 
+STATUS[1] is SQI_ALARM (from release 2.1). It is 1 when at least one valid
+block with sqi_mse of 4,096 or more (any of bits 15:12 set) has reached the
+ports since the last read of STATUS landed or since the rx reset. At the
+default H0 a correctly sliced symbol has an error of at most 64, so 4,096 is
+an RMS slicer error of 40.5, about 63% of the half-distance between
+decision levels. Cycles are counted at the output ports as for STATUS[0]. A
+read of STATUS that lands in cycle c returns the alarm of the blocks before
+c, and from c+1 the alarm is 1 only if the block of cycle c qualifies. If no
+read of STATUS lands in c and the block of cycle c qualifies, the alarm is 1
+from c+1. Otherwise it keeps its value. Every qualifying block is therefore
+reported by exactly one read, the block of the read's own cycle included.
+The read data of STATUS is taken in the landing cycle and held until
+csr_rdata is loaded, so a block that arrives while the acknowledge crosses
+to reg_clk is reported by the next read. A write to 0x03 changes nothing.
+STATUS[1] reads 0 on releases 1.0 to 2.0.
+
 SQI_WORST (from release 1.1) gives the largest sqi_mse of the valid blocks
 since the host last read it, so that a burst of bad blocks between two reads
 is seen. Cycles are counted at the output ports as for SQI_LAST. If a read of
@@ -187,7 +204,8 @@ write to 0x05 changes nothing. A window without a valid block reads 0, the
 same value as a window of error-free blocks.
 
 REVISION (from release 2.0) gives the major release number in bits 7:4 and
-the metal revision in bits 3:0, and reads 0x0020 on release 2.0. The metal
+the metal revision in bits 3:0. It reads 0x0020 on release 2.0 and 0x0021
+on release 2.1, which is the way to tell the two apart. The metal
 revision counts the metal-only changes made on one set of base layers and
 starts at 0 with each major release. A metal-only change moves one net for
 every bit that changes. A write to 0x06 changes nothing, and bits 15:8
@@ -220,15 +238,15 @@ asynchronous change. Both resets must be asserted together at power-up, with
 both clocks running for at least five rx_clk and five reg_clk cycles. The
 same holds after scan shift and before functional use, because STATUS,
 SQI_LAST and SQI_WORST keep the shifted state until an rx reset, and
-SQI_WORST keeps it through any traffic until it is read. REVISION holds no
+SQI_WORST and SQI_ALARM keep it through any traffic until they are read. REVISION holds no
 state, so neither a reset nor scan shift changes it.
 
 5.1 rx Reset Alone
 ------------------
 
 rx_rst_n clears the datapath, the transmit history, every coefficient (H0 to
-0x2000, the others to 0), STATUS, SQI_LAST, SQI_WORST and the
-rx side of the handshake.
+0x2000, the others to 0), STATUS with SQI_ALARM, SQI_LAST, SQI_WORST and
+the rx side of the handshake.
 The outputs are 0 from the assertion through cycle 58 after the release,
 and blocks in flight are lost. FREEZE, STEP and OFFSET keep their values.
 
@@ -256,15 +274,16 @@ keep their values.
 The rx side takes no request while the reg reset is seen there. An access
 that lands in the first three rx_clk cycles after reg_rst_n falls is not
 acknowledged, and the reset values override its write to FREEZE, STEP or
-OFFSET. A read of SQI_WORST that lands in these cycles still
-restarts the register as in section 4.2, although it is not acknowledged.
+OFFSET. A read of SQI_WORST or STATUS that lands in these cycles still
+restarts SQI_WORST or SQI_ALARM as in section 4.2, although it is not
+acknowledged.
 So does a read that landed before reg_rst_n fell but whose csr_ack the host
 had not yet seen, about 13 rx_clk cycles before the fall at the nominal
 clocks. In both cases the value that the read would have returned is lost,
 and the same request performed again after the reset (section 5.3) returns
 only the blocks since the first landing. The reg reset does not clear
-SQI_WORST, which keeps taking the valid blocks on the ports through the
-reset.
+SQI_WORST or SQI_ALARM, which keep taking the valid blocks on the ports
+through the reset.
 
 5.3 Requests and Resets
 -----------------------
@@ -289,6 +308,13 @@ A read of SQI_WORST is held through a reg      If it landed before csr_ack was s
 reset                                          rx_clk cycles after reg_rst_n fell, the register restarted
                                                there and the value it held is lost. The read performed after
                                                the reset returns the largest sqi_mse since that landing
+A read of STATUS is held through a reg reset   If it landed before csr_ack was seen or in the first three
+                                               rx_clk cycles after reg_rst_n fell, SQI_ALARM restarted there
+                                               and the alarm it held is lost. The read performed after the
+                                               reset returns the alarm of the blocks since that landing
+A read of STATUS is held through an rx reset   The rx reset clears SQI_ALARM and STATUS[0], and the read
+                                               performed after the reset returns them as cleared and set
+                                               again by the blocks since the reset
 A read of SQI_WORST is held through an rx      The rx reset clears the register, and every block from before
 reset                                          the reset is lost, also those that a first landing had read.
                                                At the nominal clocks the read performed after the reset
@@ -353,6 +379,19 @@ Host read of REVISION in any cycle, in traffic   Returns the constant of the rel
 or in the first access after a reset             register. SQI_WORST takes the block of that cycle as in
                                                  any cycle without a read of 0x05
 Host write to 0x06                               The write is acknowledged and changes nothing
+Host read of STATUS in the cycle c of a valid    Returns the alarm of the blocks before c. SQI_ALARM is 1
+block with sqi_mse of 4,096 or more              from c+1, and the next read of STATUS reports the block
+Qualifying block in a cycle after a read of      The read returns the value taken in its landing cycle.
+STATUS lands and before csr_rdata is loaded      SQI_ALARM is 1 from the cycle after the block, and the
+                                                 next read reports it
+Host write to 0x03 in the cycle c of a           The write is acknowledged and changes nothing. The block
+qualifying block                                 sets SQI_ALARM as in any cycle without a read of 0x03
+Host read of STATUS in the first access after    After an rx reset, returns the alarm of the valid blocks
+a reset                                          since the reset, 0 if none has reached the ports. After
+                                                 a reg reset alone, returns the alarm of the blocks since
+                                                 the last landed read of STATUS
+Host read of SQI_WORST and of STATUS in          Each read restarts only its own register
+successive accesses
 ===============================================  ==========================================================
 
 Host writes reach the coefficients only through the register port, so two

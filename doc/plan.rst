@@ -1806,3 +1806,95 @@ The scan check fails any flop of the layout netlist that is neither in a
 chain nor a spare flop, and utilization fails a spare stage without spare
 cells or with a spare cell named out of the pattern above.
 
+
+16 Release 2.1
+==============
+
+Release 2.1 adds STATUS[1], SQI_ALARM (Ojai-DFE Interface Specification,
+section 4.2), as a metal-only change on the routed release 2.0 layout, and
+raises the metal revision to 1. No cell is added, removed, moved or resized,
+and every layer below the contacts from li1 to met1 stays as release 2.0 has
+it. The RTL, model and testbench changes are patches in ``eco/sqi_alarm/``
+that the build applies to a copy, so rtl/, the flow and the release 2.0
+sign-off configuration stay as they are and ``make signoff`` builds and
+signs off release 2.0 before it applies the change.
+
+16.1 Logic
+----------
+
+The alarm is one register of csr_regs, reset by the rx reset and loaded when
+a qualifying block arrives or a read of STATUS lands::
+
+    alarm_set    = dec_valid & (sqi_mse[15] | sqi_mse[14] | sqi_mse[13] | sqi_mse[12])
+    status_taken = access & ~access_write & (access_addr == 0x03)
+    sqi_alarm   <= alarm_set          when alarm_set | status_taken
+
+The RTL patch writes the bit into the read multiplexer beside STATUS[0], so
+the read value is taken in the landing cycle and held in rx_rdata while the
+acknowledge crosses. In the layout, rx_rdata[1] already takes the read value
+through its hold multiplexer, and that value is 0 at 0x03 in release 2.0. A
+mux2 ahead of the flop, selected by the landed access to 0x03, therefore
+gives the same function, and the term changes nothing outside the landing
+cycle. The RTL patch sets METAL_REVISION to 1.
+
+16.2 Spare Map
+--------------
+
+The change uses the cluster beside csr_regs (spare_regs_0). Its clock gate is
+already a sink of the rx_clk tree through the spare tap of its slice (section
+15.3), so the alarm flop is clocked without any change to a clock net. The
+nets that the terms join are found in the release 2.0 layout by function and
+by place: the address decode by simulating the cone of the access registers,
+the block inputs through the buffers and inverters that carry them, and of
+the nets that carry a signal the nearest one whose wire lies below met4. The
+spare cells, their new names and their connections are given in the table
+below.
+
+=========  ====================================  ================================================================================
+Spare      Name after the change                 Inputs and output
+=========  ====================================  ================================================================================
+nor2_0     u_csr_regs.sqi_alarm_eco_mse_high_n   sqi_mse[15] and [14], out eco_alarm_mse_high_n
+nor2_1     u_csr_regs.sqi_alarm_eco_mse_low_n    sqi_mse[13] and [12], out eco_alarm_mse_low_n
+a21oi_0    u_csr_regs.sqi_alarm_eco_set          both of the above and dec_valid inverted, out alarm_set
+nand2_0    u_csr_regs.sqi_alarm_eco_address_n    access_addr[3:0] == 3 and access_addr[7:4] == 0, both existing decode nets
+nor2_2     u_csr_regs.sqi_alarm_eco_select       the inverted match and access inverted, out the landed access to 0x03
+inv_0      u_csr_regs.sqi_alarm_eco_write_n      access_write
+and2_0     u_csr_regs.sqi_alarm_eco_taken        select and access_write inverted, out status_taken
+or2_0      u_csr_regs.sqi_alarm_eco_enable       alarm_set and status_taken, out the gate enable
+gate       u_csr_regs.sqi_alarm_eco_gate         GATE from the enable, SCE from scan_en
+flop_0     u_csr_regs.sqi_alarm$_DFFE_PP0P_      D alarm_set, RESET_B the rx reset of csr_regs, SCE scan_en, SCD and Q in chain 3
+mux2_0     u_csr_regs.sqi_alarm_eco_rdata        release read data of bit 1, the alarm, select, out the D pin of rx_rdata[1]
+flop_1     spare_regs_0_flop_1 (stays a spare)   RESET_B moved from the cluster's HI tie to its LO tie
+=========  ====================================  ================================================================================
+
+The second flop of the used gate stays a spare. Its gate now opens, so it is
+held at 0 by its reset, and the own clock and scan checks list it as a spare
+flop behind a used gate. The alarm flop joins chain 3 between two flops of
+u_lms_adapt that pass within 11 um of it, which makes that chain 691 flops
+long. Bit 0 of the metal revision moves from the LO to the HI output of its
+tie cell. The other spares of the cluster and the 53 other clusters stay
+unused.
+
+16.3 Layers and Route
+---------------------
+
+The change may alter the contacts from li1 to met1 and the wires and vias of
+met1 to met3. met4, met5, via3 and via4 stay as release 2.0 has them, so the
+clock trunks and the power grid are untouched. Every net whose pins change
+is routed again whole on met1 to met3, with every other net held as special
+wiring that the router leaves alone, and a net that has wire on met4 cannot
+take part. The nets are therefore chosen below met4, and the change stops
+if a touched net has wire on met4 or above. The route is checked again with
+every wire ordinary, and a violation is routed again on the touched side.
+The mask layers that differ from release 2.0 are found by an XOR of the two
+GDS files, layer by layer.
+
+16.4 Sign-off
+-------------
+
+Release 2.1 has its own sign-off configuration with the same limits. Its
+[frozen] table starts from the routed release 2.0 layout, keeps the base
+layers, placement, clock tree, ports, pins, pin order, outline and the held
+layers, and excepts the renamed spares. Its goals are zero cells added,
+removed, moved and resized. The own checks treat a used spare as a design
+cell, and the revision check reads 0x0021 from the release 2.1 netlist.
