@@ -865,3 +865,149 @@ corrected for each of them before the RTL was written.
      - Holds
      - None
      - Bench runs, ``make checks``
+
+12 Review of the Release 2.1 Change
+===================================
+
+Release 2.0 was reviewed as built, which gave Q1 to Q3, and the plan of
+release 2.1 was reviewed before the change, which gave R1 and R2. The
+changed specification (interface sections 4 to 6 and sections 15 and 16 of
+this specification) was then reviewed before the RTL, model and testbench
+patches by one reviewer who had no part in the change, given the
+requirements and the plan. The reviewer worked STATUS reads landing with and
+without a qualifying block, a qualifying block in each cycle between a
+landing and the load of csr_rdata, writes to 0x03, each reset alone in
+traffic with the first access after it, a reg reset that voids a read, scan
+shift and capture with the alarm flop in chain 3 and the return to func,
+the second flop of the used gate and the metal change of revision bit 0, and
+checked the spare map against the release 2.0 layout. S1 to S4 came from
+that review, and the specification was corrected for each before the
+patches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Case
+     - Verdict
+     - Fix or reason for none
+     - Covered by
+   * - Q1
+     - rx_clk skew at ss rose from 0.363 ns (release 1.0) to 0.526 ns
+       without a stated cause.
+     - Fault, medium
+     - The cause is given in the release 2.1 run record. The tap balance
+       of release 2.0 left gate taps 4, 9 and 12 and flop taps 3, 6 and 14
+       0.11 to 0.22 ns short of its aim with no delay cell, because each
+       was short by less than the smallest delay step (0.17 ns), and the
+       trees under gate taps 9 and 12 came out 0.29 ns faster. A metal-only
+       change cannot alter the clock, so the repair waits for the next
+       base.
+     - Run record of release 2.1, clock paths of both releases
+   * - Q2
+     - Mutant 93 and the SRAM select mutants of seeds 3 and 4 survived
+       with written reasons where a test exists.
+     - Fault, medium
+     - Testbench assertions on the SRAM read enables outside each
+       detector's read window and on the macro selects with scan_mode
+       held.
+     - Mutant draws of seeds 1, 3 and 4 (run record of the mutants)
+   * - Q3
+     - The trigger of the RTL comparison's optimized re-reading was not
+       stated.
+     - Open, low
+     - The signed-off release 2.0 comparison did not re-read the RTL. The
+       re-reading happened only in earlier runs on the working build, and
+       their reports keep only the results after it, so the trigger is
+       not shown. The run record says so.
+     - Run record of release 2.1
+   * - R1
+     - A term of the alarm ORed into the data net of rx_rdata[1] stays live
+       after the landing, so a block that arrives while the acknowledge
+       crosses changes the read data.
+     - Fault, high
+     - The bit enters the read value in the landing cycle only (section
+       16.1), and the RTL patch writes it in the read multiplexer.
+     - Bench case with a qualifying block in each cycle from the landing
+       to the load of csr_rdata, on the RTL and the release 2.1 netlist
+   * - R2
+     - The second flop of the used gate fails the release 2.0 clock and
+       scan rules whatever the gate is named.
+     - Fault, medium
+     - The flop stays a spare, with RESET_B on the cluster's LO tie, and
+       the checks list it as a spare flop behind a used gate (section
+       16.2).
+     - ``make sqi-alarm-checks``, clock report and scan check
+   * - S1
+     - The only nets below met4 that carry sqi_mse[12] start at its flop
+       about 560 um east of the cluster, which then drives the whole run
+       at over 1 ns of transition.
+     - Fault, medium
+     - The bit comes through the buf_4 of cluster spare_4_1 (section
+       16.2). The first route without it failed the electrical check at
+       2.1 ns.
+     - Sign-off electrical check of release 2.1, bench case with each of
+       bits 12 to 15 alone
+   * - S2
+     - "Every qualifying block is reported by exactly one read" is broken
+       by a voided read and by an rx reset.
+     - Fault, low
+     - Interface section 4.2 states the rule for traffic without resets.
+     - Reg reset case with a voided STATUS read
+   * - S3
+     - The second flop of the used gate had no pass rule, and the release
+       2.0 fault plants of the spare rules edit cells that release 2.1
+       renames.
+     - Fault, low
+     - The rule is stated in section 16.2. The plants of release 2.1 use
+       cluster spare_2_1, and one more plant puts RESET_B of the flop back
+       on HI.
+     - Faults of the release 2.1 sign-off configuration
+   * - S4
+     - The revision check expected 0x0020 with one bit moved, which does
+       not fit the release 2.1 netlist.
+     - Fault, low
+     - The base value is a setting of the check, 0x0021 for release 2.1,
+       with bits 1 to 3 moved (section 16.4).
+     - ``make check-revision`` on the release 2.1 final netlist
+
+The cases below held. Each is covered as given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case and outcome
+     - Covered by
+   * - A STATUS read at c without a qualifying block returns the alarm held
+       during c, which is 0 from c+1. With a qualifying block at c it
+       returns the old alarm, and the next read reports the block. 4,095
+       does not qualify and 4,096 does.
+     - Bench cases on the RTL and the release 2.1 netlist, against the
+       model
+   * - The mux form of section 16.1 gives the same data as the OR form,
+       since release 2.0 reads bit 1 at 0x03 as 0.
+     - Sign-off equivalence and RTL comparison of release 2.1
+   * - A write to 0x03 leaves the alarm to the block of its cycle.
+     - Bench case, with and without a block in the same cycle
+   * - The address decode is a full 8-bit compare of two existing decode
+       nets.
+     - Bench reads of 0x13, 0x43, 0x83 and 0x07 with the alarm set
+   * - An rx reset clears the alarm with STATUS[0], and the first access
+       after it reads 0. A reg reset alone keeps the alarm.
+     - rx_reset and reg_reset bench runs
+   * - The gate's SCE on scan_en makes the alarm flop shift in chain 3,
+       which grows to 691 flops, and both resets after shift clear it.
+     - Scan check and shift simulation of every chain on the release 2.1
+       netlist
+   * - No clock net changes, and the alarm flop arrives inside the range
+       of the design's sinks.
+     - ``make sqi-alarm-checks`` clock report at three corners
+   * - Revision bit 0 needs one pin moved to the HI net of its tie, and
+       0x06 then reads 0x0021.
+     - Registers run on the release 2.1 netlist, ``make check-revision``
+   * - met4, met5, via3 and via4 are held, and antenna holds on the new
+       nets.
+     - [frozen] check with the held layers, GDS XOR by layer, sign-off
+       antenna check

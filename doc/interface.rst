@@ -184,8 +184,10 @@ decision levels. Cycles are counted at the output ports as for STATUS[0]. A
 read of STATUS that lands in cycle c returns the alarm of the blocks before
 c, and from c+1 the alarm is 1 only if the block of cycle c qualifies. If no
 read of STATUS lands in c and the block of cycle c qualifies, the alarm is 1
-from c+1. Otherwise it keeps its value. Every qualifying block is therefore
-reported by exactly one read, the block of the read's own cycle included.
+from c+1. Otherwise it keeps its value. In traffic without resets every
+qualifying block is therefore reported by exactly one read, the block of the
+read's own cycle included. A read voided by a reg reset and an rx reset can
+lose the alarm (section 5).
 The read data of STATUS is taken in the landing cycle and held until
 csr_rdata is loaded, so a block that arrives while the acknowledge crosses
 to reg_clk is reported by the next read. A write to 0x03 changes nothing.

@@ -1867,9 +1867,21 @@ mux2_0     u_csr_regs.sqi_alarm_eco_rdata        release read data of bit 1, the
 flop_1     spare_regs_0_flop_1 (stays a spare)   RESET_B moved from the cluster's HI tie to its LO tie
 =========  ====================================  ================================================================================
 
-The second flop of the used gate stays a spare. Its gate now opens, so it is
-held at 0 by its reset, and the own clock and scan checks list it as a spare
-flop behind a used gate. The alarm flop joins chain 3 between two flops of
+The second flop of the used gate stays a spare. Its gate now opens in func
+and in shift, so sections 8.3 and 15.3, which hold a spare flop's clock off,
+no longer apply to it. It is held at 0 by its reset instead. The own clock
+and scan checks list it as a spare flop behind a used gate and pass it only
+with RESET_B on its own cluster's LO tie and D, SCD and SCE tied low. Every
+other spare flop keeps the rules of section 15.3.
+
+The flop that launches sqi_mse[12] lies about 560 um east of the cluster,
+and every net that carries the bit near csr_regs has wire on met4. The bit
+is therefore taken from the flop's own net through the buf_4 of grid cluster
+spare_4_1, about 200 um from the flop on the way to csr_regs, which is renamed
+u_csr_regs.sqi_alarm_eco_mse_12_buffer. Without it the flop drove the whole
+run, with 167 fF against its 115 fF limit and a transition of 2.1 ns at ss
+(sign-off electrical check of the first route). A block input more than
+300 um from the cluster is taken through such a repeater. The alarm flop joins chain 3 between two flops of
 u_lms_adapt that pass within 11 um of it, which makes that chain 691 flops
 long. Bit 0 of the metal revision moves from the LO to the HI output of its
 tie cell. The other spares of the cluster and the 53 other clusters stay
@@ -1897,4 +1909,10 @@ Release 2.1 has its own sign-off configuration with the same limits. Its
 layers, placement, clock tree, ports, pins, pin order, outline and the held
 layers, and excepts the renamed spares. Its goals are zero cells added,
 removed, moved and resized. The own checks treat a used spare as a design
-cell, and the revision check reads 0x0021 from the release 2.1 netlist.
+cell. The revision check reads 0x0021 from the unchanged release 2.1 final
+netlist, and 0x0023, 0x0025 and 0x0029 from copies with bit 1, 2 or 3 moved
+to HI. Bit 0 is already on HI and is not moved. The fault plants of the
+release 2.0 spare rules move to the unused cluster spare_2_1, since the
+change renames the cells that they edit in release 2.0, and one more plant
+puts RESET_B of spare_regs_0_flop_1 back on HI, which the clock check must
+fail.
