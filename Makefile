@@ -210,6 +210,7 @@ include tools/checks.mk
 include flow/handoff.mk
 include tb/bench.mk
 include tb/revision.mk
+include eco/sqi_alarm/layout.mk
 
 # Placed cells shaded by RTL unit, with the count by unit beside it
 UNIT_PICTURE := $(FINAL)/$(TOP)_units.png
