@@ -1,0 +1,152 @@
+# ============================================================================
+# ojai_dfe_sqi_alarm.toml
+# Sign-off of release 2.1, the SQI alarm change
+# ============================================================================
+
+include = "signoff/ojai_dfe.limits.toml"
+name    = "ojai_dfe_sqi_alarm"
+design  = "build/sqi_alarm/design.json"
+
+[files]
+synth = "build/sqi_alarm/synth/ojai_dfe.v"
+def   = "build/sqi_alarm/final/ojai_dfe.def"
+gds   = "build/sqi_alarm/final/ojai_dfe.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ojai_dfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ojai_dfe_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The run-time LEF gives every input pin a gate area, which the kit's leaves
+# out, so that the antenna check sees the nets into the macros
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+# ----------------------------------------------------------------------------
+# Timing cases
+# ----------------------------------------------------------------------------
+# Scan ports carry no functional data but keep half a period outside the
+# block in func, so that their first and last flops stay timed
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 6.7]
+output_ns = [0.0, 6.7]
+driver    = "sky130_fd_sc_hd__buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each released through a two-flop reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr_port.port_req", "u_csr_regs.rx_ack"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_port.port_write", "u_csr_port.port_addr", "u_csr_port.port_wdata"]
+reason = "held while the request is high and captured in rx_clk only when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_regs.rx_rdata"]
+reason = "held while the acknowledge is high and loaded into csr_rdata only when the synchronized acknowledge rises"
+
+# ----------------------------------------------------------------------------
+# Registers that the RTL comparison reads under other names
+# ----------------------------------------------------------------------------
+# The lookahead arrays of a detector are read at run-time indexes (route2 at
+# choice3, route3 at choice4). When the comparison reads the RTL a second time
+# in optimized form, it takes the arrays of one of the three detectors for
+# memory words and names their bits by word (metric2[2][25] for the netlist's
+# metric2[2][2][7]), which leaves them without partners. Synthesis keeps them
+# by name, and equivalence proves the netlist against the RTL register by
+# register (make equiv).
+[[retimed]]
+registers = ["g_detector*.u_viterbi_detector.metric2*", "g_detector*.u_viterbi_detector.metric3*",
+             "g_detector*.u_viterbi_detector.metric4*", "g_detector*.u_viterbi_detector.route2*",
+             "g_detector*.u_viterbi_detector.route3*", "g_detector*.u_viterbi_detector.route4*",
+             "g_detector*.u_viterbi_detector.branch_first*", "g_detector*.u_viterbi_detector.branch_third*",
+             "g_detector*.u_viterbi_detector.survivor_source*"]
+reason = "the comparison's optimized reading of the RTL renames a detector's run-time indexed lookahead arrays by memory word; synthesis keeps them by name and equivalence proves them register by register"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The abstract and the timing models of release 2.1, made from the changed
+# layout by make sqi-alarm-views and kept with make sqi-alarm-update-views
+[[rebuilt]]
+committed = "views/sqi_alarm/ojai_dfe.lef"
+built     = "build/sqi_alarm/handoff/ojai_dfe.lef"
+
+[[rebuilt]]
+committed = "views/sqi_alarm/ojai_dfe_*.lib"
+built     = "build/sqi_alarm/handoff/ojai_dfe_*.lib"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Metal-only change on release 2.0
+# ----------------------------------------------------------------------------
+# The start is the final release 2.0 layout, which make signoff builds first.
+# Every cell stays where it is, and met4, met5 and the vias that reach them
+# stay as release 2.0 has them.
+[frozen]
+start  = "build/final/ojai_dfe.def"
+keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["via3", "met4", "via4", "met5"]
+except = ["spare_regs_0_*", "spare_4_1_buf_1", "u_csr_regs.sqi_alarm*"]
+reason = "release 2.1 builds the SQI alarm from spare cells of the cluster beside csr_regs, which the change renames after the alarm register and its ECO terms; the clock gate and its first flop keep their places and their clock"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
