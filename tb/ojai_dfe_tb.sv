@@ -216,6 +216,10 @@ module ojai_dfe_tb;
     bit          known [0:255];
     logic [15:0] known_value [0:255];
 
+    always @(scan_mode) begin
+        sram_pins::scan_mode = scan_mode;
+    end
+
     initial begin
         errors        = 0;
         windows       = 4;
@@ -237,7 +241,7 @@ module ojai_dfe_tb;
     endfunction
 
     function automatic int total_errors();
-        return errors + u_player.errors + u_host.errors + u_monitor.errors;
+        return errors + u_player.errors + u_host.errors + u_monitor.errors + sram_pins::errors;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -409,6 +413,7 @@ module ojai_dfe_tb;
         u_host.wait_cycles(3);
         u_host.monitor_on = 1;
         u_monitor.enabled = 1;
+        sram_pins::checking = 1;
         if (landings) begin
             u_monitor.spacing_limit = LANDING_SPACING;
         end
@@ -854,6 +859,7 @@ module ojai_dfe_tb;
         settle_and_check_status();
         check_latency(0);
         worst_over_rx_reset();
+        scan_hold();
     endtask
 
     task automatic run_reg_reset();
@@ -2267,6 +2273,43 @@ module ojai_dfe_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Scan mode
+    // ------------------------------------------------------------------------
+    // Capture, shift and capture again on random valid blocks, each long
+    // enough for two write windows of every detector. The ports are not judged
+    // in scan mode. Both resets are held low while scan_mode falls, because the
+    // reset synchronizers then switch back from the pins to their own flops.
+    localparam int SCAN_CYCLES = 90;
+
+    task automatic scan_hold();
+        u_monitor.enabled    = 0;
+        u_host.monitor_on    = 0;
+        u_player.filler_mode = u_player.FILL_RANDOM;
+        rx_drive_point();
+        scan_mode = 1;
+        repeat (SCAN_CYCLES) @(posedge rx_clk);
+        #1ns;
+        scan_en = 1;
+        repeat (SCAN_CYCLES) @(posedge rx_clk);
+        #1ns;
+        scan_en = 0;
+        repeat (SCAN_CYCLES) @(posedge rx_clk);
+
+        rx_drive_point();
+        rx_rst_n  = 0;
+        reg_rst_n = 0;
+        u_host.wait_cycles(2);
+        scan_mode = 0;
+        full_reset();
+        u_monitor.enabled = 1;
+        repeat (DRAIN_CYCLES) @(posedge rx_clk);
+
+        if (sram_pins::scan_cycles == 0) begin
+            fail("no SRAM pin check with scan_mode high");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
     initial begin
@@ -2302,6 +2345,13 @@ module ojai_dfe_tb;
             $display("SQI_WORST: %0d reads checked, %0d landings resolved, %0d in the cycle from the second rx_clk edge after port_req and %0d from the third",
                      worst_reads, worst_resolved, worst_position[0], worst_position[1]);
         end
+        if (sram_pins::macros != 6 || sram_pins::read_cycles == 0) begin
+            fail($sformatf("SRAM pin checks on %0d macros saw %0d reads",
+                           sram_pins::macros, sram_pins::read_cycles));
+        end
+        $display("SRAM pins: %0d macros, %0d macro cycles checked, %0d reads, %0d macro cycles with scan_mode high",
+                 sram_pins::macros, sram_pins::cycles, sram_pins::read_cycles,
+                 sram_pins::scan_cycles);
         $display("%s: %0d cases, %0d cycles compared, %0d register accesses, %0d errors, %0.1f us, edge spacing %0.3f ns",
                  test, cases_run, compared, u_host.accesses, total_errors(), $realtime / 1000.0, u_monitor.closest);
         if (total_errors() == 0) begin
