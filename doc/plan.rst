@@ -1392,27 +1392,66 @@ raised with the rise of reg_rst_n must be acknowledged on the tenth reg_clk
 edge, because the reg side leaves reset on the second edge and its view of
 the rx reset clears two edges later.
 
-The sign-off mutation figures of release 2.0 are given in the table below,
-for the default draw and two other seeds (run record ``runs/mutants_2_0.rst``).
-Before is the bench as taken over from release 1.1, run on the release 1.1
-RTL, and after is the bench with the cases and runs of this section, run on
+The testbench's model of the SRAM macro checks the chip selects of every
+macro at its pins in every run, from the end of the first reset. A detector
+reads a segment in the 40 cycles after the first write of that segment
+(section 4.2). Step 5m reads lanes 0 to 3 and step 5m+4 reads lanes 6 to 9,
+so the high macro has nothing to read in the first and the low macro in the
+second. The chip selects of both ports must be high while scan_mode is high
+(section 8.3). The checks are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Fails when
+   * - Read steps
+     - csb1 is low outside the 40 cycles after the first write of a segment
+   * - Lanes
+     - csb1 of the high macro is low in step 5m, or csb1 of the low macro in
+       step 5m+4
+   * - Scan mode
+     - csb0 or csb1 is low while scan_mode is high
+
+The pins are sampled at the falling edge of clk1. The model tells the two
+macros of a detector apart by their instance names (u_sram_low and
+u_sram_high), which the netlists keep, and a macro with neither name fails.
+The rx_reset run ends in scan mode with random valid blocks on the inputs.
+It runs 90 cycles each of capture, shift and capture, which covers two write
+windows of every detector in each part, and the ports are not judged there.
+Both resets fall before scan_mode does, because the reset synchronizers
+switch from the pins back to their own flops when it falls. A copy of the
+RTL in which detector 2 reads its high macro in every step of a segment
+fails every run on the lanes check and on nothing else.
+
+The sign-off mutation figures are given in the table below for the default
+draw and two other seeds (run record ``runs/mutants_2_0.rst``). The release
+2.0 columns are the bench of the release 2.0 sign-off, and the pin check
+columns are the bench with the SRAM pin checks (commit b27fd5e), both run on
 the release 2.0 RTL.
 
 =======  ==========  ==========  ==========  ==========  =====================
-Draw     All         All         Control     Control     Survivors after
-         before      after       before      after
+Draw     All         All         Control     Control     Survivors with
+         2.0         pin checks  2.0         pin checks  pin checks
 =======  ==========  ==========  ==========  ==========  =====================
-Default  30 of 30    30 of 30    18 of 20    18 of 20    93, 96
-Seed 3   23 of 30    26 of 30    20 of 20    20 of 20    2, 13, 14, 25
-Seed 4   26 of 30    26 of 30    18 of 20    18 of 20    4, 8, 25, 29, 90, 102
+Default  30 of 30    30 of 30    18 of 20    19 of 20    96
+Seed 3   26 of 30    27 of 30    20 of 20    20 of 20    2, 14, 25
+Seed 4   26 of 30    27 of 30    18 of 20    18 of 20    8, 25, 29, 90, 102
 =======  ==========  ==========  ==========  ==========  =====================
 
-The default draw was run again on the bench with the release probe (commit
-86b8a43) and gave the same figures and survivors.
+Mutant 93 of the default draw, the read enable of detector 1's high macro
+held at 1, fails every run on the read steps check. The SRAM write select
+that ignores scan_mode (seed 3 13 in detector 2's low macro, seed 4 4 in
+detector 0's high macro) fails the rx_reset run on the scan mode check.
+Seeds 3 and 4 each set aside one mutant of an SRAM write clock gate's test
+enable, which changes the macro pins only while the macro is idle, and drew
+another in its place. The release 2.0 survivors of seed 3 were 2, 13, 14
+and 25, and those of seed 4 were 4, 8, 25, 29, 90 and 102.
 
 Some mutants of the sign-off mutation runs survive because no output can
 change with them. They are listed in the table below with the reason, and
-with their numbers in the draws of release 2.0.
+with their numbers in the draws above.
 
 .. list-table::
    :header-rows: 1
@@ -1420,13 +1459,6 @@ with their numbers in the draws of release 2.0.
 
    * - Mutant
      - Reason
-   * - Read enable of a detector's high macro held at 1 (default 93)
-     - The added reads fall between segments and in the steps whose four
-       samples all come from the low macro. The word read in such a step is
-       captured with capture_phase 0, whose window takes lanes 0 to 3 of the
-       low word alone, and between segments the path metrics are cleared
-       and survivor_step is 0, so no slot takes survivor symbols. No output
-       uses their data.
    * - Survivor source kept between segments instead of being set back to
        its own state (default 96, state 0 of detector 0)
      - The kept value is used only from seg_done to the first survivor
@@ -1476,9 +1508,6 @@ with their numbers in the draws of release 2.0.
        segment from 14k+50, so reads and writes never overlap and one
        region serves every segment. The read region is taken from the
        write region in the first write cycle of each segment.
-   * - SRAM write select that ignores scan_mode (seed 3 13, seed 4 4)
-     - It changes the macro pins in scan mode only, which every run holds
-       at 0.
 
 Three runs check the register port and the configuration around resets of
 a single domain. They use the ports only, so they also run on netlists. The
