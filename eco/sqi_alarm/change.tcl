@@ -354,6 +354,12 @@ foreach name [concat [dict keys $touched] [dict keys $rerouted]] {
     }
 }
 
+set file [open $::env(OUT_DB).used w]
+foreach {spare name} $used {
+    puts $file "$spare $name"
+}
+close $file
+
 set file [open $::env(OUT_DB).nets w]
 foreach name [lsort [concat [dict keys $touched] [dict keys $rerouted]]] {
     puts $file $name

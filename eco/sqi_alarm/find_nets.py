@@ -16,7 +16,7 @@ import sys
 CLUSTER = "spare_regs_0"
 ALARM_REGISTER = "u_csr_regs.sqi_alarm"
 HELD_LAYERS = ("met4", "met5", "M3M4", "M4M5", "via3", "via4")
-REPEATER_REACH = 300000
+REPEATER_REACH = 200000
 
 
 # ----------------------------------------------------------------------------
@@ -324,23 +324,28 @@ def main():
         found[term], notes[term] = copy_of("sqi_mse[%d]" % bit)
 
     # A block input whose net lies far from the cluster would load its flop
-    # with the whole run, so the run gets the buf_4 of the grid cluster
-    # nearest the flop
+    # with the whole run, so the run gets a spare buffer of the grid cluster
+    # nearest the flop, buf_4 first
     repeaters = {}
     for name, (master, x, y) in components.items():
-        match = re.match(r"(spare_\d+_\d+)_buf_1$", name)
+        match = re.match(r"(spare_\d+_\d+)_(buf_[01])$", name)
         if match:
-            repeaters[match.group(1)] = (x, y)
+            repeaters.setdefault(match.group(1), []).append((match.group(2), (x, y)))
+    for cluster in repeaters:
+        repeaters[cluster].sort(reverse=True)
     for bit in range(12, 16):
         term = "sqi_mse_%d" % bit
         if layout.distance(found[term], point) <= REPEATER_REACH:
             continue
         driver = layout.place(layout.driver[found[term]][0])
-        cluster = min(repeaters, key=lambda name: abs(repeaters[name][0] - driver[0])
-                      + abs(repeaters[name][1] - driver[1]))
-        found[term + "_repeater"] = cluster + "_buf_1"
-        notes[term + "_repeater"] = "%.1f um from the flop" % (
-            (abs(repeaters[cluster][0] - driver[0]) + abs(repeaters[cluster][1] - driver[1])) / 1000.0)
+
+        def reach(cluster):
+            x, y = repeaters[cluster][0][1]
+            return abs(x - driver[0]) + abs(y - driver[1])
+
+        cluster = min((name for name in repeaters if repeaters[name]), key=reach)
+        notes[term + "_repeater"] = "%.1f um from the flop" % (reach(cluster) / 1000.0)
+        found[term + "_repeater"] = "%s_%s" % (cluster, repeaters[cluster].pop(0)[0])
 
     # Read data of bit 1 ahead of its flop
     rdata = register(layout, "u_csr_regs.rx_rdata[1]")
