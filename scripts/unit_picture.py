@@ -356,6 +356,11 @@ INK = "#000000"
 CHANGED_COLOUR = "#ffd400"
 CHANGED_GROWTH = 3.0
 
+# Marked cells, such as the spares that a metal-only change uses, are drawn
+# much larger, since a handful of gates would not show at the die's scale
+MARKED_COLOUR = "#e0001b"
+MARKED_GROWTH = 14.0
+
 
 def macro_label(name):
     """Two-line label of an SRAM, such as ("detector 1", "high")."""
@@ -363,7 +368,8 @@ def macro_label(name):
     return (f"detector {match.group(1)}", match.group(2)) if match else (name, "")
 
 
-def draw(design, masters, units, path, width, changed=frozenset(), changed_label=""):
+def draw(design, masters, units, path, width, changed=frozenset(), changed_label="", marked=frozenset(),
+         marked_label=""):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -389,8 +395,10 @@ def draw(design, masters, units, path, width, changed=frozenset(), changed_label
     outline_layer = layout.layer(101, 0)
     ink_layer = layout.layer(102, 0)
     changed_layer = layout.layer(103, 0)
+    marked_layer = layout.layer(104, 0)
     fill = {layers[name]: colour for name, colour in colours}
-    fill.update({macro_layer: MACRO_COLOUR, outline_layer: INK, ink_layer: INK, changed_layer: CHANGED_COLOUR})
+    fill.update({macro_layer: MACRO_COLOUR, outline_layer: INK, ink_layer: INK, changed_layer: CHANGED_COLOUR,
+                 marked_layer: MARKED_COLOUR})
 
     # Cells and macros
     macros = {name for name, view in masters.items() if view["class"].startswith("BLOCK")}
@@ -415,6 +423,8 @@ def draw(design, masters, units, path, width, changed=frozenset(), changed_label
             top.shapes(layers[units[name].split()[0]]).insert(box)
             if name.replace("\\", "") in changed:
                 top.shapes(changed_layer).insert(box.enlarged(micron(CHANGED_GROWTH), micron(CHANGED_GROWTH)))
+            if name.replace("\\", "") in marked:
+                top.shapes(marked_layer).insert(box.enlarged(micron(MARKED_GROWTH), micron(MARKED_GROWTH)))
 
     # Die outline
     x0, y0, x1, y1 = design["die"]
@@ -427,6 +437,8 @@ def draw(design, masters, units, path, width, changed=frozenset(), changed_label
     entries.append(("SRAM macro", macro_layer))
     if changed:
         entries.append((changed_label, changed_layer))
+    if marked:
+        entries.append((marked_label, marked_layer))
     columns = -(-len(entries) // LEGEND_ROWS)
     column_width = (x1 - x0) / scale / columns
     row_pitch = TEXT_HEIGHT * 1.6
@@ -472,6 +484,8 @@ def main():
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--changed", help="names of cells drawn on top, such as those a change added")
     parser.add_argument("--changed-label", default="Changed cells", help="legend entry of those cells")
+    parser.add_argument("--marked", help="names of cells drawn on top and enlarged, such as used spares")
+    parser.add_argument("--marked-label", default="Marked cells", help="legend entry of those cells")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -485,11 +499,15 @@ def main():
     if args.out:
         if design["die"] is None:
             sys.exit("unit_picture: a picture needs a DEF")
-        changed = frozenset()
-        if args.changed:
-            with open(args.changed) as file:
-                changed = frozenset(line.strip().replace("\\", "") for line in file if line.strip())
-        draw(design, masters, units, args.out, args.width, changed, args.changed_label)
+        lists = []
+        for names in (args.changed, args.marked):
+            found = frozenset()
+            if names:
+                with open(names) as file:
+                    found = frozenset(line.strip().replace("\\", "") for line in file if line.strip())
+            lists.append(found)
+        draw(design, masters, units, args.out, args.width, lists[0], args.changed_label, lists[1],
+             args.marked_label)
 
 
 if __name__ == "__main__":

@@ -54,3 +54,55 @@ $(SQA_FINAL)/$(TOP).gds: $(SQA_FINAL)/$(TOP).def scripts/stream_gds.py $(CELL_GD
 
 .PHONY: sqi-alarm-layout
 sqi-alarm-layout: $(SQA_FINAL)/$(TOP).gds
+
+# ----------------------------------------------------------------------------
+# Paths of the change on the sign-off parasitics
+# ----------------------------------------------------------------------------
+
+SQA_SIGNOFF  := $(BUILD)/signoff/$(TOP)_sqi_alarm
+SQA_PATHS    := $(foreach mode,func shift,$(foreach corner,ss_100C_1v60 ff_n40C_1v95, \
+                $(SQA_LAYOUT)/reports/paths_$(mode)_$(corner).txt))
+
+sqa_mode   = $(word 1,$(subst _, ,$*))
+sqa_corner = $(patsubst $(sqa_mode)_%,%,$*)
+
+$(SQA_PATHS): $(SQA_LAYOUT)/reports/paths_%.txt: $(SQA_FINAL)/$(TOP).def eco/sqi_alarm/paths.tcl
+	MODE=$(sqa_mode) CORNER=$(sqa_corner) SIGNOFF_ROLE=$(role_$(sqa_corner)) \
+	    LAYOUT_DB=$(abspath $(SQA_FINAL)/$(TOP).odb) NETS=$(abspath $(SQA_LAYOUT)/1_change.nets) \
+	    SPEF=$(abspath $(SQA_SIGNOFF)/parasitics/$(sqa_corner).spef) \
+	    SDC_FILE=$(abspath constraints/$(TOP)_$(sqa_mode).sdc) \
+	    LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(sqa_corner).lib $(abspath $(SRAM_LIB))" \
+	    $(PNR_CMD) eco/sqi_alarm/paths.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+.PHONY: sqi-alarm-paths
+sqi-alarm-paths: $(SQA_PATHS)
+
+# ----------------------------------------------------------------------------
+# Cells against the start
+# ----------------------------------------------------------------------------
+
+# Sign-off's cell figures count a renamed spare as removed and added, so the
+# cells are matched here by master, place and orientation as well
+.PHONY: sqi-alarm-check-cells
+sqi-alarm-check-cells: $(SQA_FINAL)/$(TOP).def
+	$(call run_check,python3 scripts/cell_match.py $(FINAL)/$(TOP).def $(SQA_FINAL)/$(TOP).def,$(BUILD)/sqi_alarm/checks/cells.log)
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# Units shaded, the spares left in yellow and the spares that the change uses
+# marked in red
+SQA_PICTURE  := $(SQA_FINAL)/$(TOP)_spares.png
+
+.PHONY: sqi-alarm-picture
+sqi-alarm-picture: $(SQA_PICTURE)
+
+$(SQA_PICTURE): $(SQA_FINAL)/$(TOP).def scripts/unit_picture.py
+	awk '/^COMPONENTS/,/^END COMPONENTS/' $< | grep -oE '^ *- spare_[A-Za-z0-9_]+' | sed 's/^ *- //' \
+	    > $(SQA_FINAL)/$(TOP)_spares.txt
+	cut -d' ' -f2 $(SQA_LAYOUT)/1_change.used > $(SQA_FINAL)/$(TOP)_used.txt
+	$(PYTHON) scripts/unit_picture.py --def $< --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --out $@ \
+	    --changed $(SQA_FINAL)/$(TOP)_spares.txt --changed-label "Spare cells" \
+	    --marked $(SQA_FINAL)/$(TOP)_used.txt --marked-label "Spares used by release 2.1" \
+	    > $(SQA_LOGS)/spare_picture.log 2>&1 || { tail -20 $(SQA_LOGS)/spare_picture.log; exit 1; }
