@@ -132,7 +132,8 @@ workload = "test=workload"
 start  = "build/final/ojai_dfe.def"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["via3", "met4", "via4", "met5"]
-except = ["spare_regs_0_*", "spare_3_1_buf_*", "spare_4_1_buf_1", "u_csr_regs.sqi_alarm*"]
+except = ["spare_regs_0_*", "spare_2_0_buf_1", "spare_3_1_buf_0", "spare_3_1_buf_1", "spare_4_1_buf_1",
+          "u_csr_regs.sqi_alarm*"]
 reason = "release 2.1 builds the SQI alarm from spare cells of the cluster beside csr_regs, which the change renames after the alarm register and its ECO terms; the clock gate and its first flop keep their places and their clock"
 
 [[goal]]

@@ -115,16 +115,16 @@ set spare_map [list \
                                        X ${net_prefix}_rdata} \
 ]
 
-# A block input far from the cluster comes through the buf_4 of the grid
+# An input far from the cluster comes through a spare buffer of the grid
 # cluster nearest its flop
 set repeated {}
-foreach bit {12 13 14 15} {
-    if {[info exists eco_net(sqi_mse_${bit}_repeater)]} {
-        set buffer $eco_net(sqi_mse_${bit}_repeater)
-        join_pin $buffer A $eco_net(sqi_mse_$bit)
-        join_pin $buffer X ${net_prefix}_mse_$bit
-        set eco_net(sqi_mse_$bit) ${net_prefix}_mse_$bit
-        lappend repeated $buffer ${prefix}_mse_${bit}_buffer
+foreach term {sqi_mse_12 sqi_mse_13 sqi_mse_14 sqi_mse_15 access_write} {
+    if {[info exists eco_net(${term}_repeater)]} {
+        set buffer $eco_net(${term}_repeater)
+        join_pin $buffer A $eco_net($term)
+        join_pin $buffer X ${net_prefix}_$term
+        set eco_net($term) ${net_prefix}_$term
+        lappend repeated $buffer ${prefix}_${term}_buffer
     }
 }
 

@@ -16,7 +16,7 @@ import sys
 CLUSTER = "spare_regs_0"
 ALARM_REGISTER = "u_csr_regs.sqi_alarm"
 HELD_LAYERS = ("met4", "met5", "M3M4", "M4M5", "via3", "via4")
-REPEATER_REACH = 200000
+REPEATER_REACH = 150000
 
 
 # ----------------------------------------------------------------------------
@@ -333,8 +333,7 @@ def main():
             repeaters.setdefault(match.group(1), []).append((match.group(2), (x, y)))
     for cluster in repeaters:
         repeaters[cluster].sort(reverse=True)
-    for bit in range(12, 16):
-        term = "sqi_mse_%d" % bit
+    for term in ["sqi_mse_%d" % bit for bit in range(12, 16)] + ["access_write"]:
         if layout.distance(found[term], point) <= REPEATER_REACH:
             continue
         driver = layout.place(layout.driver[found[term]][0])
