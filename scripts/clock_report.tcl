@@ -108,13 +108,14 @@ foreach clock $clock_ports {
 }
 
 proc spare_note {spares_in spares_out} {
+    set notes {}
     if {$spares_out} {
-        return ", $spares_out spare flops left out, which the timer gives no clock behind their tied-off gates"
+        lappend notes "$spares_out spare flops left out, which the timer gives no clock behind their tied-off gates"
     }
     if {$spares_in} {
-        return ", $spares_in spare flops included"
+        lappend notes "$spares_in spare flops included"
     }
-    return ""
+    expr {[llength $notes] ? ", [join $notes {, }]" : ""}
 }
 
 # reg_clk has no limit of its own, so only rx_clk is held to them
@@ -172,6 +173,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A tie cell's LO, of any cell or of the one whose name starts with prefix
+proc tied_low {iterm {prefix ""}} {
+    if {$iterm eq "NULL"} {
+        return 0
+    }
+    set driver [pin_driver $iterm]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "LO"} {
+        return 0
+    }
+    set tie [$driver getInst]
+    expr {[string match *__conb_* [[$tie getMaster] getName]] && [string match "${prefix}*" [$tie getName]]}
+}
+
 # GATE and SCE from a tie cell's LO, CLK on the cluster's clock
 set gate_faults {}
 foreach gate $spare_gates {
@@ -181,10 +195,8 @@ foreach gate $spare_gates {
         continue
     }
     foreach pin_name {GATE SCE} {
-        set iterm  [$gate findITerm $pin_name]
-        set driver [pin_driver $iterm]
-        if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "LO"
-            || ![string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
+        set iterm [$gate findITerm $pin_name]
+        if {![tied_low $iterm]} {
             lappend gate_faults "$name/$pin_name [driver_text $iterm], not a tie cell's LO"
         }
     }
@@ -202,24 +214,60 @@ if {![llength $spare_gates]} {
             [expr {[llength $gate_faults] ? ": [join [lrange $gate_faults 0 4] {; }]" : ""}]]
 }
 
-# Each spare flop on the GCLK of a spare gate
+# Each spare flop on the GCLK of a spare gate, or of a used gate, which a
+# change has renamed out of the spare pattern
+set spare_gate_names [lmap gate $spare_gates { $gate getName }]
 set flop_faults {}
 set gate_flops  [dict create]
+set used_gates  [dict create]
 foreach flop $spare_flops {
     set name   [$flop getName]
     set iterm  [$flop findITerm CLK]
     set driver [expr {$iterm eq "NULL" ? "NULL" : [pin_driver $iterm]}]
-    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "GCLK"
-        || [[$driver getInst] getName] ni [lmap gate $spare_gates { $gate getName }]} {
-        lappend flop_faults "$name/CLK [expr {$iterm eq "NULL" ? "missing" : [driver_text $iterm]}]"
-        continue
+    if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "GCLK"} {
+        set gate_name [[$driver getInst] getName]
+        if {$gate_name in $spare_gate_names} {
+            dict lappend gate_flops $gate_name $name
+            continue
+        }
+        if {[cell_kind [$driver getInst]] eq "gate"} {
+            dict lappend used_gates $gate_name $name
+            continue
+        }
     }
-    dict lappend gate_flops [[$driver getInst] getName] $name
+    lappend flop_faults "$name/CLK [expr {$iterm eq "NULL" ? "missing" : [driver_text $iterm]}]"
 }
 result spare_flop_clocks [expr {[llength $spare_flops] && ![llength $flop_faults]}] \
-    [format "%d of %d spare flops not on a spare gate's GCLK (limit 0)%s" \
+    [format "%d of %d spare flops on neither a spare gate's nor a used gate's GCLK (limit 0)%s" \
         [llength $flop_faults] [llength $spare_flops] \
         [expr {[llength $flop_faults] ? ": [join [lrange $flop_faults 0 4] {; }]" : ""}]]
+
+# A spare flop behind a used gate is clocked whenever the gate opens and in
+# shift, outside every chain. It must stay in reset from its own cluster's
+# tie, with D, SCD and SCE low, so that it holds 0.
+set held_faults {}
+set held_count  0
+dict for {gate_name names} $used_gates {
+    foreach name $names {
+        incr held_count
+        set flop    [$block findInst $name]
+        set cluster [regsub {_flop_[0-9]+$} $name ""]
+        set iterm   [$flop findITerm RESET_B]
+        if {![tied_low $iterm ${cluster}_]} {
+            lappend held_faults "$name/RESET_B [driver_text $iterm], not the LO of a ${cluster} tie cell"
+        }
+        foreach pin_name {D SCD SCE} {
+            set iterm [$flop findITerm $pin_name]
+            if {![tied_low $iterm]} {
+                lappend held_faults "$name/$pin_name [driver_text $iterm], not a tie cell's LO"
+            }
+        }
+    }
+}
+result used_gate_spares [expr {![llength $held_faults]}] \
+    [format "%d spare flops behind a used gate, %d pins off the reset or ties that hold them at 0 (limit 0)%s" \
+        $held_count [llength $held_faults] \
+        [expr {[llength $held_faults] ? ": [join [lrange $held_faults 0 4] {; }]" : ""}]]
 
 # Ranges of the design's own sinks, registers and macros from the spreads
 # above, clock gates by their CLK pins
@@ -311,6 +359,26 @@ foreach gate $spare_gates {
         [expr {$gate_low <= $gate_high ? "[ns $gate_low] to [ns $gate_high]" : "none"}] \
         [expr {[llength $flop_arrivals] ? [join $flop_arrivals " "] : "none"}] $earliest $latest]
 }
+# A used gate is a design gate, and its flops, the spare ones among them,
+# are clocked sinks in the skew and insertion figures above
+dict for {gate_name names} $used_gates {
+    set gate      [$block findInst $gate_name]
+    set gate_clk  [sta::db_to_sta_pin [$gate findITerm CLK]]
+    set arrivals  {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        set sink [$iterm getInst]
+        if {[$iterm isOutputSignal] || [cell_kind $sink] ne "register"} {
+            continue
+        }
+        set arrival [ns [arrival_of [sta::db_to_sta_pin [$sink findITerm CLK]]]]
+        set kind    [expr {[$sink getName] in $names ? "spare" : "design"}]
+        lappend arrivals "[plain [$sink getName]] ($kind) $arrival"
+    }
+    set clocks [lmap clock [get_property $gate_clk clocks] { get_name $clock }]
+    puts [format "used gate %s %s CLK %s ns, flops %s ns" [plain $gate_name] [join $clocks ,] \
+        [ns [arrival_of $gate_clk]] [join $arrivals ", "]]
+}
+
 result spare_balance/$corner [expr {[llength $spare_gates] && ![llength $balance_faults]}] \
     [format "%d spare gates and flops on rx_clk take the design's sinks past the skew (%.1f) or insertion (%.1f) limit (limit 0)%s" \
         [llength $balance_faults] $skew_limit $insertion_limit \

@@ -17,6 +17,11 @@ chains = Path(sys.argv[2])
 
 FLOP = re.compile(r"^\s*(sky130_fd_sc_hd__(?:s?e?df|dl[xr])\w*)\s+\\?(\S+)\s*\(", re.M)
 SPARE = re.compile(r"^spare_.+_flop_\d+$")
+SPARE_GATE = re.compile(r"^spare_.+_gate$")
+INSTANCE = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+\\?(\S+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+GATE_CELL = re.compile(r"__s?dlclkp_")
+TIE_CELL = re.compile(r"__conb_")
 
 passed = 0
 failed = 0
@@ -39,9 +44,21 @@ def listed(names):
 # Netlist and chain list
 # ----------------------------------------------------------------------------
 
-flops = {found[2]: found[1] for found in FLOP.finditer(netlist.read_text())}
+text = netlist.read_text()
+flops = {found[2]: found[1] for found in FLOP.finditer(text)}
 if not flops:
     sys.exit(f"no flop found in {netlist}")
+
+# Pins of every cell, and the gate and tie outputs that drive a net
+pins_of = {}
+drivers = {}
+for found in INSTANCE.finditer(text):
+    cell, name = found[1], found[2]
+    pins = {pin[1]: pin[2].lstrip("\\") for pin in PIN.finditer(found[3])}
+    pins_of[name] = pins
+    for pin in ("GCLK", "LO", "HI"):
+        if pins.get(pin):
+            drivers[pins[pin]] = (name, cell, pin)
 
 with chains.open(newline="") as stream:
     rows = list(csv.DictReader(stream, delimiter="\t"))
@@ -67,10 +84,50 @@ missing = sorted(name for name in chain_of if name not in flops)
 chained_spares = sorted(name for name in chain_of if SPARE.match(name))
 by_chain = Counter(chain for name, chain in chain_of.items() if name in flops)
 
+# A spare flop behind a used gate, which a change renamed out of the spare
+# pattern, shifts with that gate outside every chain. It must stay in reset
+# from its own cluster's tie, with D, SCD and SCE low.
+def driver_text(net):
+    if not net:
+        return "unconnected"
+    if net not in drivers:
+        return f"on {net}"
+    name, cell, pin = drivers[net]
+    return f"on {net} from {name}/{pin} ({cell})"
+
+
+def tied_low(net, prefix=""):
+    driver = drivers.get(net)
+    return bool(driver and driver[2] == "LO" and TIE_CELL.search(driver[1]) and driver[0].startswith(prefix))
+
+
+behind_spare = []
+behind_used = []
+elsewhere = []
+held_faults = []
+for name in spares:
+    pins = pins_of.get(name, {})
+    driver = drivers.get(pins.get("CLK"))
+    if driver and driver[2] == "GCLK" and GATE_CELL.search(driver[1]):
+        if SPARE_GATE.match(driver[0]):
+            behind_spare.append(name)
+            continue
+        behind_used.append(name)
+        cluster = name.rsplit("_flop_", 1)[0]
+        print(f"spare flop behind a used gate: {name} on {driver[0]}/GCLK, RESET_B {driver_text(pins.get('RESET_B'))}")
+        if not tied_low(pins.get("RESET_B"), cluster + "_"):
+            held_faults.append(f"{name}/RESET_B {driver_text(pins.get('RESET_B'))}, not the LO of a {cluster} tie cell")
+        for pin in ("D", "SCD", "SCE"):
+            if not tied_low(pins.get(pin)):
+                held_faults.append(f"{name}/{pin} {driver_text(pins.get(pin))}, not a tie cell's LO")
+        continue
+    elsewhere.append(f"{name}/CLK {driver_text(pins.get('CLK'))}")
+
 for chain in sorted(clock_of):
     print(f"chain {chain:<3} {clock_of[chain]:<8} {by_chain[chain]:5d} flops")
 clusters = {name.rsplit("_flop_", 1)[0] for name in spares}
-print(f"spare flops: {len(spares)} in {len(clusters)} clusters, outside the chains")
+print(f"spare flops: {len(spares)} in {len(clusters)} clusters, outside the chains, "
+      f"{len(behind_spare)} behind spare gates and {len(behind_used)} behind a used gate")
 
 result("scan_flops", not outside,
        f"{len(flops)} flops in the netlist: {sum(by_chain.values())} in {len(by_chain)} chains, "
@@ -78,6 +135,13 @@ result("scan_flops", not outside,
 result("chain_list", not (missing or chained_spares or repeated),
        f"{len(chain_of)} chain entries, {len(missing)} not a flop of the netlist, {len(chained_spares)} spare, "
        f"{len(repeated)} repeated (limit 0){listed(missing + chained_spares + repeated)}")
+
+result("spare_flop_gates", not elsewhere,
+       f"{len(elsewhere)} of {len(spares)} spare flops on neither a spare gate's nor a used gate's GCLK "
+       f"(limit 0){listed(elsewhere)}")
+result("used_gate_spares", not held_faults,
+       f"{len(behind_used)} spare flops behind a used gate, {len(held_faults)} pins off the reset or ties "
+       f"that hold them at 0 (limit 0){listed(held_faults)}")
 
 print(f"{passed} passed, {failed} failed")
 sys.exit(1 if failed else 0)
