@@ -12,7 +12,6 @@ module revision_tb;
     localparam realtime     REG_OFFSET    = 5ns;
     localparam int          RESET_CYCLES  = 6;
     localparam int          ACK_TIMEOUT   = 100;
-    localparam logic [15:0] BASE_REVISION = 16'h0020;
 
     // ------------------------------------------------------------------------
     // Design under test
@@ -117,18 +116,46 @@ module revision_tb;
     // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
-    // +bit=N names the metal revision bit that the copy moved to HI
+    // +base=0xHHHH is the REVISION of the netlist as built, and +bit=N names
+    // the metal revision bit that the copy moved to HI; without +bit the
+    // netlist is read as it is
     initial begin
         int          moved;
+        string       base_text;
+        bit          base_ok;
+        logic [15:0] base;
         logic [15:0] expected;
         logic [15:0] unused;
         bit          acknowledged;
         string       note;
 
-        moved = 0;
-        void'($value$plusargs("bit=%d", moved));
-        expected = BASE_REVISION | (16'h0001 << moved);
-        note  = $sformatf("with metal revision bit %0d on HI", moved);
+        base_text = "0x0020";
+        void'($value$plusargs("base=%s", base_text));
+        if (base_text.len() > 2 && base_text.substr(0, 1).tolower() == "0x") begin
+            base_text = base_text.substr(2, base_text.len() - 1);
+        end
+        base_ok = base_text.len() > 0 && base_text.len() <= 4;
+        foreach (base_text[index]) begin
+            base_ok &= (base_text[index] inside {["0":"9"], ["a":"f"], ["A":"F"]});
+        end
+        if (!base_ok || $sscanf(base_text, "%h", base) != 1) begin
+            $display("FAIL  base  +base=%s is not a 16-bit hexadecimal value", base_text);
+            $display("0 passed, 1 failed");
+            $finish;
+        end
+
+        if ($value$plusargs("bit=%d", moved)) begin
+            if (moved < 0 || moved > 3 || base[moved]) begin
+                $display("FAIL  bit  metal revision bit %0d is not a LO bit of base 0x%04h", moved, base);
+                $display("0 passed, 1 failed");
+                $finish;
+            end
+            expected = base | (16'h0001 << moved);
+            note     = $sformatf("with metal revision bit %0d on HI", moved);
+        end else begin
+            expected = base;
+            note     = "as built";
+        end
 
         repeat (RESET_CYCLES) @(posedge reg_clk);
         #7ns;
