@@ -211,6 +211,7 @@ include flow/handoff.mk
 include tb/bench.mk
 include tb/revision.mk
 include eco/sqi_alarm/layout.mk
+include eco/sqi_alarm/checks.mk
 
 # Placed cells shaded by RTL unit, with the count by unit beside it
 UNIT_PICTURE := $(FINAL)/$(TOP)_units.png
@@ -238,10 +239,18 @@ $(SPARE_PICTURE): $(FINAL)/$(TOP).def scripts/unit_picture.py
 	    > $(LOGS)/spare_picture.log 2>&1 || { tail -20 $(LOGS)/spare_picture.log; exit 1; }
 
 # The sign-off command runs whatever the layout gives, and the own checks run
-# after it, since the SRAM power check reads its report
+# after it, since the SRAM power check reads its report. Release 2.0 is
+# signed off first, and then release 2.1 is built on its final database and
+# signed off in turn.
 .PHONY: signoff
 signoff: backend
 	status=0; \
 	signoff run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) -k checks check-reset-edges check-revision || status=1; \
+	if $(MAKE) sqi-alarm-layout sqi-alarm-views $(SQA_DESIGN) $(SQA_NETLIST); then \
+	    signoff run signoff/$(TOP)_sqi_alarm.toml --record || status=1; \
+	    $(MAKE) -k sqi-alarm-checks || status=1; \
+	else \
+	    status=1; \
+	fi; \
 	exit $$status

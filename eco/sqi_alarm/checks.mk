@@ -1,0 +1,70 @@
+# ============================================================================
+# checks.mk
+# Own checks and hand-off of release 2.1
+# ============================================================================
+
+SQA_CHECKS     := $(BUILD)/sqi_alarm/checks
+SQA_HANDOFF    := $(BUILD)/sqi_alarm/handoff
+SQA_SIGNOFF    := $(BUILD)/signoff/$(TOP)_sqi_alarm
+SQA_DESIGN     := $(BUILD)/sqi_alarm/design.json
+SQA_NETLIST    ?= $(BUILD)/sqi_alarm/synth/$(TOP).v
+SQA_SPEF_DIR   ?= $(SQA_SIGNOFF)/parasitics
+
+# Metal revision 1 has bit 0 on HI, so only bits 1 to 3 can still move
+SQA_REVISION      := 0x0021
+SQA_REVISION_BITS := 1 2 3
+
+# The rules of release 2.0 on the release 2.1 layout, sign-off run and
+# patched netlist, with outputs in the change's own folders
+SQA_CHECK_VARS   := CHECKS=$(SQA_CHECKS) CHECK_LAYOUT=$(SQA_FINAL)/$(TOP).def SIGNOFF_OUT=$(SQA_SIGNOFF) \
+                    CHECK_SPEF_DIR=$(SQA_SPEF_DIR) SCAN_CHAINS=$(SQA_FINAL)/$(TOP).chains.tsv \
+                    RESET_NETLIST=$(SQA_NETLIST)
+SQA_HANDOFF_VARS := $(SQA_CHECK_VARS) FINAL=$(SQA_FINAL) HANDOFF=$(SQA_HANDOFF) HANDOFF_LOGS=$(SQA_LOGS)/handoff \
+                    HANDOFF_SIGNOFF_NAME=$(TOP)_sqi_alarm
+
+# The layout is brought up to date here, and every sub-make takes it as it
+# stands. A sub-make with FINAL set to the change's folder would otherwise
+# walk the change's rules again from the release 2.0 layout.
+SQA_AS_BUILT     := -o $(SQA_FINAL)/$(TOP).def
+
+# ----------------------------------------------------------------------------
+# Own checks of release 2.1
+# ----------------------------------------------------------------------------
+
+.PHONY: sqi-alarm-checks sqi-alarm-check-rules sqi-alarm-check-utilization sqi-alarm-check-revision
+sqi-alarm-checks: sqi-alarm-check-utilization sqi-alarm-check-rules sqi-alarm-check-revision
+
+sqi-alarm-check-rules: $(SQA_FINAL)/$(TOP).def
+	$(MAKE) -k check-reset check-scan check-clocks check-met5 check-macro-power $(SQA_CHECK_VARS) $(SQA_AS_BUILT)
+
+# The change adds no cell, so utilization is release 2.0's figure, taken
+# from the release 2.0 netlist and spare stage
+sqi-alarm-check-utilization: $(SYNTH)/$(TOP).v $(SPARES_LAYOUT)
+	$(call run_check,NETLIST=$(SYNTH)/$(TOP).v SPARES_LAYOUT=$(SPARES_LAYOUT) \
+	    $(PNR_CMD) scripts/utilization.tcl,$(SQA_CHECKS)/utilization.log)
+
+# The final netlist reads 0x0021 as built and with each bit still on LO moved.
+# It is written first, and check-revision then takes it as a plain file,
+# because its own sub-make cannot be given the layout as built.
+sqi-alarm-check-revision: $(SQA_FINAL)/$(TOP).def
+	$(MAKE) $(SQA_HANDOFF)/$(TOP).v $(SQA_HANDOFF_VARS) $(SQA_AS_BUILT)
+	$(MAKE) check-revision NETLIST=$(SQA_HANDOFF)/$(TOP).v REVISION_DIR=$(SQA_CHECKS)/revision \
+	    REVISION_BASE=$(SQA_REVISION) REVISION_BITS="$(SQA_REVISION_BITS)"
+
+# ----------------------------------------------------------------------------
+# Hand-off of release 2.1
+# ----------------------------------------------------------------------------
+
+.PHONY: sqi-alarm-views sqi-alarm-update-views sqi-alarm-handoff sqi-alarm-check-handoff
+sqi-alarm-views: $(SQA_FINAL)/$(TOP).gds
+	$(MAKE) views $(SQA_HANDOFF_VARS) $(SQA_AS_BUILT)
+
+sqi-alarm-update-views: sqi-alarm-views
+	mkdir -p views/sqi_alarm
+	cp $(addprefix $(SQA_HANDOFF)/,$(COMMITTED_VIEWS)) views/sqi_alarm/
+
+sqi-alarm-handoff: $(SQA_FINAL)/$(TOP).gds
+	$(MAKE) handoff $(SQA_HANDOFF_VARS) $(SQA_AS_BUILT)
+
+sqi-alarm-check-handoff: sqi-alarm-handoff
+	$(MAKE) -k check-handoff $(SQA_HANDOFF_VARS) $(SQA_AS_BUILT)
