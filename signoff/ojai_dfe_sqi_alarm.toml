@@ -151,3 +151,51 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+# Every plant edits the copy alone, and -o takes the changed layout as it
+# stands, so that make does not run the change again. The clock fault runs at
+# the typical corner on the placement estimate, which the trunk and spare
+# rules do not read.
+
+# The spare flop behind the used gate taken out of reset
+[[fault]]
+name    = "used_gate_spare_out_of_reset"
+build   = "python3 scripts/faults/move_spare_pin.py build/sqi_alarm/final/ojai_dfe.def spare_regs_0_flop_1 RESET_B spare_regs_0_hi"
+command = "make check-clocks-tt_025C_1v80 CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def CHECK_SPEF_DIR= -o build/sqi_alarm/final/ojai_dfe.def"
+says    = "FAIL  used_gate_spares"
+needs   = ["build/sqi_alarm/final/ojai_dfe.def"]
+
+# The same plant, and a spare flop taken off its gate onto the leaf that
+# clocks the gate, both seen by the scan check in the netlist of the layout
+[[fault]]
+name    = "used_gate_spare_out_of_reset_in_scan"
+build   = "python3 scripts/faults/move_spare_pin.py build/sqi_alarm/final/ojai_dfe.def spare_regs_0_flop_1 RESET_B spare_regs_0_hi"
+command = "make check-scan CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def SCAN_CHAINS=build/sqi_alarm/final/ojai_dfe.chains.tsv -o build/sqi_alarm/final/ojai_dfe.def"
+says    = "FAIL  used_gate_spares"
+needs   = ["build/sqi_alarm/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe.chains.tsv"]
+
+[[fault]]
+name    = "spare_flop_off_gate_in_scan"
+build   = "python3 scripts/faults/move_spare_pin.py build/sqi_alarm/final/ojai_dfe.def spare_0_0_flop_0 CLK spare_0_0_gate/CLK"
+command = "make check-scan CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def SCAN_CHAINS=build/sqi_alarm/final/ojai_dfe.chains.tsv -o build/sqi_alarm/final/ojai_dfe.def"
+says    = "FAIL  spare_flop_gates"
+needs   = ["build/sqi_alarm/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe.chains.tsv"]
+
+# The alarm flop's scan input tied, which cuts chain 3 ahead of it
+[[fault]]
+name    = "alarm_flop_scan_link_cut"
+build   = "make build/sqi_alarm/checks/scan/ojai_dfe.v CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/final/ojai_dfe.def && python3 scripts/faults/break_scan_link.py build/sqi_alarm/checks/scan/ojai_dfe.v build/sqi_alarm/final/ojai_dfe.chains.tsv 3 sqi_alarm"
+command = "make check-scan CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def SCAN_CHAINS=build/sqi_alarm/final/ojai_dfe.chains.tsv -o build/sqi_alarm/final/ojai_dfe.def"
+says    = "FAIL  chain_3"
+needs   = ["build/sqi_alarm/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe.chains.tsv"]
+
+# Metal revision bit 0 back on LO, which reads as release 2.0
+[[fault]]
+name    = "revision_bit_0_back_on_lo"
+build   = "python3 scripts/faults/revision_bit_low.py build/sqi_alarm/handoff/ojai_dfe.v 0"
+command = "make check-revision NETLIST=build/sqi_alarm/handoff/ojai_dfe.v REVISION_DIR=build/sqi_alarm/checks/revision REVISION_BASE=0x0021 REVISION_BITS='1 2 3'"
+says    = "expected 0x0021 as built"
+needs   = ["build/sqi_alarm/handoff/ojai_dfe.v"]
