@@ -1322,15 +1322,18 @@ The register map runs read REVISION (0x06) with the expected value
 reset of every run, after an rx reset and after a reg reset in traffic, one
 of the workload's random accesses, and part of both sweeps of the registers
 run. Writes to 0x06 in traffic and after a reg reset must leave REVISION,
-SQI_WORST and SQI_LAST as they were. ``make check-revision`` makes one copy
-of a netlist (NETLIST, the hand-off netlist by default) for each metal
-revision bit k, with that bit of revision_ties moved from LO to HI, and
-reads 0x06 from each copy in the simulator with the kit's cell models. Each
-read must return 0x0020 | 1 << k (0x0021, 0x0022, 0x0024 and 0x0028). All
-four copies are run, and the check fails if any of them reads the old
-value. With REVISION_EDIT=no every copy is left unchanged and all four
-fail. On the synthesized netlist of commit 86b8a43 the four runs pass and
-take about 4 s together.
+SQI_WORST and SQI_LAST as they were. ``make check-revision`` reads 0x06 from
+a netlist (NETLIST, the hand-off netlist by default) in the simulator with
+the kit's cell models, first as built and then from one copy for each metal
+revision bit k in REVISION_BITS, with that bit of revision_ties moved from
+LO to HI. The netlist as built must read REVISION_BASE (0x0020 by default)
+and each copy REVISION_BASE | 1 << k (0x0021, 0x0022, 0x0024 and 0x0028 for
+release 2.0). Every run goes, and the check fails if any read differs. A
+base that is not a 16-bit hexadecimal value, or a bit that is already HI in
+it, fails. With REVISION_EDIT=no every copy is left unchanged and every
+copy fails. On the synthesized netlist of commit 86b8a43 the four copies
+pass and take about 4 s together. Release 2.1 is read with REVISION_BASE
+0x0021 and bits 1 to 3 (section 16.4).
 
 The registers run ends with the release probe of the Ojai-DFE Interface
 Specification, section 4.2. Each probe plans a burst of 30 valid random
@@ -1945,3 +1948,23 @@ release 2.0 spare rules move to the unused cluster spare_2_1, since the
 change renames the cells that they edit in release 2.0, and one more plant
 puts RESET_B of spare_regs_0_flop_1 back on HI, which the clock check must
 fail.
+
+``make sqi-alarm-checks`` runs the own checks of release 2.0 on the changed
+layout, its sign-off folder and the patched synthesized netlist, with their
+outputs in build/sqi_alarm/checks. They are listed in the table below.
+
+=====================  ================================================================================
+Check                  Input and rule
+=====================  ================================================================================
+Utilization            release 2.0's netlist and spare stage, since the change adds no cell
+Reset                  patched synthesized netlist, every output known after reset
+Scan                   changed layout and chain list, chain 3 of 691 flops, every chain shifted
+Clocks                 changed layout at ss, tt and ff, with the used gates and the alarm flop as design cells
+met5                   changed layout, no signal net on met5
+Macro power            power report of the release 2.1 sign-off run
+Revision               final netlist, 0x0021 as built, 0x0023, 0x0025 and 0x0029 with bits 1 to 3 moved
+=====================  ================================================================================
+
+The hand-off of release 2.1 is made by ``make sqi-alarm-handoff`` in
+build/sqi_alarm/handoff, and its abstract and timing models are kept in
+views/sqi_alarm by ``make sqi-alarm-update-views``.
