@@ -156,9 +156,26 @@ max    = 0
 # Faults of the own checks
 # ----------------------------------------------------------------------------
 # Every plant edits the copy alone, and -o takes the changed layout as it
-# stands, so that make does not run the change again. The clock fault runs at
+# stands, so that make does not run the change again. The clock faults run at
 # the typical corner on the placement estimate, which the trunk and spare
 # rules do not read.
+
+# The spare rules of release 2.0 on the unused cluster spare_2_1, since the
+# change renames the cells of spare_regs_0: a gate enabled from a signal net,
+# and a flop taken off its gate onto the leaf that clocks the gate
+[[fault]]
+name    = "spare_gate_untied"
+build   = "python3 scripts/faults/move_spare_pin.py build/sqi_alarm/final/ojai_dfe.def spare_2_1_gate GATE scan_en"
+command = "make check-clocks-tt_025C_1v80 CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def CHECK_SPEF_DIR= -o build/sqi_alarm/final/ojai_dfe.def"
+says    = "FAIL  spare_gate_ties"
+needs   = ["build/sqi_alarm/final/ojai_dfe.def"]
+
+[[fault]]
+name    = "spare_flop_off_gate"
+build   = "python3 scripts/faults/move_spare_pin.py build/sqi_alarm/final/ojai_dfe.def spare_2_1_flop_0 CLK spare_2_1_gate/CLK"
+command = "make check-clocks-tt_025C_1v80 CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def CHECK_SPEF_DIR= -o build/sqi_alarm/final/ojai_dfe.def"
+says    = "FAIL  spare_flop_clocks"
+needs   = ["build/sqi_alarm/final/ojai_dfe.def"]
 
 # The spare flop behind the used gate taken out of reset
 [[fault]]
@@ -168,8 +185,8 @@ command = "make check-clocks-tt_025C_1v80 CHECKS=build/sqi_alarm/checks CHECK_LA
 says    = "FAIL  used_gate_spares"
 needs   = ["build/sqi_alarm/final/ojai_dfe.def"]
 
-# The same plant, and a spare flop taken off its gate onto the leaf that
-# clocks the gate, both seen by the scan check in the netlist of the layout
+# The same two plants on the flops, seen by the scan check in the netlist of
+# the layout
 [[fault]]
 name    = "used_gate_spare_out_of_reset_in_scan"
 build   = "python3 scripts/faults/move_spare_pin.py build/sqi_alarm/final/ojai_dfe.def spare_regs_0_flop_1 RESET_B spare_regs_0_hi"
@@ -179,7 +196,7 @@ needs   = ["build/sqi_alarm/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe
 
 [[fault]]
 name    = "spare_flop_off_gate_in_scan"
-build   = "python3 scripts/faults/move_spare_pin.py build/sqi_alarm/final/ojai_dfe.def spare_0_0_flop_0 CLK spare_0_0_gate/CLK"
+build   = "python3 scripts/faults/move_spare_pin.py build/sqi_alarm/final/ojai_dfe.def spare_2_1_flop_0 CLK spare_2_1_gate/CLK"
 command = "make check-scan CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def SCAN_CHAINS=build/sqi_alarm/final/ojai_dfe.chains.tsv -o build/sqi_alarm/final/ojai_dfe.def"
 says    = "FAIL  spare_flop_gates"
 needs   = ["build/sqi_alarm/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe.chains.tsv"]
