@@ -359,6 +359,7 @@ foreach gate $spare_gates {
         [expr {$gate_low <= $gate_high ? "[ns $gate_low] to [ns $gate_high]" : "none"}] \
         [expr {[llength $flop_arrivals] ? [join $flop_arrivals " "] : "none"}] $earliest $latest]
 }
+
 # A used gate is a design gate, and its flops, the spare ones among them,
 # are clocked sinks in the skew and insertion figures above
 dict for {gate_name names} $used_gates {
