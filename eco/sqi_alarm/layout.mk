@@ -6,8 +6,13 @@
 SQA_LAYOUT   := $(BUILD)/sqi_alarm/$(TOP)
 SQA_FINAL    := $(BUILD)/sqi_alarm/final
 SQA_LOGS     := $(SQA_LAYOUT)/logs
-SQA_START    := $(FINAL)/$(TOP).odb
 SQA_CHAINS   := $(LAYOUT)/5_scan_stitch.chains.tsv
+
+# The release 2.0 layout is named apart from FINAL, which the hand-off rules
+# of release 2.1 set to the change's own folder. Through FINAL a hand-off
+# sub-make would run the change again on its own result.
+SQA_RELEASE  := $(BUILD)/final/$(TOP).def
+SQA_START    := $(BUILD)/final/$(TOP).odb
 
 # Register name that the alarm flop takes, as synthesis names it
 SQA_ALARM    := u_csr_regs.sqi_alarm$$_DFFE_PP0P_
@@ -16,9 +21,9 @@ SQA_ALARM    := u_csr_regs.sqi_alarm$$_DFFE_PP0P_
 # Nets of the change
 # ----------------------------------------------------------------------------
 
-$(SQA_LAYOUT)/nets.tcl: $(FINAL)/$(TOP).def $(SLOW_LIB) $(SQA_CHAINS) eco/sqi_alarm/find_nets.py
+$(SQA_LAYOUT)/nets.tcl: $(SQA_RELEASE) $(SLOW_LIB) $(SQA_CHAINS) eco/sqi_alarm/find_nets.py
 	@mkdir -p $(SQA_LOGS)
-	python3 eco/sqi_alarm/find_nets.py --def $(FINAL)/$(TOP).def --lib $(SLOW_LIB) --chains $(SQA_CHAINS) \
+	python3 eco/sqi_alarm/find_nets.py --def $(SQA_RELEASE) --lib $(SLOW_LIB) --chains $(SQA_CHAINS) \
 	    --alarm '$(SQA_ALARM)' --out $@.new --table $(SQA_LAYOUT)/nets.txt \
 	    --chains-out $(SQA_LAYOUT)/chains.tsv > $(SQA_LOGS)/nets.log 2>&1 || { cat $(SQA_LOGS)/nets.log; exit 1; }
 	mv $@.new $@
