@@ -22,9 +22,9 @@ SQA_CHECK_VARS   := CHECKS=$(SQA_CHECKS) CHECK_LAYOUT=$(SQA_FINAL)/$(TOP).def SI
 SQA_HANDOFF_VARS := $(SQA_CHECK_VARS) FINAL=$(SQA_FINAL) HANDOFF=$(SQA_HANDOFF) HANDOFF_LOGS=$(SQA_LOGS)/handoff \
                     HANDOFF_SIGNOFF_NAME=$(TOP)_sqi_alarm
 
-# The layout is brought up to date here, and every sub-make takes it as it
-# stands. A sub-make with FINAL set to the change's folder would otherwise
-# walk the change's rules again from the release 2.0 layout.
+# The layout is brought up to date first, and every sub-make takes it as it
+# stands. With FINAL set to the change's folder, the release 2.0 rule for the
+# final layout applies to the change's layout too.
 SQA_AS_BUILT     := -o $(SQA_FINAL)/$(TOP).def
 
 # ----------------------------------------------------------------------------
