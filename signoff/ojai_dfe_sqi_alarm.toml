@@ -216,3 +216,12 @@ build   = "python3 scripts/faults/revision_bit_low.py build/sqi_alarm/handoff/oj
 command = "make check-revision NETLIST=build/sqi_alarm/handoff/ojai_dfe.v REVISION_DIR=build/sqi_alarm/checks/revision REVISION_BASE=0x0021 REVISION_BITS='1 2 3'"
 says    = "expected 0x0021 as built"
 needs   = ["build/sqi_alarm/handoff/ojai_dfe.v"]
+
+# One cell of the changed layout moved by a site, which the cell check,
+# standing in for sign-off's cell figures, must see
+[[fault]]
+name    = "cell_moved_by_change"
+build   = "python3 scripts/faults/move_cell.py build/sqi_alarm/final/ojai_dfe.def u_csr_regs.status$_DFFE_PP0P_"
+command = "make sqi-alarm-check-cells -o build/sqi_alarm/final/ojai_dfe.def"
+says    = "FAIL  cells_moved"
+needs   = ["build/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe.def"]

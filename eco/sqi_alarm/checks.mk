@@ -32,7 +32,7 @@ SQA_AS_BUILT     := -o $(SQA_FINAL)/$(TOP).def
 # ----------------------------------------------------------------------------
 
 .PHONY: sqi-alarm-checks sqi-alarm-check-rules sqi-alarm-check-utilization sqi-alarm-check-revision
-sqi-alarm-checks: sqi-alarm-check-utilization sqi-alarm-check-rules sqi-alarm-check-revision
+sqi-alarm-checks: sqi-alarm-check-utilization sqi-alarm-check-cells sqi-alarm-check-rules sqi-alarm-check-revision
 
 sqi-alarm-check-rules: $(SQA_FINAL)/$(TOP).def
 	$(MAKE) -k check-reset check-scan check-clocks check-met5 check-macro-power $(SQA_CHECK_VARS) $(SQA_AS_BUILT)

@@ -64,7 +64,6 @@ sqi-alarm-layout: $(SQA_FINAL)/$(TOP).gds
 # Paths of the change on the sign-off parasitics
 # ----------------------------------------------------------------------------
 
-SQA_SIGNOFF  := $(BUILD)/signoff/$(TOP)_sqi_alarm
 SQA_PATHS    := $(foreach mode,func shift,$(foreach corner,ss_100C_1v60 ff_n40C_1v95, \
                 $(SQA_LAYOUT)/reports/paths_$(mode)_$(corner).txt))
 
@@ -90,7 +89,7 @@ sqi-alarm-paths: $(SQA_PATHS)
 # cells are matched here by master, place and orientation as well
 .PHONY: sqi-alarm-check-cells
 sqi-alarm-check-cells: $(SQA_FINAL)/$(TOP).def
-	$(call run_check,python3 scripts/cell_match.py $(FINAL)/$(TOP).def $(SQA_FINAL)/$(TOP).def,$(BUILD)/sqi_alarm/checks/cells.log)
+	$(call run_check,python3 scripts/cell_match.py $(SQA_RELEASE) $(SQA_FINAL)/$(TOP).def,$(BUILD)/sqi_alarm/checks/cells.log)
 
 # ----------------------------------------------------------------------------
 # Picture
