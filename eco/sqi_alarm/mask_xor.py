@@ -3,10 +3,10 @@
 # mask_xor.py
 # Layer-by-layer difference of two GDS files
 # ============================================================================
-"""XOR of two layouts of one top cell, layer by layer. The cells below the top
-come from the same libraries, so the top cell's own shapes are compared
-directly and its instances by cell and placement; every instance found on one
-side only adds its shapes to the comparison of its layers."""
+"""XOR of two layouts of one top cell, layer by layer. The top cell's own
+shapes are compared as sets, and its instances by cell and placement, which
+gives the places that may differ. The layers are then compared in full,
+every cell level included, inside windows round those places."""
 
 import argparse
 import collections
@@ -30,16 +30,33 @@ def load(path):
 
 
 def instances(layout, top):
-    found = collections.Counter()
+    return collections.Counter(signature(instance) for instance in top.each_inst())
+
+
+def signature(instance):
+    return (instance.cell.name, str(instance.cplx_trans), instance.is_regular_array(), instance.na, instance.nb)
+
+
+# Shapes of the top cell and of the instances on one side only, as text
+def candidates(layout, top, index, only):
+    found = set()
+    for shape in top.shapes(index).each():
+        if not shape.is_text():
+            found.add(str(shape.polygon))
     for instance in top.each_inst():
-        found[(instance.cell.name, str(instance.cplx_trans), instance.is_regular_array(),
-               instance.na, instance.nb)] += 1
+        if signature(instance) in only:
+            child = db.Region(instance.cell.begin_shapes_rec(index))
+            for trans in instance.cell_inst.each_cplx_trans():
+                for polygon in child.transformed(trans).each():
+                    found.add("only " + str(polygon))
     return found
 
 
-def region(layout, cell, index, trans=None, recursive=False):
-    shapes = db.Region(cell.begin_shapes_rec(index)) if recursive else db.Region(cell.shapes(index))
-    return shapes.transformed(trans) if trans is not None else shapes
+def window_shapes(layout, top, index, windows):
+    if index is None:
+        return db.Region()
+    shapes = db.Region(db.RecursiveShapeIterator(layout, top, index, windows, True))
+    return (shapes & windows).merged()
 
 
 def main():
@@ -66,22 +83,22 @@ def main():
             keys.add((info.layer, info.datatype))
 
     rows = []
+    margin = int(round(1.0 / layouts[0][0].dbu))
     for key in sorted(keys):
-        sides = []
+        indexes = [layout.find_layer(db.LayerInfo(*key)) for layout, _ in layouts]
+        texts = []
         for side, (layout, top) in enumerate(layouts):
-            index = layout.find_layer(db.LayerInfo(*key))
-            shapes = db.Region()
-            if index is not None:
-                shapes += region(layout, top, index)
-                for instance in top.each_inst():
-                    signature = (instance.cell.name, str(instance.cplx_trans), instance.is_regular_array(),
-                                 instance.na, instance.nb)
-                    if signature in only[side]:
-                        child = region(layout, instance.cell, index, recursive=True)
-                        for trans in instance.cell_inst.each_cplx_trans():
-                            shapes += child.transformed(trans)
-            sides.append(shapes.merged())
-        difference = sides[0] ^ sides[1]
+            texts.append(candidates(layout, top, indexes[side], only[side]) if indexes[side] is not None else set())
+        changed = (texts[0] - texts[1]) | (texts[1] - texts[0])
+        if not changed:
+            continue
+        windows = db.Region()
+        for text in changed:
+            polygon = db.Polygon.from_s(text.replace("only ", ""))
+            windows.insert(polygon.bbox().enlarged(margin, margin))
+        windows.merge()
+        difference = (window_shapes(*layouts[0], indexes[0], windows)
+                      ^ window_shapes(*layouts[1], indexes[1], windows))
         if difference.is_empty():
             continue
         area = difference.area() * layouts[0][0].dbu ** 2
