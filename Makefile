@@ -210,6 +210,7 @@ include tools/checks.mk
 include flow/handoff.mk
 include tb/bench.mk
 include tb/revision.mk
+include eco/sqi_alarm/eco.mk
 include eco/sqi_alarm/layout.mk
 include eco/sqi_alarm/checks.mk
 
