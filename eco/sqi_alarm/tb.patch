@@ -149,7 +149,7 @@
          u_player.filler      = '0;
          u_player.filler_mode = u_player.FILL_FIXED;
          plan_on = 1;
-@@ -2267,6 +2289,495 @@
+@@ -2267,6 +2289,520 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -421,10 +421,20 @@
 +        u_host.write(ADDR_STATUS, 16'h0002);
 +        expect_status("STATUS after writes to 0x03 with the alarm clear", 16'h0001);
 +
++        // SQI_WORST and STATUS read in turn, each restarting its own register
++        pass_errors('{4096}, "block before reads of SQI_WORST and STATUS in turn");
++        check_worst("SQI_WORST read ahead of STATUS");
++        expect_status("STATUS after a read of SQI_WORST", 16'h0003);
++        pass_errors('{5000}, "block before reads of STATUS and SQI_WORST in turn");
++        expect_status("STATUS read ahead of SQI_WORST", 16'h0003);
++        check_worst("SQI_WORST after a read of STATUS");
++        expect_status("STATUS read again", 16'h0001);
++
 +        if (landings) begin
 +            alarm_same_cycle();
++            write_same_cycle();
 +        end else begin
-+            $display("note: STATUS reads in the cycle of a block need +landings, left out");
++            $display("note: accesses to 0x03 in the cycle of a block need +landings, left out");
 +        end
 +        alarm_while_acknowledged();
 +        if (landings) reg_lead_ns = LEAD_LATE;
@@ -464,11 +474,26 @@
 +        end
 +    endtask
 +
-+    // R1 of the plan review: the read data must not take a block that comes
-+    // after the landing. A read lands with the alarm clear, and a block at
-+    // the level follows it in one of the cycles up to the one that starts
-+    // after the edge that loads csr_rdata. Each read must return 0x0001, and
-+    // the next read reports the block.
++    // A write to 0x03 that lands in the cycle of a block at the level leaves
++    // the block to set the alarm
++    task automatic write_same_cycle();
++        int first;
++        int last;
++        reg_lead_ns = LEAD_EARLY;
++        u_host.align();
++        landing_range($realtime - 1.0 + 40.0 * (PLAN_AHEAD + 1), first, last);
++        plan_errors(first, '{4096});
++        u_host.wait_cycles(PLAN_AHEAD);
++        u_host.write(ADDR_STATUS, 16'h0000);
++        expect_status("STATUS after a write to 0x03 in the cycle of a block", 16'h0003);
++        expect_status("STATUS read again", 16'h0001);
++    endtask
++
++    // The read data must not take a block that comes after the landing. A
++    // read lands with the alarm clear, and a block at the level follows it in
++    // one of the cycles up to the one that starts after the edge that loads
++    // csr_rdata. Each read must return 0x0001, and the next read reports the
++    // block.
 +    localparam int ACK_LOAD_EDGE = 6;
 +
 +    int after_landing_trials;
@@ -645,7 +670,7 @@
      // Main
      // ------------------------------------------------------------------------
      initial begin
-@@ -2302,6 +2813,9 @@
+@@ -2302,6 +2838,9 @@
              $display("SQI_WORST: %0d reads checked, %0d landings resolved, %0d in the cycle from the second rx_clk edge after port_req and %0d from the third",
                       worst_reads, worst_resolved, worst_position[0], worst_position[1]);
          end
