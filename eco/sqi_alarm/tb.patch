@@ -1,6 +1,6 @@
 --- a/tb/ojai_dfe_tb.sv
 +++ b/tb/ojai_dfe_tb.sv
-@@ -219,7 +219,7 @@
+@@ -223,7 +223,7 @@
      initial begin
          errors        = 0;
          windows       = 4;
@@ -9,7 +9,7 @@
          cases_run     = 0;
          compared      = 0;
          rx_rst_n      = 1;
-@@ -531,7 +531,7 @@
+@@ -536,7 +536,7 @@
      task automatic settle_and_check_status();
          u_player.filler_mode = u_player.FILL_ZERO;
          repeat (DRAIN_CYCLES) @(posedge rx_clk);
@@ -18,7 +18,7 @@
          u_host.check(ADDR_SQI_LAST, 16'(u_monitor.last_sqi), "SQI_LAST");
      endtask
  
-@@ -614,6 +614,7 @@
+@@ -619,6 +619,7 @@
          check_worst("SQI_WORST after the case");
          check_latency(1);
          check_read_windows();
@@ -26,7 +26,7 @@
      endtask
  
      task automatic run_gaps();
-@@ -821,7 +822,7 @@
+@@ -826,7 +827,7 @@
              begin
                  int adapt_from;
                  preamble();
@@ -35,11 +35,12 @@
                  u_host.check(ADDR_SQI_LAST, 16'h0000, "SQI_LAST after rx reset");
  
                  // LMS updates begin 8 cycles after the first valid block
-@@ -854,11 +855,13 @@
+@@ -859,12 +860,14 @@
          settle_and_check_status();
          check_latency(0);
          worst_over_rx_reset();
 +        alarm_over_rx_reset();
+         scan_hold();
      endtask
  
      task automatic run_reg_reset();
@@ -49,7 +50,7 @@
          access_at_reg_release();
      endtask
  
-@@ -1451,7 +1454,11 @@
+@@ -1457,7 +1460,11 @@
          foreach (probes[index]) begin
              logic [7:0] addr;
              addr = probes[index];
@@ -62,7 +63,7 @@
          end
  
          // A pattern unique to each address, upper byte all ones
-@@ -1461,8 +1468,12 @@
+@@ -1467,8 +1474,12 @@
          foreach (probes[index]) begin
              logic [7:0] addr;
              addr = probes[index];
@@ -77,7 +78,7 @@
          end
  
          // Field widths and OFFSET clamping
-@@ -1492,6 +1503,7 @@
+@@ -1498,6 +1509,7 @@
              check_landings();
          end
          check_release_probe();
@@ -85,7 +86,7 @@
      endtask
  
      // ------------------------------------------------------------------------
-@@ -1656,13 +1668,16 @@
+@@ -1662,13 +1674,16 @@
          int          first;
          int          last;
          bit          matched;
@@ -103,7 +104,7 @@
              if (addr == ADDR_SQI_LAST && int'(value) == ((block < 0) ? 0 : block)) matched = 1;
          end
          if (!matched) begin
-@@ -1674,7 +1689,7 @@
+@@ -1680,7 +1695,7 @@
      // One access of the mix that runs with traffic
      task automatic traffic_access(input string label);
          int choice;
@@ -112,7 +113,7 @@
          if (choice < 12) begin
              check_worst(label);
          end else if (choice < 14) begin
-@@ -1687,6 +1702,8 @@
+@@ -1693,6 +1708,8 @@
              u_host.check(ADDR_REVISION, revision, {label, ", REVISION"});
          end else if (choice < 21) begin
              u_host.write(ADDR_REVISION, 16'($urandom()));
@@ -121,7 +122,7 @@
          end else begin
              u_host.check(8'($urandom_range(ADDR_REVISION + 1, ADDR_OFFSET - 1)), 16'h0000, {label, ", unmapped address"});
          end
-@@ -1703,6 +1720,7 @@
+@@ -1709,6 +1726,7 @@
  
      bit plan_on;
      bit plan_valid [0:PLAN_CYCLES-1];
@@ -129,7 +130,7 @@
  
      initial begin
          plan_on = 0;
-@@ -1710,7 +1728,10 @@
+@@ -1716,7 +1734,10 @@
              @(posedge rx_clk);
              #0.5ns;
              if (plan_on) begin
@@ -141,7 +142,7 @@
                  u_player.filler[120] = plan_valid[u_monitor.cycle];
              end
          end
-@@ -1718,6 +1739,7 @@
+@@ -1724,6 +1745,7 @@
  
      task automatic start_plan();
          foreach (plan_valid[cycle]) plan_valid[cycle] = 0;
@@ -149,7 +150,7 @@
          u_player.filler      = '0;
          u_player.filler_mode = u_player.FILL_FIXED;
          plan_on = 1;
-@@ -2267,6 +2289,520 @@
+@@ -2310,6 +2332,520 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -670,13 +671,13 @@
      // Main
      // ------------------------------------------------------------------------
      initial begin
-@@ -2302,6 +2838,9 @@
+@@ -2345,6 +2881,9 @@
              $display("SQI_WORST: %0d reads checked, %0d landings resolved, %0d in the cycle from the second rx_clk edge after port_req and %0d from the third",
                       worst_reads, worst_resolved, worst_position[0], worst_position[1]);
          end
 +        if (status_reads > 0) begin
 +            $display("SQI_ALARM: %0d STATUS reads checked, %0d of them with bit 1 set", status_reads, alarm_reads);
 +        end
-         $display("%s: %0d cases, %0d cycles compared, %0d register accesses, %0d errors, %0.1f us, edge spacing %0.3f ns",
-                  test, cases_run, compared, u_host.accesses, total_errors(), $realtime / 1000.0, u_monitor.closest);
-         if (total_errors() == 0) begin
+         if (sram_pins::macros != 6 || sram_pins::read_cycles == 0) begin
+             fail($sformatf("SRAM pin checks on %0d macros saw %0d reads",
+                            sram_pins::macros, sram_pins::read_cycles));
