@@ -53,8 +53,8 @@ sqi-alarm-synth: $(SQA_SYNTH)/$(TOP).v
 # ----------------------------------------------------------------------------
 
 # Every run of bench-all, with the sources and build folder of the copy.
-# SQA_BENCH_RTL=base runs the patched bench on the release 2.0 RTL, where
-# every new case of release 2.1 must fail.
+# SQA_BENCH_RTL=base runs the patched bench on the release 2.0 RTL, on which
+# the new cases of release 2.1 fail.
 SQA_BENCH_RTL ?= copy
 SQA_BENCH     := $(SQA)/bench$(if $(filter base,$(SQA_BENCH_RTL)),_base)
 SQA_SOURCES    = $(if $(filter base,$(SQA_BENCH_RTL)),$(RTL),$(SQA_RTL)) \
