@@ -250,7 +250,7 @@ signoff: backend
 	$(MAKE) -k checks check-reset-edges check-revision || status=1; \
 	if $(MAKE) sqi-alarm-layout sqi-alarm-views $(SQA_DESIGN) $(SQA_NETLIST); then \
 	    signoff run signoff/$(TOP)_sqi_alarm.toml --record || status=1; \
-	    $(MAKE) -k sqi-alarm-checks sqi-alarm-paths || status=1; \
+	    $(MAKE) -k sqi-alarm-checks sqi-alarm-check-reset-edges sqi-alarm-paths || status=1; \
 	else \
 	    status=1; \
 	fi; \
