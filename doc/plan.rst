@@ -1872,7 +1872,8 @@ cycle. The RTL patch sets METAL_REVISION to 1.
 16.2 Spare Map
 --------------
 
-The change uses the cluster beside csr_regs (spare_regs_0). Its clock gate is
+The change uses the cluster beside csr_regs (spare_regs_0) and four spare
+buffers of three grid clusters. The clock gate of spare_regs_0 is
 already a sink of the rx_clk tree through the spare tap of its slice (section
 15.3), so the alarm flop is clocked without any change to a clock net. The
 nets that the terms join are found in the release 2.0 layout by function and
@@ -1882,22 +1883,26 @@ the nets that carry a signal the nearest one whose wire lies below met4. The
 spare cells, their new names and their connections are given in the table
 below.
 
-=========  ====================================  ================================================================================
-Spare      Name after the change                 Inputs and output
-=========  ====================================  ================================================================================
-nor2_0     u_csr_regs.sqi_alarm_eco_mse_high_n   sqi_mse[15] and [14], out eco_alarm_mse_high_n
-nor2_1     u_csr_regs.sqi_alarm_eco_mse_low_n    sqi_mse[13] and [12], out eco_alarm_mse_low_n
-a21oi_0    u_csr_regs.sqi_alarm_eco_set          both of the above and dec_valid inverted, out alarm_set
-nand2_0    u_csr_regs.sqi_alarm_eco_address_n    access_addr[3:0] == 3 and access_addr[7:4] == 0, both existing decode nets
-nor2_2     u_csr_regs.sqi_alarm_eco_select       the inverted match and access inverted, out the landed access to 0x03
-inv_0      u_csr_regs.sqi_alarm_eco_write_n      access_write
-and2_0     u_csr_regs.sqi_alarm_eco_taken        select and access_write inverted, out status_taken
-or2_0      u_csr_regs.sqi_alarm_eco_enable       alarm_set and status_taken, out the gate enable
-gate       u_csr_regs.sqi_alarm_eco_gate         GATE from the enable, SCE from scan_en
-flop_0     u_csr_regs.sqi_alarm$_DFFE_PP0P_      D alarm_set, RESET_B the rx reset of csr_regs, SCE scan_en, SCD and Q in chain 3
-mux2_0     u_csr_regs.sqi_alarm_eco_rdata        release read data of bit 1, the alarm, select, out the D pin of rx_rdata[1]
-flop_1     spare_regs_0_flop_1 (stays a spare)   RESET_B moved from the cluster's HI tie to its LO tie
-=========  ====================================  ================================================================================
+==================  ============================================  ================================================================================
+Spare               Name after the change                         Inputs and output
+==================  ============================================  ================================================================================
+nor2_0              u_csr_regs.sqi_alarm_eco_mse_high_n           sqi_mse[15] and [14], out eco_alarm_mse_high_n
+nor2_1              u_csr_regs.sqi_alarm_eco_mse_low_n            sqi_mse[13] and [12], out eco_alarm_mse_low_n
+a21oi_0             u_csr_regs.sqi_alarm_eco_set                  both of the above and dec_valid inverted, out alarm_set
+nand2_0             u_csr_regs.sqi_alarm_eco_address_n            access_addr[3:0] == 3 and access_addr[7:4] == 0, both existing decode nets
+nor2_2              u_csr_regs.sqi_alarm_eco_select               the inverted match and access inverted, out the landed access to 0x03
+inv_0               u_csr_regs.sqi_alarm_eco_write_n              access_write through its repeater
+and2_0              u_csr_regs.sqi_alarm_eco_taken                select and access_write inverted, out status_taken
+or2_0               u_csr_regs.sqi_alarm_eco_enable               alarm_set and status_taken, out the gate enable
+gate                u_csr_regs.sqi_alarm_eco_gate                 GATE from the enable, SCE from scan_en
+flop_0              u_csr_regs.sqi_alarm$_DFFE_PP0P_              D alarm_set, RESET_B the rx reset of csr_regs, SCE scan_en, SCD and Q in chain 3
+mux2_0              u_csr_regs.sqi_alarm_eco_rdata                release read data of bit 1, the alarm, select, out the D pin of rx_rdata[1]
+flop_1              spare_regs_0_flop_1 (stays a spare)           RESET_B moved from the cluster's HI tie to its LO tie
+buf_1 of spare_4_1  u_csr_regs.sqi_alarm_eco_sqi_mse_12_buffer    sqi_mse[12] at its flop, 198 um away (buf_4)
+buf_1 of spare_3_1  u_csr_regs.sqi_alarm_eco_sqi_mse_13_buffer    sqi_mse[13] at its flop, 33 um away (buf_4)
+buf_0 of spare_3_1  u_csr_regs.sqi_alarm_eco_sqi_mse_14_buffer    sqi_mse[14] at its flop, 60 um away (buf_2)
+buf_1 of spare_2_0  u_csr_regs.sqi_alarm_eco_access_write_buffer  access_write at its flop, 68 um away (buf_4)
+==================  ============================================  ================================================================================
 
 The second flop of the used gate stays a spare. Its gate now opens in func
 and in shift, so sections 8.3 and 15.3, which hold a spare flop's clock off,
@@ -1906,18 +1911,19 @@ and scan checks list it as a spare flop behind a used gate and pass it only
 with RESET_B on its own cluster's LO tie and D, SCD and SCE tied low. Every
 other spare flop keeps the rules of section 15.3.
 
-The flop that launches sqi_mse[12] lies about 560 um east of the cluster,
-and every net that carries the bit near csr_regs has wire on met4. The bit
-is therefore taken from the flop's own net through the buf_4 of grid cluster
-spare_4_1, about 200 um from the flop on the way to csr_regs, which is renamed
-u_csr_regs.sqi_alarm_eco_mse_12_buffer. Without it the flop drove the whole
-run, with 167 fF against its 115 fF limit and a transition of 2.1 ns at ss
-(sign-off electrical check of the first route). A block input more than
-300 um from the cluster is taken through such a repeater. The alarm flop joins chain 3 between two flops of
-u_lms_adapt that pass within 11 um of it, which makes that chain 691 flops
-long. Bit 0 of the metal revision moves from the LO to the HI output of its
-tie cell. The other spares of the cluster and the 53 other clusters stay
-unused.
+The flops that launch sqi_mse[12:14] and access_write lie 195 to 570 um
+from the cluster, and the nets that carry these bits near csr_regs have wire
+on met4. A flop's own net is taken instead, and an input more than 150 um
+from the cluster comes through a spare buffer of the grid cluster nearest its
+flop, buf_4 first. In the first route, without repeaters, the flop of
+sqi_mse[12] drove the whole run, with 167 fF against its 115 fF limit and a
+transition of 2.1 ns at ss (sign-off electrical check), and the nets of
+bits 13 and 14 and of access_write came to 0.83 to 0.95 ns against the
+1.0 ns limit. The alarm flop joins chain 3 between two flops of u_lms_adapt
+that pass within 11 um of it, which makes that chain 691 flops long. Bit 0
+of the metal revision moves from the LO to the HI output of its tie cell.
+The other spares of the cluster and of clusters spare_2_0, spare_3_1 and
+spare_4_1, and the 50 other clusters, stay unused.
 
 16.3 Layers and Route
 ---------------------
@@ -1940,8 +1946,14 @@ Release 2.1 has its own sign-off configuration with the same limits. Its
 [frozen] table starts from the routed release 2.0 layout, keeps the base
 layers, placement, clock tree, ports, pins, pin order, outline and the held
 layers, and excepts the renamed spares. Its goals are zero cells added,
-removed, moved and resized. The own checks treat a used spare as a design
-cell. The revision check reads 0x0021 from the unchanged release 2.1 final
+removed, moved and resized. Sign-off counts the cells by name, so each of
+the 15 renamed spares is counted once as removed and once as added, although
+its base_layers and placement items find the same cells in the same places.
+The cell check (``make sqi-alarm-check-cells``) matches the cells of the two
+layouts by master, place and orientation, lists the renamed ones and fails
+on any cell added, removed, moved or resized. It stands in for those two
+figures, which stay open in signoff/pending with a tool reason. The own
+checks treat a used spare as a design cell. The revision check reads 0x0021 from the unchanged release 2.1 final
 netlist, and 0x0023, 0x0025 and 0x0029 from copies with bit 1, 2 or 3 moved
 to HI. Bit 0 is already on HI and is not moved. The fault plants of the
 release 2.0 spare rules move to the unused cluster spare_2_1, since the
@@ -1957,6 +1969,7 @@ outputs in build/sqi_alarm/checks. They are listed in the table below.
 Check                  Input and rule
 =====================  ================================================================================
 Utilization            release 2.0's netlist and spare stage, since the change adds no cell
+Cells                  release 2.0 and 2.1 layouts, cells matched by master, place and orientation
 Reset                  patched synthesized netlist, every output known after reset
 Scan                   changed layout and chain list, chain 3 of 691 flops, every chain shifted
 Clocks                 changed layout at ss, tt and ff, with the used gates and the alarm flop as design cells
