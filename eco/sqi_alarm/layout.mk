@@ -108,5 +108,18 @@ $(SQA_PICTURE): $(SQA_FINAL)/$(TOP).def scripts/unit_picture.py
 	cut -d' ' -f2 $(SQA_LAYOUT)/1_change.used > $(SQA_FINAL)/$(TOP)_used.txt
 	$(PYTHON) scripts/unit_picture.py --def $< --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --out $@ \
 	    --changed $(SQA_FINAL)/$(TOP)_spares.txt --changed-label "Spare cells" \
-	    --marked $(SQA_FINAL)/$(TOP)_used.txt --marked-label "Spares used by release 2.1" \
+	    --marked $(SQA_FINAL)/$(TOP)_used.txt --marked-label "Used spares" \
 	    > $(SQA_LOGS)/spare_picture.log 2>&1 || { tail -20 $(SQA_LOGS)/spare_picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Masks against release 2.0
+# ----------------------------------------------------------------------------
+
+# Takes about 12 minutes on one core
+.PHONY: sqi-alarm-masks
+sqi-alarm-masks: $(SQA_FINAL)/mask_xor.txt
+
+$(SQA_FINAL)/mask_xor.txt: $(BUILD)/final/$(TOP).gds $(SQA_FINAL)/$(TOP).gds eco/sqi_alarm/mask_xor.py
+	$(PYTHON) eco/sqi_alarm/mask_xor.py $(BUILD)/final/$(TOP).gds $(SQA_FINAL)/$(TOP).gds --out $@ \
+	    > $(SQA_LOGS)/mask_xor.log 2>&1 || { tail -20 $(SQA_LOGS)/mask_xor.log; exit 1; }
+	@cat $@
