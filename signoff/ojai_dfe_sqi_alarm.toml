@@ -217,11 +217,11 @@ command = "make check-revision NETLIST=build/sqi_alarm/handoff/ojai_dfe.v REVISI
 says    = "expected 0x0021 as built"
 needs   = ["build/sqi_alarm/handoff/ojai_dfe.v"]
 
-# One cell of the changed layout moved by a site, which the cell check,
+# An unused spare of the changed layout moved by a site, which the cell check,
 # standing in for sign-off's cell figures, must see
 [[fault]]
 name    = "cell_moved_by_change"
-build   = "python3 scripts/faults/move_cell.py build/sqi_alarm/final/ojai_dfe.def u_csr_regs.status$_DFFE_PP0P_"
+build   = "python3 scripts/faults/move_cell.py build/sqi_alarm/final/ojai_dfe.def spare_2_1_nand2_0"
 command = "make sqi-alarm-check-cells -o build/sqi_alarm/final/ojai_dfe.def"
 says    = "FAIL  cells_moved"
 needs   = ["build/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe.def"]

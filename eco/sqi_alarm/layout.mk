@@ -123,3 +123,21 @@ $(SQA_FINAL)/mask_xor.txt: $(BUILD)/final/$(TOP).gds $(SQA_FINAL)/$(TOP).gds eco
 	$(PYTHON) eco/sqi_alarm/mask_xor.py $(BUILD)/final/$(TOP).gds $(SQA_FINAL)/$(TOP).gds --out $@ \
 	    > $(SQA_LOGS)/mask_xor.log 2>&1 || { tail -20 $(SQA_LOGS)/mask_xor.log; exit 1; }
 	@cat $@
+
+# ----------------------------------------------------------------------------
+# Power of release 2.0 on the release 2.1 workload
+# ----------------------------------------------------------------------------
+
+# The release 2.1 bench drives blocks at chosen levels and reads STATUS, so
+# its workload differs from release 2.0's. For a comparison on one workload,
+# release 2.0's layout runs the release 2.1 workload under a copy of its own
+# configuration. Its STATUS reads then miss the alarm, which changes nothing
+# that drives the design.
+SQA_BASE_POWER := $(BUILD)/sqi_alarm/power_base
+
+.PHONY: sqi-alarm-base-power
+sqi-alarm-base-power: $(SQA)/design.json
+	@mkdir -p $(SQA_BASE_POWER)
+	sed -e 's|^design  = "design.json"|design  = "$(SQA)/design.json"|' \
+	    -e '/^# Faults of the own checks/,$$d' signoff/$(TOP).toml > $(SQA_BASE_POWER)/$(TOP).toml
+	signoff run $(SQA_BASE_POWER)/$(TOP).toml --only power --out $(SQA_BASE_POWER)/signoff
