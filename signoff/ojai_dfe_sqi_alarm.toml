@@ -225,3 +225,34 @@ build   = "python3 scripts/faults/move_cell.py build/sqi_alarm/final/ojai_dfe.de
 command = "make sqi-alarm-check-cells -o build/sqi_alarm/final/ojai_dfe.def"
 says    = "FAIL  cells_moved"
 needs   = ["build/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe.def"]
+
+# The plants of release 2.0 for the reset, met5, trunk and SRAM power checks,
+# on the inputs of release 2.1
+[[fault]]
+name    = "dec_valid_unknown_after_reset"
+build   = "python3 scripts/faults/unreset_output_flop.py build/sqi_alarm/synth/ojai_dfe.v"
+command = "make check-reset CHECKS=build/sqi_alarm/checks RESET_NETLIST=build/sqi_alarm/synth/ojai_dfe.v -o build/sqi_alarm/synth/ojai_dfe.v"
+says    = "FAIL  dec_valid  unknown"
+needs   = ["build/sqi_alarm/synth/ojai_dfe.v"]
+
+[[fault]]
+name    = "sram_power_over_budget"
+build   = "python3 scripts/faults/raise_macro_power.py scripts/faults/power_report/power/instances.tsv"
+command = "make check-macro-power CHECKS=build/sqi_alarm/checks SIGNOFF_OUT=scripts/faults/power_report"
+says    = "6.000 mW (limit 5.0)"
+
+[[fault]]
+name    = "trunk_run_on_met3"
+build   = "python3 scripts/faults/trunk_run_on_met3.py build/sqi_alarm/final/ojai_dfe.def"
+command = "make check-clocks-tt_025C_1v80 CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def CHECK_SPEF_DIR= -o build/sqi_alarm/final/ojai_dfe.def"
+says    = "FAIL  trunk_rule"
+needs   = ["build/sqi_alarm/final/ojai_dfe.def"]
+release = true
+
+[[fault]]
+name    = "signal_wire_on_met5"
+build   = "python3 scripts/faults/signal_on_met5.py build/sqi_alarm/final/ojai_dfe.def"
+command = "make check-met5 CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/final/ojai_dfe.def"
+says    = "clock trunk nets left out: dec_valid"
+needs   = ["build/sqi_alarm/final/ojai_dfe.def"]
+release = true
