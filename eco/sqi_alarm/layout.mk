@@ -125,19 +125,23 @@ $(SQA_FINAL)/mask_xor.txt: $(BUILD)/final/$(TOP).gds $(SQA_FINAL)/$(TOP).gds eco
 	@cat $@
 
 # ----------------------------------------------------------------------------
-# Power of release 2.0 on the release 2.1 workload
+# Power of release 2.1 on the release 2.0 workload
 # ----------------------------------------------------------------------------
 
 # The release 2.1 bench drives blocks at chosen levels and reads STATUS, so
 # its workload differs from release 2.0's. For a comparison on one workload,
-# release 2.0's layout runs the release 2.1 workload under a copy of its own
-# configuration. Its STATUS reads then miss the alarm, which changes nothing
-# that drives the design.
+# the release 2.1 layout runs the release 2.0 workload, expecting REVISION
+# 0x0021, under a copy of its own configuration. The run fails if a block of
+# that workload sets the alarm, since release 2.0's bench expects STATUS[1]
+# to read 0.
 SQA_BASE_POWER := $(BUILD)/sqi_alarm/power_base
 
 .PHONY: sqi-alarm-base-power
-sqi-alarm-base-power: $(SQA)/design.json
+sqi-alarm-base-power: $(SQA_FINAL)/$(TOP).def
 	@mkdir -p $(SQA_BASE_POWER)
-	sed -e 's|^design  = "design.json"|design  = "$(SQA)/design.json"|' \
-	    -e '/^# Faults of the own checks/,$$d' signoff/$(TOP).toml > $(SQA_BASE_POWER)/$(TOP).toml
-	signoff run $(SQA_BASE_POWER)/$(TOP).toml --only power --out $(SQA_BASE_POWER)/signoff
+	sed -e 's|"+test=workload"|"+test=workload +revision=0021"|' design.json > $(SQA_BASE_POWER)/design.json
+	sed -e 's|^design  = .*|design  = "$(SQA_BASE_POWER)/design.json"|' \
+	    -e 's|^workload = "test=workload"|workload = "test=workload,revision=0021"|' \
+	    -e '/^# Metal-only change on release 2.0/,$$d' signoff/$(TOP)_sqi_alarm.toml \
+	    > $(SQA_BASE_POWER)/$(TOP)_sqi_alarm.toml
+	signoff run $(SQA_BASE_POWER)/$(TOP)_sqi_alarm.toml --only power --out $(SQA_BASE_POWER)/signoff
