@@ -912,7 +912,8 @@ patches.
      - Testbench assertions on the SRAM read enables outside each
        detector's read window and on the macro selects with scan_mode
        held.
-     - Mutant draws of seeds 1, 3 and 4 (run record of the mutants)
+     - SRAM pin checks of the testbench's macro model; mutant draws of the
+       default seed and seeds 3 and 4 (runs/mutants_2_0.rst)
    * - Q3
      - The trigger of the RTL comparison's optimized re-reading was not
        stated.
@@ -929,8 +930,9 @@ patches.
      - Fault, high
      - The bit enters the read value in the landing cycle only (section
        16.1), and the RTL patch writes it in the read multiplexer.
-     - Bench case with a qualifying block in each cycle from the landing
-       to the load of csr_rdata, on the RTL and the release 2.1 netlist
+     - Registers run (+landings): 27 trials with a block 1 to 14 cycles
+       after the landing, in both landing cycles, on the RTL and, through
+       sign-off's gate-level runs, on the release 2.1 netlist
    * - R2
      - The second flop of the used gate fails the release 2.0 clock and
        scan rules whatever the gate is named.
@@ -947,14 +949,14 @@ patches.
      - The bit comes through the buf_4 of cluster spare_4_1 (section
        16.2). The first route without it failed the electrical check at
        2.1 ns.
-     - Sign-off electrical check of release 2.1, bench case with each of
-       bits 12 to 15 alone
+     - Sign-off electrical check of release 2.1; workload run with each of
+       bits 12 to 15 alone and 4,095 against 4,096
    * - S2
      - "Every qualifying block is reported by exactly one read" is broken
        by a voided read and by an rx reset.
      - Fault, low
      - Interface section 4.2 states the rule for traffic without resets.
-     - Reg reset case with a voided STATUS read
+     - reg_reset run, STATUS reads voided 6 and 9 cycles after port_req
    * - S3
      - The second flop of the used gate had no pass rule, and the release
        2.0 fault plants of the spare rules edit cells that release 2.1
