@@ -1981,3 +1981,31 @@ Revision               final netlist, 0x0021 as built, 0x0023, 0x0025 and 0x0029
 The hand-off of release 2.1 is made by ``make sqi-alarm-handoff`` in
 build/sqi_alarm/handoff, and its abstract and timing models are kept in
 views/sqi_alarm by ``make sqi-alarm-update-views``.
+
+16.5 Verification
+-----------------
+
+The testbench patch of release 2.1 checks every STATUS read against each
+landing that the handshake allows, as the SQI_WORST reads are checked, and
+expects REVISION 0x0021. Its new cases extend four existing runs, since the
+bench already has the twelve runs that sign-off allows. They are given in
+the table below, and each fails on the release 2.0 RTL (run with
+``SQA_BENCH_RTL=base``).
+
+==========  ==================================================================================
+Run         Cases of release 2.1
+==========  ==================================================================================
+workload    blocks placed at sqi_mse 0 to 4,095 and at 4,096, each of bits 12 to 15 alone and
+            40,322, with their values printed, and random writes to 0x03 in traffic
+registers   a read landing in the cycle of a qualifying block, in both landing cycles; a block
+            1 to 14 cycles after a landing with the alarm 0, up to the load of csr_rdata (27
+            trials, each read returning 0x0001); writes to 0x03, one in the cycle of a block;
+            reads of SQI_WORST and STATUS in turn
+rx_reset    the alarm set before an rx reset in traffic, STATUS and REVISION as the first access
+            after it, and the alarm set again after the reset
+reg_reset   STATUS and a write to 0x03 as the first access after a reg reset, and STATUS reads
+            voided 6 and 9 cycles after port_req, with and without a block after the landing
+==========  ==================================================================================
+
+The cases act on the ports alone, so sign-off's gate-level runs repeat them
+on the release 2.1 netlist.
