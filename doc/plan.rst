@@ -1937,7 +1937,9 @@ take part. The nets are therefore chosen below met4, and the change stops
 if a touched net has wire on met4 or above. The route is checked again with
 every wire ordinary, and a violation is routed again on the touched side.
 The mask layers that differ from release 2.0 are found by an XOR of the two
-GDS files, layer by layer.
+GDS files, layer by layer. They are mcon, met1, via, met2, via2 and met3,
+six masks, and li1, via3, met4, via4, met5 and every base layer are
+unchanged.
 
 16.4 Sign-off
 -------------
