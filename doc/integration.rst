@@ -14,7 +14,10 @@ clocks, rx_clk at 75 MHz and reg_clk at 25 MHz, and on one supply pair,
 vccd1 and vssd1. Port functions and the register map are given in the
 Ojai-DFE Interface Specification. This datasheet describes release 2.0, a
 new base closed again from synthesis, with SQI_WORST and REVISION in the RTL
-and spare cells for later metal-only changes (section 9).
+and spare cells for later metal-only changes (section 9), and release 2.1,
+which adds STATUS[1] by a metal-only change on those spares (section 10).
+Sections 1 to 8 hold for both releases except where section 10 says
+otherwise.
 
 Every figure below names the run that made it. "Run 2d3151b" stands for the
 closing ``make signoff`` run of release 2.0 in a clean clone. Its layout
@@ -525,3 +528,103 @@ A metal-only change keeps the outline, the pins and the abstract's
 blockages, so the top level keeps its floorplan. Its timing models, SPEF,
 netlists, GDS and SDCs with their reference arrivals are written again from
 the changed layout and must replace those of this release.
+
+10 Release 2.1
+==============
+
+Release 2.1 adds STATUS[1], SQI_ALARM, by a metal-only change on the routed
+release 2.0 layout, and raises the metal revision to 1. The bit is 1 when a
+valid block with sqi_mse of 4,096 or more has reached the ports since the
+last read of STATUS landed or since the rx reset (Ojai-DFE Interface
+Specification, section 4.2). It reads 0 on releases 1.0 to 2.0, and
+REVISION reads 0x0021 on release 2.1 against 0x0020 on release 2.0, which
+tells the two apart. Every figure of this section comes from run e1533bb,
+the release 2.1 part of the closing ``make signoff`` in a clean clone, unless
+named otherwise. That run gave SIGNOFF OPEN for release 2.1 with 30 checks
+passed. The one open check counts the 15 renamed spares as cells added and
+removed, and the cell check that stands in finds none (section 10.1).
+
+10.1 What Changed
+-----------------
+
+No cell was added, removed, moved or resized, and the outline, pins, pin
+order, abstract blockages, clock tree and power grid are those of release
+2.0. The change reconnects 15 spare cells and the tie of revision bit 0 and
+routes 33 nets again on met1 to met3. The GDS differs from release 2.0's on
+the mask layers in the table below, by an XOR of the two files layer by
+layer (``make sqi-alarm-masks``). Every other layer, li1, via3, met4, via4
+and met5 included, is unchanged.
+
+=======  ========  ======  ==========
+Layer    GDS       Shapes  XOR (um2)
+=======  ========  ======  ==========
+mcon     67/44     137     3.286
+met1     68/20     269     125.836
+via      68/44     255     5.737
+met2     69/20     205     185.531
+via2     69/44     133     5.320
+met3     70/20     70      375.116
+=======  ========  ======  ==========
+
+The spares used are listed in the table below. The cluster beside csr_regs
+gives the alarm logic, its clock gate and its first flop, and four spare
+buffers of three grid clusters repeat block inputs whose flops lie far from
+it.
+
+=============================  ==============================================  ===================================
+Spare                          Name in release 2.1                             Use
+=============================  ==============================================  ===================================
+spare_regs_0_flop_0            u_csr_regs.sqi_alarm$_DFFE_PP0P_                the alarm register, in chain 3
+spare_regs_0_gate              u_csr_regs.sqi_alarm_eco_gate                   its clock gate, the register enable
+spare_regs_0_nor2_0 to _2,     u_csr_regs.sqi_alarm_eco_*                      threshold, address 0x03, landed
+nand2_0, a21oi_0, inv_0,                                                       read, enable and read data of bit 1
+and2_0, or2_0, mux2_0
+spare_4_1_buf_1                u_csr_regs.sqi_alarm_eco_sqi_mse_12_buffer      repeater of sqi_mse[12]
+spare_3_1_buf_1                u_csr_regs.sqi_alarm_eco_sqi_mse_13_buffer      repeater of sqi_mse[13]
+spare_3_1_buf_0                u_csr_regs.sqi_alarm_eco_sqi_mse_14_buffer      repeater of sqi_mse[14]
+spare_2_0_buf_1                u_csr_regs.sqi_alarm_eco_access_write_buffer    repeater of access_write
+=============================  ==============================================  ===================================
+
+The second flop of the used gate, spare_regs_0_flop_1, keeps its name and
+is now clocked whenever the gate opens, so its RESET_B was moved to the
+cluster's LO tie and it holds 0. The spares left for later changes are the
+other 1,389 cells: 15 of spare_regs_0 (the held flop, a nand2, two
+inverters, both buffers, a mux2, both xor2, an a21oi, both o21ai, the two
+diodes and the tie), the cells of spare_2_0, spare_3_1 and spare_4_1 but
+their used buffers, and the 50 other clusters whole. The
+metal revision has bits 1 to 3 left at 0 for later changes.
+
+10.2 Scan, Clocks and Timing
+----------------------------
+
+The alarm flop joins rx_clk chain 3 between two flops of u_lms_adapt, so
+chain 3 (scan_in[3] to scan_out[3]) holds 691 flops and the others are as in
+section 4. No clock net changed, and the alarm flop arrives inside the range
+of the design's sinks, so the clock figures of section 2 hold for release
+2.1. The slacks of the block are those of release 2.0, and the worst paths
+of the change's own nets are given in the table below.
+
+===============================================  ===========  ==========
+End point                                        Setup at ss  Hold at ff
+===============================================  ===========  ==========
+u_csr_regs.sqi_alarm$_DFFE_PP0P_/D               +9.20 ns     +0.45 ns
+u_csr_regs.sqi_alarm_eco_gate/GATE               +7.78 ns     +0.62 ns
+u_csr_regs.rx_rdata[1]$_DFFE_PP_/D               +3.08 ns     +0.35 ns
+u_lms_adapt.g_coef[22].value[15]$_DFF_PP0_/SCD   not shown    +0.20 ns
+===============================================  ===========  ==========
+
+The scan input of the alarm flop has +37.27 ns of setup in shift and +0.34
+ns of hold at ff. The figures come from ``make sqi-alarm-paths`` on the
+sign-off parasitics.
+
+10.3 Views
+----------
+
+The outline, pins and blockages of the abstract are unchanged, but the
+timing models, netlists, SPEF, GDS and SDCs of release 2.1 are written from
+the changed layout and replace those of release 2.0. The hand-off of
+release 2.1 is written by ``make sqi-alarm-handoff`` and read back by
+``make sqi-alarm-check-handoff``, which passed 99 items with no listed miss
+on the build of run e1533bb at commit cb53929. The flat runs on the
+hand-off SDCs of release 2.1 reproduce the sign-off slacks within 0.001 ns,
+for example 0.397 ns of setup at ss in func against 0.398 ns.

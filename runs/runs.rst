@@ -265,3 +265,49 @@ and macros.
      - 0
      - 873,548
      - release_2_0.rst
+   * - Release 2.1, trial 1: change with every input from the nearest net
+       below met4
+     - 984ae3c
+     - metal-only change routed on met1-met3; sign-off electrical failed
+       (sqi_mse[12] flop 166.8 fF, 2.139 ns)
+     - +0.398
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 873,548
+     - release_2_1.rst
+   * - Release 2.1, trials 2 to 4: spare repeaters for distant inputs
+     - eb24ee1, a50ed4b
+     - change, sign-off groups but DRC and LVS; every group passed but goals,
+       which count the renamed spares
+     - +0.398
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 873,548
+     - release_2_1.rst
+   * - make signoff from a clean clone (releases 2.0 and 2.1)
+     - eb8f5ca, e1533bb
+     - release 2.0 SIGNOFF PASS (30 checks); release 2.1 SIGNOFF OPEN (30
+       passed, goals open with tool rows); every own check of both passed
+     - +0.398
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 873,548
+     - release_2_1.rst
+   * - Release run of release 2.1, and its hand-off
+     - cb53929
+     - whole sign-off with the release bars, SIGNOFF FAIL on the two goals
+       rows alone (31 checks passed, faults 12 of 12, record 20 of 20);
+       hand-off read back
+     - +0.398
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 873,548
+     - release_2_1.rst
