@@ -14,6 +14,8 @@ RESET_NETLIST  ?= $(SYNTH)/$(TOP).v
 FLOORPLAN_DEF  ?= $(LAYOUT)/1_floorplan.def
 SPARES_LAYOUT  ?= $(LAYOUT)/5_spares.odb
 SIGNOFF_OUT    ?= $(BUILD)/signoff/$(TOP)
+# Spare map of a metal-only change; empty where no spare is used
+SPARE_MAP      ?=
 
 CELL_LIB_DIR    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 CELL_VERILOG    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -72,8 +74,8 @@ $(CHECKS)/scan/$(TOP).v: $(CHECK_LAYOUT) scripts/write_netlist.tcl scripts/commo
 	LAYOUT_DB=$(CHECK_LAYOUT) OUT_NETLIST=$@ $(PNR_CMD) scripts/write_netlist.tcl \
 	    > $(CHECKS)/scan/netlist.log 2>&1 || { tail -5 $(CHECKS)/scan/netlist.log; exit 1; }
 
-check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS)
-	$(call run_check,python3 scripts/scan_flops.py $(SCAN_NETLIST) $(SCAN_CHAINS),$(CHECKS)/scan_flops.log)
+check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SPARE_MAP)
+	$(call run_check,python3 scripts/scan_flops.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SPARE_MAP),$(CHECKS)/scan_flops.log)
 	@grep -E '^(chain [0-9]+ |spare flops: )' $(CHECKS)/scan_flops.log
 	$(call run_check,$(GATE_SIM) $(SCAN_NETLIST) tb/scan_shift_tb.sv --top scan_shift_tb \
 	    +chains=$(SCAN_CHAINS),$(CHECKS)/scan.log)
@@ -94,8 +96,8 @@ role_ff_n40C_1v95 := fast
 .PHONY: $(addprefix check-clocks-,$(CLOCK_CORNERS))
 check-clocks: $(addprefix check-clocks-,$(CLOCK_CORNERS))
 
-$(addprefix check-clocks-,$(CLOCK_CORNERS)): check-clocks-%: $(CHECK_LAYOUT) $(SRAM_LIB)
-	$(call run_check,CORNER=$* SIGNOFF_ROLE=$(role_$*) LAYOUT_DB=$(CHECK_LAYOUT) \
+$(addprefix check-clocks-,$(CLOCK_CORNERS)): check-clocks-%: $(CHECK_LAYOUT) $(SRAM_LIB) $(SPARE_MAP)
+	$(call run_check,CORNER=$* SIGNOFF_ROLE=$(role_$*) LAYOUT_DB=$(CHECK_LAYOUT) SPARE_MAP=$(SPARE_MAP) \
 	    LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(abspath $(SRAM_LIB))" \
 	    SPEF=$(if $(CHECK_SPEF_DIR),$(CHECK_SPEF_DIR)/$*.spef) \
 	    $(PNR_CMD) scripts/clock_report.tcl,$(CHECKS)/clocks_$*.log)
