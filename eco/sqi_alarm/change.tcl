@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] .. .. flow open.tcl]
 source [file join [file dirname [info script]] .. .. flow clock_nets.tcl]
 source [file join [file dirname [info script]] .. .. flow antennas.tcl]
+source [file join [file dirname [info script]] .. .. scripts spare_map.tcl]
 source $::env(ECO_NETS)
 
 set block [ord::get_db_block]
@@ -82,91 +83,80 @@ proc join_pin {inst_name pin net_name} {
     touch $net
 }
 
-proc rename_spare {spare name} {
-    set inst [find_inst $spare]
-    if {![string match spare_* $spare]} {
-        error "$spare is not a spare"
+# Spare map of the change, one row per cell with its pins. A name in angle
+# brackets is a net or design cell that find_nets.py found in the layout.
+proc map_name {name} {
+    if {[regexp {^<(\w+)>$} $name -> term]} {
+        if {![info exists ::eco_net($term)]} {
+            error "spare map names <$term>, which the layout search did not find"
+        }
+        return $::eco_net($term)
     }
-    $inst rename $name
-    puts [format "spare %-24s -> %s" $spare $name]
+    return $name
 }
 
-# Spare map of the change. Each used spare is named after the term that it
-# makes, and its output net after the same term.
-set cluster    spare_regs_0
-set alarm      $::env(ALARM_REGISTER)
-set prefix     u_csr_regs.sqi_alarm_eco
-set net_prefix u_csr_regs.eco_alarm
-
-set spare_map [list \
-    nor2_0  ${prefix}_mse_high_n      {A $eco_net(sqi_mse_15) B $eco_net(sqi_mse_14) Y ${net_prefix}_mse_high_n} \
-    nor2_1  ${prefix}_mse_low_n       {A $eco_net(sqi_mse_13) B $eco_net(sqi_mse_12) Y ${net_prefix}_mse_low_n} \
-    a21oi_0 ${prefix}_set             {A1 ${net_prefix}_mse_high_n A2 ${net_prefix}_mse_low_n B1 $eco_net(dec_valid_n)
-                                       Y ${net_prefix}_set} \
-    nand2_0 ${prefix}_address_n       {A $eco_net(address_low) B $eco_net(address_high) Y ${net_prefix}_address_n} \
-    nor2_2  ${prefix}_select          {A ${net_prefix}_address_n B $eco_net(access_n) Y ${net_prefix}_select} \
-    inv_0   ${prefix}_write_n         {A $eco_net(access_write) Y ${net_prefix}_write_n} \
-    and2_0  ${prefix}_taken           {A ${net_prefix}_select B ${net_prefix}_write_n X ${net_prefix}_taken} \
-    or2_0   ${prefix}_enable          {A ${net_prefix}_set B ${net_prefix}_taken X ${net_prefix}_enable} \
-    gate    ${prefix}_gate            {GATE ${net_prefix}_enable SCE $eco_net(scan_en)} \
-    flop_0  $alarm                    {D ${net_prefix}_set SCD $eco_net(scan_link) SCE $eco_net(scan_en)
-                                       RESET_B $eco_net(reset) Q u_csr_regs.sqi_alarm} \
-    mux2_0  ${prefix}_rdata           {A0 $eco_net(rdata_d) A1 u_csr_regs.sqi_alarm S ${net_prefix}_select
-                                       X ${net_prefix}_rdata} \
-]
-
-# An input far from the cluster comes through a spare buffer of the grid
-# cluster nearest its flop
-set repeated {}
-foreach term {sqi_mse_12 sqi_mse_13 sqi_mse_14 sqi_mse_15 access_write} {
-    if {[info exists eco_net(${term}_repeater)]} {
-        set buffer $eco_net(${term}_repeater)
-        join_pin $buffer A $eco_net($term)
-        join_pin $buffer X ${net_prefix}_$term
-        set eco_net($term) ${net_prefix}_$term
-        lappend repeated $buffer ${prefix}_${term}_buffer
+set spare_map {}
+foreach row [read_spare_map $::env(SPARE_MAP)] {
+    lassign $row cell cluster role term joins
+    set mapped {}
+    foreach {pin net} $joins {
+        lappend mapped $pin [map_name $net]
     }
+    lappend spare_map [list [map_name $cell] $cluster $role $term $mapped]
+}
+
+# Metal revision bit moved from one output of its tie to the other, whose
+# own net goes
+proc move_tie {cell pin net_name} {
+    set tie [find_inst $cell]
+    set net [find_net $net_name]
+    unkeep $tie
+    unkeep $net
+    set other [expr {$pin eq "HI" ? "LO" : "HI"}]
+    if {[[$tie findITerm $other] getNet] ne $net} {
+        error "$net_name is not on $other of $cell"
+    }
+    [$tie findITerm $other] disconnect
+    set own [[$tie findITerm $pin] getNet]
+    if {$own ne "NULL"} {
+        if {[llength [$own getITerms]] > 1} {
+            error "$pin of $cell drives more than its own net"
+        }
+        unkeep $own
+        [$tie findITerm $pin] disconnect
+        dict unset ::kept $own
+        odb::dbNet_destroy $own
+    }
+    [$tie findITerm $pin] connect $net
+    touch $net
 }
 
 set used {}
-foreach {spare name pins} $spare_map {
-    foreach {pin net} [subst $pins] {
-        join_pin ${cluster}_$spare $pin $net
+foreach row $spare_map {
+    lassign $row cell cluster role term joins
+    if {$role eq "revision"} {
+        if {[llength $joins] != 2} {
+            error "revision tie $cell needs exactly one pin in the spare map"
+        }
+        move_tie $cell {*}$joins
+        continue
     }
-    lappend used ${cluster}_$spare $name
-}
-lappend used {*}$repeated
-
-# Read data of bit 1 through the mux, and the alarm flop into the chain
-join_pin $eco_net(rdata_flop) D ${net_prefix}_rdata
-join_pin $eco_net(chain_after) SCD u_csr_regs.sqi_alarm
-
-# The second flop of the used gate stays a spare, held in reset
-join_pin ${cluster}_flop_1 RESET_B ${cluster}_lo
-
-# Metal revision bit 0 from LO to HI
-set tie [find_inst $eco_net(revision_tie)]
-set revision [find_net $eco_net(revision_net)]
-unkeep $tie
-unkeep $revision
-[$tie findITerm LO] disconnect
-set high_net [[$tie findITerm HI] getNet]
-if {$high_net ne "NULL"} {
-    if {[llength [$high_net getITerms]] > 1} {
-        error "HI of $eco_net(revision_tie) drives more than its own net"
+    if {$role ne "design" && ![string match spare_* $cell]} {
+        error "$cell is not a spare"
     }
-    unkeep $high_net
-    [$tie findITerm HI] disconnect
-    dict unset kept $high_net
-    odb::dbNet_destroy $high_net
+    foreach {pin net} $joins {
+        join_pin $cell $pin $net
+    }
+    if {$role in $::used_spare_roles} {
+        lappend used $cell
+    }
+    puts [format "%-9s %-24s %s" $role $cell $term]
 }
-[$tie findITerm HI] connect $revision
-touch $revision
 
-foreach {spare name} $used {
-    set inst [find_inst $spare]
-    dict unset kept $inst
-    rename_spare $spare $name
+# A used spare is a design cell from now on and leaves the optimizer's
+# keep list, under its own name
+foreach cell $used {
+    dict unset kept [find_inst $cell]
 }
 foreach object [dict keys $kept] {
     $object setDoNotTouch 1
@@ -353,12 +343,6 @@ foreach name [concat [dict keys $touched] [dict keys $rerouted]] {
         error "net $name was routed on met4 or above"
     }
 }
-
-set file [open $::env(OUT_DB).used w]
-foreach {spare name} $used {
-    puts $file "$spare $name"
-}
-close $file
 
 set file [open $::env(OUT_DB).nets w]
 foreach name [lsort [concat [dict keys $touched] [dict keys $rerouted]]] {

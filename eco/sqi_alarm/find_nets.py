@@ -12,9 +12,11 @@ import itertools
 import math
 import re
 import sys
+from pathlib import Path
 
-CLUSTER = "spare_regs_0"
-ALARM_REGISTER = "u_csr_regs.sqi_alarm"
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from spare_map import read_spare_map  # noqa: E402
+
 HELD_LAYERS = ("met4", "met5", "M3M4", "M4M5", "via3", "via4")
 REPEATER_REACH = 150000
 
@@ -70,6 +72,15 @@ def read_def(path):
                 if rest.rstrip().endswith(";"):
                     current = None
     return components, nets
+
+
+# ----------------------------------------------------------------------------
+# Spare map
+# ----------------------------------------------------------------------------
+
+def map_term(name):
+    match = re.match(r"^<(\w+)>$", name)
+    return match.group(1) if match else None
 
 
 # ----------------------------------------------------------------------------
@@ -270,7 +281,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--table", required=True)
-    parser.add_argument("--alarm", required=True, help="name that the alarm flop takes")
+    parser.add_argument("--spare-map", required=True)
     parser.add_argument("--chains-out", required=True)
     args = parser.parse_args()
 
@@ -278,7 +289,13 @@ def main():
     masters = {master for master, _, _ in components.values()}
     layout = Layout(components, nets, read_liberty(args.lib, masters))
 
-    flop = CLUSTER + "_flop_0"
+    spare_map = read_spare_map(args.spare_map)
+    registers = [row["cell"] for row in spare_map if row["role"] == "register"]
+    if len(registers) != 1:
+        sys.exit("find_nets: the spare map names %d alarm registers" % len(registers))
+    flop = registers[0]
+    if flop not in components:
+        sys.exit("find_nets: no spare %s in the layout" % flop)
     point = layout.place(flop)
     found = {}
     notes = {}
@@ -325,7 +342,7 @@ def main():
 
     # A block input whose net lies far from the cluster would load its flop
     # with the whole run, so the run gets a spare buffer of the grid cluster
-    # nearest the flop, buf_4 first
+    # nearest the flop, buf_4 first. The spare map must name that buffer.
     repeaters = {}
     for name, (master, x, y) in components.items():
         match = re.match(r"(spare_\d+_\d+)_(buf_[01])$", name)
@@ -333,6 +350,8 @@ def main():
             repeaters.setdefault(match.group(1), []).append((match.group(2), (x, y)))
     for cluster in repeaters:
         repeaters[cluster].sort(reverse=True)
+    mapped = {map_term(row["pins"].get("A", "")): row["cell"] for row in spare_map if row["role"] == "repeater"}
+    wanted = {}
     for term in ["sqi_mse_%d" % bit for bit in range(12, 16)] + ["access_write"]:
         if layout.distance(found[term], point) <= REPEATER_REACH:
             continue
@@ -344,7 +363,12 @@ def main():
 
         cluster = min((name for name in repeaters if repeaters[name]), key=reach)
         notes[term + "_repeater"] = "%.1f um from the flop" % (reach(cluster) / 1000.0)
-        found[term + "_repeater"] = "%s_%s" % (cluster, repeaters[cluster].pop(0)[0])
+        wanted[term] = "%s_%s" % (cluster, repeaters[cluster].pop(0)[0])
+    if mapped != wanted:
+        sys.exit("find_nets: the spare map's repeaters %s differ from those that the layout asks for %s"
+                 % (sorted(mapped.items()), sorted(wanted.items())))
+    for term, cell in wanted.items():
+        found[term + "_repeater"] = cell
 
     # Read data of bit 1 ahead of its flop
     rdata = register(layout, "u_csr_regs.rx_rdata[1]")
@@ -388,6 +412,13 @@ def main():
     required = ["address_low", "address_high", "access_n", "reset", "dec_valid", "rdata_d", "scan_link",
                 "scan_en", "revision_net"] + ["sqi_mse_%d" % bit for bit in range(12, 16)]
     missing = [term for term in required if term not in found or found[term] is None]
+    for row in spare_map:
+        for name in [row["cell"]] + list(row["pins"].values()):
+            term = map_term(name)
+            if term and term not in found:
+                missing.append(term)
+        if not map_term(row["cell"]) and row["cell"] not in components:
+            sys.exit("find_nets: the spare map names %s, which is not in the layout" % row["cell"])
 
     with open(args.table, "w") as file:
         file.write("%-18s %-48s %10s  %s\n" % ("term", "net or cell", "um", "held layers / note"))
@@ -407,7 +438,7 @@ def main():
             members = [instance for _, _, instance in sorted(chains[name])]
             clock = chains[name][0][1]
             if name == chain:
-                members.insert(members.index(before) + 1, args.alarm)
+                members.insert(members.index(before) + 1, flop)
             for position, instance in enumerate(members):
                 file.write("%s\t%d\t%s\t%s\n" % (name, position, clock, instance))
     if missing:

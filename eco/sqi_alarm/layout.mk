@@ -14,17 +14,17 @@ SQA_CHAINS   := $(LAYOUT)/5_scan_stitch.chains.tsv
 SQA_RELEASE  := $(BUILD)/final/$(TOP).def
 SQA_START    := $(BUILD)/final/$(TOP).odb
 
-# Register name that the alarm flop takes, as synthesis names it
-SQA_ALARM    := u_csr_regs.sqi_alarm$$_DFFE_PP0P_
+# Spares and ties of the change, read by the change and the own checks
+SQA_MAP      := eco/sqi_alarm/spare_map.txt
 
 # ----------------------------------------------------------------------------
 # Nets of the change
 # ----------------------------------------------------------------------------
 
-$(SQA_LAYOUT)/nets.tcl: $(SQA_RELEASE) $(SLOW_LIB) $(SQA_CHAINS) eco/sqi_alarm/find_nets.py
+$(SQA_LAYOUT)/nets.tcl: $(SQA_RELEASE) $(SLOW_LIB) $(SQA_CHAINS) $(SQA_MAP) eco/sqi_alarm/find_nets.py
 	@mkdir -p $(SQA_LOGS)
 	python3 eco/sqi_alarm/find_nets.py --def $(SQA_RELEASE) --lib $(SLOW_LIB) --chains $(SQA_CHAINS) \
-	    --alarm '$(SQA_ALARM)' --out $@.new --table $(SQA_LAYOUT)/nets.txt \
+	    --spare-map $(SQA_MAP) --out $@.new --table $(SQA_LAYOUT)/nets.txt \
 	    --chains-out $(SQA_LAYOUT)/chains.tsv > $(SQA_LOGS)/nets.log 2>&1 || { cat $(SQA_LOGS)/nets.log; exit 1; }
 	mv $@.new $@
 	@cat $(SQA_LAYOUT)/nets.txt
@@ -33,14 +33,14 @@ $(SQA_LAYOUT)/nets.tcl: $(SQA_RELEASE) $(SLOW_LIB) $(SQA_CHAINS) eco/sqi_alarm/f
 # Change and route
 # ----------------------------------------------------------------------------
 
-$(SQA_LAYOUT)/1_change.sum: eco/sqi_alarm/change.tcl $(SQA_START) $(SQA_LAYOUT)/nets.tcl $(OPEN_COMMON) \
+$(SQA_LAYOUT)/1_change.sum: eco/sqi_alarm/change.tcl $(SQA_START) $(SQA_LAYOUT)/nets.tcl $(SQA_MAP) $(OPEN_COMMON) \
                             flow/clock_nets.tcl flow/antennas.tcl scripts/clock_tree.tcl FORCE
 	$(stamp)
 
 $(SQA_LAYOUT)/1_change.odb: $(SQA_LAYOUT)/1_change.sum
 	@mkdir -p $(SQA_LOGS) $(SQA_LAYOUT)/reports
 	IN_DB=$(abspath $(SQA_START)) OUT_DB=$(abspath $(SQA_LAYOUT)/1_change) ECO_NETS=$(abspath $(SQA_LAYOUT)/nets.tcl) \
-	    ALARM_REGISTER='$(SQA_ALARM)' REPORT_DIR=$(abspath $(SQA_LAYOUT)/reports) \
+	    SPARE_MAP=$(abspath $(SQA_MAP)) REPORT_DIR=$(abspath $(SQA_LAYOUT)/reports) \
 	    $(PNR_CMD) eco/sqi_alarm/change.tcl > $(SQA_LOGS)/1_change.log 2>&1 || { tail -20 $(SQA_LOGS)/1_change.log; exit 1; }
 	@! grep -E '$(PNR_STOP)' $(SQA_LOGS)/1_change.log
 
@@ -70,8 +70,8 @@ SQA_PATHS    := $(foreach mode,func shift,$(foreach corner,ss_100C_1v60 ff_n40C_
 sqa_mode   = $(word 1,$(subst _, ,$*))
 sqa_corner = $(patsubst $(sqa_mode)_%,%,$*)
 
-$(SQA_PATHS): $(SQA_LAYOUT)/reports/paths_%.txt: $(SQA_FINAL)/$(TOP).def eco/sqi_alarm/paths.tcl
-	MODE=$(sqa_mode) CORNER=$(sqa_corner) SIGNOFF_ROLE=$(role_$(sqa_corner)) \
+$(SQA_PATHS): $(SQA_LAYOUT)/reports/paths_%.txt: $(SQA_FINAL)/$(TOP).def $(SQA_MAP) eco/sqi_alarm/paths.tcl
+	SPARE_MAP=$(abspath $(SQA_MAP)) MODE=$(sqa_mode) CORNER=$(sqa_corner) SIGNOFF_ROLE=$(role_$(sqa_corner)) \
 	    LAYOUT_DB=$(abspath $(SQA_FINAL)/$(TOP).odb) NETS=$(abspath $(SQA_LAYOUT)/1_change.nets) \
 	    SPEF=$(abspath $(SQA_SIGNOFF)/parasitics/$(sqa_corner).spef) \
 	    SDC_FILE=$(abspath constraints/$(TOP)_$(sqa_mode).sdc) \
@@ -80,16 +80,6 @@ $(SQA_PATHS): $(SQA_LAYOUT)/reports/paths_%.txt: $(SQA_FINAL)/$(TOP).def eco/sqi
 
 .PHONY: sqi-alarm-paths
 sqi-alarm-paths: $(SQA_PATHS)
-
-# ----------------------------------------------------------------------------
-# Cells against the start
-# ----------------------------------------------------------------------------
-
-# Sign-off's cell figures count a renamed spare as removed and added, so the
-# cells are matched here by master, place and orientation as well
-.PHONY: sqi-alarm-check-cells
-sqi-alarm-check-cells: $(SQA_FINAL)/$(TOP).def
-	$(call run_check,python3 scripts/cell_match.py $(SQA_RELEASE) $(SQA_FINAL)/$(TOP).def,$(BUILD)/sqi_alarm/checks/cells.log)
 
 # ----------------------------------------------------------------------------
 # Picture
@@ -102,10 +92,11 @@ SQA_PICTURE  := $(SQA_FINAL)/$(TOP)_spares.png
 .PHONY: sqi-alarm-picture
 sqi-alarm-picture: $(SQA_PICTURE)
 
-$(SQA_PICTURE): $(SQA_FINAL)/$(TOP).def scripts/unit_picture.py
+$(SQA_PICTURE): $(SQA_FINAL)/$(TOP).def $(SQA_MAP) scripts/unit_picture.py
 	awk '/^COMPONENTS/,/^END COMPONENTS/' $< | grep -oE '^ *- spare_[A-Za-z0-9_]+' | sed 's/^ *- //' \
 	    > $(SQA_FINAL)/$(TOP)_spares.txt
-	cut -d' ' -f2 $(SQA_LAYOUT)/1_change.used > $(SQA_FINAL)/$(TOP)_used.txt
+	awk '!/^#/ && $$1 != "cell" && $$3 ~ /^(repeater|logic|gate|register)$$/ { print $$1 }' $(SQA_MAP) \
+	    > $(SQA_FINAL)/$(TOP)_used.txt
 	$(PYTHON) scripts/unit_picture.py --def $< --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --out $@ \
 	    --changed $(SQA_FINAL)/$(TOP)_spares.txt --changed-label "Spare cells" \
 	    --marked $(SQA_FINAL)/$(TOP)_used.txt --marked-label "Used spares" \

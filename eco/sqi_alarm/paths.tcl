@@ -3,6 +3,8 @@
 # Slack and transition of the nets of the change
 # ============================================================================
 
+source [file join [file dirname [info script]] .. .. scripts spare_map.tcl]
+
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
@@ -49,10 +51,18 @@ foreach name $names {
 # Paths through the new cells
 # ----------------------------------------------------------------------------
 
-set alarm [get_cells -quiet "u_csr_regs.sqi_alarm\$*"]
+# The alarm flop and its clock gate, by role in the spare map
+set spare_map [read_spare_map $::env(SPARE_MAP)]
+set alarm_cell [spare_map_cells $spare_map register]
+set gate_cell  [spare_map_cells $spare_map gate]
+if {[llength $alarm_cell] != 1 || [llength $gate_cell] != 1} {
+    error "the spare map names [llength $alarm_cell] alarm registers and [llength $gate_cell] clock gates"
+}
+
+set alarm [get_cells $alarm_cell]
 set ends [list \
     [get_pins -of_objects $alarm -filter "direction == input"] \
-    [get_pins u_csr_regs.sqi_alarm_eco_gate/GATE] \
+    [get_pins $gate_cell/GATE] \
     [get_pins u_csr_regs.rx_rdata\\\[1\\\]\$_DFFE_PP_/D]]
 foreach end $ends {
     foreach pin $end {
