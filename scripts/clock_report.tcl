@@ -6,6 +6,7 @@
 set scripts [file dirname [info script]]
 source [file join $scripts common.tcl]
 source [file join $scripts clock_tree.tcl]
+source [file join $scripts spare_map.tcl]
 
 set skew_limit      0.6
 set insertion_limit 3.5
@@ -17,6 +18,12 @@ set trunk_layers    {met4 met5}
 set access_length   5.0
 
 set corner $::env(CORNER)
+
+# Spares that a metal-only change uses are design cells, and the spare flops
+# that it holds in reset stay spares behind a used gate
+set spare_map  [read_spare_map [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : ""}]]
+set used_cells [spare_map_cells $spare_map $::used_spare_roles]
+set held_cells [spare_map_cells $spare_map held]
 
 # ----------------------------------------------------------------------------
 # Design
@@ -48,7 +55,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # one stops the check. The result is {pins earliest earliest_pin latest
 # latest_pin spares_in spares_out}.
 proc spare_pin {name} {
-    regexp {^spare_[^/]+_flop_[0-9]+/} $name
+    expr {[regexp {^(spare_[^/]+_flop_[0-9]+)/} $name -> cell] && $cell ni $::used_cells}
 }
 
 proc ns {value} {
@@ -162,10 +169,26 @@ proc driver_text {iterm} {
         [[$driver getMTerm] getName] [[[$driver getInst] getMaster] getName]
 }
 
+set map_faults {}
+foreach name [concat $used_cells $held_cells] {
+    if {![string match spare_* $name] || [$block findInst $name] eq "NULL"} {
+        lappend map_faults $name
+    }
+}
+if {[llength $spare_map]} {
+    result spare_map [expr {![llength $map_faults]}] \
+        [format "%d used and %d held spares in the spare map, %d not a spare of the layout (limit 0)%s" \
+            [llength $used_cells] [llength $held_cells] [llength $map_faults] \
+            [expr {[llength $map_faults] ? ": [join [lrange $map_faults 0 4] {, }]" : ""}]]
+}
+
 set spare_gates {}
 set spare_flops {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {$name in $used_cells} {
+        continue
+    }
     if {[regexp {^spare_.*_gate$} $name]} {
         lappend spare_gates $inst
     } elseif {[regexp {^spare_.*_flop_[0-9]+$} $name]} {
@@ -214,8 +237,8 @@ if {![llength $spare_gates]} {
             [expr {[llength $gate_faults] ? ": [join [lrange $gate_faults 0 4] {; }]" : ""}]]
 }
 
-# Each spare flop on the GCLK of a spare gate, or of a used gate, which a
-# change has renamed out of the spare pattern
+# Each spare flop on the GCLK of a spare gate, or of a gate that the spare
+# map lists as used
 set spare_gate_names [lmap gate $spare_gates { $gate getName }]
 set flop_faults {}
 set gate_flops  [dict create]
@@ -243,13 +266,19 @@ result spare_flop_clocks [expr {[llength $spare_flops] && ![llength $flop_faults
         [expr {[llength $flop_faults] ? ": [join [lrange $flop_faults 0 4] {; }]" : ""}]]
 
 # A spare flop behind a used gate is clocked whenever the gate opens and in
-# shift, outside every chain. It must stay in reset from its own cluster's
-# tie, with D, SCD and SCE low, so that it holds 0.
+# shift, outside every chain. The spare map must list it as held, and it
+# must stay in reset from its own cluster's tie, with D, SCD and SCE low, so
+# that it holds 0.
 set held_faults {}
 set held_count  0
+set behind_used {}
 dict for {gate_name names} $used_gates {
     foreach name $names {
         incr held_count
+        lappend behind_used $name
+        if {$name ni $held_cells} {
+            lappend held_faults "$name behind used gate $gate_name is not held in the spare map"
+        }
         set flop    [$block findInst $name]
         set cluster [regsub {_flop_[0-9]+$} $name ""]
         set iterm   [$flop findITerm RESET_B]
@@ -264,8 +293,13 @@ dict for {gate_name names} $used_gates {
         }
     }
 }
+foreach name $held_cells {
+    if {$name ni $behind_used} {
+        lappend held_faults "$name is held in the spare map but is not a spare flop behind a used gate"
+    }
+}
 result used_gate_spares [expr {![llength $held_faults]}] \
-    [format "%d spare flops behind a used gate, %d pins off the reset or ties that hold them at 0 (limit 0)%s" \
+    [format "%d spare flops behind a used gate, %d faults against the spare map or the reset and ties that hold them at 0 (limit 0)%s" \
         $held_count [llength $held_faults] \
         [expr {[llength $held_faults] ? ": [join [lrange $held_faults 0 4] {; }]" : ""}]]
 
@@ -276,7 +310,7 @@ proc design_gate_range {clock} {
     set low  1e9
     set high -1e9
     foreach inst [$block getInsts] {
-        if {[cell_kind $inst] ne "gate" || [string match spare_* [$inst getName]]} {
+        if {[cell_kind $inst] ne "gate" || $inst in $::spare_gates} {
             continue
         }
         set pin [get_pins [$inst getName]/CLK]
@@ -360,7 +394,7 @@ foreach gate $spare_gates {
         [expr {[llength $flop_arrivals] ? [join $flop_arrivals " "] : "none"}] $earliest $latest]
 }
 
-# A used gate is a design gate, and its flops, the spare ones among them,
+# A used gate is a design gate, and its flops, the held spare among them,
 # are clocked sinks in the skew and insertion figures above
 dict for {gate_name names} $used_gates {
     set gate      [$block findInst $gate_name]
@@ -372,7 +406,7 @@ dict for {gate_name names} $used_gates {
             continue
         }
         set arrival [ns [arrival_of [sta::db_to_sta_pin [$sink findITerm CLK]]]]
-        set kind    [expr {[$sink getName] in $names ? "spare" : "design"}]
+        set kind    [expr {[$sink getName] in $names ? "held spare" : "design"}]
         lappend arrivals "[plain [$sink getName]] ($kind) $arrival"
     }
     set clocks [lmap clock [get_property $gate_clk clocks] { get_name $clock }]

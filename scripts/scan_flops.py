@@ -10,10 +10,18 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-if len(sys.argv) != 3:
-    sys.exit("usage: scan_flops.py NETLIST CHAINS_TSV")
+from spare_map import USED_ROLES, cells, read_spare_map
+
+if len(sys.argv) not in (3, 4):
+    sys.exit("usage: scan_flops.py NETLIST CHAINS_TSV [SPARE_MAP]")
 netlist = Path(sys.argv[1])
 chains = Path(sys.argv[2])
+
+# Spares that a metal-only change uses are design cells, and the spare flops
+# that it holds in reset stay spares behind a used gate
+spare_map = read_spare_map(sys.argv[3]) if len(sys.argv) == 4 and sys.argv[3] else []
+used_cells = set(cells(spare_map, USED_ROLES))
+held_cells = set(cells(spare_map, ("held",)))
 
 FLOP = re.compile(r"^\s*(sky130_fd_sc_hd__(?:s?e?df|dl[xr])\w*)\s+\\?(\S+)\s*\(", re.M)
 SPARE = re.compile(r"^spare_.+_flop_\d+$")
@@ -78,15 +86,24 @@ for row in rows:
 # Flops by chain and spares
 # ----------------------------------------------------------------------------
 
-spares = sorted(name for name in flops if SPARE.match(name))
-outside = sorted(name for name in flops if name not in chain_of and not SPARE.match(name))
+def is_spare(name):
+    return bool(SPARE.match(name)) and name not in used_cells
+
+
+def is_spare_gate(name):
+    return bool(SPARE_GATE.match(name)) and name not in used_cells
+
+
+spares = sorted(name for name in flops if is_spare(name))
+outside = sorted(name for name in flops if name not in chain_of and not is_spare(name))
 missing = sorted(name for name in chain_of if name not in flops)
-chained_spares = sorted(name for name in chain_of if SPARE.match(name))
+chained_spares = sorted(name for name in chain_of if is_spare(name))
+unmapped = sorted(name for name in used_cells | held_cells if name not in pins_of or not name.startswith("spare_"))
 by_chain = Counter(chain for name, chain in chain_of.items() if name in flops)
 
-# A spare flop behind a used gate, which a change renamed out of the spare
-# pattern, shifts with that gate outside every chain. It must stay in reset
-# from its own cluster's tie, with D, SCD and SCE low.
+# A spare flop behind a gate that the spare map lists as used shifts with
+# that gate outside every chain. The map must list it as held, and it must
+# stay in reset from its own cluster's tie, with D, SCD and SCE low.
 def driver_text(net):
     if not net:
         return "unconnected"
@@ -109,10 +126,12 @@ for name in spares:
     pins = pins_of.get(name, {})
     driver = drivers.get(pins.get("CLK"))
     if driver and driver[2] == "GCLK" and GATE_CELL.search(driver[1]):
-        if SPARE_GATE.match(driver[0]):
+        if is_spare_gate(driver[0]):
             behind_spare.append(name)
             continue
         behind_used.append(name)
+        if name not in held_cells:
+            held_faults.append(f"{name} behind used gate {driver[0]} is not held in the spare map")
         cluster = name.rsplit("_flop_", 1)[0]
         print(f"spare flop behind a used gate: {name} on {driver[0]}/GCLK, RESET_B {driver_text(pins.get('RESET_B'))}")
         if not tied_low(pins.get("RESET_B"), cluster + "_"):
@@ -123,12 +142,19 @@ for name in spares:
         continue
     elsewhere.append(f"{name}/CLK {driver_text(pins.get('CLK'))}")
 
+for name in sorted(held_cells - set(behind_used)):
+    held_faults.append(f"{name} is held in the spare map but is not a spare flop behind a used gate")
+
 for chain in sorted(clock_of):
     print(f"chain {chain:<3} {clock_of[chain]:<8} {by_chain[chain]:5d} flops")
 clusters = {name.rsplit("_flop_", 1)[0] for name in spares}
 print(f"spare flops: {len(spares)} in {len(clusters)} clusters, outside the chains, "
       f"{len(behind_spare)} behind spare gates and {len(behind_used)} behind a used gate")
 
+if spare_map:
+    result("spare_map", not unmapped,
+           f"{len(used_cells)} used and {len(held_cells)} held spares in the spare map, {len(unmapped)} not a spare "
+           f"of the netlist (limit 0){listed(unmapped)}")
 result("scan_flops", not outside,
        f"{len(flops)} flops in the netlist: {sum(by_chain.values())} in {len(by_chain)} chains, "
        f"{len(spares)} spare, {len(outside)} in neither (limit 0){listed(outside)}")
@@ -140,7 +166,7 @@ result("spare_flop_gates", not elsewhere,
        f"{len(elsewhere)} of {len(spares)} spare flops on neither a spare gate's nor a used gate's GCLK "
        f"(limit 0){listed(elsewhere)}")
 result("used_gate_spares", not held_faults,
-       f"{len(behind_used)} spare flops behind a used gate, {len(held_faults)} pins off the reset or ties "
+       f"{len(behind_used)} spare flops behind a used gate, {len(held_faults)} faults against the spare map or the reset and ties "
        f"that hold them at 0 (limit 0){listed(held_faults)}")
 
 print(f"{passed} passed, {failed} failed")

@@ -126,15 +126,13 @@ workload = "test=workload"
 # Metal-only change on release 2.0
 # ----------------------------------------------------------------------------
 # The start is the final release 2.0 layout, which make signoff builds first.
-# Every cell stays where it is, and met4, met5 and the vias that reach them
-# stay as release 2.0 has them.
+# Every cell keeps its name and place, used spares included, and met4, met5
+# and the vias that reach them stay as release 2.0 has them, so no item
+# prints a name and nothing is excepted.
 [frozen]
 start  = "build/final/ojai_dfe.def"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["via3", "met4", "via4", "met5"]
-except = ["spare_regs_0_*", "spare_2_0_buf_1", "spare_3_1_buf_0", "spare_3_1_buf_1", "spare_4_1_buf_1",
-          "u_csr_regs.sqi_alarm*"]
-reason = "release 2.1 builds the SQI alarm from spare cells of the cluster beside csr_regs, which the change renames after the alarm register and its ECO terms; the clock gate and its first flop keep their places and their clock"
 
 [[goal]]
 figure = "cells_added"
@@ -160,20 +158,20 @@ max    = 0
 # the typical corner on the placement estimate, which the trunk and spare
 # rules do not read.
 
-# The spare rules of release 2.0 on the unused cluster spare_2_1, since the
-# change renames the cells of spare_regs_0: a gate enabled from a signal net,
-# and a flop taken off its gate onto the leaf that clocks the gate
+# The spare rules of release 2.0 on the unused cluster spare_2_1, away from
+# the cells that the change uses: a gate enabled from a signal net, and a
+# flop taken off its gate onto the leaf that clocks the gate
 [[fault]]
 name    = "spare_gate_untied"
 build   = "python3 scripts/faults/move_spare_pin.py build/sqi_alarm/final/ojai_dfe.def spare_2_1_gate GATE scan_en"
-command = "make check-clocks-tt_025C_1v80 CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def CHECK_SPEF_DIR= -o build/sqi_alarm/final/ojai_dfe.def"
+command = "make check-clocks-tt_025C_1v80 CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def CHECK_SPEF_DIR= SPARE_MAP=eco/sqi_alarm/spare_map.txt -o build/sqi_alarm/final/ojai_dfe.def"
 says    = "FAIL  spare_gate_ties"
 needs   = ["build/sqi_alarm/final/ojai_dfe.def"]
 
 [[fault]]
 name    = "spare_flop_off_gate"
 build   = "python3 scripts/faults/move_spare_pin.py build/sqi_alarm/final/ojai_dfe.def spare_2_1_flop_0 CLK spare_2_1_gate/CLK"
-command = "make check-clocks-tt_025C_1v80 CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def CHECK_SPEF_DIR= -o build/sqi_alarm/final/ojai_dfe.def"
+command = "make check-clocks-tt_025C_1v80 CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def CHECK_SPEF_DIR= SPARE_MAP=eco/sqi_alarm/spare_map.txt -o build/sqi_alarm/final/ojai_dfe.def"
 says    = "FAIL  spare_flop_clocks"
 needs   = ["build/sqi_alarm/final/ojai_dfe.def"]
 
@@ -181,7 +179,7 @@ needs   = ["build/sqi_alarm/final/ojai_dfe.def"]
 [[fault]]
 name    = "used_gate_spare_out_of_reset"
 build   = "python3 scripts/faults/move_spare_pin.py build/sqi_alarm/final/ojai_dfe.def spare_regs_0_flop_1 RESET_B spare_regs_0_hi"
-command = "make check-clocks-tt_025C_1v80 CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def CHECK_SPEF_DIR= -o build/sqi_alarm/final/ojai_dfe.def"
+command = "make check-clocks-tt_025C_1v80 CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def CHECK_SPEF_DIR= SPARE_MAP=eco/sqi_alarm/spare_map.txt -o build/sqi_alarm/final/ojai_dfe.def"
 says    = "FAIL  used_gate_spares"
 needs   = ["build/sqi_alarm/final/ojai_dfe.def"]
 
@@ -190,22 +188,22 @@ needs   = ["build/sqi_alarm/final/ojai_dfe.def"]
 [[fault]]
 name    = "used_gate_spare_out_of_reset_in_scan"
 build   = "python3 scripts/faults/move_spare_pin.py build/sqi_alarm/final/ojai_dfe.def spare_regs_0_flop_1 RESET_B spare_regs_0_hi"
-command = "make check-scan CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def SCAN_CHAINS=build/sqi_alarm/final/ojai_dfe.chains.tsv -o build/sqi_alarm/final/ojai_dfe.def"
+command = "make check-scan CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def SCAN_CHAINS=build/sqi_alarm/final/ojai_dfe.chains.tsv SPARE_MAP=eco/sqi_alarm/spare_map.txt -o build/sqi_alarm/final/ojai_dfe.def"
 says    = "FAIL  used_gate_spares"
 needs   = ["build/sqi_alarm/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe.chains.tsv"]
 
 [[fault]]
 name    = "spare_flop_off_gate_in_scan"
 build   = "python3 scripts/faults/move_spare_pin.py build/sqi_alarm/final/ojai_dfe.def spare_2_1_flop_0 CLK spare_2_1_gate/CLK"
-command = "make check-scan CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def SCAN_CHAINS=build/sqi_alarm/final/ojai_dfe.chains.tsv -o build/sqi_alarm/final/ojai_dfe.def"
+command = "make check-scan CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def SCAN_CHAINS=build/sqi_alarm/final/ojai_dfe.chains.tsv SPARE_MAP=eco/sqi_alarm/spare_map.txt -o build/sqi_alarm/final/ojai_dfe.def"
 says    = "FAIL  spare_flop_gates"
 needs   = ["build/sqi_alarm/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe.chains.tsv"]
 
 # The alarm flop's scan input tied, which cuts chain 3 ahead of it
 [[fault]]
 name    = "alarm_flop_scan_link_cut"
-build   = "make build/sqi_alarm/checks/scan/ojai_dfe.v CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/final/ojai_dfe.def && python3 scripts/faults/break_scan_link.py build/sqi_alarm/checks/scan/ojai_dfe.v build/sqi_alarm/final/ojai_dfe.chains.tsv 3 sqi_alarm"
-command = "make check-scan CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def SCAN_CHAINS=build/sqi_alarm/final/ojai_dfe.chains.tsv -o build/sqi_alarm/final/ojai_dfe.def"
+build   = "make build/sqi_alarm/checks/scan/ojai_dfe.v CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/final/ojai_dfe.def && python3 scripts/faults/break_scan_link.py build/sqi_alarm/checks/scan/ojai_dfe.v build/sqi_alarm/final/ojai_dfe.chains.tsv 3 spare_regs_0_flop_0"
+command = "make check-scan CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def SCAN_CHAINS=build/sqi_alarm/final/ojai_dfe.chains.tsv SPARE_MAP=eco/sqi_alarm/spare_map.txt -o build/sqi_alarm/final/ojai_dfe.def"
 says    = "FAIL  chain_3"
 needs   = ["build/sqi_alarm/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe.chains.tsv"]
 
@@ -213,18 +211,40 @@ needs   = ["build/sqi_alarm/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe
 [[fault]]
 name    = "revision_bit_0_back_on_lo"
 build   = "python3 scripts/faults/revision_bit_low.py build/sqi_alarm/handoff/ojai_dfe.v 0"
-command = "make check-revision NETLIST=build/sqi_alarm/handoff/ojai_dfe.v REVISION_DIR=build/sqi_alarm/checks/revision REVISION_BASE=0x0021 REVISION_BITS='1 2 3'"
+command = "make sqi-alarm-read-revision"
 says    = "expected 0x0021 as built"
 needs   = ["build/sqi_alarm/handoff/ojai_dfe.v"]
 
-# An unused spare of the changed layout moved by a site, which the cell check,
-# standing in for sign-off's cell figures, must see
+# Bad rows of the spare map, which the clock, scan and revision checks read:
+# the held flop left out, the used gate left out, the alarm flop taken for a
+# held spare, and the moved revision tie given as bit 1
 [[fault]]
-name    = "cell_moved_by_change"
-build   = "python3 scripts/faults/move_cell.py build/sqi_alarm/final/ojai_dfe.def spare_2_1_nand2_0"
-command = "make sqi-alarm-check-cells -o build/sqi_alarm/final/ojai_dfe.def"
-says    = "FAIL  cells_moved"
-needs   = ["build/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe.def"]
+name    = "spare_map_without_held_flop"
+build   = "python3 scripts/faults/spare_map_row.py eco/sqi_alarm/spare_map.txt spare_regs_0_flop_1 --drop"
+command = "make check-clocks-tt_025C_1v80 CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def CHECK_SPEF_DIR= SPARE_MAP=eco/sqi_alarm/spare_map.txt -o build/sqi_alarm/final/ojai_dfe.def"
+says    = "FAIL  used_gate_spares"
+needs   = ["build/sqi_alarm/final/ojai_dfe.def"]
+
+[[fault]]
+name    = "spare_map_without_used_gate"
+build   = "python3 scripts/faults/spare_map_row.py eco/sqi_alarm/spare_map.txt spare_regs_0_gate --drop"
+command = "make check-clocks-tt_025C_1v80 CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def CHECK_SPEF_DIR= SPARE_MAP=eco/sqi_alarm/spare_map.txt -o build/sqi_alarm/final/ojai_dfe.def"
+says    = "FAIL  spare_gate_ties"
+needs   = ["build/sqi_alarm/final/ojai_dfe.def"]
+
+[[fault]]
+name    = "spare_map_alarm_flop_held"
+build   = "python3 scripts/faults/spare_map_row.py eco/sqi_alarm/spare_map.txt spare_regs_0_flop_0 --role held"
+command = "make check-scan CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def SCAN_CHAINS=build/sqi_alarm/final/ojai_dfe.chains.tsv SPARE_MAP=eco/sqi_alarm/spare_map.txt -o build/sqi_alarm/final/ojai_dfe.def"
+says    = "FAIL  chain_list"
+needs   = ["build/sqi_alarm/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe.chains.tsv"]
+
+[[fault]]
+name    = "spare_map_revision_bit_1"
+build   = "python3 scripts/faults/spare_map_row.py eco/sqi_alarm/spare_map.txt u_csr_regs.u_revision_ties.g_bit[0].u_tie --to-cell u_csr_regs.u_revision_ties.g_bit[1].u_tie"
+command = "make sqi-alarm-read-revision"
+says    = "expected 0x0022"
+needs   = ["build/sqi_alarm/handoff/ojai_dfe.v"]
 
 # The plants of release 2.0 for the reset, met5, trunk and SRAM power checks,
 # on the inputs of release 2.1
@@ -244,7 +264,7 @@ says    = "6.000 mW (limit 5.0)"
 [[fault]]
 name    = "trunk_run_on_met3"
 build   = "python3 scripts/faults/trunk_run_on_met3.py build/sqi_alarm/final/ojai_dfe.def"
-command = "make check-clocks-tt_025C_1v80 CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def CHECK_SPEF_DIR= -o build/sqi_alarm/final/ojai_dfe.def"
+command = "make check-clocks-tt_025C_1v80 CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def CHECK_SPEF_DIR= SPARE_MAP=eco/sqi_alarm/spare_map.txt -o build/sqi_alarm/final/ojai_dfe.def"
 says    = "FAIL  trunk_rule"
 needs   = ["build/sqi_alarm/final/ojai_dfe.def"]
 release = true

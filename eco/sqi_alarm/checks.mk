@@ -10,13 +10,20 @@ SQA_DESIGN     := $(BUILD)/sqi_alarm/design.json
 SQA_NETLIST    ?= $(BUILD)/sqi_alarm/synth/$(TOP).v
 SQA_SPEF_DIR   ?= $(SQA_SIGNOFF)/parasitics
 
-# Metal revision 1 has bit 0 on HI, so only bits 1 to 3 can still move
-SQA_REVISION      := 0x0021
-SQA_REVISION_BITS := 1 2 3
+# Spare map that the own checks read, which a fault plant can replace
+SQA_CHECK_MAP  ?= $(SQA_MAP)
+
+# Metal revision from the ties that the spare map moves to HI, on base
+# revision 2, and the bits still on LO, which can still move
+SQA_MOVED_BITS    := $(shell awk '$$3 == "revision" && $$5 ~ /^HI=/ && match($$1, /g_bit\[[0-9]+\]/) \
+                         { print substr($$1, RSTART + 6, RLENGTH - 7) }' $(SQA_CHECK_MAP))
+SQA_REVISION      := $(shell printf '0x%04x' $$((0x20 $(foreach bit,$(SQA_MOVED_BITS),+ (1 << $(bit))))))
+SQA_REVISION_BITS := $(filter-out $(SQA_MOVED_BITS),0 1 2 3)
 
 # The rules of release 2.0 on the release 2.1 layout, sign-off run and
 # patched netlist, with outputs in the change's own folders
 SQA_CHECK_VARS   := CHECKS=$(SQA_CHECKS) CHECK_LAYOUT=$(SQA_FINAL)/$(TOP).def SIGNOFF_OUT=$(SQA_SIGNOFF) \
+                    SPARE_MAP=$(SQA_CHECK_MAP) \
                     CHECK_SPEF_DIR=$(SQA_SPEF_DIR) SCAN_CHAINS=$(SQA_FINAL)/$(TOP).chains.tsv \
                     RESET_NETLIST=$(SQA_NETLIST)
 SQA_HANDOFF_VARS := $(SQA_CHECK_VARS) FINAL=$(SQA_FINAL) HANDOFF=$(SQA_HANDOFF) HANDOFF_LOGS=$(SQA_LOGS)/handoff \
@@ -32,7 +39,7 @@ SQA_AS_BUILT     := -o $(SQA_FINAL)/$(TOP).def
 # ----------------------------------------------------------------------------
 
 .PHONY: sqi-alarm-checks sqi-alarm-check-rules sqi-alarm-check-utilization sqi-alarm-check-revision
-sqi-alarm-checks: sqi-alarm-check-utilization sqi-alarm-check-cells sqi-alarm-check-rules sqi-alarm-check-revision
+sqi-alarm-checks: sqi-alarm-check-utilization sqi-alarm-check-rules sqi-alarm-check-revision
 
 sqi-alarm-check-rules: $(SQA_FINAL)/$(TOP).def
 	$(MAKE) -k check-reset check-scan check-clocks check-met5 check-macro-power $(SQA_CHECK_VARS) $(SQA_AS_BUILT)
@@ -43,11 +50,16 @@ sqi-alarm-check-utilization: $(SYNTH)/$(TOP).v $(SPARES_LAYOUT)
 	$(call run_check,NETLIST=$(SYNTH)/$(TOP).v SPARES_LAYOUT=$(SPARES_LAYOUT) \
 	    $(PNR_CMD) scripts/utilization.tcl,$(SQA_CHECKS)/utilization.log)
 
-# The final netlist reads 0x0021 as built and with each bit still on LO moved.
-# It is written first, and check-revision then takes it as a plain file,
-# because its own sub-make cannot be given the layout as built.
+# The final netlist reads the metal revision of the spare map as built, and
+# with each bit still on LO moved. It is written first, and check-revision
+# then takes it as a plain file, because its own sub-make cannot be given the
+# layout as built.
+.PHONY: sqi-alarm-read-revision
 sqi-alarm-check-revision: $(SQA_FINAL)/$(TOP).def
 	$(MAKE) $(SQA_HANDOFF)/$(TOP).v $(SQA_HANDOFF_VARS) $(SQA_AS_BUILT)
+	$(MAKE) sqi-alarm-read-revision
+
+sqi-alarm-read-revision:
 	$(MAKE) check-revision NETLIST=$(SQA_HANDOFF)/$(TOP).v REVISION_DIR=$(SQA_CHECKS)/revision \
 	    REVISION_BASE=$(SQA_REVISION) REVISION_BITS="$(SQA_REVISION_BITS)"
 
