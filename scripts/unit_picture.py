@@ -344,7 +344,6 @@ def write_table(rows, path):
 # Picture
 # ----------------------------------------------------------------------------
 
-LEGEND_ROWS = 4
 TEXT_HEIGHT = 60.0
 MACRO_TEXT_HEIGHT = 60.0
 MARGIN = 20.0
@@ -439,11 +438,15 @@ def draw(design, masters, units, path, width, changed=frozenset(), changed_label
         entries.append((changed_label, changed_layer))
     if marked:
         entries.append((marked_label, marked_layer))
-    columns = -(-len(entries) // LEGEND_ROWS)
-    column_width = (x1 - x0) / scale / columns
+
+    # Columns as wide as the longest label, as many as the die width holds
+    label_width = max(generator.text(label, layout.dbu, TEXT_HEIGHT).bbox().width() for label, _ in entries) / scale
+    column_width = TEXT_HEIGHT * 1.4 + label_width + TEXT_HEIGHT * 1.5
+    columns = max(1, min(len(entries), int((x1 - x0) / scale // column_width)))
+    legend_rows = -(-len(entries) // columns)
     row_pitch = TEXT_HEIGHT * 1.6
     for index, (label, layer) in enumerate(entries):
-        column, row = divmod(index, LEGEND_ROWS)
+        column, row = divmod(index, legend_rows)
         x = x0 / scale + column * column_width
         y = y0 / scale - MARGIN - (row + 1) * row_pitch
         swatch = db.Box(micron(x), micron(y), micron(x + TEXT_HEIGHT), micron(y + TEXT_HEIGHT * 0.8))
@@ -463,7 +466,7 @@ def draw(design, masters, units, path, width, changed=frozenset(), changed_label
         properties.frame_color = colour
         properties.dither_pattern = 0
         properties.width = 0
-    bottom = y0 / scale - MARGIN - LEGEND_ROWS * row_pitch - MARGIN
+    bottom = y0 / scale - MARGIN - legend_rows * row_pitch - MARGIN
     world = db.DBox(x0 / scale - MARGIN, bottom, x1 / scale + MARGIN, y1 / scale + MARGIN)
     height = int(round(width * world.height() / world.width()))
     view.save_image_with_options(path, width, height, 0, 2, 0, world, False)
