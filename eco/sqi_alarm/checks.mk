@@ -75,8 +75,20 @@ sqi-alarm-update-views: sqi-alarm-views
 	mkdir -p views/sqi_alarm
 	cp $(addprefix $(SQA_HANDOFF)/,$(COMMITTED_VIEWS)) views/sqi_alarm/
 
+# The spare map goes with the package, since a used spare keeps its spare
+# name and is known by the map and its connections
+SQA_HANDOFF_MAP := $(SQA_HANDOFF)/spare_map.txt
+
 sqi-alarm-handoff: $(SQA_FINAL)/$(TOP).gds
 	$(MAKE) handoff $(SQA_HANDOFF_VARS) $(SQA_AS_BUILT)
+	cp $(SQA_MAP) $(SQA_HANDOFF_MAP)
+	{ echo "Spare map of release 2.1 from $(SQA_MAP) at $(HANDOFF_COMMIT)"; echo; \
+	  cd $(SQA_HANDOFF) && sha256sum spare_map.txt; } > $(SQA_HANDOFF)/manifest_spares.txt
+	@cat $(SQA_HANDOFF)/manifest_spares.txt
 
+# The packaged map is read back by the scan check against the packaged
+# netlist
 sqi-alarm-check-handoff: sqi-alarm-handoff
 	$(MAKE) -k check-handoff $(SQA_HANDOFF_VARS) $(SQA_AS_BUILT)
+	$(call run_check,python3 scripts/scan_flops.py $(SQA_HANDOFF)/$(TOP).v $(SQA_FINAL)/$(TOP).chains.tsv \
+	    $(SQA_HANDOFF_MAP),$(SQA_CHECKS)/handoff/spare_map.log)
