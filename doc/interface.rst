@@ -193,6 +193,12 @@ csr_rdata is loaded, so a block that arrives while the acknowledge crosses
 to reg_clk is reported by the next read. A write to 0x03 changes nothing.
 STATUS[1] reads 0 on releases 1.0 to 2.0.
 
+For test and debug, note that the SQI_ALARM register of release 2.1 is the
+spare flop spare_regs_0_flop_0, and its logic is built from spare cells that
+keep their spare names. These cells are identified by the spare map of the
+change (Ojai-DFE Block Specification, section 16.2) and by their
+connections.
+
 SQI_WORST (from release 1.1) gives the largest sqi_mse of the valid blocks
 since the host last read it, so that a burst of bad blocks between two reads
 is seen. Cycles are counted at the output ports as for SQI_LAST. If a read of

@@ -1776,13 +1776,20 @@ and the flops and the pins of the gates it uses, and touches no clock net.
 
 A metal-only change may alter the contacts from li1 to met1 and every layer
 from met1 to met5 with its vias, and leaves the cells, li1 and every layer
-below as they are. A spare that such a change uses is renamed out of the
-spare pattern in the netlist, so the checks then hold it to the design's
-rules (chained, clocked and balanced). The spare flops reset to 0 through
-RESET_B. A bit that must reset to 1 stores its inverse, and a bit that must
-follow a configuration clear (section 8.2) takes cfg_clear through its GATE
-and D logic with RESET_B tied high. Such a change is signed off with the same
+below as they are. The spare flops reset to 0 through RESET_B. A bit that
+must reset to 1 stores its inverse, and a bit that must follow a
+configuration clear (section 8.2) takes cfg_clear through its GATE and D
+logic with RESET_B tied high. Such a change is signed off with the same
 limits and a [frozen] table that keeps every base layer.
+
+A spare that such a change uses keeps its instance name, because sign-off
+identifies a cell by its instance name and counts a renamed cell as one cell
+removed and one added. Each such change has a committed spare map that gives
+every used spare with the term that it makes, its pins and their nets. The
+change script reads the map, and the own checks take the used spares from
+it and hold them to the design's rules (chained, clocked and balanced). A
+used spare is therefore known by the spare map and by its connections, not
+by its name.
 
 The spare logic gates, diodes and ties are kept from repair and removal. The
 spare flops and gates are left free for the tree builder, which cannot
@@ -1873,57 +1880,61 @@ cycle. The RTL patch sets METAL_REVISION to 1.
 --------------
 
 The change uses the cluster beside csr_regs (spare_regs_0) and four spare
-buffers of three grid clusters. The clock gate of spare_regs_0 is
-already a sink of the rx_clk tree through the spare tap of its slice (section
-15.3), so the alarm flop is clocked without any change to a clock net. The
-nets that the terms join are found in the release 2.0 layout by function and
-by place: the address decode by simulating the cone of the access registers,
+buffers of three grid clusters. The clock gate of spare_regs_0 is already a
+sink of the rx_clk tree through the spare tap of its slice (section 15.3),
+so the alarm flop is clocked without any change to a clock net. The nets
+that the terms join are found in the release 2.0 layout by function and by
+place: the address decode by simulating the cone of the access registers,
 the block inputs through the buffers and inverters that carry them, and of
-the nets that carry a signal the nearest one whose wire lies below met4. The
-spare cells, their new names and their connections are given in the table
-below.
+the nets that carry a signal the nearest one whose wire lies below met4.
 
-==================  ============================================  ================================================================================
-Spare               Name after the change                         Inputs and output
-==================  ============================================  ================================================================================
-nor2_0              u_csr_regs.sqi_alarm_eco_mse_high_n           sqi_mse[15] and [14], out eco_alarm_mse_high_n
-nor2_1              u_csr_regs.sqi_alarm_eco_mse_low_n            sqi_mse[13] and [12], out eco_alarm_mse_low_n
-a21oi_0             u_csr_regs.sqi_alarm_eco_set                  both of the above and dec_valid inverted, out alarm_set
-nand2_0             u_csr_regs.sqi_alarm_eco_address_n            access_addr[3:0] == 3 and access_addr[7:4] == 0, both existing decode nets
-nor2_2              u_csr_regs.sqi_alarm_eco_select               the inverted match and access inverted, out the landed access to 0x03
-inv_0               u_csr_regs.sqi_alarm_eco_write_n              access_write through its repeater
-and2_0              u_csr_regs.sqi_alarm_eco_taken                select and access_write inverted, out status_taken
-or2_0               u_csr_regs.sqi_alarm_eco_enable               alarm_set and status_taken, out the gate enable
-gate                u_csr_regs.sqi_alarm_eco_gate                 GATE from the enable, SCE from scan_en
-flop_0              u_csr_regs.sqi_alarm$_DFFE_PP0P_              D alarm_set, RESET_B the rx reset of csr_regs, SCE scan_en, SCD and Q in chain 3
-mux2_0              u_csr_regs.sqi_alarm_eco_rdata                release read data of bit 1, the alarm, select, out the D pin of rx_rdata[1]
-flop_1              spare_regs_0_flop_1 (stays a spare)           RESET_B moved from the cluster's HI tie to its LO tie
-buf_1 of spare_4_1  u_csr_regs.sqi_alarm_eco_sqi_mse_12_buffer    sqi_mse[12] at its flop, 198 um away (buf_4)
-buf_1 of spare_3_1  u_csr_regs.sqi_alarm_eco_sqi_mse_13_buffer    sqi_mse[13] at its flop, 33 um away (buf_4)
-buf_0 of spare_3_1  u_csr_regs.sqi_alarm_eco_sqi_mse_14_buffer    sqi_mse[14] at its flop, 60 um away (buf_2)
-buf_1 of spare_2_0  u_csr_regs.sqi_alarm_eco_access_write_buffer  access_write at its flop, 68 um away (buf_4)
-==================  ============================================  ================================================================================
+The spare map is the committed table ``eco/sqi_alarm/spare_map.txt``. The
+change script, the net search (``eco/sqi_alarm/find_nets.py``), the paths
+report, the layout picture and the own checks of section 16.4 all read it.
+Each row gives a cell, its cluster, its role, the term that it makes and its
+pins, each pin as PIN=net. A name in angle brackets is a net, or a design
+cell, that the net search finds in the release 2.0 layout, and every other
+net is new. The roles repeater, logic, gate and register mark the 15 used
+spares. A held row is a spare flop behind the used gate that is held in
+reset, a design row is a design cell that the change reconnects, and a
+revision row is a revision tie that is moved. The map is given below
+without its banner and comment lines.
+
+.. include:: ../eco/sqi_alarm/spare_map.txt
+   :literal:
+   :start-line: 7
+
+Every cell keeps its name, so the alarm register is spare_regs_0_flop_0 and
+its clock gate spare_regs_0_gate in the netlist and the layout. The new nets
+carry functional names (u_csr_regs.eco_alarm_* and u_csr_regs.sqi_alarm for
+the alarm's Q).
 
 The second flop of the used gate stays a spare. Its gate now opens in func
 and in shift, so sections 8.3 and 15.3, which hold a spare flop's clock off,
 no longer apply to it. It is held at 0 by its reset instead. The own clock
 and scan checks list it as a spare flop behind a used gate and pass it only
-with RESET_B on its own cluster's LO tie and D, SCD and SCE tied low. Every
-other spare flop keeps the rules of section 15.3.
+with RESET_B on its own cluster's LO tie and D, SCD and SCE tied low. They
+fail a spare flop behind a used gate that the map does not give as held, a
+held row that is not such a flop, and a used or held cell of the map that is
+not a spare of the layout (result spare_map). Every other spare flop keeps
+the rules of section 15.3.
 
 The flops that launch sqi_mse[12:14] and access_write lie 195 to 570 um
 from the cluster, and the nets that carry these bits near csr_regs have wire
 on met4. A flop's own net is taken instead, and an input more than 150 um
 from the cluster comes through a spare buffer of the grid cluster nearest its
-flop, buf_4 first. In the first route, without repeaters, the flop of
-sqi_mse[12] drove the whole run, with 167 fF against its 115 fF limit and a
-transition of 2.1 ns at ss (sign-off electrical check), and the nets of
-bits 13 and 14 and of access_write came to 0.83 to 0.95 ns against the
-1.0 ns limit. The alarm flop joins chain 3 between two flops of u_lms_adapt
-that pass within 11 um of it, which makes that chain 691 flops long. Bit 0
-of the metal revision moves from the LO to the HI output of its tie cell.
-The other spares of the cluster and of clusters spare_2_0, spare_3_1 and
-spare_4_1, and the 50 other clusters, stay unused.
+flop, buf_4 first. The repeaters stand 33 to 198 um from their flops, and
+sqi_mse[14] takes the buf_2 of spare_3_1 because its buf_4 carries bit 13.
+The net search fails if the repeaters of the map differ from this rule. In
+the first route, without repeaters, the flop of sqi_mse[12] drove the whole
+run, with 167 fF against its 115 fF limit and a transition of 2.1 ns at ss
+(sign-off electrical check), and the nets of bits 13 and 14 and of
+access_write came to 0.83 to 0.95 ns against the 1.0 ns limit. The alarm
+flop joins chain 3 between two flops of u_lms_adapt that pass within 11 um
+of it, which makes that chain 691 flops long. Bit 0 of the metal revision
+moves from the LO to the HI output of its tie cell. The other spares of the
+cluster and of clusters spare_2_0, spare_3_1 and spare_4_1, and the 50 other
+clusters, stay unused.
 
 16.3 Layers and Route
 ---------------------
@@ -1945,23 +1956,34 @@ unchanged.
 -------------
 
 Release 2.1 has its own sign-off configuration with the same limits. Its
-[frozen] table starts from the routed release 2.0 layout, keeps the base
+[frozen] table starts from the routed release 2.0 layout and keeps the base
 layers, placement, clock tree, ports, pins, pin order, outline and the held
-layers, and excepts the renamed spares. Its goals are zero cells added,
-removed, moved and resized. Sign-off counts the cells by name, so each of
-the 15 renamed spares is counted once as removed and once as added, although
-its base_layers and placement items find the same cells in the same places.
-The cell check (``make sqi-alarm-check-cells``) matches the cells of the two
-layouts by master, place and orientation, lists the renamed ones and fails
-on any cell added, removed, moved or resized. It stands in for those two
-figures, which stay open in signoff/pending with a tool reason. The own
-checks treat a used spare as a design cell. The revision check reads 0x0021 from the unchanged release 2.1 final
-netlist, and 0x0023, 0x0025 and 0x0029 from copies with bit 1, 2 or 3 moved
-to HI. Bit 0 is already on HI and is not moved. The fault plants of the
-release 2.0 spare rules move to the unused cluster spare_2_1, since the
-change renames the cells that they edit in release 2.0, and one more plant
-puts RESET_B of spare_regs_0_flop_1 back on HI, which the clock check must
-fail.
+layers. It lists no exception, because every cell keeps its name and place
+and no item reports a cell name. Its goals are zero cells added, removed,
+moved and resized.
+
+The own checks read the spare map through SPARE_MAP and treat a used spare
+as a design cell. The revision check takes its expected value and the bits
+that can still move from the revision rows of the map. It reads 0x0021 from
+the unchanged release 2.1 final netlist, and 0x0023, 0x0025 and 0x0029 from
+copies with bit 1, 2 or 3 moved to HI. Bit 0 is already on HI and is not
+moved. The checks of release 2.0 run without a map.
+
+The fault plants of the release 2.0 spare rules move to the unused cluster
+spare_2_1, since the change reconnects the cells that they edit in release
+2.0, and one more plant puts RESET_B of spare_regs_0_flop_1 back on HI,
+which the clock check must fail. Four plants each give the spare map one bad
+row, and each must fail the check that reads it, as given in the table
+below.
+
+========================================  ==========  =========================
+Bad row of the spare map                  Check       Expected failure
+========================================  ==========  =========================
+spare_regs_0_flop_1 (held) left out       Clocks      FAIL used_gate_spares
+spare_regs_0_gate (gate) left out         Clocks      FAIL spare_gate_ties
+spare_regs_0_flop_0 given as held         Scan        FAIL chain_list
+Revision tie of bit 0 given as bit 1      Revision    expected 0x0022
+========================================  ==========  =========================
 
 ``make sqi-alarm-checks`` runs the own checks of release 2.0 on the changed
 layout, its sign-off folder and the patched synthesized netlist, with their
@@ -1971,13 +1993,13 @@ outputs in build/sqi_alarm/checks. They are listed in the table below.
 Check                  Input and rule
 =====================  ================================================================================
 Utilization            release 2.0's netlist and spare stage, since the change adds no cell
-Cells                  release 2.0 and 2.1 layouts, cells matched by master, place and orientation
 Reset                  patched synthesized netlist, every output known after reset
-Scan                   changed layout and chain list, chain 3 of 691 flops, every chain shifted
-Clocks                 changed layout at ss, tt and ff, with the used gates and the alarm flop as design cells
+Scan                   changed layout, chain list and spare map, chain 3 of 691 flops, every chain shifted
+Clocks                 changed layout at ss, tt and ff and spare map, with the mapped used spares as design cells
 met5                   changed layout, no signal net on met5
 Macro power            power report of the release 2.1 sign-off run
-Revision               final netlist, 0x0021 as built, 0x0023, 0x0025 and 0x0029 with bits 1 to 3 moved
+Revision               final netlist and the map's revision rows, 0x0021 as built, 0x0023, 0x0025 and
+                       0x0029 with bits 1 to 3 moved
 =====================  ================================================================================
 
 The hand-off of release 2.1 is made by ``make sqi-alarm-handoff`` in
