@@ -514,8 +514,9 @@ Block Specification, section 15.2, which are summarized below.
   met1 to met5 with its vias. The cells, li1 and every layer below stay as
   they are, and no clock net is touched.
 - Only the spare cells and the revision ties are reconnected. A used spare
-  is renamed out of the spare pattern and is then held to the design's
-  rules (chained, clocked and balanced).
+  keeps its instance name, and the change's spare map gives it with its
+  term, pins and nets. The checks take the used spares from the map and
+  hold them to the design's rules (chained, clocked and balanced).
 - A spare flop resets to 0 through RESET_B. A bit that must reset to 1
   stores its inverse, and a bit that must follow the configuration clear
   takes it through its GATE and D logic with RESET_B tied high.
@@ -540,9 +541,13 @@ Specification, section 4.2). It reads 0 on releases 1.0 to 2.0, and
 REVISION reads 0x0021 on release 2.1 against 0x0020 on release 2.0, which
 tells the two apart. Every figure of this section comes from run e1533bb,
 the release 2.1 part of the closing ``make signoff`` in a clean clone, unless
-named otherwise. That run gave SIGNOFF OPEN for release 2.1 with 30 checks
-passed. The one open check counts the 15 renamed spares as cells added and
-removed, and the cell check that stands in finds none (section 10.1).
+named otherwise. That run was made on the change as first built, which gave
+the used spares new names. The change now keeps every instance name and
+reconnects the same cells. On the working build it gives a component list
+equal to release 2.0's and the same 33 touched nets, so the figures of run
+e1533bb are kept and the cells are named below as they now stand. The
+closing run of the change as it now stands, run XXX, gave XXX for release
+2.1.
 
 10.1 What Changed
 -----------------
@@ -566,27 +571,41 @@ via2     69/44     133     5.320
 met3     70/20     70      375.116
 =======  ========  ======  ==========
 
-The spares used are listed in the table below. The cluster beside csr_regs
-gives the alarm logic, its clock gate and its first flop, and four spare
-buffers of three grid clusters repeat block inputs whose flops lie far from
-it.
+The spares used are listed in the table below, as the spare map of the
+change gives them. The cluster beside csr_regs gives the alarm logic, its
+clock gate and its first flop, and four spare buffers of three grid clusters
+repeat block inputs whose flops lie far from it.
 
-=============================  ==============================================  ===================================
-Spare                          Name in release 2.1                             Use
-=============================  ==============================================  ===================================
-spare_regs_0_flop_0            u_csr_regs.sqi_alarm$_DFFE_PP0P_                the alarm register, in chain 3
-spare_regs_0_gate              u_csr_regs.sqi_alarm_eco_gate                   its clock gate, the register enable
-spare_regs_0_nor2_0 to _2,     u_csr_regs.sqi_alarm_eco_*                      threshold, address 0x03, landed
-nand2_0, a21oi_0, inv_0,                                                       read, enable and read data of bit 1
-and2_0, or2_0, mux2_0
-spare_4_1_buf_1                u_csr_regs.sqi_alarm_eco_sqi_mse_12_buffer      repeater of sqi_mse[12]
-spare_3_1_buf_1                u_csr_regs.sqi_alarm_eco_sqi_mse_13_buffer      repeater of sqi_mse[13]
-spare_3_1_buf_0                u_csr_regs.sqi_alarm_eco_sqi_mse_14_buffer      repeater of sqi_mse[14]
-spare_2_0_buf_1                u_csr_regs.sqi_alarm_eco_access_write_buffer    repeater of access_write
-=============================  ==============================================  ===================================
+=====================  ============  ==================================================
+Spare                  Cluster       Use
+=====================  ============  ==================================================
+spare_regs_0_flop_0    spare_regs_0  the alarm register, in rx_clk chain 3
+spare_regs_0_gate      spare_regs_0  its clock gate, enabled by the alarm enable or
+                                     scan_en
+spare_regs_0_nor2_0    spare_regs_0  none of sqi_mse[15:14] set
+spare_regs_0_nor2_1    spare_regs_0  none of sqi_mse[13:12] set
+spare_regs_0_a21oi_0   spare_regs_0  alarm set, a valid block with any of sqi_mse[15:12]
+spare_regs_0_nand2_0   spare_regs_0  access_addr other than 0x03
+spare_regs_0_nor2_2    spare_regs_0  landed access to 0x03
+spare_regs_0_inv_0     spare_regs_0  access_write inverted
+spare_regs_0_and2_0    spare_regs_0  landed read of STATUS
+spare_regs_0_or2_0     spare_regs_0  alarm enable, set or landed read
+spare_regs_0_mux2_0    spare_regs_0  read data of bit 1 into rx_rdata[1]
+spare_4_1_buf_1        spare_4_1     repeater of sqi_mse[12]
+spare_3_1_buf_1        spare_3_1     repeater of sqi_mse[13]
+spare_3_1_buf_0        spare_3_1     repeater of sqi_mse[14]
+spare_2_0_buf_1        spare_2_0     repeater of access_write
+=====================  ============  ==================================================
 
-The second flop of the used gate, spare_regs_0_flop_1, keeps its name and
-is now clocked whenever the gate opens, so its RESET_B was moved to the
+Every used spare keeps its spare name. For test and debug, the alarm
+register is spare_regs_0_flop_0 in the netlist and the layout, with its
+place in chain 3 given in section 10.2. A used spare is known by the spare
+map of the change (Block Specification, section 16.2), which is part of the
+hand-off, and by its connections, for example a GATE or SCE that is no
+longer on its cluster's tie.
+
+The second flop of the used gate, spare_regs_0_flop_1, stays a spare and is
+now clocked whenever the gate opens, so its RESET_B was moved to the
 cluster's LO tie and it holds 0. The spares left for later changes are the
 other 1,389 cells: 15 of spare_regs_0 (the held flop, a nand2, two
 inverters, both buffers, a mux2, both xor2, an a21oi, both o21ai, the two
@@ -597,9 +616,10 @@ metal revision has bits 1 to 3 left at 0 for later changes.
 10.2 Scan, Clocks and Timing
 ----------------------------
 
-The alarm flop joins rx_clk chain 3 between two flops of u_lms_adapt, so
-chain 3 (scan_in[3] to scan_out[3]) holds 691 flops and the others are as in
-section 4. No clock net changed, and the alarm flop arrives inside the range
+The alarm flop joins rx_clk chain 3 between
+u_lms_adapt.g_coef[22].value[4]$_DFF_PP0_ and
+u_lms_adapt.g_coef[22].value[15]$_DFF_PP0_, so chain 3 (scan_in[3] to
+scan_out[3]) holds 691 flops and the others are as in section 4. No clock net changed, and the alarm flop arrives inside the range
 of the design's sinks, so the clock figures of section 2 hold for release
 2.1. The slacks of the block are those of release 2.0, and the worst paths
 of the change's own nets are given in the table below.
@@ -607,8 +627,8 @@ of the change's own nets are given in the table below.
 ===============================================  ===========  ==========
 End point                                        Setup at ss  Hold at ff
 ===============================================  ===========  ==========
-u_csr_regs.sqi_alarm$_DFFE_PP0P_/D               +9.20 ns     +0.45 ns
-u_csr_regs.sqi_alarm_eco_gate/GATE               +7.78 ns     +0.62 ns
+spare_regs_0_flop_0/D                            +9.20 ns     +0.45 ns
+spare_regs_0_gate/GATE                           +7.78 ns     +0.62 ns
 u_csr_regs.rx_rdata[1]$_DFFE_PP_/D               +3.08 ns     +0.35 ns
 u_lms_adapt.g_coef[22].value[15]$_DFF_PP0_/SCD   not shown    +0.20 ns
 ===============================================  ===========  ==========
@@ -624,7 +644,8 @@ The outline, pins and blockages of the abstract are unchanged, but the
 timing models, netlists, SPEF, GDS and SDCs of release 2.1 are written from
 the changed layout and replace those of release 2.0. The hand-off of
 release 2.1 is written by ``make sqi-alarm-handoff`` and read back by
-``make sqi-alarm-check-handoff``, which passed 99 items with no listed miss
-on the build of run e1533bb at commit cb53929. The flat runs on the
-hand-off SDCs of release 2.1 reproduce the sign-off slacks within 0.001 ns,
-for example 0.397 ns of setup at ss in func against 0.398 ns.
+``make sqi-alarm-check-handoff``. The package of release 2.1 also holds the
+spare map of the change. On the build of run XXX the read-back passed XXX
+of XXX items. On the build of run e1533bb (commit cb53929), the flat runs on
+the hand-off SDCs of release 2.1 reproduced the sign-off slacks within
+0.001 ns, for example 0.397 ns of setup at ss in func against 0.398 ns.
