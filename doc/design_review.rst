@@ -974,6 +974,9 @@ patches.
        with bits 1 to 3 moved (section 16.4).
      - ``make check-revision`` on the release 2.1 final netlist
 
+S3 and P6 (section 11) assume that a used spare is renamed. That rule is
+superseded by section 13 (U1), and a used spare now keeps its instance name.
+
 The cases below held. Each is covered as given.
 
 .. list-table::
@@ -1013,3 +1016,57 @@ The cases below held. Each is covered as given.
        nets.
      - [frozen] check with the held layers, GDS XOR by layer, sign-off
        antenna check
+
+13 Review of Release 2.1
+========================
+
+Release 2.1 was reviewed as built at commit 1a72a62, from its run record,
+sign-off excerpt and configuration, the pending rows, the change script and
+its make files, the README and the layout picture. The findings are given in
+the table below and are answered in release 2.1 itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Case
+     - Verdict
+     - Fix or reason for none
+     - Covered by
+   * - U1
+     - The change renamed the 15 spares that it uses (spare_regs_0_nor2_0
+       became u_csr_regs.sqi_alarm_eco_mse_high_n, for example). Sign-off
+       names a cell by its instance name in every item, so it counted each
+       renamed spare as one cell removed and one added (cells_added 15,
+       cells_removed 15) against goals of 0. Two pending rows gave the
+       command as the cause, and a cell check that matched cells by master
+       and place stood in for the two figures. The renaming was the
+       project's own rule (specification section 15.2), so the fault lay
+       in the rule and not in the command.
+     - Fault, high
+     - Used spares keep their instance names (specification section
+       15.2). The committed spare map gives each used spare with its term,
+       pins and nets, and the change script and the own checks read it
+       (specification section 16.2). [frozen] lists no exception and the
+       goals stay at 0. The pending rows, the cell check and its fault
+       plant are gone.
+     - ``make signoff`` of release 2.1 (XXX), its release run (XXX) and
+       the four plants with a bad spare map row (specification section
+       16.4), each plant seen failing on the working build
+   * - U2
+     - The README gave release 2.0 as commit c478465 and the branch head,
+       and release 2.1 as the branch head. The head moves, so neither entry
+       named the commit that the release is built from.
+     - Fault, low
+     - The README names a fixed commit for each release and the command
+       that rebuilds it.
+     - Release table of the README
+   * - U3
+     - In the layout picture of release 2.1 the legend label
+       DECISION_RELEASE ran into CSR_REGS and VITERBI_PREPARE into
+       LMS_ADAPT, so those units could not be told apart.
+     - Fault, low
+     - The legend spaces its columns by the longest label, with as many
+       columns as the die width holds (``scripts/unit_picture.py``).
+     - The committed picture ``runs/layout_spares_2_1.png``
