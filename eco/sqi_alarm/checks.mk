@@ -92,3 +92,18 @@ sqi-alarm-check-handoff: sqi-alarm-handoff
 	$(MAKE) -k check-handoff $(SQA_HANDOFF_VARS) $(SQA_AS_BUILT)
 	$(call run_check,python3 scripts/scan_flops.py $(SQA_HANDOFF)/$(TOP).v $(SQA_FINAL)/$(TOP).chains.tsv \
 	    $(SQA_HANDOFF_MAP),$(SQA_CHECKS)/handoff/spare_map.log)
+
+# ----------------------------------------------------------------------------
+# Power by group and unit
+# ----------------------------------------------------------------------------
+
+# From the sign-off power run of release 2.1 on its own workload
+.PHONY: sqi-alarm-power
+sqi-alarm-power: $(SQA_CHECKS)/power_breakdown.txt
+
+$(SQA_CHECKS)/power_breakdown.txt: $(SQA_SIGNOFF)/power/instances.tsv $(SQA_FINAL)/$(TOP).def scripts/power_breakdown.py
+	@mkdir -p $(@D)
+	python3 scripts/power_breakdown.py $(SQA_SIGNOFF) --def $(SQA_FINAL)/$(TOP).def \
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) > $@.new
+	mv $@.new $@
+	@cat $@
