@@ -15,6 +15,11 @@ No cell is added, removed, moved or resized. The change reconnects pins of
 15 spare cells and one tie cell and routes 33 nets again on met1 to met3,
 with met4, met5 and their vias held as release 2.0 has them.
 
+Sections 1 to 10 record the first form of the change, which renamed the
+spares that it used and was not signed off. Section 11 records the rework
+in which every used spare keeps its name, and its closing runs, which
+supersede the closing runs of section 7 and the open items of section 10.
+
 1 Runs
 ======
 
@@ -110,7 +115,8 @@ wire on met4, so their flops' own nets were taken and given repeaters
 -------------
 
 The spares were reconnected and renamed as given in the specification,
-section 16.2 (build/sqi_alarm/ojai_dfe/1_change.used). The alarm flop is
+section 16.2 (build/sqi_alarm/ojai_dfe/1_change.used). The renaming is
+superseded by section 11, in which every spare keeps its name. The alarm flop is
 spare_regs_0_flop_0, renamed u_csr_regs.sqi_alarm$_DFFE_PP0P_, the name that
 synthesis gives the register of the patched RTL. Its gate spare_regs_0_gate
 takes the enable on GATE and scan_en on SCE. The second flop of that gate,
@@ -320,6 +326,9 @@ own li1 under them. Compared in full, li1 is unchanged.
 7 Closing Runs
 ==============
 
+This section records the closing runs of the first form, which renamed the
+used spares. It is superseded by section 11.3.
+
 7.1 make signoff
 ----------------
 
@@ -507,6 +516,9 @@ from the change. Both round to +0.419 ns.
 10 Not Run or Open
 ==================
 
+The list below was left by the first form of the change. Section 11.5 gives
+the list that holds after the rework.
+
 - Sign-off's goals cells_added and cells_removed count the 15 renamed
   spares as cells added and removed, so release 2.1 is not signed off by
   the sign-off command (SIGNOFF OPEN). The cell check stands in and finds
@@ -529,4 +541,265 @@ from the change. Both round to +0.419 ns.
   streamed from DEF files equal byte for byte to the closing ones.
 - Power on one workload was measured on the working build (commit 165b3f6),
   whose DEF equals the closing one byte for byte, not in the closing clone.
+- The SRAM figures rest on the typical-only view and are estimates.
+
+11 Rework: Used Spares Keep Their Names
+=======================================
+
+11.1 Cause and Fix
+------------------
+
+The first form of the change renamed every spare that it used after the
+term that the spare makes, following the earlier rule of specification
+section 15.2 that a used spare leaves the spare pattern. The sign-off
+command identifies a cell by its instance name in every item, so it counted
+each of the 15 renamed spares as one cell removed and one added, and the
+goals of zero cells added and removed failed (sections 7.1 and 7.2). The
+fault lay in the project's renaming rule, not in the command, and the two
+'tool:' rows of ``signoff/pending`` were wrong.
+
+In the rework every cell keeps its name. The change reconnects the same
+15 spares and the same revision tie as before. A committed spare map,
+``eco/sqi_alarm/spare_map.txt``, gives each used spare with its cluster,
+role, term, pins and nets (specification section 16.2). The change script
+and the net search read it, and the search fails where the repeaters of the
+map differ from the place rule. The scan and clock checks take the used
+spares from the map rather than from a name pattern and hold them to the
+design's rules, and the revision check takes its expected value and the
+bits that can still move from the map's revision row. The stand-in cell
+check, its fault plant and the two 'tool:' rows were removed, the [frozen]
+table lost its exceptions, and the goals stayed at zero. Four new fault
+plants each put one bad row into the map. The hand-off carries the map,
+and its read-back checks it against the packaged netlist.
+
+The sign-off items and figures before and after the rework are given in
+the table below. Before is the release 2.1 part of run e1533bb, after is
+the closing ``make signoff`` of section 11.3 (run 274f5d2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before (run e1533bb)
+     - After (run 274f5d2)
+   * - [frozen] except
+     - spare_regs_0_*, the four used buffers and u_csr_regs.sqi_alarm*,
+       with a reason
+     - none, since no item prints a name
+   * - [frozen] items
+     - 12 of 12 passed
+     - 11 of 11 passed (base layers, placement, clock tree, ports, pins,
+       pin order, outline, via3, met4, via4, met5 with 0 changes)
+   * - cells_added, cells_removed
+     - 15, 15 (open with 'tool:' rows)
+     - 0, 0
+   * - cells_moved, cells_resized
+     - 0, 0
+     - 0, 0
+   * - nets_rerouted
+     - 33
+     - 33
+   * - Goals
+     - 7 of 9 passed, 2 open
+     - 9 of 9 passed
+   * - Faults
+     - 10 of 10 (12 of 12 at the release run), with the cell check plant
+     - 13 of 13 (15 of 15 at the release run), with four map plants
+   * - Pending rows
+     - two, both 'tool:'
+     - none
+   * - Verdict of release 2.1 in make signoff
+     - SIGNOFF OPEN, 30 passed
+     - SIGNOFF PASS, 31 passed
+
+The four map plants and what each was seen to give are listed below.
+
+=================================  ==============================================  ==================================
+Plant                              Bad row                                         Check and failure
+=================================  ==============================================  ==================================
+spare_map_without_held_flop        row of spare_regs_0_flop_1 dropped              clocks, FAIL used_gate_spares
+spare_map_without_used_gate        row of spare_regs_0_gate dropped                clocks, FAIL spare_gate_ties
+spare_map_alarm_flop_held          spare_regs_0_flop_0 given the role held         scan, FAIL chain_list
+spare_map_revision_bit_1           the moved tie given as that of bit 1            revision, expected 0x0022
+=================================  ==============================================  ==================================
+
+The power breakdown of section 11.4 fails where the instances of the
+sign-off power table do not add up to sign-off's power figure, which was
+seen once on a table cut to its first 150,000 rows.
+
+11.2 Comparisons and Masks
+--------------------------
+
+Equivalence with the patched synthesis passed 6 of 6 with the alarm
+register under its spare name, 10,434 of 10,434 next states proved. The RTL
+comparison passed 7 of 7 and paired u_csr_regs.sqi_alarm of the patched RTL
+with spare_regs_0_flop_0 without an entry. Neither name is in its
+points.txt, which lists the 778 of 31,713 compare points that rest on
+20,000 random cycles, all of them echo window sums. No [[retimed]] entry
+was added. The comparison's folder holds two readings of the RTL. The plain
+Verilog reader stopped on a while loop in a constant function of
+dfe_loop.sv (line 47), and the SystemVerilog reader read it whole, in the
+release 2.0 run of the same build as well.
+
+The GDS of the rework was compared layer by layer with two others by
+``eco/sqi_alarm/mask_xor.py`` in the closing build. Against the GDS of the
+first form, rebuilt from commit 1a72a62 on the working build's release 2.0
+layout, no layer and no instance differs::
+
+    instances only before: 0, only after: 0
+    layers that differ: none
+
+Against the release 2.0 GDS of the same closing build, only the six mask
+layers of section 6 differ (``make sqi-alarm-masks``)::
+
+    layer    gds        shapes      xor um2
+    mcon     67/44         137        3.286
+    met1     68/20         269      125.836
+    via      68/44         255        5.737
+    met2     69/20         205      185.531
+    via2     69/44         133        5.320
+    met3     70/20          70      375.116
+    instances only before: 152, only after: 373
+    layers that differ: mcon met1 via met2 via2 met3
+
+The components of the release 2.1 DEF equal those of release 2.0 in name,
+master, place and orientation, and the closing DEF equals the working
+build's byte for byte.
+
+11.3 Closing Runs
+-----------------
+
+``make signoff THREADS=8`` ran in a clean clone of commit 274f5d2 with an
+empty environment and took 95 minutes. It built every stage of release 2.0
+from synthesis, signed it off and ran its own checks, then applied the
+change, signed off release 2.1 and ran its own checks. ``signoff run
+signoff/ojai_dfe_sqi_alarm.toml --release`` then ran on the same build at
+the same commit. The results are given in the table below.
+
+===================================  =====================================================
+Step                                 Result
+===================================  =====================================================
+Sign-off of release 2.0              SIGNOFF PASS, 30 checks passed
+Own checks of release 2.0            every check passed, reset edges 0 errors, revision
+                                     0x0020 as built with each bit moved
+Change, views of release 2.1         built, 33 nets routed again, views equal to views/
+Sign-off of release 2.1 (--record)   SIGNOFF PASS, 31 checks passed, goals 9 of 9,
+                                     faults 13 of 13; the recorded figures did not move
+Own checks of release 2.1            every check passed (below)
+Release run of release 2.1           SIGNOFF PASS, 32 checks passed, faults 15 of 15
+                                     (the two release-only plants among them), record
+                                     20 of 20, 44 minutes
+Hand-off of release 2.1              make sqi-alarm-check-handoff: 104 of 104 items, no
+                                     listed miss (99 views and flat runs, 5 on the
+                                     packaged spare map); flat setup at ss 0.397 ns
+===================================  =====================================================
+
+The goals and frozen lines of the release 2.1 sign-off in ``make signoff``
+were::
+
+    PASS  frozen       11 of 11 items passed, 465 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 21 s
+    SIGNOFF PASS ojai_dfe_sqi_alarm: 31 passed; not applicable: lock, levels, record
+
+The own checks of release 2.1 gave, among others::
+
+    PASS  spare_map  15 used and 1 held spares in the spare map, 0 not a spare of the layout (limit 0)
+    PASS  spare_gate_ties  0 of 53 spare gates with GATE or SCE off a tie cell's LO or on the wrong clock (limit 0)
+    PASS  used_gate_spares  1 spare flops behind a used gate, 0 faults against the spare map or the reset and ties that hold them at 0 (limit 0)
+    PASS  scan_flops  10535 flops in the netlist: 10428 in 16 chains, 107 spare, 0 in neither (limit 0)
+    PASS  chain_3  691 flops on rx_clk, 64 bits out after exactly 691 shifts
+    PASS  rx_clk_skew/ss_100C_1v60  0.526 ns (limit 0.6) from g_detector[2].u_viterbi_detector.u_sram_high.u_macro/clk0 to u_lms_adapt.g_coef[9].value[8]$_DFF_PP0_/CLK
+    PASS  rx_clk_insertion/ss_100C_1v60  3.387 ns (limit 3.5) at u_lms_adapt.g_coef[9].value[8]$_DFF_PP0_/CLK
+    PASS  clock_transition/ss_100C_1v60  0.483 ns (limit 0.5) at rx_clk_tap_0/A over 12089 clock network pins
+    PASS  trunk_rule  0 of 200 clock nets above the leaves break the rule (limit 0)
+    PASS  met5_signals  0 signal nets on met5 (limit 0) with 0 wire and 0 via shapes, and 200 clock trunk nets left out
+    PASS  revision  read 0x06 gave 0x0021 as built
+    check-revision passed for base 0x0021 and bits 1 2 3
+    RESET EDGES PASS: 0 errors
+
+The paths of the change on the sign-off parasitics (``make
+sqi-alarm-paths``) equal those of section 3 under the spare names, for
+example spare_regs_0_flop_0/D at +9.20 ns of setup at ss and +0.45 ns of
+hold at ff, and spare_regs_0_gate/GATE at +7.78 ns and +0.62 ns. Every
+figure of sections 8 and 9 holds for the rework, whose sign-off figures
+equal the recorded ones (``runs/signoff.csv`` did not change).
+
+11.4 Power by Group and Unit
+----------------------------
+
+The power of release 2.1 on its own workload at the sign-off power corner
+(tt_025C_1v80) comes from the power run of the release run (run 274f5d2),
+whose total is 109.998 mW, the figure of the ``make signoff`` run as well.
+The groups are those of the sign-off power report: its clock group (the
+trunk, taps, trees and clock gates), its sequential group (registers, clock
+pin power included), the SRAM macros, and every other cell as
+combinational. The breakdown by group is given in the table below
+(``make sqi-alarm-power``).
+
+===================  ========  =======
+Group                mW        Share
+===================  ========  =======
+Clock network        19.867    18.1%
+Registers            40.759    37.1%
+Combinational        37.332    33.9%
+Macros (estimate)    12.040    10.9%
+Total                109.998
+===================  ========  =======
+
+Of the total, 65.264 mW is internal, 44.676 mW switching and 0.058 mW
+leakage. A cell is given to a unit by its name, or else by the unit of the
+registers that it drives, as in the layout picture. Cells that drive
+several units are shared, most of them the rx_clk trunk and spine. The
+breakdown by unit, largest first, is given in the table below, in mW.
+
+====================  =======  =========  =============  ======  =======
+Unit                  Clock    Registers  Combinational  Macros  Total
+====================  =======  =========  =============  ======  =======
+viterbi_detector 2    1.541    6.614      4.943          4.014   17.111
+viterbi_detector 0    1.267    6.742      4.968          4.020   16.997
+viterbi_detector 1    1.382    6.692      4.877          4.007   16.957
+shared                12.669   0.000      1.384          0.000   14.053
+dfe_loop              0.940    3.432      6.246          0.000   10.619
+echo_window 1         0.017    1.059      3.678          0.000   4.755
+echo_window 0         0.057    0.962      3.483          0.000   4.502
+echo_window 2         0.000    0.930      3.350          0.000   4.280
+sqi_mse               0.553    3.136      0.532          0.000   4.222
+lms_adapt             0.781    1.698      0.969          0.000   3.448
+echo_subtract         0.115    2.186      0.864          0.000   3.166
+decision_release      0.000    2.822      0.286          0.000   3.109
+tx_history            0.432    2.348      0.041          0.000   2.820
+viterbi_prepare       0.052    1.230      1.337          0.000   2.619
+rx_input              0.000    0.528      0.211          0.000   0.739
+csr_regs              0.040    0.277      0.052          0.000   0.368
+spare cells           0.002    0.000      0.108          0.000   0.110
+csr_port              0.019    0.084      0.003          0.000   0.106
+reset_sync            0.000    0.019      0.000          0.000   0.019
+====================  =======  =========  =============  ======  =======
+
+The macro figures rest on the SRAMs' typical-only view and are estimates.
+The spare cells draw 0.110 mW. Nearly all of it is internal power of the
+unused spare clock gates, whose CLK pins are sinks of the clock trees, and
+the 15 used spares draw 0.002 mW.
+
+11.5 Not Run or Open
+--------------------
+
+- The trigger of the RTL comparison's optimized reading (Q3) is not shown
+  in its reports. The closing runs hold a failed plain Verilog reading and
+  a complete SystemVerilog reading (section 11.2), and whether either is
+  that reading was not determined.
+- Why the tree builder put inverters in the trunk row under gate taps 9 and
+  12 of release 2.0 was not determined (section 4.1). The skew stays at
+  0.526 ns at ss until the next base release.
+- The scan shift check shows that spare_regs_0_flop_1 is held in reset by
+  its connections only. Its value is not simulated.
+- No spare diode or hold buffer was needed, so that repair path of the
+  change script is not exercised.
+- The XOR against the first form ran on a GDS rebuilt from commit 1a72a62
+  on the working build, whose release 2.0 DEF equals the closing one byte
+  for byte. The power on release 2.0's workload (section 8) was not run
+  again for the rework, since the layout is unchanged.
+- Releases 1.0 and 1.1 were not rebuilt for the rework. Their commits are
+  unchanged.
 - The SRAM figures rest on the typical-only view and are estimates.

@@ -311,3 +311,40 @@ and macros.
      - 0
      - 873,548
      - release_2_1.rst
+   * - Release 2.1 rework on the working build: used spares keep their
+       names, spare map read by the change and the own checks
+     - 274f5d2 (code from 353b81d)
+     - change, sign-off frozen and goals (11 of 11, cells 0/0/0/0), equiv
+       6 of 6, RTL comparison 7 of 7 with the alarm register under its spare
+       name, power 110.0 mW; own checks with the map passed and the four map
+       plants failed them; GDS equal to the first form's layer by layer
+     - +0.398
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 873,548
+     - release_2_1.rst
+   * - make signoff from a clean clone (releases 2.0 and 2.1), rework
+     - 274f5d2
+     - release 2.0 SIGNOFF PASS (30 checks); release 2.1 SIGNOFF PASS (31
+       checks, goals 9 of 9, faults 13 of 13); every own check of both
+       passed
+     - +0.398
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 873,548
+     - release_2_1.rst
+   * - Release run of release 2.1, rework, and its hand-off
+     - 274f5d2
+     - whole sign-off with the release bars, SIGNOFF PASS (32 checks,
+       faults 15 of 15, record 20 of 20); hand-off read back
+     - +0.398
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 873,548
+     - release_2_1.rst
