@@ -1051,9 +1051,10 @@ the table below and are answered in release 2.1 itself.
        (specification section 16.2). [frozen] lists no exception and the
        goals stay at 0. The pending rows, the cell check and its fault
        plant are gone.
-     - ``make signoff`` of release 2.1 (XXX), its release run (XXX) and
-       the four plants with a bad spare map row (specification section
-       16.4), each plant seen failing on the working build
+     - ``make signoff`` of release 2.1 (run 274f5d2, SIGNOFF PASS, cells
+       added, removed, moved and resized all 0), its release run (SIGNOFF
+       PASS) and the four plants with a bad spare map row (specification
+       section 16.4), each seen failing in both runs
    * - U2
      - The README gave release 2.0 as commit c478465 and the branch head,
        and release 2.1 as the branch head. The head moves, so neither entry

@@ -539,15 +539,12 @@ valid block with sqi_mse of 4,096 or more has reached the ports since the
 last read of STATUS landed or since the rx reset (Ojai-DFE Interface
 Specification, section 4.2). It reads 0 on releases 1.0 to 2.0, and
 REVISION reads 0x0021 on release 2.1 against 0x0020 on release 2.0, which
-tells the two apart. Every figure of this section comes from run e1533bb,
-the release 2.1 part of the closing ``make signoff`` in a clean clone, unless
-named otherwise. That run was made on the change as first built, which gave
-the used spares new names. The change now keeps every instance name and
-reconnects the same cells. On the working build it gives a component list
-equal to release 2.0's and the same 33 touched nets, so the figures of run
-e1533bb are kept and the cells are named below as they now stand. The
-closing run of the change as it now stands, run XXX, gave XXX for release
-2.1.
+tells the two apart. Every figure of this section comes from run 274f5d2,
+the closing ``make signoff`` in a clean clone, which built release 2.0 from
+synthesis, applied the change and gave SIGNOFF PASS for both releases,
+unless named otherwise. The figures equal those of the first form of the
+change (run e1533bb), which renamed the spares that it used and reconnected
+the same cells, since the two GDS files are equal layer by layer.
 
 10.1 What Changed
 -----------------
@@ -645,7 +642,9 @@ timing models, netlists, SPEF, GDS and SDCs of release 2.1 are written from
 the changed layout and replace those of release 2.0. The hand-off of
 release 2.1 is written by ``make sqi-alarm-handoff`` and read back by
 ``make sqi-alarm-check-handoff``. The package of release 2.1 also holds the
-spare map of the change. On the build of run XXX the read-back passed XXX
-of XXX items. On the build of run e1533bb (commit cb53929), the flat runs on
-the hand-off SDCs of release 2.1 reproduced the sign-off slacks within
-0.001 ns, for example 0.397 ns of setup at ss in func against 0.398 ns.
+spare map of the change. On the build of run 274f5d2 the read-back passed
+104 items with no listed miss, 99 on the views and files that release 2.0's
+package also has and 5 on the spare map, which the scan check reads against
+the packaged netlist. The flat runs on the hand-off SDCs of release 2.1
+reproduced the sign-off slacks within 0.001 ns, for example 0.397 ns of
+setup at ss in func against 0.398 ns.
