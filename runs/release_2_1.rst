@@ -792,6 +792,10 @@ the 15 used spares draw 0.002 mW.
 - Why the tree builder put inverters in the trunk row under gate taps 9 and
   12 of release 2.0 was not determined (section 4.1). The skew stays at
   0.526 ns at ss until the next base release.
+- The spare balance result of the clock check takes its spare gates and
+  flops from the same map-filtered lists as the tie and flop rules, which
+  the two clock plants fail, but it judges clock arrivals, which no row of
+  the map moves. It was therefore not seen failing on a bad row of its own.
 - The scan shift check shows that spare_regs_0_flop_1 is held in reset by
   its connections only. Its value is not simulated.
 - No spare diode or hold buffer was needed, so that repair path of the
