@@ -120,10 +120,13 @@ rx_ack rises more than three and at most four rx_clk cycles after port_req
 rises, and falls more than two and at most three cycles after port_req
 falls. At 13.333 ns the acknowledge synchronizer therefore takes the rise on
 edge 3 and the fall on edge 2, and csr_ack rises on edge 6 and falls on
-edge 4. These counts are exact for every access that starts after both
-domains have left reset and meets no reset, unless a rising edge of rx_clk
-falls inside the setup and hold window of a reg_clk edge. Such an edge can
-make the rise one edge earlier or the fall one edge later.
+edge 4. At any other ratio csr_ack rises on the third reg_clk edge after the
+first edge that samples rx_ack high, and falls on the second edge after the
+first edge that samples it low. These counts are exact for every access
+that starts after both domains have left reset and meets no reset, unless a
+rising edge of rx_clk falls inside the setup and hold window of a reg_clk
+edge. Such an edge can make the rise one edge earlier or the fall one edge
+later.
 
 The cycle t in which an access lands is not fixed relative to the request,
 because the two clocks are asynchronous. It always lies after csr_req is
