@@ -250,7 +250,9 @@ both clocks running for at least five rx_clk and five reg_clk cycles. The
 same holds after scan shift and before functional use, because STATUS,
 SQI_LAST and SQI_WORST keep the shifted state until an rx reset, and
 SQI_WORST and SQI_ALARM keep it through any traffic until they are read. REVISION holds no
-state, so neither a reset nor scan shift changes it.
+state, so neither a reset nor scan shift changes it. A low pulse of at least
+2 ns on either reset pin alone resets its domain as given in sections 5.1
+and 5.2.
 
 5.1 rx Reset Alone
 ------------------
