@@ -287,9 +287,12 @@ keep their values.
 The rx side takes no request while the reg reset is seen there. An access
 that lands in the first three rx_clk cycles after reg_rst_n falls is not
 acknowledged, and the reset values override its write to FREEZE, STEP or
-OFFSET. A read of SQI_WORST or STATUS that lands in these cycles still
-restarts SQI_WORST or SQI_ALARM as in section 4.2, although it is not
-acknowledged.
+OFFSET. These are the cycles that end on the first, second and third rx_clk
+edges after the fall. The first of them is the cycle in progress at the
+fall, and the third ends on the edge that applies the reset values. A fourth
+cycle is added when the pin falls inside the setup window of an edge. A read
+of SQI_WORST or STATUS that lands in these cycles still restarts SQI_WORST
+or SQI_ALARM as in section 4.2, although it is not acknowledged.
 So does a read that landed before reg_rst_n fell but whose csr_ack the host
 had not yet seen, about 13 rx_clk cycles before the fall at the nominal
 clocks. In both cases the value that the read would have returned is lost,
@@ -316,15 +319,18 @@ the reg side sees an rx reset                  with its own data. If it had alre
                                                the second access is acknowledged
 A request is held through a reg reset          It is performed after both domains are out of reset and
                                                acknowledged once. A request that had already landed before
-                                               the reset, or in its first three cycles, is performed twice
+                                               the reset, or in the first three rx_clk cycles after
+                                               reg_rst_n fell (section 5.2), is performed twice
 A read of SQI_WORST is held through a reg      If it landed before csr_ack was seen or in the first three
-reset                                          rx_clk cycles after reg_rst_n fell, the register restarted
-                                               there and the value it held is lost. The read performed after
-                                               the reset returns the largest sqi_mse since that landing
+reset                                          rx_clk cycles after reg_rst_n fell (section 5.2), the
+                                               register restarted there and the value it held is lost. The
+                                               read performed after the reset returns the largest sqi_mse
+                                               since that landing
 A read of STATUS is held through a reg reset   If it landed before csr_ack was seen or in the first three
-                                               rx_clk cycles after reg_rst_n fell, SQI_ALARM restarted there
-                                               and the alarm it held is lost. The read performed after the
-                                               reset returns the alarm of the blocks since that landing
+                                               rx_clk cycles after reg_rst_n fell (section 5.2), SQI_ALARM
+                                               restarted there and the alarm it held is lost. The read
+                                               performed after the reset returns the alarm of the blocks
+                                               since that landing
 A read of STATUS is held through an rx reset   The rx reset clears SQI_ALARM and STATUS[0], and the read
                                                performed after the reset returns them as cleared and set
                                                again by the blocks since the reset
