@@ -251,9 +251,9 @@ reg_rst_n  Port registers, csr_ack, csr_rdata and the reg side  Datapath, output
 REVISION holds no state, so no reset and no scan shift changes it. At
 power-up, and after scan shift before functional use, both resets must be
 asserted together, with both clocks running for at least five rx_clk and
-five reg_clk cycles. A host that has seen csr_ack high must drop csr_req
-while reg_rst_n is asserted, because a request still high after the reset
-is taken as a new one. A read of SQI_WORST that a reg reset leaves
+five reg_clk cycles. The Interface Specification, section 5.3, gives the
+edge by which a host that has seen csr_ack high must drop csr_req after a
+reg reset. A read of SQI_WORST that a reg reset leaves
 unacknowledged still restarts the register, as the Interface Specification
 gives in section 5.2.
 

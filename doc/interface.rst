@@ -344,8 +344,9 @@ domain
 =============================================  ===============================================================
 
 A reg reset clears csr_ack whether or not the host has seen it. A host that
-had already seen csr_ack high must drop csr_req while reg_rst_n is asserted,
-because a request still high after the reset is taken as a new one.
+had already seen csr_ack high must drop csr_req before the fourth rising edge
+of reg_clk after reg_rst_n rises, because the reg side can take a request
+that is still high on that edge as a new one.
 
 The rx side raises rx_ack at its reset and keeps it high until it sees
 port_req low. The reg side drops port_req when it sees the rx reset and
