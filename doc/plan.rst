@@ -558,8 +558,11 @@ results equal those of the exact-integer model.
 The branch metric was chosen on the link of the model's demonstration
 (``python3 model/demo.py --snr 14``). The link has a main cursor of 128,
 postcursors of 40 and 10 and one reflection of 26, -14 and 7 at 90 symbols,
-with a main-cursor SNR of 14 dB. The run covers 20,000 cycles with the
-coefficients written to the channel values and adaptation on.
+with a main-cursor SNR of 14 dB. The SNR is the mean power of the
+main-cursor term (128^2 x 2/3 for equally likely PAM3 symbols) over the
+power of the added Gaussian noise, whose rms is then 20.85 LSB. The run
+covers 20,000 cycles with the coefficients written to the channel values
+and adaptation on.
 Its error counts over 199,410 released symbols are given in the table below.
 The last two rows are runs of the same demonstration with the model's branch
 metric changed, which are not kept in the repository.
