@@ -135,10 +135,19 @@ says    = "RESET EDGES FAIL"
 
 [[fault]]
 name    = "dec_valid_unknown_after_reset"
-build   = "python3 scripts/faults/unreset_output_flop.py build/synth/ojai_dfe.v"
-command = "make check-reset -o build/synth/ojai_dfe.v"
+build   = "make build/checks/scan/ojai_dfe.v -o build/final/ojai_dfe.def && python3 scripts/faults/unreset_output_flop.py build/checks/scan/ojai_dfe.v"
+command = "make check-reset -o build/final/ojai_dfe.def -o build/checks/scan/ojai_dfe.v"
 says    = "FAIL  dec_valid  unknown"
-needs   = ["build/synth/ojai_dfe.v"]
+needs   = ["build/final/ojai_dfe.def", "build/final/ojai_dfe.odb"]
+
+# The last flop of chain 4 left without reset, so that scan_out[4] stays
+# unknown after reset
+[[fault]]
+name    = "chain_end_unknown_after_reset"
+build   = "make build/checks/scan/ojai_dfe.v -o build/final/ojai_dfe.def && python3 scripts/faults/unreset_output_flop.py build/checks/scan/ojai_dfe.v 'scan_out[4]'"
+command = "make check-reset -o build/final/ojai_dfe.def -o build/checks/scan/ojai_dfe.v"
+says    = "FAIL  scan_out  unknown"
+needs   = ["build/final/ojai_dfe.def", "build/final/ojai_dfe.odb"]
 
 # The utilization check reads the core and the spare cells from the spare
 # stage, whose DEF the plants edit

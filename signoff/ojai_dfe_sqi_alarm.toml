@@ -250,10 +250,19 @@ needs   = ["build/sqi_alarm/handoff/ojai_dfe.v"]
 # on the inputs of release 2.1
 [[fault]]
 name    = "dec_valid_unknown_after_reset"
-build   = "python3 scripts/faults/unreset_output_flop.py build/sqi_alarm/synth/ojai_dfe.v"
-command = "make check-reset CHECKS=build/sqi_alarm/checks RESET_NETLIST=build/sqi_alarm/synth/ojai_dfe.v -o build/sqi_alarm/synth/ojai_dfe.v"
+build   = "make build/sqi_alarm/checks/scan/ojai_dfe.v CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/final/ojai_dfe.def && python3 scripts/faults/unreset_output_flop.py build/sqi_alarm/checks/scan/ojai_dfe.v"
+command = "make check-reset CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/checks/scan/ojai_dfe.v"
 says    = "FAIL  dec_valid  unknown"
-needs   = ["build/sqi_alarm/synth/ojai_dfe.v"]
+needs   = ["build/sqi_alarm/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe.odb"]
+
+# The last flop of chain 4 left without reset, so that scan_out[4] stays
+# unknown after reset
+[[fault]]
+name    = "chain_end_unknown_after_reset"
+build   = "make build/sqi_alarm/checks/scan/ojai_dfe.v CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/final/ojai_dfe.def && python3 scripts/faults/unreset_output_flop.py build/sqi_alarm/checks/scan/ojai_dfe.v 'scan_out[4]'"
+command = "make check-reset CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/checks/scan/ojai_dfe.v"
+says    = "FAIL  scan_out  unknown"
+needs   = ["build/sqi_alarm/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe.odb"]
 
 [[fault]]
 name    = "sram_power_over_budget"

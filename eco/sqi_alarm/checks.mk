@@ -24,8 +24,7 @@ SQA_REVISION_BITS := $(filter-out $(SQA_MOVED_BITS),0 1 2 3)
 # patched netlist, with outputs in the change's own folders
 SQA_CHECK_VARS   := CHECKS=$(SQA_CHECKS) CHECK_LAYOUT=$(SQA_FINAL)/$(TOP).def SIGNOFF_OUT=$(SQA_SIGNOFF) \
                     SPARE_MAP=$(SQA_CHECK_MAP) \
-                    CHECK_SPEF_DIR=$(SQA_SPEF_DIR) SCAN_CHAINS=$(SQA_FINAL)/$(TOP).chains.tsv \
-                    RESET_NETLIST=$(SQA_NETLIST)
+                    CHECK_SPEF_DIR=$(SQA_SPEF_DIR) SCAN_CHAINS=$(SQA_FINAL)/$(TOP).chains.tsv
 SQA_HANDOFF_VARS := $(SQA_CHECK_VARS) FINAL=$(SQA_FINAL) HANDOFF=$(SQA_HANDOFF) HANDOFF_LOGS=$(SQA_LOGS)/handoff \
                     HANDOFF_SIGNOFF_NAME=$(TOP)_sqi_alarm
 
