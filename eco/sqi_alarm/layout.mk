@@ -33,15 +33,15 @@ $(SQA_LAYOUT)/nets.tcl: $(SQA_RELEASE) $(SLOW_LIB) $(SQA_CHAINS) $(SQA_MAP) eco/
 # Change and route
 # ----------------------------------------------------------------------------
 
-$(SQA_LAYOUT)/1_change.sum: eco/sqi_alarm/change.tcl $(SQA_START) $(SQA_LAYOUT)/nets.tcl $(SQA_MAP) $(OPEN_COMMON) \
+$(SQA_LAYOUT)/1_change.sum: eco/change.tcl $(SQA_START) $(SQA_LAYOUT)/nets.tcl $(SQA_MAP) $(OPEN_COMMON) \
                             flow/clock_nets.tcl flow/antennas.tcl scripts/clock_tree.tcl FORCE
 	$(stamp)
 
 $(SQA_LAYOUT)/1_change.odb: $(SQA_LAYOUT)/1_change.sum
 	@mkdir -p $(SQA_LOGS) $(SQA_LAYOUT)/reports
 	IN_DB=$(abspath $(SQA_START)) OUT_DB=$(abspath $(SQA_LAYOUT)/1_change) ECO_NETS=$(abspath $(SQA_LAYOUT)/nets.tcl) \
-	    SPARE_MAP=$(abspath $(SQA_MAP)) REPORT_DIR=$(abspath $(SQA_LAYOUT)/reports) \
-	    $(PNR_CMD) eco/sqi_alarm/change.tcl > $(SQA_LOGS)/1_change.log 2>&1 || { tail -20 $(SQA_LOGS)/1_change.log; exit 1; }
+	    CHANGE=sqi_alarm SPARE_MAP=$(abspath $(SQA_MAP)) REPORT_DIR=$(abspath $(SQA_LAYOUT)/reports) \
+	    $(PNR_CMD) eco/change.tcl > $(SQA_LOGS)/1_change.log 2>&1 || { tail -20 $(SQA_LOGS)/1_change.log; exit 1; }
 	@! grep -E '$(PNR_STOP)' $(SQA_LOGS)/1_change.log
 
 $(SQA_FINAL)/$(TOP).def: $(SQA_LAYOUT)/1_change.odb

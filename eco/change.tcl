@@ -1,19 +1,20 @@
 # ============================================================================
 # change.tcl
-# SQI alarm on spare cells, routed on met1-met3
+# Metal-only change on spare cells, routed on met1-met3
 # ============================================================================
 
-source [file join [file dirname [info script]] .. .. flow open.tcl]
-source [file join [file dirname [info script]] .. .. flow clock_nets.tcl]
-source [file join [file dirname [info script]] .. .. flow antennas.tcl]
-source [file join [file dirname [info script]] .. .. scripts spare_map.tcl]
+source [file join [file dirname [info script]] .. flow open.tcl]
+source [file join [file dirname [info script]] .. flow clock_nets.tcl]
+source [file join [file dirname [info script]] .. flow antennas.tcl]
+source [file join [file dirname [info script]] .. scripts spare_map.tcl]
 source $::env(ECO_NETS)
 
-set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
+set block  [ord::get_db_block]
+set tech   [ord::get_db_tech]
+set change $::env(CHANGE)
 
-# The change keeps met4, met5 and the vias that reach them as release 2.0
-# has them, so its nets are routed on met1 to met3
+# The change keeps met4, met5 and the vias that reach them as the layout
+# that it starts from has them, so its nets are routed on met1 to met3
 set held_layers   {met4 met5 M3M4_PR M4M5_PR via3 via4}
 set signal_layers met1-met3
 
@@ -230,8 +231,8 @@ hold_others $touched
 set_routing_layers -signal met1-met4 -clock met1-met4
 route_range [dict keys $touched]
 global_route -guide_file $::env(OUT_DB).guide \
-    -congestion_report_file $::env(REPORT_DIR)/sqi_alarm_congestion.rpt
-route_signals sqi_alarm
+    -congestion_report_file $::env(REPORT_DIR)/${change}_congestion.rpt
+route_signals $change
 release_trunk_wires
 
 # ----------------------------------------------------------------------------
@@ -284,7 +285,7 @@ proc block_spots {spots} {
 
 set rerouted [dict create]
 for {set round 1} {1} {incr round} {
-    set report $::env(REPORT_DIR)/sqi_alarm_check_$round.rpt
+    set report $::env(REPORT_DIR)/${change}_check_$round.rpt
     drt::check_drc -output_file $report
     lassign [violation_nets $report] count nets spots
     puts "check $round: $count violations on [llength $nets] nets"
@@ -321,7 +322,7 @@ for {set round 1} {1} {incr round} {
     set_routing_layers -signal met1-met4 -clock met1-met4
     route_range [dict keys $again]
     global_route -guide_file $::env(OUT_DB).guide
-    route_signals sqi_alarm_repair_$round
+    route_signals ${change}_repair_$round
     foreach blockage $blockages {
         odb::dbObstruction_destroy $blockage
     }
@@ -332,7 +333,7 @@ for {set round 1} {1} {incr round} {
 # Antennas and the held layers
 # ----------------------------------------------------------------------------
 
-set antennas [check_antennas -report_file $::env(REPORT_DIR)/sqi_alarm_antenna.rpt]
+set antennas [check_antennas -report_file $::env(REPORT_DIR)/${change}_antenna.rpt]
 puts "antenna violations after the change: $antennas"
 if {$antennas > 0} {
     error "$antennas antenna violations left"
