@@ -213,6 +213,9 @@ include tb/revision.mk
 include eco/sqi_alarm/eco.mk
 include eco/sqi_alarm/layout.mk
 include eco/sqi_alarm/checks.mk
+include eco/ack_hold/eco.mk
+include eco/ack_hold/layout.mk
+include eco/ack_hold/checks.mk
 
 # Placed cells shaded by RTL unit, with the count by unit beside it
 UNIT_PICTURE := $(FINAL)/$(TOP)_units.png
@@ -241,8 +244,8 @@ $(SPARE_PICTURE): $(FINAL)/$(TOP).def scripts/unit_picture.py
 
 # The sign-off command runs whatever the layout gives, and the own checks run
 # after it, since the SRAM power check reads its report. Release 2.0 is
-# signed off first, and then release 2.1 is built on its final database and
-# signed off in turn.
+# signed off first, then release 2.1 is built on its final database and
+# signed off, and then release 2.2 on release 2.1's.
 .PHONY: signoff
 signoff: backend
 	status=0; \
@@ -251,6 +254,12 @@ signoff: backend
 	if $(MAKE) sqi-alarm-layout sqi-alarm-views $(SQA_DESIGN) $(SQA_NETLIST); then \
 	    signoff run signoff/$(TOP)_sqi_alarm.toml --record || status=1; \
 	    $(MAKE) -k sqi-alarm-checks sqi-alarm-check-reset-edges sqi-alarm-paths || status=1; \
+	else \
+	    status=1; \
+	fi; \
+	if $(MAKE) ack-hold-layout ack-hold-views $(AKH_DESIGN) $(AKH_NETLIST) $(AKH_LAYOUT_MAP); then \
+	    signoff run signoff/$(TOP)_ack_hold.toml --record || status=1; \
+	    $(MAKE) -k ack-hold-checks ack-hold-check-reset-edges ack-hold-paths || status=1; \
 	else \
 	    status=1; \
 	fi; \
