@@ -136,7 +136,7 @@ says    = "RESET EDGES FAIL"
 [[fault]]
 name    = "dec_valid_unknown_after_reset"
 build   = "make build/checks/scan/ojai_dfe.v -o build/final/ojai_dfe.def && python3 scripts/faults/unreset_output_flop.py build/checks/scan/ojai_dfe.v"
-command = "make check-reset -o build/final/ojai_dfe.def -o build/checks/scan/ojai_dfe.v"
+command = "make check-reset -o build/final/ojai_dfe.def"
 says    = "FAIL  dec_valid  unknown"
 needs   = ["build/final/ojai_dfe.def", "build/final/ojai_dfe.odb"]
 
@@ -145,7 +145,7 @@ needs   = ["build/final/ojai_dfe.def", "build/final/ojai_dfe.odb"]
 [[fault]]
 name    = "chain_end_unknown_after_reset"
 build   = "make build/checks/scan/ojai_dfe.v -o build/final/ojai_dfe.def && python3 scripts/faults/unreset_output_flop.py build/checks/scan/ojai_dfe.v 'scan_out[4]'"
-command = "make check-reset -o build/final/ojai_dfe.def -o build/checks/scan/ojai_dfe.v"
+command = "make check-reset -o build/final/ojai_dfe.def"
 says    = "FAIL  scan_out  unknown"
 needs   = ["build/final/ojai_dfe.def", "build/final/ojai_dfe.odb"]
 

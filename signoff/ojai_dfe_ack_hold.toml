@@ -229,7 +229,7 @@ needs   = ["build/ack_hold/handoff/ojai_dfe.v"]
 [[fault]]
 name    = "dec_valid_unknown_after_reset"
 build   = "make build/ack_hold/checks/scan/ojai_dfe.v CHECKS=build/ack_hold/checks CHECK_LAYOUT=build/ack_hold/final/ojai_dfe.def -o build/ack_hold/final/ojai_dfe.def && python3 scripts/faults/unreset_output_flop.py build/ack_hold/checks/scan/ojai_dfe.v"
-command = "make check-reset CHECKS=build/ack_hold/checks CHECK_LAYOUT=build/ack_hold/final/ojai_dfe.def -o build/ack_hold/final/ojai_dfe.def -o build/ack_hold/checks/scan/ojai_dfe.v"
+command = "make check-reset CHECKS=build/ack_hold/checks CHECK_LAYOUT=build/ack_hold/final/ojai_dfe.def -o build/ack_hold/final/ojai_dfe.def"
 says    = "FAIL  dec_valid  unknown"
 needs   = ["build/ack_hold/final/ojai_dfe.def", "build/ack_hold/final/ojai_dfe.odb"]
 
@@ -238,7 +238,7 @@ needs   = ["build/ack_hold/final/ojai_dfe.def", "build/ack_hold/final/ojai_dfe.o
 [[fault]]
 name    = "chain_end_unknown_after_reset"
 build   = "make build/ack_hold/checks/scan/ojai_dfe.v CHECKS=build/ack_hold/checks CHECK_LAYOUT=build/ack_hold/final/ojai_dfe.def -o build/ack_hold/final/ojai_dfe.def && python3 scripts/faults/unreset_output_flop.py build/ack_hold/checks/scan/ojai_dfe.v 'scan_out[4]'"
-command = "make check-reset CHECKS=build/ack_hold/checks CHECK_LAYOUT=build/ack_hold/final/ojai_dfe.def -o build/ack_hold/final/ojai_dfe.def -o build/ack_hold/checks/scan/ojai_dfe.v"
+command = "make check-reset CHECKS=build/ack_hold/checks CHECK_LAYOUT=build/ack_hold/final/ojai_dfe.def -o build/ack_hold/final/ojai_dfe.def"
 says    = "FAIL  scan_out  unknown"
 needs   = ["build/ack_hold/final/ojai_dfe.def", "build/ack_hold/final/ojai_dfe.odb"]
 

@@ -251,7 +251,7 @@ needs   = ["build/sqi_alarm/handoff/ojai_dfe.v"]
 [[fault]]
 name    = "dec_valid_unknown_after_reset"
 build   = "make build/sqi_alarm/checks/scan/ojai_dfe.v CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/final/ojai_dfe.def && python3 scripts/faults/unreset_output_flop.py build/sqi_alarm/checks/scan/ojai_dfe.v"
-command = "make check-reset CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/checks/scan/ojai_dfe.v"
+command = "make check-reset CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/final/ojai_dfe.def"
 says    = "FAIL  dec_valid  unknown"
 needs   = ["build/sqi_alarm/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe.odb"]
 
@@ -260,7 +260,7 @@ needs   = ["build/sqi_alarm/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe
 [[fault]]
 name    = "chain_end_unknown_after_reset"
 build   = "make build/sqi_alarm/checks/scan/ojai_dfe.v CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/final/ojai_dfe.def && python3 scripts/faults/unreset_output_flop.py build/sqi_alarm/checks/scan/ojai_dfe.v 'scan_out[4]'"
-command = "make check-reset CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/checks/scan/ojai_dfe.v"
+command = "make check-reset CHECKS=build/sqi_alarm/checks CHECK_LAYOUT=build/sqi_alarm/final/ojai_dfe.def -o build/sqi_alarm/final/ojai_dfe.def"
 says    = "FAIL  scan_out  unknown"
 needs   = ["build/sqi_alarm/final/ojai_dfe.def", "build/sqi_alarm/final/ojai_dfe.odb"]
 
