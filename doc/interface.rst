@@ -123,10 +123,12 @@ edge 3 and the fall on edge 2, and csr_ack rises on edge 6 and falls on
 edge 4. At any other ratio csr_ack rises on the third reg_clk edge after the
 first edge that samples rx_ack high, and falls on the second edge after the
 first edge that samples it low. These counts are exact for every access
-that starts after both domains have left reset and meets no reset, unless a
-rising edge of rx_clk falls inside the setup and hold window of a reg_clk
-edge. Such an edge can make the rise one edge earlier or the fall one edge
-later.
+whose csr_req is first sampled high on the seventh reg_clk edge after both
+reset pins are high or later and that meets no reset, unless a rising edge
+of rx_clk falls inside the setup and hold window of a reg_clk edge. Such an
+edge can make the rise one edge earlier or the fall one edge later. An
+access that starts earlier after an rx reset waits for rx_ack to fall
+(section 5.1), and its csr_ack can rise up to three edges later.
 
 The cycle t in which an access lands is not fixed relative to the request,
 because the two clocks are asynchronous. It always lies after csr_req is
@@ -215,8 +217,9 @@ write to 0x05 changes nothing. A window without a valid block reads 0, the
 same value as a window of error-free blocks.
 
 REVISION (from release 2.0) gives the major release number in bits 7:4 and
-the metal revision in bits 3:0. It reads 0x0020 on release 2.0 and 0x0021
-on release 2.1, which is the way to tell the two apart. The metal
+the metal revision in bits 3:0. It reads 0x0020 on release 2.0, 0x0021
+on release 2.1 and 0x0022 on release 2.2, which is the way to tell them
+apart. The metal
 revision counts the metal-only changes made on one set of base layers and
 starts at 0 with each major release. A metal-only change moves one net for
 every bit that changes. A write to 0x06 changes nothing, and bits 15:8
@@ -263,12 +266,22 @@ the rx side of the handshake.
 The outputs are 0 from the assertion through cycle 58 after the release,
 and blocks in flight are lost. FREEZE, STEP and OFFSET keep their values.
 
-The reg side of the handshake sees the rx reset from the second reg_clk edge
-after rx_rst_n falls until the fourth edge after it rises (one edge later on
-either side when the pin changes inside the setup window of an edge). During
-that time no request is sent to the rx side and csr_ack does not rise. The
-rx side stops taking requests from the third rx_clk edge after rx_rst_n falls,
-and after the reset it takes a request only once it has seen port_req low.
+The reg side of the handshake acts on the rx reset on the reg_clk edges from
+the third after rx_rst_n falls to the fourth after it rises (one edge later
+on either side when the pin changes inside the setup window of an edge). On
+those edges port_req falls or stays low, and csr_ack does not rise. The
+second edge after the fall still acts on the state before the reset, so
+port_req and csr_ack can both rise on it.
+
+The rx side stops taking requests from the third rx_clk edge after rx_rst_n
+falls. Its first three cycles of the reset are therefore those that end on
+the first, second and third rx_clk edges after the fall. After the reset it
+holds rx_ack high until it has seen, through a two-flop synchronizer, the
+reg side act on the reset and then leave it, and until it sees port_req low.
+A request that the reg side raised before it acted on the reset, and drops
+on the next edge, is thus never taken. In release 2.1 and earlier the rx
+side waited only for port_req low, and such a request could be performed
+twice.
 
 5.2 reg Reset Alone
 -------------------
@@ -315,8 +328,8 @@ reset                                          falls. csr_ack falls on the edge 
                                                samples csr_req low. The access is not repeated
 A request is held, not yet acknowledged, when  The access is performed after the reset and acknowledged once
 the reg side sees an rx reset                  with its own data. If it had already landed before the reset
-                                               or in its first three cycles, it is performed again and only
-                                               the second access is acknowledged
+                                               or in its first three cycles (section 5.1), it is performed
+                                               again and only the second access is acknowledged
 A request is held through a reg reset          It is performed after both domains are out of reset and
                                                acknowledged once. A request that had already landed before
                                                the reset, or in the first three rx_clk cycles after
@@ -348,10 +361,12 @@ had already seen csr_ack high must drop csr_req before the fourth rising edge
 of reg_clk after reg_rst_n rises, because the reg side can take a request
 that is still high on that edge as a new one.
 
-The rx side raises rx_ack at its reset and keeps it high until it sees
-port_req low. The reg side drops port_req when it sees the rx reset and
-raises it again only after rx_ack has fallen, so an acknowledge that was
-under way at the reset is never taken for a later request. This ordering
+The rx side raises rx_ack at its reset and keeps it high until the reg side
+has acted on the reset and left it and port_req is low (section 5.1). The
+reg side drops port_req when it acts on the rx reset and raises it again
+only after rx_ack has fallen, so an acknowledge that was under way at the
+reset is never taken for a later request, and a request is never taken
+before the reg side has acted on the reset. This ordering
 holds while the reg_clk period is more than twice the rx_clk period, as it is
 at the nominal clocks. At the nominal clocks a request held through an rx
 reset lands no earlier than the seventh rx_clk cycle after the rx domain

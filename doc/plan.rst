@@ -2036,3 +2036,148 @@ reg_reset   STATUS and a write to 0x03 as the first access after a reg reset, an
 
 The cases act on the ports alone, so sign-off's gate-level runs repeat them
 on the release 2.1 netlist.
+
+
+17 Release 2.2
+==============
+
+Release 2.2 mends the register handshake after a short rx reset
+(Ojai-DFE Interface Specification, sections 5.1 and 5.3) as a metal-only
+change on the routed release 2.1 layout, and raises the metal revision to 2.
+No cell is added, removed, moved or resized, and every layer below the
+contacts from li1 to met1 stays as release 2.1 has it. The RTL and testbench
+changes are patches in ``eco/ack_hold/`` that the build applies to a copy
+after those of release 2.1, and ``make signoff`` signs off releases 2.0, 2.1
+and 2.2 in turn.
+
+17.1 Logic
+----------
+
+The two sides of the handshake learn of an rx reset through separate
+synchronizers, with no order between them. The reg side acts on the reset
+from the third reg_clk edge after rx_rst_n falls, and on the second edge it
+can still raise port_req for a request that it drops on the third and
+raises again after the reset. The rx side must therefore take no request
+after its reset until the reg side has acted on the reset, whatever the
+length of the pulse and at every reg_clk period that the Ojai-DFE Interface
+Specification, section 5.3, allows.
+
+The rx side holds rx_ack high after its reset until the reg side has acted
+on the reset and left it. csr_port gives its synchronized view of the
+rx reset (port_rx_running, 0 while it acts on the reset) to csr_regs, which
+takes it through a two-flop synchronizer and keeps two flags, cleared by
+rx_clear::
+
+    port_reset_seen <= port_reset_seen | ~port_running
+    port_released   <= port_released | (port_reset_seen & port_running)
+    rx_ack falls    when ~access & ~req_synced & port_released
+
+A request raised before the reg side acted on the reset is dropped before
+port_released is set, and rx_ack stays high until the synchronized request
+has fallen, so the request is never captured. The acknowledge of a request
+held through an rx reset comes about one reg_clk cycle later than in release
+2.1. The RTL patch sets METAL_REVISION to 2, so REVISION reads 0x0022.
+
+17.2 Spare Map
+--------------
+
+The change uses every flop and seven gates of the two rx_clk grid clusters
+nearest the handshake: spare_2_0, 80 to 100 um from the flops of rx_ack and
+rx_clear, for the flags and the next state of rx_ack, and spare_1_0, about
+160 um from the reg side's synchronizer, for the new synchronizer. Both clock
+gates take GATE from their cluster's HI tie and SCE from scan_en, so the four
+flops are clocked in every cycle and shift with the chains. The reg side's
+view is the output of u_csr_port.u_rx_busy_sync, and rx_ack's flop keeps its
+own next-state logic, whose output now passes through the new terms::
+
+    rx_ack next = old next | (rx_ack & ~port_released)
+
+which equals the RTL patch because the old next state is already 1 at
+rx_clear and at an access. The nets are found in the release 2.1 layout by
+the register names of their flops (``eco/ack_hold/find_nets.py``), which also
+checks that each mapped spare is still free and that both clusters are on
+rx_clk. The spare map is the committed table ``eco/ack_hold/spare_map.txt``,
+in the form of section 16.2, and is given below without its banner and
+comment lines.
+
+.. include:: ../eco/ack_hold/spare_map.txt
+   :literal:
+   :start-line: 7
+
+The synchronizer pair joins chain 2 and the flag pair chain 3, each at the
+rx_clk link with the shortest detour through both flops, so that chain 2
+holds 692 flops and chain 3 693. Bit 0 of the metal revision moves back from
+HI to LO and bit 1 from LO to HI. The own checks read one map of the layout,
+which make puts together from release 2.1's map without its revision row
+and release 2.2's map.
+
+17.3 Layers, Route and Sign-off
+-------------------------------
+
+The layers, the route of the touched nets and the checks of the route are
+those of section 16.3, with release 2.1 as the start. The change script is
+``eco/change.tcl``, shared by both changes. It routes 25 nets again on met1
+to met3. The mask layers that differ from release 2.1 (GDS XOR, ``make
+ack-hold-masks``) are mcon, met1, via, met2, via2 and met3, and li1, via3,
+met4, via4, met5 and every base layer are unchanged.
+
+Release 2.2 has its own sign-off configuration,
+``signoff/ojai_dfe_ack_hold.toml``, with the same limits. Its [frozen] table
+starts from the routed release 2.1 layout and keeps the base layers,
+placement, clock tree, ports, pins, pin order, outline and the held layers,
+and its goals are zero cells added, removed, moved and resized. The new
+crossing is listed with the handshake's synchronizers. ``make
+ack-hold-checks`` runs the own checks of section 16.4 on the release 2.2
+layout and the map of the layout. The revision check reads 0x0022 as built,
+and 0x0023, 0x0026 and 0x002A with bits 0, 2 or 3 moved to HI.
+
+17.4 Reset Check
+----------------
+
+The four-state reset check (``make check-reset``) simulates the netlist of
+the final layout, the one that the scan check reads, with its stitched
+chains, port buffers, clock tree, repair cells and used spares, for every
+release that ``make signoff`` builds. Each scan_out is then the Q of the
+chain's last flop through its buffers, and the check fails a scan_out that
+is unknown in any of the 160 rx_clk cycles after reset. Two plants in each
+sign-off configuration leave the flop of dec_valid and the last flop of
+chain 4 without reset, and the check must fail each (FAIL dec_valid and
+FAIL scan_out).
+
+17.5 Verification
+-----------------
+
+The testbench patch of release 2.2 extends run ack_hold, since the bench
+already has the twelve runs that sign-off allows, and expects REVISION
+0x0022. FREEZE is 0x0004 and STEP is 0x0080, and every block is valid, with
+the even symbols at the H0 level, the odd symbols at 0 and no transmit
+symbols. After an rx reset every slicer error is then 0 and no coefficient
+moves until H1 is written. The host writes H1 = 0x0511 while rx_rst_n pulses
+for 2 to 40 ns in the middle of an rx_clk cycle, at three phases. At
+reg_clk 40 ns the pulse falls between the edge before the one that samples
+csr_req and that edge, so port_req rises on the second reg_clk edge after
+the fall. At reg_clk 120 ns it falls 5 to 31 ns after the sampling edge, so
+port_req rises on the first edge after the fall. The bench changes the
+reg_clk period within the run for these cases and keeps every other run's
+clocks.
+
+Each write must be acknowledged once. Its first effect on sqi_mse must
+appear 54 cycles after one of the two cycles that start on the second and
+third rx_clk edges after the port_req rise that csr_ack follows, since a
+block takes the coefficients held in cycle b+5 and reaches sqi_mse in cycle
+b+58. With the DFE group frozen, H1 - T[13] must then read 0x0511 and H2 0,
+because a second landing after adaptation has started moves H1 back but not
+the tail taps that adapt with it. Reads of H1 and STEP with the same
+placements must be acknowledged once and return 0x0000 and 0x0080. A read
+that lands twice cannot be seen at the ports, because the registers that a
+read restarts have just been cleared and no block reaches the ports before
+cycle 58 after the reset.
+
+On the release 2.1 RTL (``make ack-hold-bench AKH_BENCH_RTL=base`` with
++revision=0021) run ack_hold fails with 40 errors: 20 of its 24 writes land
+8 to 10 cycles before the acknowledged landing at 40 ns and 44 cycles before
+it at 120 ns, each also failing its read-back. On the release 2.2 RTL all
+twelve runs pass in 10.7 s. The bench times the acknowledge only for an
+access whose request is first sampled seven or more reg_clk edges after a
+reset pin rose (four in release 2.1), because the first access after an rx
+reset now waits for rx_ack to fall.

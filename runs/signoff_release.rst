@@ -74,7 +74,8 @@ rest on their typical-only view and are estimates.
      - make check-scan, final netlist
    * - Control outputs unknown after reset
      - none (dec_valid, csr_ack, scan_out)
-     - make check-reset, stitched netlist
+     - make check-reset, synthesized netlist, whose scan_out is the RTL's
+       constant 0 because the chains are stitched after placement
    * - Utilization at the floorplan
      - 46.19% (limit 46% within 1 point)
      - make check-utilization
@@ -127,3 +128,8 @@ and LVS, and their timing and power come
 from the typical-only view. Glitch power is left out of the power figure.
 The layout changes of commits a5f20ad, 0d184f3 and 8b751ae have had only a
 partial sign-off.
+
+The reset check of these runs simulated the synthesized netlist. Its chains
+are stitched only after placement, so scan_out there is the RTL's constant
+0 and the scan_out item could not fail, and the port buffers, clock tree
+and repair cells of the final netlist had no four-state run.

@@ -92,7 +92,8 @@ touch the SRAMs rest on their typical-only view and are estimates.
      - make check-scan, final netlist
    * - Control outputs unknown after reset
      - none (dec_valid, csr_ack, scan_out)
-     - make check-reset, stitched netlist
+     - make check-reset, synthesized netlist, whose scan_out is the RTL's
+       constant 0 because the chains are stitched after placement
    * - Reset effects between clock edges
      - none in 360 pulses
      - make check-reset-edges
@@ -165,3 +166,8 @@ row.
 The run of commit 904a317 was stopped before LVS, rtl and DRC. The SRAMs
 are black boxes in DRC and LVS, and density was not checked. Glitch power is
 left out of the power figure.
+
+The reset check of these runs simulated the synthesized netlist. Its chains
+are stitched only after placement, so scan_out there is the RTL's constant
+0 and the scan_out item could not fail, and the port buffers, clock tree
+and repair cells of the final netlist had no four-state run.
