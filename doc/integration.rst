@@ -257,10 +257,14 @@ reg reset. A read of SQI_WORST that a reg reset leaves
 unacknowledged still restarts the register, as the Interface Specification
 gives in section 5.2.
 
-In run 2d3151b the reset check on the final netlist found dec_valid,
-csr_ack and every scan_out known after reset, and an ID read of 0xDF03. The RTL
-reset bench saw no register change between clock edges over 360 reset
-pulses.
+The reset check simulates the netlist of each release's final layout, with
+its stitched chains, port buffers, clock tree, repair cells and used spares,
+in four states. In run ba1d26d it found dec_valid, csr_ack and every
+scan_out known in the 160 rx_clk cycles after reset, and an ID read of
+0xDF03, on releases 2.0, 2.1 and 2.2. The checks of runs 2d3151b and
+274f5d2 read the synthesized netlist instead, in which scan_out is a
+constant. The RTL reset bench saw no register change between clock edges
+over 360 reset pulses.
 
 4 Scan
 ======
@@ -648,3 +652,93 @@ package also has and 5 on the spare map, which the scan check reads against
 the packaged netlist. The flat runs on the hand-off SDCs of release 2.1
 reproduced the sign-off slacks within 0.001 ns, for example 0.397 ns of
 setup at ss in func against 0.398 ns.
+
+
+11 Release 2.2
+==============
+
+Release 2.2 mends the register handshake after a short rx reset by a
+metal-only change on the routed release 2.1 layout, and raises the metal
+revision to 2, so REVISION reads 0x0022. In releases 2.1 and earlier a
+request that the reg side raised on the second reg_clk edge after rx_rst_n
+fell, after a pulse shorter than about two reg_clk cycles, could be performed
+twice. In release 2.2 the rx side holds rx_ack high after its reset until the
+reg side has acted on the reset and left it, so every request is performed
+once after the reset (Ojai-DFE Interface Specification, sections 5.1 and
+5.3). The first access after an rx reset can be acknowledged up to three
+reg_clk edges later than in release 2.1, and the register map is unchanged.
+Every figure of this section comes from run ba1d26d, the closing ``make
+signoff`` in a clean clone, unless named otherwise.
+
+11.1 What Changed
+-----------------
+
+No cell was added, removed, moved or resized, and the outline, pins, pin
+order, abstract blockages, clock tree and power grid are those of releases
+2.0 and 2.1. The change uses the spares in the table below, as its spare
+map (Block Specification, section 17.2) gives them, moves revision bit 0
+back to LO and bit 1 to HI, and routes 25 nets again on met1 to met3. The
+GDS differs from release 2.1's on mcon, met1, via, met2, via2 and met3 (GDS
+XOR, ``make ack-hold-masks``).
+
+=====================  ==========  ===================================================
+Spare                  Cluster     Use
+=====================  ==========  ===================================================
+spare_1_0_flop_0       spare_1_0   first stage of the synchronizer of the reg side's
+                                   view of the rx reset, in rx_clk chain 2
+spare_1_0_flop_1       spare_1_0   second stage, port_running, in chain 2
+spare_1_0_gate         spare_1_0   their clock gate, GATE on the cluster's HI tie,
+                                   SCE on scan_en
+spare_2_0_flop_0       spare_2_0   port_reset_seen, in rx_clk chain 3
+spare_2_0_flop_1       spare_2_0   port_released, in chain 3
+spare_2_0_gate         spare_2_0   their clock gate, GATE on HI, SCE on scan_en
+spare_2_0_and2_0       spare_2_0   port_reset_seen kept while out of rx_clear
+spare_2_0_mux2_0       spare_2_0   next state of port_reset_seen
+spare_2_0_a21oi_0      spare_2_0   not yet released
+spare_2_0_mux2_1       spare_2_0   next state of port_released
+spare_2_0_inv_0        spare_2_0   port_released inverted
+spare_2_0_a21oi_1      spare_2_0   next state of rx_ack, inverted
+spare_2_0_inv_1        spare_2_0   next state of rx_ack into its flop
+=====================  ==========  ===================================================
+
+The synchronizer pair joins chain 2 between
+g_window[1].u_echo_window.phase[1]$_DFF_PP0_ and
+g_window[1].u_echo_window.lms_symbols[1]$_DFF_PP0_, and the flag pair joins
+chain 3 between u_echo_subtract.valid_delay[1]$_DFF_PP0_ and
+u_csr_regs.access$_DFF_P_, so chain 2 holds 692 flops, chain 3 holds 693
+(the alarm flop of release 2.1 among them), and the other chains are as in
+section 4. The four new flops are clocked in every cycle and have no reset.
+Their values are known after the power-up reset, which runs both clocks for
+at least five cycles. The spare buffer spare_2_0_buf_1 of release 2.1 stays
+in use. The metal revision has bits 0, 2 and 3 at 0 for later changes.
+
+11.2 Timing and Views
+---------------------
+
+No clock net changed, and the four flops arrive inside the range of the
+design's sinks, so the clock figures of section 2 hold. The slacks of the
+block are those of release 2.1. The worst paths of the change's own nets on
+the sign-off parasitics (``make ack-hold-paths``) are given in the table
+below.
+
+===========================================  ===========  ==========
+End point                                    Setup at ss  Hold at ff
+===========================================  ===========  ==========
+u_csr_regs.rx_ack$_DFFE_PP_/D                +10.28 ns    +0.31 ns
+spare_1_0_flop_0/D (from the reg side)       +11.34 ns    crossing
+spare_1_0_flop_1/D                           +11.43 ns    +0.20 ns
+spare_2_0_flop_0/D                           +9.72 ns     +0.35 ns
+spare_2_0_flop_1/D                           +9.41 ns     +0.37 ns
+===========================================  ===========  ==========
+
+The new crossing, from u_csr_port.u_rx_busy_sync.q to spare_1_0_flop_0, is
+bounded by the 13.3 ns maximum delay between the clocks (section 3.1) and
+listed with the handshake's synchronizers in the sign-off configuration.
+The transition of the change's nets is at most 0.694 ns at ss. The hand-off
+of release 2.2 is written by ``make ack-hold-handoff`` and read back by
+``make ack-hold-check-handoff``, and its package holds the spare map of the
+layout, release 2.1's rows and release 2.2's. On the build of run ba1d26d
+the read-back passed 104 items with no listed miss, and the flat runs on
+the hand-off SDCs reproduced the sign-off slacks within 0.001 ns (0.397 ns
+of setup at ss in func against 0.398 ns).
+

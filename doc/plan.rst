@@ -1989,14 +1989,14 @@ Revision tie of bit 0 given as bit 1      Revision    expected 0x0022
 ========================================  ==========  =========================
 
 ``make sqi-alarm-checks`` runs the own checks of release 2.0 on the changed
-layout, its sign-off folder and the patched synthesized netlist, with their
-outputs in build/sqi_alarm/checks. They are listed in the table below.
+layout and its sign-off folder, with their outputs in
+build/sqi_alarm/checks. They are listed in the table below.
 
 =====================  ================================================================================
 Check                  Input and rule
 =====================  ================================================================================
 Utilization            release 2.0's netlist and spare stage, since the change adds no cell
-Reset                  patched synthesized netlist, every output known after reset
+Reset                  netlist of the changed layout, every control output known after reset
 Scan                   changed layout, chain list and spare map, chain 3 of 691 flops, every chain shifted
 Clocks                 changed layout at ss, tt and ff and spare map, with the mapped used spares as design cells
 met5                   changed layout, no signal net on met5

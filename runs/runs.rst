@@ -348,3 +348,30 @@ and macros.
      - 0
      - 873,548
      - release_2_1.rst
+   * - Release 2.2 on the working build: acknowledge hold on spare_1_0 and
+       spare_2_0, reset check on the final layout
+     - 75730da, 93e2aed
+     - whole sign-off SIGNOFF FAIL on faults alone (31 passed; two reset
+       plants lacked the netlist on the clean copy), faults 11 of 11 after
+       93e2aed; frozen 11 of 11, goals 9 of 9, equiv 6 of 6, RTL comparison
+       7 of 7; own checks and hand-off (104 items) passed, power 109.81 mW
+     - +0.398
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 873,548
+     - release_2_2.rst
+   * - make signoff from a clean clone (releases 2.0, 2.1 and 2.2)
+     - ba1d26d
+     - release 2.0 SIGNOFF PASS (30 checks); release 2.1 SIGNOFF PASS (31);
+       release 2.2 SIGNOFF PASS (31, goals 9 of 9, faults 11 of 11); every
+       own check of the three passed, the reset check on each final layout
+       included
+     - +0.398
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 873,548
+     - release_2_2.rst
