@@ -178,33 +178,38 @@ clone, ``make ack-hold-power`` gave 109.809 mW and ``make
 ack-hold-check-handoff`` read the package back in 104 items with no miss,
 the flat runs on its SDCs within 0.001 ns of the sign-off slacks.
 
+The release run of the sign-off command on the same build (``signoff run
+signoff/ojai_dfe_ack_hold.toml --release``) gave SIGNOFF PASS with 32
+checks passed, faults 13 of 13 with the two plants that run only at a
+release, and record 20 of 20 against the figures that make signoff wrote.
+
 6 Before and After
 ==================
 
 The table below gives release 2.1 (run 274f5d2) against release 2.2 (run
 ba1d26d).
 
-=================================================  ====================  ====================
-Figure                                             Release 2.1           Release 2.2
-=================================================  ====================  ====================
-Writes performed twice in ack_hold (24 held)       20                    0
-REVISION                                           0x0021                0x0022
-Setup at ss, func / shift (ns)                     +0.398 / +6.819       +0.398 / +6.819
-Hold at ss / ff (ns)                               +0.419 / +0.133       +0.419 / +0.133
-Change's own paths, setup ss / hold ff (ns)        +3.08 / +0.20         +9.41 / +0.20
-rx_clk skew, ss / tt / ff (ns)                     0.526 / 0.262 / 0.191 0.526 / 0.262 / 0.191
-rx_clk insertion at ss (ns)                        3.387                 3.387
-Chains 2 and 3 (flops)                             690 / 691             692 / 693
-Used spares (spare map of the layout)              15 and 1 held         28 and 1 held
-Power on the workload at tt (mW)                   109.998               109.809
-Clock network / registers / combinational (mW)     19.867 / 40.759 /     19.880 / 40.734 /
-                                                   37.332                37.155
-SRAM power per macro (mW, estimate)                2.002 to 2.012        2.002 to 2.012
-Reset check input                                  synthesized netlist   final layout's
-                                                                         netlist
-Reset check plants                                 dec_valid             dec_valid, last flop
-                                                                         of chain 4
-=================================================  ====================  ====================
+=================================================  ======================  ======================
+Figure                                             Release 2.1             Release 2.2
+=================================================  ======================  ======================
+Writes performed twice in ack_hold (24 held)       20                      0
+REVISION                                           0x0021                  0x0022
+Setup at ss, func / shift (ns)                     +0.398 / +6.819         +0.398 / +6.819
+Hold at ss / ff (ns)                               +0.419 / +0.133         +0.419 / +0.133
+Change's own paths, setup ss / hold ff (ns)        +3.08 / +0.20           +9.41 / +0.20
+rx_clk skew, ss / tt / ff (ns)                     0.526 / 0.262 / 0.191   0.526 / 0.262 / 0.191
+rx_clk insertion at ss (ns)                        3.387                   3.387
+Chains 2 and 3 (flops)                             690 / 691               692 / 693
+Used spares (spare map of the layout)              15 and 1 held           28 and 1 held
+Power on the workload at tt (mW)                   109.998                 109.809
+Clock network / registers / combinational (mW)     19.867 / 40.759 /       19.880 / 40.734 /
+                                                   37.332                  37.155
+SRAM power per macro (mW, estimate)                2.002 to 2.012          2.002 to 2.012
+Reset check input                                  synthesized netlist     final layout's
+                                                                           netlist
+Reset check plants                                 dec_valid               dec_valid, last flop
+                                                                           of chain 4
+=================================================  ======================  ======================
 
 Each power figure is on its release's own workload, whose bench differs in
 run ack_hold only, and the macro share is an estimate from the SRAMs'
@@ -213,10 +218,6 @@ typical-only view.
 7 Not Run or Open
 =================
 
-- No release run (``--release``) of release 2.2 was made, so the two plants
-  that run only at a release (trunk on met3, signal on met5) were not
-  planted for release 2.2. The same plants passed in the release 2.1
-  release run of commit 274f5d2 on the same checks.
 - A read that lands twice after an rx reset cannot be seen at the ports,
   since the registers that a read restarts have just been cleared. The
   bench checks the reads' values and single acknowledges only.

@@ -375,3 +375,14 @@ and macros.
      - 0
      - 873,548
      - release_2_2.rst
+   * - Release run of release 2.2, and its hand-off
+     - ba1d26d
+     - whole sign-off with the release bars, SIGNOFF PASS (32 checks,
+       faults 13 of 13, record 20 of 20); hand-off read back in 104 items
+     - +0.398
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 873,548
+     - release_2_2.rst
