@@ -665,8 +665,9 @@ fell, after a pulse shorter than about two reg_clk cycles, could be performed
 twice. In release 2.2 the rx side holds rx_ack high after its reset until the
 reg side has acted on the reset and left it, so every request is performed
 once after the reset (Ojai-DFE Interface Specification, sections 5.1 and
-5.3). The first access after an rx reset can be acknowledged up to three
-reg_clk edges later than in release 2.1, and the register map is unchanged.
+5.3). At the nominal clocks the first access after an rx reset can be
+acknowledged up to three reg_clk edges later than in release 2.1 (Ojai-DFE
+Interface Specification, section 4.1), and the register map is unchanged.
 Every figure of this section comes from run ba1d26d, the closing ``make
 signoff`` in a clean clone, unless named otherwise.
 

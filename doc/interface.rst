@@ -127,8 +127,13 @@ whose csr_req is first sampled high on the seventh reg_clk edge after both
 reset pins are high or later and that meets no reset, unless a rising edge
 of rx_clk falls inside the setup and hold window of a reg_clk edge. Such an
 edge can make the rise one edge earlier or the fall one edge later. An
-access that starts earlier after an rx reset waits for rx_ack to fall
-(section 5.1), and its csr_ack can rise up to three edges later.
+access whose csr_req is first sampled high earlier after an rx reset waits
+for rx_ack to fall (section 5.1), as does a request raised during the reset
+or held through it without csr_ack. At the nominal clocks csr_ack then
+rises on the thirteenth reg_clk edge after rx_rst_n rises, or on the
+fourteenth when the pin rises inside the setup window of an edge. At any
+other ratio port_req then rises on the second reg_clk edge after the first
+edge that samples rx_ack low, and csr_ack follows from there as above.
 
 The cycle t in which an access lands is not fixed relative to the request,
 because the two clocks are asynchronous. It always lies after csr_req is

@@ -2074,9 +2074,12 @@ rx_clear::
 
 A request raised before the reg side acted on the reset is dropped before
 port_released is set, and rx_ack stays high until the synchronized request
-has fallen, so the request is never captured. The acknowledge of a request
-held through an rx reset comes about one reg_clk cycle later than in release
-2.1. The RTL patch sets METAL_REVISION to 2, so REVISION reads 0x0022.
+has fallen, so the request is never captured. At the nominal clocks the
+reg side raises port_req again for a request held through an rx reset on the
+eighth reg_clk edge after rx_rst_n rises, where release 2.1 raised it on the
+fifth or sixth, so its acknowledge comes two or three reg_clk cycles later,
+on the thirteenth edge (Ojai-DFE Interface Specification, section 4.1). The
+RTL patch sets METAL_REVISION to 2, so REVISION reads 0x0022.
 
 17.2 Spare Map
 --------------
